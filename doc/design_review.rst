@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and the review
+cases below were worked through it. Each row gives the failing case, its severity, the change made
+to the plan, and the test or run that covers it. A second set of cases (R2) was found later by
+reading the plan and the requirements, and each was run on the design as it stands. The state of
+each test is in the README's table of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - At 4 lanes a lane owns 34 factor entries for a 32-word macro and 128 workspace words for a 64-word
+       one, and at 5 to 7 lanes rows and antennas have no owner
+     - medium
+     - The memories form 8 slices independent of LANES, lane l serves slices l and l + LANES, and
+       elaboration refuses any LANES other than 4 or 8
+     - The bench's workload at LANES = 8 (CI) and LANES = 4 (``make bench-lanes4``), each with its cycle
+       figure
+   * - DR-02
+     - With user 0 on streams 0 and 2 and user 1 on 1 and 3, a stream-ordered output word needs two user
+       passes and read-modify-write of the single-port beam macro, about 5,046 cycles a matrix
+     - high
+     - Word k of an antenna holds user k's two samples, and the beam phase runs antenna by antenna over
+       all users with M_0 to M_7 held in the sequencer, writing through a staging register in staggered
+       cycles
+     - Bench run ``config_change`` with a non-adjacent and a scrambled map, checked bit-exactly, and
+       ``workload`` at the throughput goal
+   * - DR-03
+     - The bank gates' enables reset to 0 and their test pin is ``scan_en``, low in MBIST, so no macro
+       sees an edge and every ``mbist_fail`` bit sets on good memories
+     - high
+     - Every gate is enabled while its reset is active, the bank and collar gates also by the BIST
+       selection of their group, and the wrappers and collars take the MBIST reset
+     - Bench run ``mbist`` on good memories on the RTL and on both netlists from random starts (sign-off
+       gate simulation), and ``mbist_fault``, which must flag exactly one macro
+   * - DR-04
+     - ``rst_n`` falling mid-cycle reaches about 20,000 reset inputs late, so a beat can be counted
+       upstream and lost, and ``s_axis_tready`` can go metastable
+     - high
+     - ``reset_sync`` synchronizes both edges without an asynchronous clear, and the ``s_axis_tready``
+       and ``m_axis_tvalid`` registers take the reset one cycle ahead of the rest
+     - Bench run ``reset_midtraffic``, which checks that no beat is accepted or presented in reset, and
+       offers a beat in the first cycle after reset
+   * - DR-05
+     - A zero channel column gives sigma_2 = 0 and s / 0, a map with a repeated stream gives a
+       full-size beam in an arbitrary direction, and an identity channel at full scale wraps 32768 to
+       -32768
+     - high
+     - A floor on sigma^2 with zero beams below it, refusal of a map that is not a permutation, and
+       saturation of every beam part
+     - Bench run ``extremes``: an all-zero channel, a single-layer user, a repeated-stream map and an
+       identity channel at full scale, each against the model
+   * - DR-06
+     - With the mode SDCs' case analysis in the flow, BIST and shift-hold paths are first timed at
+       sign-off, because an ICG with ENA or SE held at 1 passes no edge in the timer
+     - medium
+     - The flow times one SDC at 1.45 GHz with ``scan_en``, ``test_mode`` and ``mbist_mode`` free, and only
+       the sign-off modes use case analysis
+     - ``signoff run --only slack`` in ``mbist`` and ``shift`` on the first routed layout, recorded in
+       runs/
+   * - DR-07
+     - Lane tiles sized by dividing the width reach 64 to 68% of their free area and the spine 71%,
+       rising to 77 to 88% after routing growth, while the macro bands hold little logic
+     - medium
+     - ``svd2x2`` and the MBIST controllers move into the bands, the spine narrows to about 15 um with
+       only ``rsqrt``, ``sequencer``, ``lane_reduce`` and the broadcast registers, and the floorplan
+       script reports each region's density
+     - The floorplan script's region densities after placement, in CI and in runs/
+   * - DR-08
+     - The kit's macro Liberty gives about 3.9 mW a clocked macro pin, so the functional load is near
+       160 mW and the IR drop about 4% against 3%
+     - medium
+     - The sign-off load is the binding one, bumps 50 um apart on each rail are modeled as 16 um pads,
+       the M8 and M9 straps are sized for the load, and ``rclk`` and ``wclk`` are gated separately
+     - Sign-off's ``ir`` check on the first routed layout, with the grid's sizing derived in the plan
+   * - DR-09
+     - A stage has about 520 ps of logic at SS, and multiplier datapaths met 715 ps only at +57% area and
+       36% SLVT, which would take the block past the machine's 110,000 cells
+     - medium
+     - Each multiplier is pipelined over three stages, one lane and ``rsqrt`` are trial-synthesized first,
+       the unit table is rebuilt from those counts, and SLVT is budgeted per unit
+     - The first synthesis's cell count by unit and the SLVT share (``scripts/check_vt.py``), with
+       placed WNS within 35 ps at SS
+   * - DR-10
+     - One solve-group gate drives 16 macro clock pins over about 330 um, 60 to 90 ps later than a lane
+       register, which threatens the 60 ps skew and the macros' 50 ps input hold
+     - medium
+     - An ICG in each wrapper at the macro, enabled by bank and lane, and one per stack in the bands
+     - The clock latency and skew script over every sink, macros included, by gate at SS and FF
+   * - DR-11
+     - 45% and 40% of 689.66 ps are 310.35 and 275.86 ps, so an SDC that types 310 and 275 is easier than
+       the locked shares
+     - medium
+     - The SDC computes every port delay as its share of the period, which also gives the shift delays
+     - ``signoff run --early`` on the placed layout in CI, in all three modes
+   * - R2-1
+     - In MBIST all 36 macros run at once with both clocks of every register file open, about 234 mW
+       against a grid sized for the functional 160 mW, so the March test runs below the signed-off
+       supply
+     - medium
+     - The four memory groups are tested in turn, only the group under test is clocked, and the lane
+       clocks stop in MBIST mode, so the largest group (16 register files, about 125 mW) stays within the
+       functional load
+     - Bench run ``mbist`` gives the cycle count of the sequential test against the 20,000-cycle limit.
+       An IR run with MBIST activity is open
+   * - R2-2
+     - The diagonal loading had no defined scale against the block exponent, so a model and RTL sharing
+       the wrong meaning would pass every test
+     - medium
+     - The loading is an absolute power (mantissa and exponent) in physical Gram units, aligned to each
+       matrix's own exponent (Interface, Configuration packet)
+     - Bench run ``lambda_scale``: one configuration over matrices with equal mantissas and different
+       exponents, against the model and the double-precision reference
+   * - R2-3
+     - The configuration in force after reset was undefined, so a block reset alone would send useless
+       matrices without ``frame_error``
+     - medium
+     - No configuration is in force after reset, and every channel packet is dropped with
+       ``frame_error`` until a valid configuration has been accepted (Interface, Configuration in force)
+     - Bench run ``first_after_reset``: a channel packet as the first transfer after reset

@@ -1,0 +1,275 @@
+Plan
+====
+
+The precoder is one flat block, ``precoder``, on ASAP7 at 1.45 GHz. For each 64 x 16 complex
+channel H (64 antennas, 8 users of 2 streams) it computes the regularized nulling matrix
+W = H (H^H H + lambda I)^-1 by a Cholesky factorization and two triangular solves, then for each
+user k a 2 x 2 complex SVD of C_k = W_k^H W_k, and writes the beams B_k = W_k V_k diag(s / sigma).
+W_k holds the user's two columns of W, V_k and sigma are the right singular vectors and singular
+values of W_k, and s is the configured output scale. The beams have orthonormal columns scaled by
+s, so power normalization is part of the rotation. The ports and what is seen at them are in the
+interface specification (Interface). The number formats are in the section on numbers (Numbers),
+the arithmetic units in Arithmetic units, the memories and their BIST in Memories, and the stream
+units in Streams.
+
+.. toctree::
+
+   interface
+   numbers
+   arith
+   memories
+   streams
+   verification
+   design_review
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Job
+   * - Ingress
+     - ``ingress``
+     - 1
+     - AXI4-Stream input, configuration decoder, channel-bank writes, packet checks
+   * - MAC lane
+     - ``mac_lane``
+     - LANES
+     - One complex multiply-accumulate a cycle with a post-scaling multiplier
+   * - Reciprocal square root
+     - ``rsqrt``
+     - 1
+     - Table plus second-order interpolation
+   * - 2 x 2 SVD
+     - ``svd2x2``
+     - 1
+     - Eigen-decomposition of each user's C_k, giving the rotation and 1 / sigma
+   * - Reduction
+     - ``lane_reduce``
+     - 1
+     - Adder tree over the lanes' partial sums of C_k
+   * - Sequencer
+     - ``sequencer``
+     - 1
+     - Phase control, bank ownership, address generation, broadcasts
+   * - Output packer
+     - ``packer``
+     - 1
+     - Beam-bank reads, AXI4-Stream output with the output exponent
+   * - Memory wrappers
+     - ``sram_channel``, ``sram_factor``, ``sram_solve``, ``sram_beam``
+     - 36
+     - One kit macro each, with its BIST collar, read-data register and clock gates
+   * - MBIST
+     - ``mbist_group``, ``mbist_top``
+     - 4 + 1
+     - One March controller per memory kind, and the test-controller interface
+   * - Clock gate, reset
+     - ``clock_gate``, ``reset_sync``
+     -
+     - Wrappers of the kit's ICG and the reset synchronizer
+
+LANES is the sizing parameter, set in ``precoder_pkg`` to 4 or 8. The memories form 8 slices that
+do not depend on LANES, and lane l serves slices l and l + LANES. Elaboration refuses any other
+value, because at 5 to 7 lanes some rows and antennas would have no owner.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organization
+   * - Channel ping-pong
+     - ``fakeram7_128x64`` (1RW)
+     - 8
+     - Two banks of 4. Macro m of a bank holds streams 4m to 4m + 3 of all 64 antennas, two words an
+       antenna
+   * - Gram and factor ping-pong
+     - ``fakeregfile_32x46`` (1R1W)
+     - 16
+     - Two banks of 8, one macro of each bank in every slice. Slice s holds rows s and 15 - s of G and L
+       (17 lower-triangle entries), one complex entry of 23-bit parts a word
+   * - Solve workspace
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8
+     - One per slice. Slice s holds the antennas a with a mod 8 = s and their 16 streams (conj(H), then Z,
+       then W^H, in place)
+   * - Beam ping-pong
+     - ``fakeram_256x64`` (1RW)
+     - 4
+     - Two banks of 2. Macro 0 holds the antennas of slices 0 to 3, macro 1 those of slices 4 to 7. Word k
+       of an antenna holds user k's two beam samples
+
+The macros have typical timing views only, so their paths carry a 10% derate, and every figure that
+rests on them is an estimate. Their pins lie on one vertical edge on M4, and every input needs 50 ps
+of hold at every corner. The register files' write masks are tied to all ones. The simulation
+models of the four macros are the project's own, written from the kit's Liberty and LEF.
+
+Matrix schedule
+---------------
+
+The phases run on the lanes in order, and each bank pair is a ping-pong between the producer and
+the consumer of one matrix. The cycle figures follow from the complex MAC count of each phase
+divided by the lanes, one CMAC a lane a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - CMAC a matrix
+     - Cycles at 8 lanes
+     - Cycles at 4 lanes
+   * - Gram (128 cycles a pass, 9 or 17 passes)
+     - 8,704
+     - 1,152
+     - 2,176
+   * - Cholesky, column-serial
+     - 816
+     - 600
+     - 600
+   * - Forward solve
+     - 7,680
+     - 960
+     - 1,920
+   * - Back solve
+     - 7,680
+     - 960
+     - 1,920
+   * - User Gram (SVD overlapped)
+     - 1,536
+     - 200
+     - 390
+   * - Beams
+     - 2,048
+     - 256
+     - 512
+   * - Phase changes and drain
+     -
+     - 150
+     - 150
+   * - Total
+     - 28,464
+     - about 4,300
+     - about 7,700
+
+The throughput limit is 600 + 35,200 / LANES cycles a matrix, which is 5,000 at 8 lanes and 9,400
+at 4. The margin at 8 lanes is about 700 cycles. The Gram of matrix n + 1 could be issued into the
+lanes' free slots during the column-serial part of the Cholesky of matrix n, which the factor
+ping-pong allows. It is held in reserve and is built only if the measured figure exceeds 4,750
+cycles. Ingress and output take 512 beats each, far less than a matrix's compute, and each runs
+one matrix ahead of or behind the lanes.
+
+Factorization loop
+------------------
+
+Column j of the Cholesky runs as follows. The owner of row j reads G_jj from its factor macro, the
+value travels to ``rsqrt`` at the middle of the spine, and r_j = 1 / sqrt(G_jj) is broadcast to
+every lane in one cycle of wire and buffers. Each lane scales its entries of column j (up to two, in
+the same cycle, on its post-scaling multiplier) and writes them back. L_jj is never stored, since
+the solves use r_j, which is kept in a 16-entry register file. The trailing update of column
+j + 1's diagonal and entries is done first, so the next column can start as soon as its diagonal
+is written. A diagonal that is zero or negative after rounding is clamped to the smallest positive
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Macro access and read register
+     - 2
+   * - Transfer to ``rsqrt``
+     - 1
+   * - ``rsqrt``
+     - 4
+   * - Broadcast of r_j
+     - 1
+   * - Scaling on the post-scaling multiplier
+     - 2
+   * - The lane's two writes
+     - 2
+   * - Total, diagonal read address at the macro to the last lane's second write at its macro
+     - 12
+
+An assertion in the RTL holds the loop to 12 cycles. The broadcast crosses the block in a single
+cycle of wire and buffers, so its register sits in the middle of the spine and the lanes' capture
+registers sit at the tile edges next to it.
+
+Timing budget
+-------------
+
+The period is 689.7 ps. Setup uncertainty is 21 ps and hold uncertainty 10 ps, and 5% OCV applies
+to cells and wires. At SS (0.63 V, 100 C) an LVT scan register costs about 103 ps of clock to output
+and setup, so a stage has about 689.7 - 21 - 103 - 5% = 530 ps, or about 520 ps once the derate
+of the launching clock path is counted, and about 485 ps with RVT registers. Each multiplier is
+pipelined over three stages. An SRAM read (218 ps, 240 ps with the 10% derate) is captured in the
+wrapper's read register next to the macro. Stream inputs have 45% of the period as outside delay
+(310.4 ps), stream outputs 40% (275.9 ps) and test-control inputs 50% (344.8 ps), each against the
+mean clock arrival, so every port is registered next to its pin. The SDC computes each delay as its
+share of the period, so in scan shift the same shares apply to the 5 ns clock (2,250, 2,000 and
+2,500 ps).
+
+Floorplan
+---------
+
+The core is a 1.6 : 1 rectangle at 62% utilization, counting cells, taps and macros over the core
+with the scan-inserted netlist. The macros take 9,205 um2 (8 x 361, 16 x 102, 8 x 234 and 4 x 702
+um2). With C um2 of standard cells the core area is (9,205 + C) / 0.62, its height
+sqrt(area / 1.6) and its width 1.6 times that. The outline is computed by the floorplan script from
+the measured cell area, and it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West band
+     - Input pins at mid-height, ``ingress``, the two channel banks as two stacks of 4 macros with their
+       pins facing a shared channel that holds their collars and the H broadcast register. The channel
+       MBIST controller sits above the stacks
+   * - Lane array
+     - Slices and lanes 0 to 3 in a north row and 4 to 7 in a south row. A slice's two factor macros sit
+       on the tile's edge next to the spine, its solve macro on the outer edge
+   * - Spine
+     - A horizontal channel of about 15 um between the rows, holding only ``rsqrt``, ``sequencer``,
+       ``lane_reduce`` and the broadcast registers
+   * - East band
+     - The two beam banks as two stacks of 2 macros facing the ``packer``, output pins at mid-height.
+       ``svd2x2`` sits above the stacks and the beam MBIST controller below them
+   * - South-west
+     - Clock and reset entry, ``mbist_top`` and the factor and solve MBIST controllers, scan and BIST
+       pins along the south edge next to the corner
+
+Each macro is turned so that its pin edge faces its logic, and keeps a halo for the hold buffers on
+its inputs. Regions are sized by the cell area that they hold, and the floorplan script reports
+each region's density, which stays near 60% of its free area before the clock tree.
+
+Clock and power
+---------------
+
+``core_clk`` enters at the south-west corner. A trunk runs on M5 to M7 with a non-default rule to
+the middle of the spine, and the leaf trees hang from taps in each region. The macros' clock pins
+hang on the register tree, not on a tree of their own, so that a macro is not clocked far ahead of
+the registers that feed it. Insertion delay at the slow corner must stay within 380 ps and skew
+within 60 ps over every sink, macros included, because the neighboring blocks balance to that
+figure from the same corner. The project's own script measures both and reports skew by gate.
+Clock gates sit on each lane, in each memory wrapper at the macro, and on the MBIST controllers.
+
+Rails are on M1 and M2, straps on M5 and M6 cross the macros' M4 supply pins, and a grid on M8 and
+M9 carries the supply. Signals route on M1 to M7. Static IR drop must stay within 3% per rail at
+the typical corner (21 mV of 0.7 V). Sign-off takes the macros' power from the kit's Liberty on the
+simulated workload, about 3.9 mW for a clocked single-port macro and up to 7.8 mW for a register
+file with both clocks running, which is above the requirements' 3 mW and 1.5 mW, so the sign-off
+load is the binding one and the requirements' figures are not added to it. The functional load is
+about 160 mW, 230 mA at 0.7 V. The supply is fed from the chip's bumps, 50 um apart for each rail,
+each modeled as a 16 um pad on the M9 straps. A core of about 230 x 144 um has about 13 bumps a
+rail, so each carries about 18 mA. In MBIST only the group under test is clocked, and the largest
+group (16 register files with both clocks, about 125 mW) stays below the functional load.
