@@ -1,0 +1,44 @@
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [45:0] memory [32];
+  string       path;
+  string       checked_name = "";
+  bit          planted = 1'b0;
+  logic [45:0] word;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // a read of the word written at the same edge returns the old word
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (macro_fault_pkg::fault_instance != checked_name) begin
+        checked_name = macro_fault_pkg::fault_instance;
+        planted = macro_fault_pkg::path_matches(path, checked_name);
+      end
+      word = memory[raddr_in];
+      if (planted && int'(raddr_in) == macro_fault_pkg::fault_word) begin
+        word[macro_fault_pkg::fault_bit] = macro_fault_pkg::fault_value;
+      end
+      rdata_out <= word;
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+package macro_fault_pkg;
+
+  // planted stuck-at cell, off while fault_instance is empty
+  string fault_instance = "";
+  int    fault_word = 0;
+  int    fault_bit = 0;
+  bit    fault_value = 1'b0;
+
+  function automatic bit name_char(byte character);
+    return (character >= "a" && character <= "z") ||
+           (character >= "A" && character <= "Z") ||
+           (character >= "0" && character <= "9");
+  endfunction
+
+  // The name must match whole name parts: the characters on either side of it in the path
+  // must not be letters or digits. That keeps u_factor_1 from matching u_factor_10 and
+  // still finds u_factor_1 inside a flattened name such as u_lane_1_u_factor_1_u_macro.
+  function automatic bit path_matches(string path, string name);
+    int length;
+    length = name.len();
+    if (length == 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + length <= path.len(); i++) begin
+      if (path.substr(i, i + length - 1) == name &&
+          (i == 0 || !name_char(path[i-1])) &&
+          (i + length == path.len() || !name_char(path[i+length]))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endpackage
