@@ -223,7 +223,7 @@ cases:
 
 A dropped packet leaves no trace. A dropped channel packet produces no output and does not take a
 matrix slot, and a dropped configuration packet leaves the previous configuration in force. The
-pulse comes at most 4 cycles after the transfer of the beat at which the drop is decided, which is
+pulse comes exactly 2 cycles after the transfer of the beat at which the drop is decided, which is
 the packet's last beat for every case above. Pulses for two packets are never merged, so the
 number of pulses equals the number of dropped packets.
 
@@ -247,8 +247,9 @@ what an all-zero channel and a user with a zero channel column produce.
 Flow control
 ------------
 
-``s_axis_tready`` is low while the block is in reset and while no channel bank is free. The
-block then accepts a whole packet at one beat a cycle. Note that a configuration packet also waits
+``s_axis_tready`` is low while the block is in reset, while no channel bank is free, and for one
+cycle after the last beat of every packet. It never falls inside a packet, so the block accepts a
+whole packet at one beat a cycle, and back-to-back packets at one every 513 cycles. Note that a configuration packet also waits
 while both banks are full, so a new configuration can't overtake the matrices buffered ahead of it.
 
 ``m_axis_tvalid`` stays high from the first to the last beat of an output packet as long as
