@@ -53,7 +53,7 @@ def polynomial(odd, fraction, table):
 def rsqrt_array(d):
     odd, fraction, k = normalize(d)
     y = polynomial(odd, fraction, (OFFSET, SLOPE, CURVE))
-    mant = np.clip((y + (1 << (GUARD - 1))) >> GUARD, MANT_MIN, MANT_MAX)
+    mant = np.minimum((y + (1 << (GUARD - 1))) >> GUARD, MANT_MAX)
     return mant, k
 
 

@@ -1,0 +1,651 @@
+module svd2x2
+  import precoder_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  output logic               in_ready,
+  input  logic [30:0]        c00,
+  input  logic [30:0]        c11,
+  input  logic signed [31:0] c01_re,
+  input  logic signed [31:0] c01_im,
+  input  logic [15:0]        scale,
+  output logic               out_valid,
+  output sample_t [1:0][1:0] m,
+  output logic signed [7:0]  exponent,
+  output logic [1:0]         zero
+);
+
+  localparam int LAST = 50;
+  localparam logic [23:0]       ONE_MANTISSA = 24'h800000;
+  localparam logic signed [9:0] ONE_EXPONENT = -10'sd23;
+
+  // timeline: bit k is set k cycles after a user was taken
+  // every unit is used within a window shorter than 24 cycles of the timeline, so users taken 24
+  // cycles apart never meet on a unit
+  logic            accept;
+  logic [LAST:1]   step;
+
+  assign in_ready = !(|step[23:1]);
+  assign accept = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= '0;
+    end else begin
+      step <= {step[LAST-1:1], accept};
+    end
+  end
+
+  assign out_valid = step[LAST];
+
+  // input capture
+  logic [30:0] diag0;
+  logic [30:0] diag1;
+  logic [31:0] x_abs;
+  logic [31:0] y_abs;
+  logic        x_negative;
+  logic        y_negative;
+  logic [15:0] scale_value;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      diag0 <= c00;
+      diag1 <= c11;
+      x_abs <= c01_re[31] ? 32'(-c01_re) : 32'(c01_re);
+      y_abs <= c01_im[31] ? 32'(-c01_im) : 32'(c01_im);
+      x_negative <= c01_re[31];
+      y_negative <= c01_im[31];
+      scale_value <= scale;
+    end
+  end
+
+  // difference and trace
+  logic [31:0] h_abs;
+  logic [31:0] trace;
+  logic        swap;
+  logic        zero0;
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      h_abs <= (diag0 >= diag1) ? 32'(diag0 - diag1) : 32'(diag1 - diag0);
+      trace <= 32'(diag0) + 32'(diag1);
+      swap <= diag0 < diag1;
+      zero0 <= (diag0 == 31'd0) && (diag1 == 31'd0);
+    end
+  end
+
+  // unit results
+  logic [63:0]       wide_product;
+  logic [23:0]       wide_m;
+  logic signed [9:0] wide_e;
+  logic [23:0]       normal_m;
+  logic signed [9:0] normal_e;
+  logic [23:0]       root_m;
+  logic signed [9:0] root_e;
+  logic [23:0]       add_m;
+  logic signed [9:0] add_e;
+  logic [23:0]       narrow_m;
+  logic signed [9:0] narrow_e;
+
+  // stored floating values
+  logic [23:0]       x_m;
+  logic signed [9:0] x_e;
+  logic [23:0]       y_m;
+  logic signed [9:0] y_e;
+  logic [23:0]       h_m;
+  logic signed [9:0] h_e;
+  logic [23:0]       trace_m;
+  logic signed [9:0] trace_e;
+  logic [23:0]       scale_m;
+  logic signed [9:0] scale_e;
+  logic [23:0]       pair_m;
+  logic signed [9:0] pair_e;
+  logic [23:0]       square_m;
+  logic signed [9:0] square_e;
+  logic [23:0]       w_m;
+  logic signed [9:0] w_e;
+  logic [23:0]       t_m;
+  logic signed [9:0] t_e;
+  logic [23:0]       det_root_m;
+  logic signed [9:0] det_root_e;
+  logic [23:0]       q_m;
+  logic signed [9:0] q_e;
+  logic [23:0]       magnitude_m;
+  logic signed [9:0] magnitude_e;
+  logic [23:0]       two_r_m;
+  logic signed [9:0] two_r_e;
+  logic [23:0]       g_m;
+  logic signed [9:0] g_e;
+  logic [23:0]       ratio_m;
+  logic signed [9:0] ratio_e;
+  logic [23:0]       z_m;
+  logic signed [9:0] z_e;
+
+  // wide multiplier: exact squares and products first, then floating products
+  logic [31:0]       wide_a;
+  logic [31:0]       wide_b;
+  logic signed [9:0] wide_a_e;
+  logic signed [9:0] wide_b_e;
+  logic signed [9:0] wide_exponent;
+
+  always_comb begin
+    wide_a = ({32{step[1]}} & x_abs)
+           | ({32{step[2]}} & y_abs)
+           | ({32{step[3]}} & h_abs)
+           | ({32{step[4]}} & 32'(diag0))
+           | ({32{step[5]}} & trace)
+           | ({32{step[10]}} & 32'(normal_m))
+           | ({32{step[14]}} & 32'(pair_m))
+           | ({32{step[15]}} & 32'(square_m))
+           | ({32{step[16]}} & 32'(q_m))
+           | ({32{step[22]}} & 32'(add_m));
+    wide_b = ({32{step[1]}} & x_abs)
+           | ({32{step[2]}} & y_abs)
+           | ({32{step[3]}} & h_abs)
+           | ({32{step[4]}} & 32'(diag1))
+           | ({32{step[5]}} & trace)
+           | ({32{step[10]}} & 32'(h_m))
+           | ({32{step[14]}} & 32'(root_m))
+           | ({32{step[15]}} & 32'(root_m))
+           | ({32{step[16]}} & 32'(t_m))
+           | ({32{step[22]}} & 32'(det_root_m));
+    wide_a_e = ({10{step[10]}} & normal_e)
+             | ({10{step[14]}} & pair_e)
+             | ({10{step[15]}} & square_e)
+             | ({10{step[16]}} & q_e)
+             | ({10{step[22]}} & add_e);
+    wide_b_e = ({10{step[10]}} & h_e)
+             | ({10{step[14] || step[15]}} & root_e)
+             | ({10{step[16]}} & t_e)
+             | ({10{step[22]}} & det_root_e);
+    wide_exponent = wide_a_e + wide_b_e - 10'(step[22]);
+  end
+
+  split_multiplier #(.WIDTH(32)) wide_multiplier (
+    .clk     (clk),
+    .a       (wide_a),
+    .b       (wide_b),
+    .product (wide_product)
+  );
+
+  logic signed [9:0] wide_exponent_1;
+  logic signed [9:0] wide_exponent_2;
+  logic signed [9:0] wide_exponent_3;
+
+  always_ff @(posedge clk) begin
+    wide_exponent_1 <= wide_exponent;
+    wide_exponent_2 <= wide_exponent_1;
+    wide_exponent_3 <= wide_exponent_2;
+  end
+
+  float_round wide_round (
+    .clk          (clk),
+    .product      (wide_product[47:0]),
+    .exponent     (wide_exponent_3),
+    .mantissa_out (wide_m),
+    .exponent_out (wide_e)
+  );
+
+  // exact sums and the floor test
+  logic [62:0]        pair;
+  logic [63:0]        square_sum;
+  logic signed [63:0] det;
+  logic               pair_zero;
+  logic               zero1;
+  logic signed [96:0] floor_left;
+  logic [96:0]        floor_right;
+
+  assign floor_left = 97'($signed({det, 32'd0}));
+  assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
+
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      pair <= wide_product[62:0];
+    end
+    if (step[5]) begin
+      pair <= pair + wide_product[62:0];
+    end
+    if (step[6]) begin
+      square_sum <= wide_product + {pair[61:0], 2'b00};
+      pair_zero <= (pair == 63'd0);
+    end
+    if (step[7]) begin
+      det <= $signed(wide_product) - $signed({1'b0, pair});
+    end
+    if (step[8]) begin
+      zero1 <= (floor_left <= $signed(floor_right));
+    end
+  end
+
+  // normalizer
+  logic [63:0]       normal_value;
+  logic signed [9:0] normal_exponent;
+
+  always_comb begin
+    normal_value = ({64{step[1]}} & 64'(x_abs))
+                 | ({64{step[2]}} & 64'(y_abs))
+                 | ({64{step[3]}} & 64'(h_abs))
+                 | ({64{step[4]}} & 64'(trace))
+                 | ({64{step[5]}} & 64'(scale_value))
+                 | ({64{step[6]}} & 64'(pair))
+                 | ({64{step[7]}} & square_sum)
+                 | ({64{step[8] && !det[63]}} & 64'(det));
+    normal_exponent = step[5] ? -10'sd15 : 10'sd0;
+  end
+
+  float_normalize normalizer (
+    .clk          (clk),
+    .value        (normal_value),
+    .exponent     (normal_exponent),
+    .mantissa_out (normal_m),
+    .exponent_out (normal_e)
+  );
+
+  // reciprocal square root
+  logic [23:0]       root_in_m;
+  logic signed [9:0] root_in_e;
+
+  always_comb begin
+    root_in_m = ({24{step[9] || step[10] || step[11]}} & normal_m)
+              | ({24{step[22] || step[23]}} & add_m);
+    root_in_e = ({10{step[9] || step[10] || step[11]}} & normal_e)
+              | ({10{step[22] || step[23]}} & (add_e - 10'sd1));
+  end
+
+  float_rsqrt root (
+    .clk          (clk),
+    .rst          (rst),
+    .mantissa     (root_in_m),
+    .exponent     (root_in_e),
+    .mantissa_out (root_m),
+    .exponent_out (root_e)
+  );
+
+  // adder
+  logic [23:0]       add_a_m;
+  logic signed [9:0] add_a_e;
+  logic [23:0]       add_b_m;
+  logic signed [9:0] add_b_e;
+
+  always_comb begin
+    add_a_m = ({24{step[19]}} & trace_m)
+            | ({24{step[20]}} & square_m)
+            | ({24{step[21]}} & h_m);
+    add_a_e = ({10{step[19]}} & trace_e)
+            | ({10{step[20]}} & square_e)
+            | ({10{step[21]}} & h_e);
+    add_b_m = ({24{step[19] || step[20]}} & wide_m)
+            | ({24{step[21]}} & two_r_m);
+    add_b_e = ({10{step[19] || step[20]}} & wide_e)
+            | ({10{step[21]}} & two_r_e);
+  end
+
+  float_add adder (
+    .clk          (clk),
+    .a_mantissa   (add_a_m),
+    .a_exponent   (add_a_e),
+    .b_mantissa   (add_b_m),
+    .b_exponent   (add_b_e),
+    .mantissa_out (add_m),
+    .exponent_out (add_e)
+  );
+
+  // captures of the eigen values
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      x_m <= normal_m;
+      x_e <= normal_e;
+    end
+    if (step[5]) begin
+      y_m <= normal_m;
+      y_e <= normal_e;
+    end
+    if (step[6]) begin
+      h_m <= normal_m;
+      h_e <= normal_e;
+    end
+    if (step[7]) begin
+      trace_m <= normal_m;
+      trace_e <= normal_e;
+    end
+    if (step[8]) begin
+      scale_m <= normal_m;
+      scale_e <= normal_e;
+    end
+    if (step[9]) begin
+      pair_m <= normal_m;
+      pair_e <= normal_e;
+    end
+    if (step[10]) begin
+      square_m <= normal_m;
+      square_e <= normal_e;
+    end
+    if (step[14]) begin
+      w_m <= root_m;
+      w_e <= root_e;
+      q_m <= wide_m;
+      q_e <= wide_e;
+    end
+    if (step[15]) begin
+      t_m <= root_m;
+      t_e <= root_e;
+    end
+    if (step[16]) begin
+      det_root_m <= root_m;
+      det_root_e <= root_e;
+    end
+    if (step[18]) begin
+      magnitude_m <= wide_m;
+      magnitude_e <= wide_e;
+    end
+    if (step[19]) begin
+      two_r_m <= wide_m;
+      two_r_e <= wide_e;
+    end
+    if (step[24]) begin
+      g_m <= add_m;
+      g_e <= add_e;
+    end
+    if (step[26]) begin
+      ratio_m <= wide_m;
+      ratio_e <= wide_e;
+    end
+    if (step[28]) begin
+      z_m <= root_m;
+      z_e <= root_e;
+    end
+  end
+
+  // copies for the second half, taken before the next user overwrites them
+  logic [23:0]       late_x_m;
+  logic signed [9:0] late_x_e;
+  logic [23:0]       late_y_m;
+  logic signed [9:0] late_y_e;
+  logic              late_x_negative;
+  logic              late_y_negative;
+  logic              late_swap;
+  logic              late_pair_zero;
+  logic              late_zero0;
+  logic              late_zero1;
+
+  always_ff @(posedge clk) begin
+    if (step[24]) begin
+      late_x_m <= x_m;
+      late_x_e <= x_e;
+      late_y_m <= y_m;
+      late_y_e <= y_e;
+      late_x_negative <= x_negative;
+      late_y_negative <= y_negative;
+      late_swap <= swap;
+      late_pair_zero <= pair_zero;
+      late_zero0 <= zero0;
+      late_zero1 <= zero1;
+    end
+  end
+
+  // gains and the rotation on the narrow multiplier
+  logic [23:0]       g0_m;
+  logic signed [9:0] g0_e;
+  logic [23:0]       rho_m;
+  logic signed [9:0] rho_e;
+  logic [23:0]       tau_m;
+  logic signed [9:0] tau_e;
+  logic [23:0]       g1_m;
+  logic signed [9:0] g1_e;
+  logic [23:0]       rho_w_m;
+  logic signed [9:0] rho_w_e;
+  logic [23:0]       big_z_m;
+  logic signed [9:0] big_z_e;
+  logic [23:0]       small_w_m;
+  logic signed [9:0] small_w_e;
+
+  // rho is exactly one for a diagonal input
+  logic [23:0]       rho_next_m;
+  logic signed [9:0] rho_next_e;
+
+  assign rho_next_m = late_pair_zero ? ONE_MANTISSA : narrow_m;
+  assign rho_next_e = late_pair_zero ? ONE_EXPONENT : narrow_e;
+
+  // the column led by rho takes the gain of the larger diagonal
+  logic [23:0]       big_gain_m;
+  logic signed [9:0] big_gain_e;
+  logic [23:0]       small_gain_m;
+  logic signed [9:0] small_gain_e;
+  logic [23:0]       big_gain_next_m;
+  logic signed [9:0] big_gain_next_e;
+
+  assign big_gain_m = late_swap ? g1_m : g0_m;
+  assign big_gain_e = late_swap ? g1_e : g0_e;
+  assign small_gain_m = late_swap ? g0_m : g1_m;
+  assign small_gain_e = late_swap ? g0_e : g1_e;
+  assign big_gain_next_m = late_swap ? narrow_m : g0_m;
+  assign big_gain_next_e = late_swap ? narrow_e : g0_e;
+
+  logic [23:0]       narrow_a;
+  logic [23:0]       narrow_b;
+  logic signed [9:0] narrow_a_e;
+  logic signed [9:0] narrow_b_e;
+  logic signed [9:0] narrow_exponent;
+
+  always_comb begin
+    narrow_a = ({24{step[27]}} & scale_m)
+             | ({24{step[28]}} & g_m)
+             | ({24{step[29]}} & magnitude_m)
+             | ({24{step[31]}} & narrow_m)
+             | ({24{step[32]}} & rho_next_m)
+             | ({24{step[35]}} & big_gain_next_m)
+             | ({24{step[36]}} & big_gain_m)
+             | ({24{step[37] || step[38]}} & small_gain_m)
+             | ({24{step[40] || step[42]}} & narrow_m)
+             | ({24{step[41]}} & big_z_m)
+             | ({24{step[43]}} & small_w_m);
+    narrow_b = ({24{step[27] || step[28]}} & root_m)
+             | ({24{step[29] || step[36]}} & z_m)
+             | ({24{step[31]}} & ratio_m)
+             | ({24{step[32]}} & w_m)
+             | ({24{step[35]}} & rho_m)
+             | ({24{step[37]}} & tau_m)
+             | ({24{step[38]}} & rho_w_m)
+             | ({24{step[40] || step[42]}} & late_x_m)
+             | ({24{step[41] || step[43]}} & late_y_m);
+    narrow_a_e = ({10{step[27]}} & scale_e)
+               | ({10{step[28]}} & g_e)
+               | ({10{step[29]}} & magnitude_e)
+               | ({10{step[31] || step[40] || step[42]}} & narrow_e)
+               | ({10{step[32]}} & rho_next_e)
+               | ({10{step[35]}} & big_gain_next_e)
+               | ({10{step[36]}} & big_gain_e)
+               | ({10{step[37] || step[38]}} & small_gain_e)
+               | ({10{step[41]}} & big_z_e)
+               | ({10{step[43]}} & small_w_e);
+    narrow_b_e = ({10{step[27] || step[28]}} & root_e)
+               | ({10{step[29] || step[36]}} & z_e)
+               | ({10{step[31]}} & ratio_e)
+               | ({10{step[32]}} & w_e)
+               | ({10{step[35]}} & rho_e)
+               | ({10{step[37]}} & tau_e)
+               | ({10{step[38]}} & rho_w_e)
+               | ({10{step[40] || step[42]}} & late_x_e)
+               | ({10{step[41] || step[43]}} & late_y_e);
+    narrow_exponent = narrow_a_e + narrow_b_e - 10'(step[28]);
+  end
+
+  logic [47:0] narrow_product;
+
+  split_multiplier #(.WIDTH(24)) narrow_multiplier (
+    .clk     (clk),
+    .a       (narrow_a),
+    .b       (narrow_b),
+    .product (narrow_product)
+  );
+
+  logic signed [9:0] narrow_exponent_1;
+  logic signed [9:0] narrow_exponent_2;
+  logic signed [9:0] narrow_exponent_3;
+
+  always_ff @(posedge clk) begin
+    narrow_exponent_1 <= narrow_exponent;
+    narrow_exponent_2 <= narrow_exponent_1;
+    narrow_exponent_3 <= narrow_exponent_2;
+  end
+
+  float_round narrow_round (
+    .clk          (clk),
+    .product      (narrow_product),
+    .exponent     (narrow_exponent_3),
+    .mantissa_out (narrow_m),
+    .exponent_out (narrow_e)
+  );
+
+  // common exponent from the larger live gain, with g1 taken as it leaves the multiplier
+  logic first_greater;
+  logic take_first;
+  logic top_live;
+  logic signed [9:0] common_exponent;
+  logic live;
+
+  always_comb begin
+    if ((g0_m == 24'd0) || (narrow_m == 24'd0)) begin
+      first_greater = (g0_m != 24'd0);
+    end else begin
+      first_greater = (g0_e > narrow_e) || ((g0_e == narrow_e) && (g0_m > narrow_m));
+    end
+    take_first = late_zero1 || first_greater;
+    top_live = !late_zero0 && ((take_first ? g0_m : narrow_m) != 24'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[31]) begin
+      g0_m <= narrow_m;
+      g0_e <= narrow_e;
+    end
+    if (step[32]) begin
+      rho_m <= rho_next_m;
+      rho_e <= rho_next_e;
+    end
+    if (step[33]) begin
+      tau_m <= narrow_m;
+      tau_e <= narrow_e;
+    end
+    if (step[35]) begin
+      g1_m <= narrow_m;
+      g1_e <= narrow_e;
+      live <= top_live;
+      common_exponent <= top_live ? (take_first ? g0_e : narrow_e) + 10'sd9 : 10'sd0;
+    end
+    if (step[36]) begin
+      rho_w_m <= narrow_m;
+      rho_w_e <= narrow_e;
+    end
+    if (step[40]) begin
+      big_z_m <= narrow_m;
+      big_z_e <= narrow_e;
+    end
+    if (step[42]) begin
+      small_w_m <= narrow_m;
+      small_w_e <= narrow_e;
+    end
+  end
+
+  // output parts: column 0 carries +c* in its second row, column 1 carries -c*
+  logic               big_column_zero;
+  logic               small_column_zero;
+  logic [23:0]        part_m;
+  logic signed [9:0]  part_e;
+  logic               part_negative;
+  logic               part_zero;
+  logic [2:0]         part_place;  // row, column, imaginary
+  logic               part_start;
+
+  assign big_column_zero = late_swap ? (late_zero1 || !live) : !live;
+  assign small_column_zero = late_swap ? !live : (late_zero1 || !live);
+
+  always_comb begin
+    part_m = (late_pair_zero && step[46]) ? small_gain_m : narrow_m;
+    part_e = (late_pair_zero && step[46]) ? small_gain_e : narrow_e;
+    part_negative = (step[44] && (late_x_negative != late_swap))
+                  | (step[45] && (late_y_negative == late_swap))
+                  | (step[46] && (late_x_negative == late_swap) && !late_pair_zero)
+                  | (step[47] && (late_y_negative != late_swap) && !late_pair_zero);
+    part_zero = ((step[39] || step[44] || step[45]) && big_column_zero)
+              | ((step[41] || step[46]) && small_column_zero)
+              | (step[47] && (small_column_zero || late_pair_zero));
+    part_place = ({3{step[39]}} & {1'b0, late_swap, 1'b0})
+               | ({3{step[41]}} & {1'b0, !late_swap, 1'b0})
+               | ({3{step[44]}} & {1'b1, late_swap, 1'b0})
+               | ({3{step[45]}} & {1'b1, late_swap, 1'b1})
+               | ({3{step[46]}} & {1'b1, !late_swap, 1'b0})
+               | ({3{step[47]}} & {1'b1, !late_swap, 1'b1});
+    part_start = step[39] || step[41] || step[44] || step[45] || step[46] || step[47];
+  end
+
+  logic signed [15:0] part;
+
+  part_convert converter (
+    .clk             (clk),
+    .mantissa        (part_m),
+    .exponent        (part_e),
+    .negative        (part_negative),
+    .force_zero      (part_zero),
+    .common_exponent (common_exponent),
+    .part            (part)
+  );
+
+  logic [2:0] place_1;
+  logic [2:0] place_2;
+  logic       write_1;
+  logic       write_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_1 <= 1'b0;
+      write_2 <= 1'b0;
+    end else begin
+      write_1 <= part_start;
+      write_2 <= write_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_1 <= part_place;
+    place_2 <= place_1;
+  end
+
+  logic [1:0][15:0] top_re;
+  logic [1:0][15:0] bottom_re;
+  logic [1:0][15:0] bottom_im;
+
+  always_ff @(posedge clk) begin
+    if (write_2) begin
+      case (place_2)
+        3'b000: top_re[0] <= part;
+        3'b010: top_re[1] <= part;
+        3'b100: bottom_re[0] <= part;
+        3'b101: bottom_im[0] <= part;
+        3'b110: bottom_re[1] <= part;
+        3'b111: bottom_im[1] <= part;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // exponent and flags wait until the previous user has left the outputs
+  always_ff @(posedge clk) begin
+    if (step[36]) begin
+      exponent <= common_exponent[7:0];
+      zero <= {late_zero1 || late_zero0, late_zero0};
+    end
+  end
+
+  always_comb begin
+    for (int column = 0; column < 2; column++) begin
+      m[0][column].re = top_re[column];
+      m[0][column].im = 16'sd0;
+      m[1][column].re = bottom_re[column];
+      m[1][column].im = bottom_im[column];
+    end
+  end
+
+endmodule
