@@ -1,0 +1,188 @@
+Verification
+============
+
+The top-level testbench ``precoder_tb`` (``tb/precoder_tb.sv``) drives the block through its ports
+alone and checks every output beat bit for bit against the vectors of the Python model. It was
+written from the interface specification (Interface) and does not look inside ``dut``. Each run
+replays one case from ``tests/cases/NAME/``, which ``model/gen_cases.py`` generates in the format of
+the section on vector files below. The macro models in ``tb/macros/`` stand for the kit's memories
+in every run, and one of them can hold a planted stuck-at bit.
+
+Testbench
+---------
+
+Every input of the block changes at the falling edge of ``core_clk``, and every output is sampled at
+the rising edge, so the checks do not depend on the order in which the simulator runs processes.
+The input beats of ``in.hex`` are offered in order, and a line ``IDLE N`` holds ``s_axis_tvalid`` low
+for N cycles before the next beat. An offered beat stays unchanged until it transfers. Each beat that
+transfers on the output is compared with the next line of ``out.hex`` in ``m_axis_tuser``,
+``m_axis_tlast`` and ``m_axis_tdata``.
+
+The testbench classifies every accepted input packet by the rules of the section on dropped packets
+in the interface specification. It expects one ``frame_error`` pulse within 4 cycles of the last
+beat of every packet that must be dropped, and fails on a pulse that no dropped packet explains. At
+the end of a run its count of dropped packets must equal ``frame_errors`` in ``meta.txt``, its count
+of accepted channel packets must equal ``matrices``, each drop must fall on the input beat that
+``frame_error_beats`` gives, and every expected output beat must have arrived. After the last beat it waits 300 cycles, and any further beat fails the run.
+
+The following checks apply in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Output stability
+     - While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, ``m_axis_tvalid`` stays high and
+       ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` do not change
+   * - Output exponent
+     - ``m_axis_tuser`` is the same on every beat of a packet
+   * - Whole packets
+     - ``s_axis_tready`` stays high from the first beat of an input packet to its last. Without output
+       backpressure the 512 beats of an output packet transfer in consecutive cycles
+   * - Reset
+     - From the fifth rising edge at which ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid``
+       are low. From the sixth, ``frame_error``, ``mbist_done`` and ``mbist_fail`` are low
+   * - First access
+     - A beat is offered from the first cycle after ``rst_n`` rises and must transfer within 8 cycles
+   * - Known outputs
+     - Once the reset has acted, ``s_axis_tready``, ``frame_error``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``mbist_done``, ``mbist_fail`` and ``scan_out`` are never unknown, nor are
+       ``m_axis_tdata`` and ``m_axis_tuser`` while ``m_axis_tvalid`` is high
+   * - MBIST mode
+     - With ``mbist_mode`` high and ``rst_n`` high, ``s_axis_tready``, ``m_axis_tvalid`` and
+       ``frame_error`` are low. ``mbist_done`` is low unless ``mbist_start`` has risen since the reset
+   * - Watchdog
+     - A run that has not finished after 30,000 cycles plus two matrix periods for each matrix of its
+       case fails, as does an MBIST session that has not finished after 20,000 cycles
+
+The reset limits follow from the interface specification. ``rst_n`` acts within 4 cycles, and
+``s_axis_tready`` and ``m_axis_tvalid`` go low one cycle before the rest of the block, so the two
+handshake outputs must be low at the fifth edge and the other outputs at the sixth. The known-output
+check only acts in the four-state simulator, because Verilator has no unknown values.
+
+Runs
+----
+
+Each run is one entry of the testbench's plusargs in ``design.json``. The sign-off command adds
+``+period_ns`` last, and the testbench uses it as the clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Stimulus
+     - Checks and figures
+   * - ``workload``
+     - A configuration and a sustained run of matrices, offered back to back, with ``m_axis_tready``
+       always high. Its activity gives the power figure
+     - Every beat. ``FIGURE matrix_cycles N`` is the largest number of cycles between the starts of
+       successive output packets after the first, and must not exceed 600 + 35,200 / L.
+       ``FIGURE lanes L`` repeats the lane count given as ``+lanes``
+   * - ``config_change``
+     - Configurations with a non-adjacent and a scrambled user-to-stream map, each sent while earlier
+       matrices are still buffered or computed
+     - Every beat, and the same throughput limit as ``workload``
+   * - ``backpressure``
+     - The six matrices of ``workload`` with random gaps in ``s_axis_tvalid`` (30% of the cycles),
+       random ``m_axis_tready`` (low in 40% of the cycles), and one stall of 6,000 cycles at output
+       beat 100, which fills the beam and channel banks and stops the input
+     - Every beat under backpressure on both streams
+   * - ``malformed``
+     - Short and long channel packets, a refused map, and configuration packets of the wrong length
+     - Every ``frame_error`` pulse against its dropped packet, and the matrices that follow
+   * - ``first_after_reset``
+     - A channel packet as the first transfer after reset, then a configuration and a matrix
+     - The first packet is dropped with ``frame_error``, and the matrix that follows is correct
+   * - ``reset_midtraffic``
+     - Input held in the middle of the second channel packet until 200 beats of the first output
+       packet have left, then ``rst_n`` asserted with the next beat offered. After release a
+       configuration beat is offered in the first cycle, and the whole case is sent again
+     - Both packets are in flight when the reset acts, the offered beat is not taken, the output
+       packet ends without ``m_axis_tlast``, the first beat after release transfers within 8 cycles,
+       and every beat of the case after release is correct
+   * - ``extremes``
+     - An all-zero channel, a user with a zero channel column, an identity channel at full output
+       scale, and a map that names a stream twice
+     - Every beat, and the refused map's ``frame_error``
+   * - ``lambda_scale``
+     - Matrices of equal mantissas with different block exponents under one diagonal loading
+     - Every beat
+   * - ``mbist``
+     - ``mbist_mode`` set while ``rst_n`` is low, the reset released and ``mbist_start`` raised. After
+       ``mbist_done`` a second rising edge of ``mbist_start`` is given. Then a reset with
+       ``mbist_mode`` low and the first matrix of ``workload``
+     - ``FIGURE mbist_cycles N`` from the start to ``mbist_done``, at most 20,000. One line for each of
+       the 36 macros with its result, and all must pass. ``mbist_done`` and ``mbist_fail`` hold until
+       the reset, and the matrix after it is correct
+   * - ``mbist_fault``
+     - As ``mbist``, with one bit of one word of one macro stuck, chosen by ``+fault_macro``
+     - Exactly that macro's ``mbist_fail`` bit is set, and the matrix after the reset is correct
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Plusarg
+     - Default
+     - Use
+   * - ``+test=NAME``
+     - ``workload``
+     - Selects the run
+   * - ``+case=NAME``
+     - the run's name
+     - Case folder under ``tests/cases/``. ``backpressure``, ``mbist`` and ``mbist_fault`` use
+       ``workload``
+   * - ``+period_ns=T``
+     - 0.6897
+     - Clock period in nanoseconds
+   * - ``+lanes=L``
+     - 8
+     - Lane count of the build, for the throughput limit and ``FIGURE lanes``
+   * - ``+seed=N``
+     - 1
+     - Seed of the testbench's own random generator (``backpressure``)
+   * - ``+stall_cycles=N``
+     - 6,000
+     - Length of the output stall in ``backpressure``
+   * - ``+watchdog_cycles=N``
+     - from the case
+     - Cycle limit of the run
+   * - ``+fault_macro=N``
+     - 13
+     - ``mbist_fail`` bit of the macro that holds the planted fault (13 is factor bank 0, slice 5)
+   * - ``+fault_instance=NAME``
+     - from ``+fault_macro``
+     - Instance name that the macro models match against their own path
+   * - ``+fault_word=N``, ``+fault_bit=N``, ``+fault_value=V``
+     - 5, 9, 1
+     - Word, bit and stuck value of the planted fault
+
+The testbench draws its random numbers from its own generator, so a seed gives the same run in
+every simulator.
+
+Vector files
+------------
+
+A case folder holds three files. ``in.hex`` has one input beat a line, ``TUSER TLAST TDATA`` as 2, 1
+and 16 hexadecimal digits, and a line ``IDLE N`` inserts N idle cycles before the next beat.
+``out.hex`` has one expected output beat a line in the same format. ``meta.txt`` has ``key value``
+lines, of which the testbench reads ``matrices``, ``frame_errors`` and ``frame_error_beats``, and for ``reset_midtraffic``
+optionally ``reset_in_beat`` (the input line at which the input is held, default 714) and
+``reset_out_beat`` (the output beat after which the reset is asserted, default 200). The case for
+``reset_midtraffic`` must begin with a configuration and at least two channel packets, and the
+throughput runs need at least three matrices.
+
+Running
+-------
+
+``signoff run signoff/precoder.toml --only design,bench`` builds the testbench with Verilator
+(``--binary --timing``) and runs every entry from the project's root. The same runs go through the
+four-state simulator, whose command lines are in ``tools/``. A run passes when its last line is
+``BENCH PASS``. A failing check prints ``BENCH FAIL`` with the cycle, the run stops after 20
+failures, and it ends with ``$fatal``.

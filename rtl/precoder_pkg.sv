@@ -1,0 +1,142 @@
+package precoder_pkg;
+
+  // lane count: 8 planned, 4 accepted
+  localparam int LANES = 8;
+
+  localparam int SLICES = 8;
+  localparam int SLICES_PER_LANE = SLICES / LANES;
+  localparam int STREAMS = 16;
+  localparam int USERS = 8;
+
+  // number formats
+  localparam int SAMPLE = 16;
+  localparam int GRAM_PART = 23;
+  localparam int MAC_OPERAND = 24;
+  localparam int MAC_PRODUCT = 2 * MAC_OPERAND + 1;
+  localparam int ACC_PART = 44;
+
+  // cycles from the diagonal read at the macro to the last scaled write
+  localparam int FACTOR_LOOP = 12;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_GRAM,
+    PHASE_CHOLESKY,
+    PHASE_FORWARD,
+    PHASE_BACK,
+    PHASE_USER_GRAM,
+    PHASE_BEAM
+  } phase_t;
+
+  typedef struct packed {
+    logic signed [GRAM_PART-1:0] im;
+    logic signed [GRAM_PART-1:0] re;
+  } entry_t;
+
+  typedef struct packed {
+    logic signed [SAMPLE-1:0] im;
+    logic signed [SAMPLE-1:0] re;
+  } sample_t;
+
+  typedef struct packed {
+    logic [15:0] mant;
+    logic [3:0]  shift;
+  } rsqrt_t;
+
+  // configuration captured with a matrix
+  typedef struct packed {
+    logic [7:0][3:0] first_stream;
+    logic [7:0][3:0] second_stream;
+    logic [15:0]     lambda_mant;
+    logic [7:0]      lambda_exp;
+    logic [15:0]     scale;
+  } config_t;
+
+  typedef enum logic [2:0] {
+    WORK_PREFETCH,
+    WORK_BLOCK,
+    WORK_NORMALIZE,
+    WORK_USER_GRAM,
+    WORK_BEAM
+  } work_t;
+
+  // fields of a workspace operation that the lanes use when its read data arrive
+  typedef struct packed {
+    logic        valid;
+    work_t       kind;
+    logic [3:0]  index;
+    logic        mac;
+    logic        operand_half;
+    logic        own_half;
+    logic        back;
+    logic        first;
+    logic        last;
+    logic [1:0]  step;
+    logic        hold_read;
+    sample_t     coef;
+  } mac_cmd_t;
+
+  // fields used when the product is rounded to its accumulator
+  typedef struct packed {
+    logic [5:0]  shift;
+    logic [4:0]  own_left;
+    logic [5:0]  own_right;
+  } term_cmd_t;
+
+  // fields used when a beam sample is formatted
+  typedef struct packed {
+    logic [5:0]  out_right;
+    logic [4:0]  out_left;
+    logic [2:0]  user;
+  } format_cmd_t;
+
+  // command to every lane, one a cycle; the last three parts belong to earlier operations
+  typedef struct packed {
+    logic        gram;
+    logic [4:0]  pass;
+    logic [5:0]  antenna;
+    logic        half;
+    logic        gram_store;
+
+    logic        chol_read;
+    logic        chol_slot;
+    logic        chol_update;
+    logic [1:0]  chol_step;
+    logic [3:0]  column;
+    logic [3:0]  row;
+    logic        present;
+    logic [3:0]  present_row;
+    logic        fread;
+
+    logic        work;
+    work_t       kind;
+    logic [3:0]  index;
+    logic [2:0]  pair;
+    logic        read;
+    logic [2:0]  write_pair;
+    logic        own_half;
+    logic        hold_write;
+    logic [5:0]  norm_shift;
+    logic [15:0] mant;
+
+    mac_cmd_t    mac;
+    term_cmd_t   term;
+    format_cmd_t format;
+  } lane_cmd_t;
+
+  // cycles from an operation to the use of its late fields
+  localparam int MAC_DELAY = 3;
+  localparam int TERM_DELAY = 7;
+  localparam int FORMAT_DELAY = 9;
+
+  // slice of factor row i (rows s and 15-s share slice s)
+  function automatic int row_slice(input int row);
+    return (row < 8) ? row : 15 - row;
+  endfunction
+
+  // word of entry (i, j) inside its slice's factor macro
+  function automatic int entry_word(input int row, input int col);
+    return (row < 8) ? col : 16 - row + col;
+  endfunction
+
+endpackage

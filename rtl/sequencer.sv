@@ -1,0 +1,773 @@
+module sequencer
+  import precoder_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic [1:0]              channel_full,
+  input  logic [13:0]             channel_exponent,
+  input  config_t [1:0]           channel_config,
+  output logic [1:0]              channel_release,
+  output logic [1:0]              channel_read_enable,
+  output logic [6:0]              channel_read_address,
+  input  logic [7:0][63:0]        channel_rdata,
+
+  output lane_cmd_t               cmd,
+  output logic [255:0]            channel_half,
+  output entry_t                  l_value,
+  output logic                    r_valid,
+  output rsqrt_t                  r_value,
+  output logic [4:0]              gram_shift,
+  output logic [47:0]             gram_loading,
+  output logic                    factor_bank,
+  output logic                    lanes_active,
+  input  entry_t [LANES-1:0]      spine_data,
+  input  logic [48:0]             magnitude_bits,
+
+  output logic                    rsqrt_valid,
+  output logic signed [23:0]      rsqrt_data,
+  input  logic                    rsqrt_out_valid,
+  input  logic [15:0]             rsqrt_mant,
+  input  logic [3:0]              rsqrt_k,
+
+  output logic [5:0]              lag_first,
+  output logic [5:0]              lag_second,
+  input  logic                    svd_in_valid,
+  input  logic [3:0]              svd_in_normal,
+  output logic [15:0]             scale,
+  input  logic                    svd_valid,
+  input  sample_t [1:0][1:0]      svd_m,
+  input  logic signed [7:0]       svd_exponent,
+  input  logic [1:0]              svd_zero,
+
+  output logic                    beam_bank,
+  output logic [1:0]              beam_full,
+  output logic [15:0]             beam_exponent,
+  input  logic [1:0]              beam_release
+);
+
+  localparam int S = SLICES_PER_LANE;
+  localparam int OPS = 8 * S;
+  localparam int PASSES = S + (15 * S + 1) / 2;
+  localparam int STEPS = 2 * S;
+  localparam int STEP_BITS = (S == 2) ? 2 : 1;
+  localparam int FORWARD_GAP = (OPS >= 9) ? 0 : 9 - OPS;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    GRAM,
+    GRAM_DRAIN,
+    CHOL,
+    FORWARD_PREFETCH,
+    FORWARD_BLOCK,
+    FORWARD_GAP_WAIT,
+    FORWARD_NORMALIZE,
+    BACK_PREFETCH,
+    BACK_BLOCK,
+    BACK_WAIT,
+    BACK_NORMALIZE,
+    USER_GRAM,
+    SVD_WAIT,
+    BEAM_WAIT,
+    BEAM,
+    BEAM_DRAIN
+  } state_t;
+
+  function automatic logic [2:0] owner_lane(input logic [3:0] row);
+    logic [3:0] slice;
+    slice = (row < 4'd8) ? row : 4'd15 - row;
+    return 3'(int'(slice) % LANES);
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [48:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int position = 0; position < 49; position++) begin
+      if (value[position]) begin
+        length = 6'(position + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [5:0] clamp_shift(input logic signed [11:0] value);
+    if (value < 12'sd0) begin
+      return 6'd0;
+    end
+    if (value > 12'sd63) begin
+      return 6'd63;
+    end
+    return value[5:0];
+  endfunction
+
+  state_t state;
+
+  // matrix context
+  logic                 channel_bank;
+  config_t              matrix_config;
+  logic signed [6:0]    matrix_exponent;
+  logic signed [7:0]    output_exponent;
+
+  // counters
+  logic [4:0]           pass;
+  logic [6:0]           word;
+  logic [3:0]           column;
+  logic [6:0]           tick;
+  logic [3:0]           row;
+  logic [3:0]           block;
+  logic [3:0]           index;
+  logic [1:0]           step;
+  logic [2:0]           user;
+  logic [4:0]           wait_count;
+
+  // results kept for the solves, the user gram and the beams
+  rsqrt_t               r_file [STREAMS];
+  logic signed [9:0]    f_file [STREAMS];
+  logic signed [11:0]   accumulator_scale;
+  logic signed [11:0]   largest_exponent;
+  logic [5:0]           row_shift;
+  sample_t [1:0][1:0]   m_table [USERS];
+  logic signed [7:0]    m_exponent [USERS];
+  logic [1:0]           m_zero [USERS];
+  logic [3:0]           normal [USERS];
+  logic [3:0]           svd_in_count;
+  logic [3:0]           svd_out_count;
+  logic [2:0]           reduce_user;
+
+  lane_cmd_t            next_cmd;
+  lane_cmd_t            cmd_gram;
+  logic                 column_last;
+  logic [6:0]           column_length;
+
+  // loading aligned to the matrix exponent
+  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [7:0] exponent,
+                                                input logic signed [6:0] block_exponent);
+    logic signed [9:0] shift;
+    logic [63:0]       wide;
+    shift = 10'(exponent) - 10'(block_exponent) - 10'(block_exponent);
+    if (shift >= 10'sd0) begin
+      if (shift > 10'sd47) begin
+        return (mant == 16'd0) ? 48'd0 : 48'hFFFF_FFFF_FFFF >> 1;
+      end
+      wide = 64'(mant) << shift;
+      return (wide > 64'h7FFF_FFFF_FFFF) ? 48'h7FFF_FFFF_FFFF : wide[47:0];
+    end
+    if (shift < -10'sd17) begin
+      return '0;
+    end
+    wide = (64'(mant) + (64'd1 << (-shift - 10'sd1))) >> (-shift);
+    return wide[47:0];
+  endfunction
+
+  function automatic logic signed [7:0] scale_exponent(input logic [15:0] value);
+    logic [15:0] below;
+    below = (value < 16'd2) ? 16'd0 : value - 16'd1;
+    return 8'(bit_length(49'(below))) - 8'sd15;
+  endfunction
+
+  // cholesky column schedule
+  always_comb begin
+    column_length = (column == 4'd15) ? 7'd11 : 7'(19 + STEPS * (15 - int'(column)));
+    column_last = tick == column_length - 7'd1;
+  end
+
+  // per-block shifts of the back solve
+  logic [5:0] block_shift;
+  logic [4:0] own_left;
+  logic [5:0] own_right;
+
+  always_comb begin
+    block_shift = clamp_shift(accumulator_scale - 12'(f_file[block]) + 12'sd11);
+    if (state == FORWARD_BLOCK) begin
+      own_left = 5'd25 - 5'(gram_shift[4:1]);
+      own_right = 6'd0;
+    end else if (accumulator_scale <= -12'sd14) begin
+      own_left = 5'(-12'sd14 - accumulator_scale);
+      own_right = 6'd0;
+    end else begin
+      own_left = 5'd0;
+      own_right = clamp_shift(accumulator_scale + 12'sd14);
+    end
+  end
+
+  // user streams and lags
+  logic [3:0]         stream_p;
+  logic [3:0]         stream_q;
+  logic signed [9:0]  top_exponent;
+  logic [5:0]         lag_p;
+  logic [5:0]         lag_q;
+
+  always_comb begin
+    stream_p = matrix_config.first_stream[user];
+    stream_q = matrix_config.second_stream[user];
+    top_exponent = (f_file[stream_p] > f_file[stream_q]) ? f_file[stream_p] : f_file[stream_q];
+    lag_p = clamp_shift(12'(top_exponent) - 12'(f_file[stream_p]));
+    lag_q = clamp_shift(12'(top_exponent) - 12'(f_file[stream_q]));
+  end
+
+  // beam output shift of the current user
+  logic signed [11:0] beam_count;
+  logic [5:0]         beam_right;
+  logic [4:0]         beam_left;
+
+  always_comb begin
+    beam_count = 12'(normal[user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[user]);
+    if (beam_count >= 12'sd0) begin
+      beam_right = clamp_shift(beam_count);
+      beam_left = 5'd0;
+    end else begin
+      beam_right = 6'd0;
+      beam_left = (beam_count < -12'sd20) ? 5'd20 : 5'(-beam_count);
+    end
+  end
+
+  // command of the next cycle
+  logic [6:0] present_offset;
+  logic [6:0] update_offset;
+  logic [6:0] present_k;
+  logic [6:0] update_k;
+  logic block_single;
+  logic solve_back;
+  logic zero_column;
+
+  always_comb begin
+    present_offset = tick - 7'd12;
+    update_offset = tick - 7'd14;
+    present_k = 7'(column) + 7'd1 + (present_offset >> STEP_BITS);
+    update_k = 7'(column) + 7'd1 + (update_offset >> STEP_BITS);
+    solve_back = state == BACK_BLOCK || state == BACK_NORMALIZE;
+    block_single = solve_back ? (row == 4'd15) : (row == 4'd0);
+    zero_column = m_zero[user][step[1]];
+    next_cmd = '0;
+    unique case (state)
+      CHOL: begin
+        next_cmd.column = column;
+        if (tick == 7'd0) begin
+          next_cmd.chol_read = 1'b1;
+          next_cmd.chol_slot = column >= 4'd8;
+        end
+        if (tick == 7'd1) begin
+          next_cmd.chol_read = 1'b1;
+          next_cmd.chol_slot = column < 4'd8;
+        end
+        if (column != 4'd15 && tick >= 7'd12 && present_offset[STEP_BITS-1:0] == '0 && present_k <= 7'd15) begin
+          next_cmd.present = 1'b1;
+          next_cmd.present_row = 4'(present_k);
+        end
+        if (column != 4'd15 && tick >= 7'd14 && update_k <= 7'd15) begin
+          next_cmd.chol_update = 1'b1;
+          next_cmd.row = 4'(update_k);
+          next_cmd.chol_step = 2'(update_offset[STEP_BITS-1:0]);
+        end
+      end
+      FORWARD_PREFETCH, BACK_PREFETCH: begin
+        next_cmd.work = 1'b1;
+        next_cmd.kind = WORK_PREFETCH;
+        next_cmd.index = index;
+        next_cmd.read = 1'b1;
+        next_cmd.hold_read = 1'b1;
+        next_cmd.pair = (state == FORWARD_PREFETCH) ? 3'd0 : 3'd7;
+      end
+      FORWARD_BLOCK, BACK_BLOCK: begin
+        next_cmd.work = 1'b1;
+        next_cmd.kind = WORK_BLOCK;
+        next_cmd.index = index;
+        next_cmd.read = !block_single;
+        next_cmd.mac = !block_single;
+        next_cmd.back = solve_back;
+        next_cmd.pair = block[3:1];
+        next_cmd.operand_half = block[0];
+        next_cmd.own_half = row[0];
+        next_cmd.first = solve_back ? (block == 4'd15 || block_single) : (block == 4'd0);
+        next_cmd.last = solve_back ? (block == row + 4'd1 || block_single) : (block == row - 4'd1 || block_single);
+        next_cmd.shift = solve_back ? block_shift : 6'd0;
+        next_cmd.own_left = own_left;
+        next_cmd.own_right = own_right;
+        if (int'(index) == OPS - 2 && !next_cmd.last) begin
+          next_cmd.fread = 1'b1;
+          next_cmd.row = solve_back ? block - 4'd1 : row;
+          next_cmd.column = solve_back ? row : block + 4'd1;
+        end
+      end
+      FORWARD_NORMALIZE, BACK_NORMALIZE: begin
+        next_cmd.work = 1'b1;
+        next_cmd.kind = WORK_NORMALIZE;
+        next_cmd.index = index;
+        next_cmd.write_pair = row[3:1];
+        next_cmd.own_half = row[0];
+        next_cmd.norm_shift = solve_back ? row_shift : 6'(r_file[row].shift) + 6'd4;
+        next_cmd.mant = r_file[row].mant;
+        if (solve_back) begin
+          next_cmd.hold_write = row[0];
+          next_cmd.hold_read = !row[0] && row != 4'd0;
+          next_cmd.pair = 3'((row - 4'd1) >> 1);
+        end else begin
+          next_cmd.hold_write = !row[0] && row != 4'd15;
+          next_cmd.hold_read = row[0] && row != 4'd15;
+          next_cmd.pair = 3'((row + 4'd1) >> 1);
+        end
+        next_cmd.read = next_cmd.hold_read;
+        if (int'(index) == OPS - 2 && (solve_back ? row != 4'd0 : row != 4'd15)) begin
+          next_cmd.fread = 1'b1;
+          next_cmd.row = solve_back ? 4'd15 : row + 4'd1;
+          next_cmd.column = solve_back ? row - 4'd1 : 4'd0;
+        end
+      end
+      USER_GRAM: begin
+        next_cmd.work = 1'b1;
+        next_cmd.kind = WORK_USER_GRAM;
+        next_cmd.index = index;
+        next_cmd.step = step;
+        next_cmd.user = user;
+        next_cmd.read = step != 2'd2;
+        next_cmd.pair = (step == 2'd0) ? stream_p[3:1] : stream_q[3:1];
+        next_cmd.operand_half = (step == 2'd0) ? stream_p[0] : stream_q[0];
+        next_cmd.first = index == 4'd0;
+        next_cmd.last = int'(index) == OPS - 1;
+      end
+      BEAM: begin
+        next_cmd.work = 1'b1;
+        next_cmd.kind = WORK_BEAM;
+        next_cmd.index = index;
+        next_cmd.step = step;
+        next_cmd.user = user;
+        next_cmd.read = !step[1];
+        next_cmd.pair = step[0] ? stream_q[3:1] : stream_p[3:1];
+        next_cmd.operand_half = step[0] ? stream_q[0] : stream_p[0];
+        next_cmd.shift = step[0] ? lag_q : lag_p;
+        next_cmd.coef = zero_column ? '0 : m_table[user][step[0]][step[1]];
+        next_cmd.out_right = beam_right;
+        next_cmd.out_left = beam_left;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd <= '0;
+    end else begin
+      cmd <= next_cmd | cmd_gram;
+    end
+  end
+
+  // phase control
+  logic gram_reads_done;
+  logic diagonal_timer_run;
+  logic [4:0] diagonal_timer;
+  logic gram_store_next;
+  logic [1:0] beam_done;
+
+  assign gram_reads_done = state == GRAM && int'(pass) == PASSES - 1 && word == 7'd127;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      channel_bank <= 1'b0;
+      factor_bank <= 1'b0;
+      beam_bank <= 1'b0;
+      pass <= '0;
+      word <= '0;
+      column <= '0;
+      tick <= '0;
+      row <= '0;
+      block <= '0;
+      index <= '0;
+      step <= '0;
+      user <= '0;
+      wait_count <= '0;
+      lanes_active <= 1'b0;
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (channel_full[channel_bank]) begin
+            state <= GRAM;
+            pass <= '0;
+            word <= '0;
+            lanes_active <= 1'b1;
+          end
+        end
+        GRAM: begin
+          word <= word + 7'd1;
+          if (word == 7'd127) begin
+            pass <= pass + 5'd1;
+          end
+          if (gram_reads_done) begin
+            state <= GRAM_DRAIN;
+            wait_count <= '0;
+          end
+        end
+        GRAM_DRAIN: begin
+          wait_count <= wait_count + 5'd1;
+          if (wait_count == 5'd15) begin
+            state <= CHOL;
+            column <= '0;
+            tick <= '0;
+          end
+        end
+        CHOL: begin
+          tick <= tick + 7'd1;
+          if (column_last) begin
+            tick <= '0;
+            column <= column + 4'd1;
+            if (column == 4'd15) begin
+              state <= FORWARD_PREFETCH;
+              index <= '0;
+              row <= '0;
+            end
+          end
+        end
+        FORWARD_PREFETCH, BACK_PREFETCH: begin
+          index <= index + 4'd1;
+          if (int'(index) == OPS - 1) begin
+            index <= '0;
+            state <= (state == FORWARD_PREFETCH) ? FORWARD_BLOCK : BACK_BLOCK;
+            block <= (state == FORWARD_PREFETCH) ? 4'd0 : 4'd15;
+          end
+        end
+        FORWARD_BLOCK: begin
+          index <= index + 4'd1;
+          if (int'(index) == OPS - 1) begin
+            index <= '0;
+            block <= block + 4'd1;
+            if (row == 4'd0 || block == row - 4'd1) begin
+              state <= (FORWARD_GAP == 0) ? FORWARD_NORMALIZE : FORWARD_GAP_WAIT;
+              wait_count <= '0;
+            end
+          end
+        end
+        FORWARD_GAP_WAIT: begin
+          wait_count <= wait_count + 5'd1;
+          if (int'(wait_count) == FORWARD_GAP - 1) begin
+            state <= FORWARD_NORMALIZE;
+          end
+        end
+        FORWARD_NORMALIZE: begin
+          index <= index + 4'd1;
+          if (int'(index) == OPS - 1) begin
+            index <= '0;
+            block <= '0;
+            if (row == 4'd15) begin
+              state <= BACK_PREFETCH;
+            end else begin
+              row <= row + 4'd1;
+              state <= FORWARD_BLOCK;
+            end
+          end
+        end
+        BACK_BLOCK: begin
+          index <= index + 4'd1;
+          if (int'(index) == OPS - 1) begin
+            index <= '0;
+            block <= block - 4'd1;
+            if (row == 4'd15 || block == row + 4'd1) begin
+              state <= BACK_WAIT;
+              wait_count <= '0;
+            end
+          end
+        end
+        BACK_WAIT: begin
+          wait_count <= wait_count + 5'd1;
+          if (wait_count == 5'd12) begin
+            state <= BACK_NORMALIZE;
+          end
+        end
+        BACK_NORMALIZE: begin
+          index <= index + 4'd1;
+          if (int'(index) == OPS - 1) begin
+            index <= '0;
+            block <= 4'd15;
+            if (row == 4'd0) begin
+              state <= USER_GRAM;
+              user <= '0;
+              step <= '0;
+            end else begin
+              row <= row - 4'd1;
+              state <= BACK_BLOCK;
+            end
+          end
+        end
+        USER_GRAM: begin
+          step <= step + 2'd1;
+          if (step == 2'd2) begin
+            step <= '0;
+            index <= index + 4'd1;
+            if (int'(index) == OPS - 1) begin
+              index <= '0;
+              user <= user + 3'd1;
+              if (user == 3'd7) begin
+                state <= SVD_WAIT;
+              end
+            end
+          end
+        end
+        SVD_WAIT: begin
+          if (svd_out_count == 4'd8) begin
+            state <= BEAM_WAIT;
+          end
+        end
+        BEAM_WAIT: begin
+          if (!beam_full[beam_bank]) begin
+            state <= BEAM;
+            index <= '0;
+            user <= '0;
+            step <= '0;
+          end
+        end
+        BEAM: begin
+          step <= step + 2'd1;
+          if (step == 2'd3) begin
+            user <= user + 3'd1;
+            if (user == 3'd7) begin
+              index <= index + 4'd1;
+              if (int'(index) == OPS - 1) begin
+                state <= BEAM_DRAIN;
+                wait_count <= '0;
+              end
+            end
+          end
+        end
+        BEAM_DRAIN: begin
+          wait_count <= wait_count + 5'd1;
+          if (wait_count == 5'd23) begin
+            state <= IDLE;
+            channel_bank <= !channel_bank;
+            factor_bank <= !factor_bank;
+            beam_bank <= !beam_bank;
+            lanes_active <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // matrix context, captured as the gram starts
+  always_ff @(posedge clk) begin
+    if (state == IDLE && channel_full[channel_bank]) begin
+      matrix_config <= channel_config[channel_bank];
+      matrix_exponent <= channel_exponent[7 * channel_bank +: 7];
+    end
+    output_exponent <= scale_exponent(matrix_config.scale);
+    gram_loading <= align_loading(matrix_config.lambda_mant, matrix_config.lambda_exp, matrix_exponent);
+  end
+
+  assign scale = matrix_config.scale;
+
+  // channel reads and the H broadcast
+  logic [4:0]       read_pass;
+  logic [1:0]       read_valid_delay;
+  logic [1:0][4:0]  read_pass_delay;
+  logic [1:0][6:0]  read_word_delay;
+  logic             read_bank_1;
+  logic             read_bank_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      channel_read_enable <= '0;
+      channel_release <= '0;
+      read_valid_delay <= '0;
+    end else begin
+      channel_read_enable <= '0;
+      channel_release <= '0;
+      if (state == GRAM) begin
+        channel_read_enable[channel_bank] <= 1'b1;
+      end
+      if (gram_reads_done) begin
+        channel_release[channel_bank] <= 1'b1;
+      end
+      read_valid_delay <= {read_valid_delay[0], |channel_read_enable};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_read_address <= word;
+    read_pass <= pass;
+    read_pass_delay <= {read_pass_delay[0], read_pass};
+    read_word_delay <= {read_word_delay[0], channel_read_address};
+    read_bank_1 <= channel_bank;
+    read_bank_2 <= read_bank_1;
+    channel_half <= read_bank_2 ? {channel_rdata[7], channel_rdata[6], channel_rdata[5], channel_rdata[4]}
+                                : {channel_rdata[3], channel_rdata[2], channel_rdata[1], channel_rdata[0]};
+  end
+
+  // the gram command rides with the half of the antenna row
+
+  always_comb begin
+    cmd_gram = '0;
+    cmd_gram.gram = read_valid_delay[1];
+    cmd_gram.pass = read_pass_delay[1];
+    cmd_gram.antenna = read_word_delay[1][6:1];
+    cmd_gram.half = read_word_delay[1][0];
+    cmd_gram.gram_store = gram_store_next;
+  end
+
+  // gram shift from the diagonals, once the diagonal passes are in
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      diagonal_timer_run <= 1'b0;
+      diagonal_timer <= '0;
+      gram_store_next <= 1'b0;
+      gram_shift <= '0;
+    end else begin
+      gram_store_next <= 1'b0;
+      if (state == GRAM && int'(pass) == S - 1 && word == 7'd127) begin
+        diagonal_timer_run <= 1'b1;
+        diagonal_timer <= '0;
+      end else if (diagonal_timer_run) begin
+        diagonal_timer <= diagonal_timer + 5'd1;
+        if (diagonal_timer == 5'd16) begin
+          logic [5:0] length;
+          length = bit_length(magnitude_bits);
+          gram_shift <= (length <= 6'd21) ? 5'd0 : 5'((int'(length) - 21 + 1) & ~1);
+        end
+        if (diagonal_timer == 5'd18) begin
+          gram_store_next <= 1'b1;
+          diagonal_timer_run <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // diagonal to the reciprocal square root, and r to the lanes
+  logic [2:0] diagonal_owner;
+
+  assign diagonal_owner = owner_lane(column);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsqrt_valid <= 1'b0;
+    end else begin
+      rsqrt_valid <= state == CHOL && tick == 7'd5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsqrt_data <= 24'($signed(spine_data[diagonal_owner].re));
+    if (rsqrt_out_valid) begin
+      r_file[column] <= '{mant: rsqrt_mant, shift: rsqrt_k};
+    end
+  end
+
+  assign r_valid = rsqrt_out_valid;
+  assign r_value = '{mant: rsqrt_mant, shift: rsqrt_k};
+
+  // L broadcast: an own entry during the factorization, a factor read during the solves
+  logic       present_pending;
+  logic [3:0] present_row_pending;
+  logic [3:0] fread_pending;
+  logic [3:0][3:0] fread_row_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      present_pending <= 1'b0;
+      fread_pending <= '0;
+    end else begin
+      present_pending <= cmd.present;
+      fread_pending <= {fread_pending[2:0], cmd.fread};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    present_row_pending <= cmd.present_row;
+    fread_row_pending <= {fread_row_pending[2:0], cmd.row};
+    if (present_pending) begin
+      l_value <= spine_data[owner_lane(present_row_pending)];
+    end
+    if (fread_pending[3]) begin
+      l_value <= spine_data[owner_lane(fread_row_pending[3])];
+    end
+  end
+
+  // row exponent of the back solve, from the magnitude bits of the row
+  logic [5:0] row_length;
+
+  always_ff @(posedge clk) begin
+    if (state == BACK_PREFETCH) begin
+      accumulator_scale <= -12'sd40;
+      largest_exponent <= -12'sd2048;
+    end
+    if (state == BACK_WAIT && wait_count == 5'd11) begin
+      row_length <= bit_length(magnitude_bits);
+    end
+    if (state == BACK_WAIT && wait_count == 5'd12) begin
+      logic [5:0]         shift;
+      logic signed [11:0] exponent;
+      logic signed [11:0] largest;
+      shift = (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
+      exponent = accumulator_scale + 12'(shift) + 12'sd7 - 12'(r_file[row].shift);
+      largest = (exponent > largest_exponent) ? exponent : largest_exponent;
+      row_shift <= shift;
+      f_file[row] <= 10'(exponent);
+      largest_exponent <= largest;
+      accumulator_scale <= (largest - 12'sd11 > -12'sd40) ? largest - 12'sd11 : -12'sd40;
+    end
+  end
+
+  // user gram reductions and the svd results, in user order
+  logic [3:0]         reduce_p;
+  logic [3:0]         reduce_q;
+  logic signed [9:0]  reduce_top;
+
+  always_comb begin
+    reduce_p = matrix_config.first_stream[reduce_user];
+    reduce_q = matrix_config.second_stream[reduce_user];
+    reduce_top = (f_file[reduce_p] > f_file[reduce_q]) ? f_file[reduce_p] : f_file[reduce_q];
+  end
+
+  always_ff @(posedge clk) begin
+    lag_first <= clamp_shift(12'(reduce_top) - 12'(f_file[reduce_p]));
+    lag_second <= clamp_shift(12'(reduce_top) - 12'(f_file[reduce_q]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == IDLE) begin
+      reduce_user <= '0;
+      svd_in_count <= '0;
+      svd_out_count <= '0;
+    end else begin
+      if (svd_in_valid) begin
+        reduce_user <= reduce_user + 3'd1;
+        svd_in_count <= svd_in_count + 4'd1;
+      end
+      if (svd_valid) begin
+        svd_out_count <= svd_out_count + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (svd_in_valid) begin
+      normal[svd_in_count[2:0]] <= svd_in_normal;
+    end
+    if (svd_valid) begin
+      m_table[svd_out_count[2:0]] <= svd_m;
+      m_exponent[svd_out_count[2:0]] <= svd_exponent;
+      m_zero[svd_out_count[2:0]] <= svd_zero;
+    end
+  end
+
+  // beam bank hand-over
+  assign beam_done[0] = state == BEAM_DRAIN && wait_count == 5'd23 && !beam_bank;
+  assign beam_done[1] = state == BEAM_DRAIN && wait_count == 5'd23 && beam_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beam_full <= '0;
+      beam_exponent <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (beam_done[b]) begin
+          beam_full[b] <= 1'b1;
+          beam_exponent[8 * b +: 8] <= output_exponent;
+        end else if (beam_release[b]) begin
+          beam_full[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
