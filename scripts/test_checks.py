@@ -1,0 +1,378 @@
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(SCRIPTS)
+CASES = os.path.join(ROOT, "tests", "cases", "checks")
+
+
+def case(name):
+    return os.path.join(CASES, name)
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, script), *arguments],
+                            cwd=ROOT, capture_output=True, text=True, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def failed_items(output):
+    return {match.group(1).strip() for match in re.finditer(r"^  FAIL  (.{28})", output, re.M)}
+
+
+def mutate(tmp_path, source, name, *replacements):
+    with open(source) as stream:
+        text = stream.read()
+    for old, new in replacements:
+        assert old in text, f"{old!r} not in {source}"
+        text = text.replace(old, new)
+    path = tmp_path / name
+    path.write_text(text)
+    return str(path)
+
+
+# floorplan
+
+def floorplan(path, *extra, settings=None, sides=True):
+    arguments = ["--settings", settings or case("flow_settings.tcl")]
+    arguments += ["--sides", case("macro_sides.txt")] if sides else ["--no-sides"]
+    return run("check_floorplan.py", path, *arguments, *extra)
+
+
+def test_floorplan_good():
+    code, output = floorplan(case("floorplan_good.def"), "--stage", "routed")
+    assert code == 0, output
+    assert "check_floorplan: PASS" in output
+
+
+def test_floorplan_good_at_floorplan_stage():
+    code, output = floorplan(case("floorplan_good.def"), "--stage", "floorplan")
+    assert code == 0, output
+
+
+def test_floorplan_bad():
+    code, output = floorplan(case("floorplan_bad.def"), "--stage", "routed")
+    assert code == 1, output
+    assert failed_items(output) == {"macro keep-outs", "pin sides", "macro orientation", "signal wires"}
+
+
+def test_floorplan_pins_against_the_core_edge(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "turned.def",
+                  ("( 27560 2160 ) N +", "( 27560 2160 ) FN +"))
+    code, output = floorplan(path, sides=False)
+    assert code == 1, output
+    assert "u_channel_1 faces east with 0.00 um free" in output
+
+
+def test_floorplan_orientation_from_placement(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "turned.def",
+                  ("( 27560 2160 ) N +", "( 25000 2160 ) FN +"))
+    code, output = floorplan(path, sides=False)
+    assert code == 1, output
+    assert "u_channel_1 faces east, its logic lies west" in output
+
+
+def test_floorplan_orientation_from_side_table(tmp_path):
+    sides = tmp_path / "sides.txt"
+    sides.write_text("^u_channel_0$ west\n")
+    code, output = run("check_floorplan.py", case("floorplan_good.def"), "--settings", case("flow_settings.tcl"),
+                       "--sides", str(sides))
+    assert code == 1, output
+    assert "u_channel_0 faces east, the flow intends west" in output
+
+
+def test_floorplan_side_table_by_kind():
+    code, output = run("check_floorplan.py", case("floorplan_good.def"), "--settings", case("flow_settings.tcl"),
+                       "--sides", case("macro_sides_by_kind.txt"))
+    assert code == 0, output
+
+
+def test_floorplan_side_table_by_kind_turned(tmp_path):
+    sides = tmp_path / "sides.txt"
+    sides.write_text("fakeram7_128x64 bank=0 west\nfakeram7_128x64 bank=1 west\n")
+    code, output = run("check_floorplan.py", case("floorplan_good.def"), "--settings", case("flow_settings.tcl"),
+                       "--sides", str(sides))
+    assert code == 1, output
+    assert "u_channel_0 faces east, the flow intends west" in output
+
+
+def test_floorplan_default_side_table_on_other_names():
+    code, output = run("check_floorplan.py", case("floorplan_good.def"), "--settings", case("flow_settings.tcl"))
+    assert code == 1, output
+    assert failed_items(output) == {"side table"}
+    assert "'fakeregfile_32x46 bank=0 east' matches no macro" in output
+
+
+def tie_in_keepout(tmp_path, load):
+    return mutate(tmp_path, case("floorplan_good.def"), "tie.def",
+                  ("END COMPONENTS", "    - write_tie TIEHIx1_ASAP7_75t_L + PLACED ( 26028 13500 ) N ;\nEND COMPONENTS"),
+                  ("END NETS", f"    - write_high ( write_tie H ) ( {load} ) + USE SIGNAL ;\nEND NETS"))
+
+
+def test_floorplan_tie_for_its_macro_in_keepout(tmp_path):
+    code, output = floorplan(tie_in_keepout(tmp_path, "u_channel_1 we_in"))
+    assert code == 0, output
+
+
+def test_floorplan_tie_for_logic_in_keepout(tmp_path):
+    code, output = floorplan(tie_in_keepout(tmp_path, "u_packer.ce_q SE"))
+    assert code == 1, output
+    assert "write_tie (TIEHIx1_ASAP7_75t_L) in the keep-out of u_channel_1" in output
+
+
+def test_floorplan_logic_in_keepout(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "keepout.def",
+                  ("INVx1_ASAP7_75t_L + PLACED ( 21060 14310 )", "INVx1_ASAP7_75t_L + PLACED ( 19000 14310 )"))
+    code, output = floorplan(path)
+    assert code == 1, output
+    assert "ready_inverter (INVx1_ASAP7_75t_L) in the keep-out of u_channel_0" in output
+
+
+def test_floorplan_rotated_macro(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "rotated.def",
+                  ("( 1080 2160 ) FN +", "( 1080 2160 ) E +"))
+    code, output = floorplan(path, sides=False)
+    assert code == 1, output
+    assert "has its pins on north" in output
+
+
+def test_floorplan_aspect_and_utilization(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "narrow.def", (" DO 800 BY 1 ", " DO 700 BY 1 "))
+    code, output = floorplan(path)
+    assert code == 1, output
+    assert {"core aspect", "utilization"} <= failed_items(output)
+
+
+def test_floorplan_utilization_at_its_own_stage(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "narrow.def", (" DO 800 BY 1 ", " DO 700 BY 1 "))
+    code, output = floorplan(case("floorplan_good.def"), "--floorplan-def", path)
+    assert code == 1, output
+    assert failed_items(output) == {"utilization"}
+
+
+def test_floorplan_without_halo(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "nohalo.def",
+                  (" N + HALO 1000 1000 1000 1000 ;", " N ;"))
+    code, output = floorplan(path)
+    assert code == 1, output
+    assert "macro halos defined" in failed_items(output)
+
+
+def test_floorplan_halo_from_settings(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "nohalo.def",
+                  (" N + HALO 1000 1000 1000 1000 ;", " N ;"), (" FN + HALO 1000 1000 1000 1000 ;", " FN ;"))
+    settings = mutate(tmp_path, case("flow_settings.tcl"), "halo.tcl",
+                      ("set_routing_layers", "set MACRO_PLACE_HALO {3 3}\nset_routing_layers"))
+    code, output = floorplan(path, settings=settings)
+    assert code == 1, output
+    assert failed_items(output) == {"macro keep-outs"}
+
+
+def test_floorplan_clock_away_from_corner(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "clock.def", ("( 1620 42 ) N", "( 30000 42 ) N"))
+    code, output = floorplan(path)
+    assert code == 1, output
+    assert failed_items(output) == {"clock entry"}
+
+
+def test_floorplan_signal_layer_setting(tmp_path):
+    settings = mutate(tmp_path, case("flow_settings.tcl"), "high.tcl", ("-signal M2-M7", "-signal M2-M8"))
+    code, output = floorplan(case("floorplan_good.def"), settings=settings)
+    assert code == 1, output
+    assert failed_items(output) == {"signal layers (settings)"}
+
+
+def test_floorplan_no_routing_setting(tmp_path):
+    settings = mutate(tmp_path, case("flow_settings.tcl"), "none.tcl",
+                      ("set_routing_layers -signal M2-M7 -clock M5-M7\n", ""))
+    code, output = floorplan(case("floorplan_good.def"), settings=settings)
+    assert code == 1, output
+    assert failed_items(output) == {"signal layers (settings)"}
+
+
+def test_floorplan_supply_layers(tmp_path):
+    settings = mutate(tmp_path, case("flow_settings.tcl"), "grid.tcl", ("-layer M9", "-layer M7"))
+    path = mutate(tmp_path, case("floorplan_good.def"), "grid.def",
+                  ("NEW M9 1600 + SHAPE STRIPE ( 10000", "NEW M7 1600 + SHAPE STRIPE ( 10000"))
+    code, output = floorplan(path, settings=settings)
+    assert code == 1, output
+    assert failed_items(output) == {"supply layers (settings)", "supply wires VDD"}
+
+
+def test_floorplan_missing_file():
+    code, output = floorplan(case("absent.def"))
+    assert code == 2
+    assert "cannot run" in output
+
+
+# scan
+
+def test_scan_good_netlist():
+    code, output = run("check_scan.py", case("scan_good.v"))
+    assert code == 0, output
+    assert "16 of 16 run from scan_in[i] to scan_out[i]" in output
+
+
+def test_scan_good_def():
+    code, output = run("check_scan.py", case("scan_small.def"), "--chains", "2")
+    assert code == 0, output
+
+
+def test_scan_bad_netlist():
+    code, output = run("check_scan.py", case("scan_bad.v"))
+    assert code == 1, output
+    assert failed_items(output) == {"scan inputs driven", "chains traced", "every scan flop chained",
+                                    "chain balance", "scan enable", "full scan"}
+
+
+def test_scan_fork(tmp_path):
+    path = mutate(tmp_path, case("scan_good.v"), "fork.v", (".SI(scan_in[3])", ".SI(chain_2_q0)"))
+    code, output = run("check_scan.py", path)
+    assert code == 1, output
+    assert "no forks" in failed_items(output)
+
+
+def test_scan_chain_to_wrong_output(tmp_path):
+    path = mutate(tmp_path, case("scan_small.def"), "swap.def",
+                  ("- chain_1_q1 ( PIN scan_out[1] )", "- chain_1_q1 ( PIN scan_out[0] )"),
+                  ("- scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer_0 Y )",
+                   "- scan_out[0] ( PIN scan_out[1] ) ( scan_out_buffer_0 Y )"))
+    code, output = run("check_scan.py", path, "--chains", "2")
+    assert code == 1, output
+    assert "chains traced" in failed_items(output)
+
+
+def test_scan_missing_ports():
+    code, output = run("check_scan.py", case("scan_small.def"))
+    assert code == 1, output
+    assert "port scan_in[2] missing" in output
+
+
+def test_scan_missing_file():
+    code, output = run("check_scan.py", case("absent.v"))
+    assert code == 2
+    assert "cannot run" in output
+
+
+# threshold voltage
+
+def test_vt_good():
+    code, output = run("check_vt.py", case("scan_good.v"), "--by-unit")
+    assert code == 0, output
+
+
+def test_vt_good_def():
+    code, output = run("check_vt.py", case("floorplan_good.def"))
+    assert code == 0, output
+
+
+def test_vt_bad():
+    code, output = run("check_vt.py", case("vt_bad.v"))
+    assert code == 1, output
+    assert "28.6% of 7 cells" in output
+
+
+def test_vt_missing_file():
+    code, output = run("check_vt.py", case("absent.v"))
+    assert code == 2
+    assert "cannot run" in output
+
+
+# clock
+
+CLOCK_ARGUMENTS = ["--sdc", case("clock.sdc"), "--spef", case("clock_good.spef")]
+
+
+def test_clock_good(tmp_path):
+    code, output = run("check_clock.py", case("clock_good.v"), *CLOCK_ARGUMENTS, "--work", str(tmp_path))
+    assert code == 0, output
+    assert "check_clock: PASS" in output
+
+
+def test_clock_bad(tmp_path):
+    code, output = run("check_clock.py", case("clock_bad.v"), *CLOCK_ARGUMENTS, "--work", str(tmp_path))
+    assert code == 1, output
+    assert failed_items(output) == {"insertion SS", "skew SS", "skew FF"}
+
+
+def test_clock_without_tree():
+    code, output = run("check_clock.py", case("clock_notree.v"), *CLOCK_ARGUMENTS)
+    assert code == 1, output
+    assert "no clock tree is built" in output
+
+
+def test_clock_without_parasitics():
+    code, output = run("check_clock.py", case("clock_good.v"), "--sdc", case("clock.sdc"))
+    assert code == 2, output
+    assert "must be timed with its SPEF" in output
+
+
+# slack against the pending list
+
+def test_slack_met():
+    code, output = run("check_slack.py", case("timing_met.txt"), "--pending", case("absent"))
+    assert code == 0, output
+
+
+def test_slack_missed():
+    code, output = run("check_slack.py", case("timing_missed.txt"), "--pending", case("absent"))
+    assert code == 1, output
+    assert failed_items(output) == {"setup slack"}
+
+
+def test_slack_missed_but_pending():
+    code, output = run("check_slack.py", case("timing_missed.txt"), "--pending", case("pending_setup"))
+    assert code == 0, output
+    assert "listed as precoder:slack:setup/func/*" in output
+
+
+def test_slack_unreadable_report():
+    code, output = run("check_slack.py", case("flow_settings.tcl"))
+    assert code == 2, output
+    assert "no wns line" in output
+
+
+# step records
+
+def test_step_summary(tmp_path):
+    environment = dict(os.environ, CI_STEP_DIR=str(tmp_path))
+    script = os.path.join(SCRIPTS, "ci_step.py")
+    for arguments in (["first", "--", "true"], ["second", "--", "false"], ["third", "--timeout", "1", "--", "sleep", "5"]):
+        subprocess.run([sys.executable, script, *arguments], env=environment, capture_output=True, timeout=60)
+    result = subprocess.run([sys.executable, script, "--summary"], env=environment, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == "1 passed, 2 failed"
+
+
+def test_step_pending(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("check_example  12 cells in a keep-out\n")
+    environment = dict(os.environ, CI_STEP_DIR=str(tmp_path), CI_PENDING=str(pending))
+    script = os.path.join(SCRIPTS, "ci_step.py")
+    runs = [["listed-miss", "--pending", "check_example", "--", sys.executable, "-c", "raise SystemExit(1)"],
+            ["unlisted-miss", "--pending", "check_other", "--", sys.executable, "-c", "raise SystemExit(1)"],
+            ["cannot-run", "--pending", "check_example", "--", sys.executable, "-c", "raise SystemExit(2)"],
+            ["stale-row", "--pending", "check_example", "--", sys.executable, "-c", "raise SystemExit(0)"]]
+    for arguments in runs:
+        subprocess.run([sys.executable, script, *arguments], env=environment, capture_output=True, timeout=60)
+    result = subprocess.run([sys.executable, script, "--summary"], env=environment, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    assert lines[-1] == "1 passed, 3 failed"
+    assert any("listed-miss" in line and "pending: 12 cells in a keep-out" in line for line in lines)
+    assert any("stale-row" in line and "must leave signoff/pending" in line for line in lines)
+
+
+def test_step_summary_without_steps(tmp_path):
+    environment = dict(os.environ, CI_STEP_DIR=str(tmp_path))
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "ci_step.py"), "--summary"],
+                            env=environment, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == "0 passed, 0 failed"
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main([__file__, "-q"]))

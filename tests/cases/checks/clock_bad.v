@@ -1,0 +1,43 @@
+// flop_3 hangs behind eight delay cells, past the insertion and skew limits
+module precoder (core_clk, scan_en, enable, data_in, data_out);
+  input core_clk;
+  input scan_en;
+  input enable;
+  input data_in;
+  output data_out;
+  wire clk_root;
+  wire clk_west;
+  wire clk_east;
+  wire clk_gated;
+  wire q0;
+  wire q1;
+  wire q2;
+  wire q3;
+  wire clk_delay_0;
+  wire clk_delay_1;
+  wire clk_delay_2;
+  wire clk_delay_3;
+  wire clk_delay_4;
+  wire clk_delay_5;
+  wire clk_delay_6;
+  wire clk_delay_7;
+
+  BUFx12f_ASAP7_75t_L clkbuf_root (.A(core_clk), .Y(clk_root));
+  BUFx6f_ASAP7_75t_L clkbuf_west (.A(clk_root), .Y(clk_west));
+  BUFx6f_ASAP7_75t_L clkbuf_east (.A(clk_root), .Y(clk_east));
+  ICGx2_ASAP7_75t_L lane_gate (.CLK(clk_east), .ENA(enable), .SE(scan_en), .GCLK(clk_gated));
+  SDFHx1_ASAP7_75t_L flop_0 (.CLK(clk_west), .D(data_in), .SE(scan_en), .SI(data_in), .QN(q0));
+  SDFHx1_ASAP7_75t_L flop_1 (.CLK(clk_west), .D(q0), .SE(scan_en), .SI(q0), .QN(q1));
+  SDFHx1_ASAP7_75t_L flop_2 (.CLK(clk_gated), .D(q1), .SE(scan_en), .SI(q1), .QN(q2));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_0 (.A(clk_gated), .Y(clk_delay_0));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_1 (.A(clk_delay_0), .Y(clk_delay_1));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_2 (.A(clk_delay_1), .Y(clk_delay_2));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_3 (.A(clk_delay_2), .Y(clk_delay_3));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_4 (.A(clk_delay_3), .Y(clk_delay_4));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_5 (.A(clk_delay_4), .Y(clk_delay_5));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_6 (.A(clk_delay_5), .Y(clk_delay_6));
+  HB4xp67_ASAP7_75t_L clk_delay_cell_7 (.A(clk_delay_6), .Y(clk_delay_7));
+  SDFHx1_ASAP7_75t_L flop_3 (.CLK(clk_delay_7), .D(q2), .SE(scan_en), .SI(q2), .QN(q3));
+  fakeram7_128x64 channel_ram (.clk(clk_east), .ce_in(q0), .we_in(q1));
+  assign data_out = q3;
+endmodule
