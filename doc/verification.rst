@@ -23,7 +23,8 @@ in the interface specification. It expects one ``frame_error`` pulse within 4 cy
 beat of every packet that must be dropped, and fails on a pulse that no dropped packet explains. At
 the end of a run its count of dropped packets must equal ``frame_errors`` in ``meta.txt``, its count
 of accepted channel packets must equal ``matrices``, each drop must fall on the input beat that
-``frame_error_beats`` gives, and every expected output beat must have arrived. After the last beat it waits 300 cycles, and any further beat fails the run.
+``frame_error_beats`` gives, and every expected output beat must have arrived. After the last beat
+the testbench waits 300 cycles, and any further beat fails the run.
 
 The following checks apply in every run.
 
@@ -54,8 +55,9 @@ The following checks apply in every run.
      - With ``mbist_mode`` high and ``rst_n`` high, ``s_axis_tready``, ``m_axis_tvalid`` and
        ``frame_error`` are low. ``mbist_done`` is low unless ``mbist_start`` has risen since the reset
    * - Watchdog
-     - A run that has not finished after 30,000 cycles plus two matrix periods for each matrix of its
-       case fails, as does an MBIST session that has not finished after 20,000 cycles
+     - A run fails when it takes longer than twice the throughput goal for each matrix it sends, with
+       a margin of about 30,000 cycles, and an MBIST session fails when it takes more than 20,000
+       cycles
 
 The reset limits follow from the interface specification. ``rst_n`` acts within 4 cycles, and
 ``s_axis_tready`` and ``m_axis_tvalid`` go low one cycle before the rest of the block, so the two
@@ -94,15 +96,18 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
      - Short and long channel packets, a refused map, and configuration packets of the wrong length
      - Every ``frame_error`` pulse against its dropped packet, and the matrices that follow
    * - ``first_after_reset``
-     - A channel packet as the first transfer after reset, then a configuration and a matrix
+     - A channel packet as the first transfer after reset, then a configuration and a matrix. The
+       first 8 cycles of the reset have ``test_mode`` high, so the synchronizer bypass is used
      - The first packet is dropped with ``frame_error``, and the matrix that follows is correct
    * - ``reset_midtraffic``
-     - Input held in the middle of the second channel packet until 200 beats of the first output
-       packet have left, then ``rst_n`` asserted with the next beat offered. After release a
-       configuration beat is offered in the first cycle, and the whole case is sent again
-     - Both packets are in flight when the reset acts, the offered beat is not taken, the output
-       packet ends without ``m_axis_tlast``, the first beat after release transfers within 8 cycles,
-       and every beat of the case after release is correct
+     - The case is sent three times over without a pause, and ``rst_n`` is asserted when 200 beats of
+       the first output packet have left, while full channel banks hold the input back. After
+       release the input is held in the middle of the second lap's first channel packet, and
+       ``rst_n`` is asserted again at output beat 200 with the next beat offered. After each release
+       a configuration beat is offered in the first cycle, and after the second the case is sent once
+     - An output packet is in flight at both resets and an input packet at the second, the offered
+       beat is not taken, the output packet ends without ``m_axis_tlast``, the first beat after each
+       release transfers within 8 cycles, and every beat after the second release is correct
    * - ``extremes``
      - An all-zero channel, a user with a zero channel column, an identity channel at full output
        scale, and a map that names a stream twice
@@ -112,14 +117,23 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
      - Every beat
    * - ``mbist``
      - ``mbist_mode`` set while ``rst_n`` is low, the reset released and ``mbist_start`` raised. After
-       ``mbist_done`` a second rising edge of ``mbist_start`` is given. Then a reset with
-       ``mbist_mode`` low and the first matrix of ``workload``
-     - ``FIGURE mbist_cycles N`` from the start to ``mbist_done``, at most 20,000. One line for each of
-       the 36 macros with its result, and all must pass. ``mbist_done`` and ``mbist_fail`` hold until
-       the reset, and the matrix after it is correct
+       ``mbist_done`` a second rising edge of ``mbist_start`` is given. A second session is reset
+       2,000 cycles after its start, and a third runs to the end. Then a reset with ``mbist_mode``
+       low and the first matrix of ``workload``
+     - ``FIGURE mbist_cycles N`` from the start to ``mbist_done`` of the first session, at most
+       20,000, and the third session takes the same number of cycles. One line for each of the 36
+       macros with its result, and all must pass. ``mbist_done`` and ``mbist_fail`` hold until the
+       reset and are low after it, and the matrix after the last reset is correct
    * - ``mbist_fault``
-     - As ``mbist``, with one bit of one word of one macro stuck, chosen by ``+fault_macro``
-     - Exactly that macro's ``mbist_fail`` bit is set, and the matrix after the reset is correct
+     - Four sessions as in ``mbist``, each from its own reset, with one stuck bit in one macro of each
+       kind in turn: channel bank 1 macro 2 (bit 6), factor bank 0 slice 5 (bit 13), solve slice 3
+       (bit 27) and beam bank 1 macro 0 (bit 34). With ``+fault_macro`` there is one session with the
+       fault in that macro
+     - Exactly the planted macro's ``mbist_fail`` bit is set in each session, every session takes the
+       same number of cycles, and the matrix after the last reset is correct
+
+Every run except ``workload`` also raises ``mbist_start`` for 8 cycles in functional mode, 600
+cycles after the reset, which must change nothing.
 
 Plusargs
 --------
@@ -154,14 +168,18 @@ Plusargs
      - from the case
      - Cycle limit of the run
    * - ``+fault_macro=N``
-     - 13
-     - ``mbist_fail`` bit of the macro that holds the planted fault (13 is factor bank 0, slice 5)
+     - none
+     - ``mbist_fail`` bit of the macro that holds the planted fault, for a single session
    * - ``+fault_instance=NAME``
      - from ``+fault_macro``
      - Instance name that the macro models match against their own path
    * - ``+fault_word=N``, ``+fault_bit=N``, ``+fault_value=V``
      - 5, 9, 1
-     - Word, bit and stuck value of the planted fault
+     - Word, bit and stuck value of the planted fault in a single session
+   * - ``+reset_in_beat=N``, ``+reset_out_beat=N``
+     - one case plus 202 (1,228), and 200
+     - Input beat at which ``reset_midtraffic`` holds the input before its second reset, counted over
+       the repeated case, and the output beat after which both resets are asserted
 
 The testbench draws its random numbers from its own generator, so a seed gives the same run in
 every simulator.
@@ -172,11 +190,9 @@ Vector files
 A case folder holds three files. ``in.hex`` has one input beat a line, ``TUSER TLAST TDATA`` as 2, 1
 and 16 hexadecimal digits, and a line ``IDLE N`` inserts N idle cycles before the next beat.
 ``out.hex`` has one expected output beat a line in the same format. ``meta.txt`` has ``key value``
-lines, of which the testbench reads ``matrices``, ``frame_errors`` and ``frame_error_beats``, and for ``reset_midtraffic``
-optionally ``reset_in_beat`` (the input line at which the input is held, default 714) and
-``reset_out_beat`` (the output beat after which the reset is asserted, default 200). The case for
-``reset_midtraffic`` must begin with a configuration and at least two channel packets, and the
-throughput runs need at least three matrices.
+lines, of which the testbench reads ``matrices``, ``frame_errors`` and ``frame_error_beats``. The case
+for ``reset_midtraffic`` must begin with a configuration and hold at least two channel packets, and
+the throughput runs need at least three matrices.
 
 Running
 -------

@@ -64,6 +64,7 @@ module precoder_tb;
   int seed = 1;
   int watchdog_cycles = 0;
   int fault_macro = 13;
+  bit fault_named = 1'b0;
   string fault_instance = "";
   int fault_word = 5;
   int fault_bit = 9;
@@ -86,27 +87,27 @@ module precoder_tb;
   int drop_beats[$];
   int in_limit;
   int out_limit;
-  int matrices_fed;
 
-  // state shared by driver, monitor and sequences
+  // driver, monitor and sequence state
   int cycle = 0;
   int errors = 0;
-  int in_ptr = 0;
-  int out_ptr = 0;
+  int in_index = 0;
+  int out_index = 0;
   int in_stop = 0;
   bit feed_on = 1'b0;
   bit rst_target = 1'b0;
   bit mbist_mode_target = 1'b0;
   bit mbist_start_target = 1'b0;
+  bit test_mode_target = 1'b0;
   int in_gap_percent = 0;
   int out_block_percent = 0;
   int stall_at = -1;
   int stall_cycles = 0;
   bit check_rate = 1'b0;
   bit check_back_to_back = 1'b1;
+  int stray_start = -1;
 
   int rst_low_count = 0;
-  int since_release = 0;
   bit reset_seen = 1'b0;
   bit quiet = 1'b0;
   bit settled = 1'b0;
@@ -323,8 +324,8 @@ module precoder_tb;
 
   // restart of both streams at reset release
   task automatic restart_streams();
-    in_ptr = 0;
-    out_ptr = 0;
+    in_index = 0;
+    out_index = 0;
     in_packet_beats = 0;
     config_valid = 1'b0;
     drop_due.delete();
@@ -346,7 +347,8 @@ module precoder_tb;
 
   always @(negedge core_clk) begin
     mbist_mode <= mbist_mode_target;
-    mbist_start <= mbist_start_target;
+    test_mode <= test_mode_target;
+    mbist_start <= mbist_start_target || (stray_start >= 0 && cycle >= stray_start && cycle < stray_start + 8);
 
     if (rst_target && !rst_n) begin
       restart_streams();
@@ -358,14 +360,14 @@ module precoder_tb;
     end
     rst_n <= rst_target;
 
-    if (s_axis_tvalid && offered == in_ptr) begin
+    if (s_axis_tvalid && offered == in_index) begin
       // the offered beat stays until it transfers
-    end else if (!feed_on || release_cycle < 0 || in_ptr >= in_stop) begin
+    end else if (!feed_on || release_cycle < 0 || in_index >= in_stop) begin
       s_axis_tvalid <= 1'b0;
     end else begin
-      if (prepared != in_ptr) begin
-        prepared = in_ptr;
-        idle_left = in_idle[in_ptr];
+      if (prepared != in_index) begin
+        prepared = in_index;
+        idle_left = in_idle[in_index];
       end
       if (idle_left > 0) begin
         idle_left--;
@@ -373,15 +375,15 @@ module precoder_tb;
       end else if (in_gap_percent > 0 && percent_draw() < in_gap_percent) begin
         s_axis_tvalid <= 1'b0;
       end else begin
-        offered = in_ptr;
+        offered = in_index;
         s_axis_tvalid <= 1'b1;
-        s_axis_tuser <= in_beats[in_ptr][72:65];
-        s_axis_tlast <= in_beats[in_ptr][64];
-        s_axis_tdata <= in_beats[in_ptr][63:0];
+        s_axis_tuser <= in_beats[in_index][72:65];
+        s_axis_tlast <= in_beats[in_index][64];
+        s_axis_tdata <= in_beats[in_index][63:0];
       end
     end
 
-    if (!stall_done && stall_at >= 0 && out_ptr >= stall_at) begin
+    if (!stall_done && stall_at >= 0 && out_index >= stall_at) begin
       stall_done = 1'b1;
       stall_left = stall_cycles;
     end
@@ -397,8 +399,8 @@ module precoder_tb;
 
   task automatic expect_drop();
     drop_due.push_back(cycle + DROP_PULSE_LIMIT);
-    if (drops_expected < drop_beats.size() && drop_beats[drops_expected] != in_ptr)
-      fail($sformatf("packet dropped at input beat %0d, the model drops at beat %0d", in_ptr, drop_beats[drops_expected]));
+    if (drops_expected < drop_beats.size() && drop_beats[drops_expected] != in_index)
+      fail($sformatf("packet dropped at input beat %0d, the model drops at beat %0d", in_index, drop_beats[drops_expected]));
     drops_expected++;
   endtask
 
@@ -406,13 +408,7 @@ module precoder_tb;
   always @(posedge core_clk) begin
     cycle++;
 
-    if (!rst_n) begin
-      rst_low_count++;
-      since_release = 0;
-    end else begin
-      rst_low_count = 0;
-      since_release++;
-    end
+    rst_low_count = rst_n ? 0 : rst_low_count + 1;
     quiet = !rst_n && rst_low_count >= RESET_ACTS;
     settled = !rst_n && rst_low_count > RESET_ACTS;
     if (settled && !reset_seen)
@@ -424,7 +420,7 @@ module precoder_tb;
 
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles: %0d of %0d input beats, %0d of %0d output beats",
-                     cycle, in_ptr, in_stop, out_ptr, out_limit));
+                     cycle, in_index, in_stop, out_index, out_limit));
       finish_bench();
     end
 
@@ -510,7 +506,7 @@ module precoder_tb;
         end
         in_packet_beats = 0;
       end
-      in_ptr++;
+      in_index++;
     end else if (rst_n && in_packet_beats > 0 && !s_axis_tready) begin
       fail($sformatf("s_axis_tready low inside a packet at beat %0d", in_packet_beats));
     end
@@ -552,18 +548,18 @@ module precoder_tb;
           fail($sformatf("output beat %0d came %0d cycles after the one before without backpressure",
                          out_packet_beats, cycle - out_last_cycle));
       end
-      if (out_ptr >= out_limit) begin
-        fail($sformatf("unexpected output beat %0d", out_ptr));
-      end else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== out_beats[out_ptr]) begin
+      if (out_index >= out_limit) begin
+        fail($sformatf("unexpected output beat %0d", out_index));
+      end else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== out_beats[out_index]) begin
         fail($sformatf("matrix %0d beat %0d: expected %h %h %h, got %h %h %h",
-                       out_ptr / BEATS, out_ptr % BEATS,
-                       out_beats[out_ptr][72:65], out_beats[out_ptr][64], out_beats[out_ptr][63:0],
+                       out_index / BEATS, out_index % BEATS,
+                       out_beats[out_index][72:65], out_beats[out_index][64], out_beats[out_index][63:0],
                        m_axis_tuser, m_axis_tlast, m_axis_tdata));
       end
       out_last_cycle = cycle;
       out_last_tlast = m_axis_tlast;
       out_packet_beats = m_axis_tlast ? 0 : out_packet_beats + 1;
-      out_ptr++;
+      out_index++;
     end
   end
 
@@ -593,7 +589,7 @@ module precoder_tb;
   task automatic finish_stream(input string name, input bit full_case);
     int gap;
     int worst;
-    while (in_ptr < in_stop || out_ptr < out_limit)
+    while (in_index < in_stop || out_index < out_limit)
       @(posedge core_clk);
     wait_cycles(300);
 
@@ -605,7 +601,7 @@ module precoder_tb;
     end
     if (drops_seen != drops_expected)
       fail($sformatf("%s: %0d frame_error pulses for %0d dropped packets", name, drops_seen, drops_expected));
-    $display("%s: %0d output beats checked, %0d frame_error pulses", name, out_ptr, drops_seen);
+    $display("%s: %0d output beats checked, %0d frame_error pulses", name, out_index, drops_seen);
 
     if (check_rate) begin
       if (out_starts.size() < 3)
@@ -629,47 +625,86 @@ module precoder_tb;
     if (watchdog_cycles == 0)
       watchdog_cycles = cycle + 30000 + (meta["matrices"] + 2) * 2 * target_cycles() + stall_cycles;
     feed_on = 1'b1;
+
+    // the synchronizer bypass holds the first half of this reset
+    if (test_name == "first_after_reset") begin
+      rst_target = 1'b0;
+      test_mode_target = 1'b1;
+      wait_cycles(8);
+      test_mode_target = 1'b0;
+    end
     reset_block(16);
+
+    // mbist_start must do nothing in functional mode
+    if (test_name != "workload")
+      stray_start = cycle + 600;
     check_first_access();
     finish_stream(name, max_matrices == 0);
   endtask
 
-  task automatic run_reset_midtraffic();
-    int pause_at;
-    int cut_at;
-    int offered_beat;
-
-    load_case(case_name, 0);
-    pause_at = meta.exists("reset_in_beat") ? meta["reset_in_beat"] : 2 + BEATS + 200;
-    cut_at = meta.exists("reset_out_beat") ? meta["reset_out_beat"] : 200;
-    if (meta["matrices"] < 2 || pause_at >= in_limit)
-      fail("reset_midtraffic needs a configuration and at least two matrices");
-    watchdog_cycles = 40000 + (meta["matrices"] + 4) * 2 * target_cycles();
-
-    // traffic up to the middle of both packets
+  task automatic reset_in_traffic(input int pause_at, input int cut_at, input bit mid_packet);
     in_stop = pause_at;
-    feed_on = 1'b1;
-    reset_block(16);
-    while (in_ptr < pause_at || out_ptr < cut_at)
+    while ((mid_packet && in_index < pause_at) || out_index < cut_at)
       @(posedge core_clk);
 
     // reset with a beat offered and an output packet in flight
-    in_stop = in_limit;
+    in_stop = in_beats.size();
     rst_target = 1'b0;
     while (!quiet)
       @(posedge core_clk);
-    offered_beat = in_packet_beats;
-    if (in_packet_beats == 0)
+    if (mid_packet && in_packet_beats == 0)
       fail("no input packet in flight when the reset acted");
     if (out_packet_beats == 0 || out_last_tlast)
       fail("no output packet in flight when the reset acted");
-    $display("reset acted with input packet at beat %0d and output packet at beat %0d",
-             in_packet_beats, out_packet_beats);
+    $display("reset acted with %0d matrices accepted, input packet at beat %0d, output packet at beat %0d",
+             channels_accepted, in_packet_beats, out_packet_beats);
     wait_cycles(12);
     if (!s_axis_tvalid)
       fail("bench lost its offered beat in reset");
+  endtask
 
-    // configuration offered in the first cycle after release
+  // The first reset comes while the input is held by full channel banks, the second while an input
+  // packet is half received. Both come while an output packet is leaving, and the case is repeated
+  // before each so that every bank holds a matrix.
+  task automatic run_reset_midtraffic();
+    int lap_beats;
+    int lap_outputs;
+    int pause_at;
+    int cut_at;
+
+    load_case(case_name, 0);
+    lap_beats = in_beats.size();
+    lap_outputs = out_beats.size();
+    cut_at = 200;
+    pause_at = lap_beats + 2 + 200;
+    void'($value$plusargs("reset_in_beat=%d", pause_at));
+    void'($value$plusargs("reset_out_beat=%d", cut_at));
+    if (meta["matrices"] < 2 || in_beats[0][65] !== 1'b1)
+      fail("reset_midtraffic needs a configuration and at least two matrices");
+    for (int lap = 1; lap < 3; lap++) begin
+      for (int i = 0; i < lap_beats; i++) begin
+        in_beats.push_back(in_beats[i]);
+        in_idle.push_back(in_idle[i]);
+      end
+      for (int i = 0; i < lap_outputs; i++)
+        out_beats.push_back(out_beats[i]);
+    end
+    out_limit = out_beats.size();
+    watchdog_cycles = 60000 + (3 * meta["matrices"] + 4) * 2 * target_cycles();
+
+    feed_on = 1'b1;
+    reset_block(16);
+    reset_in_traffic(in_beats.size(), cut_at, 1'b0);
+    rst_target = 1'b1;
+    while (!rst_n)
+      @(posedge core_clk);
+    check_first_access();
+    reset_in_traffic(pause_at, cut_at, 1'b1);
+
+    // configuration offered in the first cycle after release, then the case once
+    in_stop = lap_beats;
+    in_limit = lap_beats;
+    out_limit = lap_outputs;
     rst_target = 1'b1;
     while (!rst_n)
       @(posedge core_clk);
@@ -677,32 +712,54 @@ module precoder_tb;
     finish_stream(case_name, 1'b1);
   endtask
 
-  task automatic run_mbist(input bit planted);
+  int bist_cycles = -1;
+
+  task automatic bist_session(input int macro_index, input bit listing, input int interrupt_at);
     bit [MACROS-1:0] expected;
     bit [MACROS-1:0] result;
 
     expected = '0;
-    if (planted) begin
-      expected[fault_macro] = 1'b1;
-      plant_fault(fault_macro);
+    if (macro_index >= 0) begin
+      expected[macro_index] = 1'b1;
+      plant_fault(macro_index);
     end
 
-    // bist session
+    // session from its own reset
     mbist_mode_target = 1'b1;
     reset_block(16);
     wait_cycles(8);
     if (mbist_done)
       fail("mbist_done high before mbist_start");
+    mbist_done_cycle = -1;
+    mbist_start_cycle = cycle;
     mbist_start_target = 1'b1;
+
+    // a reset in the middle of the march must leave nothing behind
+    if (interrupt_at > 0) begin
+      wait_cycles(interrupt_at);
+      if (mbist_done)
+        fail($sformatf("mbist_done high %0d cycles after mbist_start", interrupt_at));
+      rst_target = 1'b0;
+      wait_cycles(RESET_ACTS + 4);
+      mbist_start_target = 1'b0;
+      clear_fault();
+      $display("mbist session reset after %0d cycles", interrupt_at);
+      return;
+    end
+
     while (mbist_done_cycle < 0 && cycle - mbist_start_cycle < MBIST_LIMIT + 16)
       @(posedge core_clk);
     if (mbist_done_cycle < 0) begin
       fail($sformatf("mbist_done not within %0d cycles", MBIST_LIMIT));
       finish_bench();
     end
-    $display("FIGURE mbist_cycles %0d", mbist_done_cycle - mbist_start_cycle);
+    if (listing)
+      $display("FIGURE mbist_cycles %0d", mbist_done_cycle - mbist_start_cycle);
     if (mbist_done_cycle - mbist_start_cycle > MBIST_LIMIT)
       fail($sformatf("mbist took more than %0d cycles", MBIST_LIMIT));
+    if (bist_cycles >= 0 && mbist_done_cycle - mbist_start_cycle != bist_cycles)
+      fail($sformatf("mbist took %0d cycles, the session before %0d", mbist_done_cycle - mbist_start_cycle, bist_cycles));
+    bist_cycles = mbist_done_cycle - mbist_start_cycle;
 
     // a second start edge changes nothing
     mbist_start_target = 1'b0;
@@ -710,18 +767,52 @@ module precoder_tb;
     mbist_start_target = 1'b1;
     wait_cycles(200);
     result = mbist_fail;
-    for (int i = 0; i < MACROS; i++)
-      $display("mbist macro %0d %s: %s", i, macro_name(i), result[i] ? "fail" : "pass");
+    if (listing) begin
+      for (int i = 0; i < MACROS; i++)
+        $display("mbist macro %0d %s: %s", i, macro_name(i), result[i] ? "fail" : "pass");
+    end else begin
+      $display("mbist_fail %h after %0d cycles", result, mbist_done_cycle - mbist_start_cycle);
+    end
     if (result !== expected)
       fail($sformatf("mbist_fail %h, expected %h", result, expected));
 
-    // function after bist
+    // mbist_mode changes only while rst_n is low
     rst_target = 1'b0;
     wait_cycles(4);
     mbist_start_target = 1'b0;
     mbist_mode_target = 1'b0;
     wait_cycles(4);
     clear_fault();
+  endtask
+
+  // one fault in each memory kind unless a macro is named
+  task automatic run_mbist(input bit planted, input bit named);
+    int macros[$];
+    int words[$];
+    int bits[$];
+    int values[$];
+
+    if (!planted) begin
+      bist_session(-1, 1'b1, 0);
+      bist_session(-1, 1'b0, 2000);
+      bist_session(-1, 1'b0, 0);
+    end else if (named) begin
+      bist_session(fault_macro, 1'b1, 0);
+    end else begin
+      macros = '{6, 13, 27, 34};
+      words = '{100, 5, 40, 200};
+      bits = '{63, 9, 0, 31};
+      values = '{0, 1, 1, 0};
+      for (int i = 0; i < macros.size(); i++) begin
+        fault_word = words[i];
+        fault_bit = bits[i];
+        fault_value = values[i];
+        fault_instance = "";
+        bist_session(macros[i], 1'b0, 0);
+      end
+    end
+
+    // function after bist
     run_stream(case_name, 1);
   endtask
 
@@ -760,7 +851,7 @@ module precoder_tb;
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
-    void'($value$plusargs("fault_macro=%d", fault_macro));
+    fault_named = $value$plusargs("fault_macro=%d", fault_macro);
     void'($value$plusargs("fault_instance=%s", fault_instance));
     void'($value$plusargs("fault_word=%d", fault_word));
     void'($value$plusargs("fault_bit=%d", fault_bit));
@@ -792,13 +883,15 @@ module precoder_tb;
       end
       "mbist": begin
         watchdog_cycles = 60000;
-        run_mbist(1'b0);
+        run_mbist(1'b0, 1'b0);
       end
       "mbist_fault": begin
-        watchdog_cycles = 60000;
-        if (fault_macro < 0 || fault_macro >= MACROS)
+        watchdog_cycles = 120000;
+        if (fault_macro < 0 || fault_macro >= MACROS) begin
           fail($sformatf("fault_macro %0d is not a macro", fault_macro));
-        run_mbist(1'b1);
+          finish_bench();
+        end
+        run_mbist(1'b1, fault_named);
       end
       default: begin
         fail({"unknown test ", test_name});
