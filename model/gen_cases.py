@@ -82,11 +82,14 @@ def config_change():
     # arrives while the two matrices above are still in the lanes
     case.config(config(SCRAMBLED, 0.2, -12, 0xB000))
     case.random(-12)
+
+    # a new scale on the next matrix, so consecutive matrices leave with different exponents
+    case.config(config(SCRAMBLED, 0.2, -12, 0x3000))
     case.random(-12)
     case.idle(40)
     case.config(config(ADJACENT, 0.01, -12, 0x2000))
     case.random(-12)
-    case.note("matrices 0 and 1 use the interleaved map, 2 and 3 the scrambled map, 4 the adjacent map")
+    case.note("matrices 0 and 1 use the interleaved map, 2 and 3 the scrambled map with different scales, 4 the adjacent map")
     return case
 
 
