@@ -22,7 +22,7 @@ module lane_reduce
   output logic [3:0]                           normal
 );
 
-  localparam int HALF = LANES / 2;
+  localparam int HALF = (LANES + 1) / 2;
   localparam int WIDE = ACC_PART + 4;
 
   typedef logic signed [WIDE-1:0] wide_t;
@@ -69,15 +69,7 @@ module lane_reduce
   wide_t half_c11 [2];
   wide_t half_re [2];
   wide_t half_im [2];
-  wide_t total_c00;
-  wide_t total_c11;
-  wide_t total_re;
-  wide_t total_im;
   logic  valid_1;
-  logic  valid_2;
-  logic  valid_3;
-  logic  valid_4;
-  logic  valid_5;
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < 2; group++) begin
@@ -89,7 +81,7 @@ module lane_reduce
       sum11 = '0;
       sum_re = '0;
       sum_im = '0;
-      for (int lane = group * HALF; lane < (group + 1) * HALF; lane++) begin
+      for (int lane = group * HALF; lane < (group + 1) * HALF && lane < LANES; lane++) begin
         sum00 = sum00 + wide_t'($signed(sum_c00[lane]));
         sum11 = sum11 + wide_t'($signed(sum_c11[lane]));
         sum_re = sum_re + wide_t'($signed(sum_c01_re[lane]));
@@ -100,71 +92,61 @@ module lane_reduce
       half_re[group] <= sum_re;
       half_im[group] <= sum_im;
     end
-    total_c00 <= half_c00[0] + half_c00[1];
-    total_c11 <= half_c11[0] + half_c11[1];
-    total_re <= half_re[0] + half_re[1];
-    total_im <= half_im[0] + half_im[1];
   end
 
-  // common scale of the two streams
-  wide_t aligned_c00;
-  wide_t aligned_c11;
-  wide_t aligned_re;
-  wide_t aligned_im;
-
-  always_ff @(posedge clk) begin
-    aligned_c00 <= round_shift(total_c00, {lag_first, 1'b0});
-    aligned_c11 <= round_shift(total_c11, {lag_second, 1'b0});
-    aligned_re <= round_shift(total_re, 7'(lag_first) + 7'(lag_second));
-    aligned_im <= round_shift(total_im, 7'(lag_first) + 7'(lag_second));
-  end
-
-  // even normalization to the input range of svd2x2
-  logic [5:0] length;
-  wide_t      held_c00;
-  wide_t      held_c11;
-  wide_t      held_re;
-  wide_t      held_im;
+  // the four sums then pass one shifter in turn, twice: to the common scale, then to the svd2x2 range
+  wide_t      total [4];
+  logic [3:0] step;
   logic [3:0] shift;
-
-  always_ff @(posedge clk) begin
-    length <= bit_length(magnitude(aligned_c00) | magnitude(aligned_c11) | magnitude(aligned_re) | magnitude(aligned_im));
-    held_c00 <= aligned_c00;
-    held_c11 <= aligned_c11;
-    held_re <= aligned_re;
-    held_im <= aligned_im;
-  end
-
-  always_comb begin
-    logic [5:0] excess;
-    excess = (length > 6'd30) ? length - 6'd30 : 6'd0;
-    shift = 4'(excess + {5'd0, excess[0]});
-  end
-
-  always_ff @(posedge clk) begin
-    c00 <= 31'(round_shift(held_c00, 7'(shift)));
-    c11 <= 31'(round_shift(held_c11, 7'(shift)));
-    c01_re <= 32'(round_shift(held_re, 7'(shift)));
-    c01_im <= 32'(round_shift(held_im, 7'(shift)));
-    normal <= shift;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
+      step <= '0;
+      out_valid <= 1'b0;
     end else begin
       valid_1 <= sum_valid;
-      valid_2 <= valid_1;
-      valid_3 <= valid_2;
-      valid_4 <= valid_3;
-      valid_5 <= valid_4;
+      out_valid <= step == 4'd10;
+      if (valid_1) begin
+        step <= 4'd1;
+      end else if (step != 4'd0) begin
+        step <= (step == 4'd10) ? 4'd0 : step + 4'd1;
+      end
     end
   end
 
-  assign out_valid = valid_5;
+  always_ff @(posedge clk) begin
+    logic [6:0] count;
+    logic [5:0] length;
+    logic [5:0] excess;
+    if (valid_1) begin
+      total[0] <= half_c00[0] + half_c00[1];
+      total[1] <= half_c11[0] + half_c11[1];
+      total[2] <= half_re[0] + half_re[1];
+      total[3] <= half_im[0] + half_im[1];
+    end else if ((step >= 4'd1 && step <= 4'd4) || (step >= 4'd6 && step <= 4'd9)) begin
+      unique case (step)
+        4'd1: count = {lag_first, 1'b0};
+        4'd2: count = {lag_second, 1'b0};
+        4'd3, 4'd4: count = 7'(lag_first) + 7'(lag_second);
+        default: count = 7'(shift);
+      endcase
+      total[0] <= total[1];
+      total[1] <= total[2];
+      total[2] <= total[3];
+      total[3] <= round_shift(total[0], count);
+    end
+    if (step == 4'd5) begin
+      length = bit_length(magnitude(total[0]) | magnitude(total[1]) | magnitude(total[2]) | magnitude(total[3]));
+      excess = (length > 6'd30) ? length - 6'd30 : 6'd0;
+      shift <= 4'(excess + {5'd0, excess[0]});
+    end
+  end
+
+  assign c00 = 31'(total[0]);
+  assign c11 = 31'(total[1]);
+  assign c01_re = 32'(total[2]);
+  assign c01_im = 32'(total[3]);
+  assign normal = shift;
 
 endmodule

@@ -45,20 +45,26 @@ module mac_lane
 
   localparam int S = SLICES_PER_LANE;
   localparam int ENTRIES = 8 * S;
-  localparam int QUEUE = 2 * S;
+  localparam int SLICE_BITS = (S == 8) ? 3 : (S == 4) ? 2 : (S == 2) ? 1 : 0;
+  localparam int INDEX = 3 + SLICE_BITS;
   localparam int BEAM_SLOT = LANE % 4;
-  localparam int INDEX = (S == 2) ? 4 : 3;
+  localparam bit SHARED_READ = S > 1;
 
   typedef logic signed [ACC_PART-1:0] part_t;
   typedef logic signed [MAC_PRODUCT-1:0] product_t;
 
-  // slice of a lane's antenna or accumulator index
-  function automatic logic index_slice(input logic [3:0] index);
-    return (S == 2) ? index[3] : 1'b0;
+  // slice helpers
+  function automatic logic [2:0] index_slice(input logic [5:0] index);
+    return 3'(int'(index[5:3]) % S);
   endfunction
 
-  function automatic logic slice_pick(input logic slice);
-    return (S == 2) ? slice : 1'b0;
+  function automatic int slice_index(input logic [2:0] slice);
+    return int'(slice) % S;
+  endfunction
+
+  // position of a slice's antennas inside its beam macro
+  function automatic logic [1:0] beam_slot(input logic [2:0] slice);
+    return 2'((LANE + int'(slice) * LANES) % 4);
   endfunction
 
   function automatic int slice_of(input int m);
@@ -73,7 +79,7 @@ module mac_lane
     return (row < 4'd8) ? 5'(col) : 5'(5'd16 - 5'(row) + 5'(col));
   endfunction
 
-  // round half up by a count, which may exceed the width
+  // round half up
   function automatic product_t round_product(input product_t value, input logic [5:0] count);
     product_t shifted;
     if (count == 6'd0) begin
@@ -86,16 +92,46 @@ module mac_lane
     return (shifted + product_t'(1)) >>> 1;
   endfunction
 
-  function automatic logic signed [48:0] round_wide(input logic signed [48:0] value, input logic [5:0] count);
+  function automatic logic signed [48:0] round_right(input logic signed [48:0] value, input logic [5:0] right);
     logic signed [48:0] shifted;
-    if (count == 6'd0) begin
+    if (right == 6'd0) begin
       return value;
     end
-    if (count > 6'd49) begin
+    if (right > 6'd49) begin
       return '0;
     end
-    shifted = value >>> (count - 6'd1);
+    shifted = value >>> (right - 6'd1);
     return (shifted + 49'sd1) >>> 1;
+  endfunction
+
+  // saturated 16-bit value of a sample moved left, decided without forming the wide value
+  function automatic logic signed [15:0] shift_saturate_16(input part_t value, input logic [4:0] left);
+    if (left >= 5'd16) begin
+      if (value > 0) begin
+        return 16'sd32767;
+      end
+      if (value < 0) begin
+        return -16'sd32768;
+      end
+      return '0;
+    end
+    if (value > (part_t'(32767) >>> left)) begin
+      return 16'sd32767;
+    end
+    if (value < -(part_t'(32768) >>> left)) begin
+      return -16'sd32768;
+    end
+    return value[15:0] <<< left;
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [48:0] value);
+    if (value > 49'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -49'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
   endfunction
 
   function automatic logic signed [22:0] saturate_23(input logic signed [48:0] value);
@@ -118,14 +154,23 @@ module mac_lane
     return value[23:0];
   endfunction
 
-  function automatic logic signed [15:0] saturate_16(input logic signed [63:0] value);
-    if (value > 64'sd32767) begin
-      return 16'sd32767;
+  // 23-bit saturated value of p shifted right by n, with the overflow found on p beside the shift
+  function automatic logic signed [22:0] shift_saturate_23(input logic signed [40:0] value, input logic [4:0] count);
+    logic [40:0]        mask;
+    logic               high;
+    logic               low;
+    logic signed [40:0] shifted;
+    mask = ~((41'd1 << (6'd22 + 6'(count))) - 41'd1);
+    high = !value[40] && ((value & mask) != '0);
+    low = value[40] && ((~value & mask) != '0);
+    shifted = value >>> count;
+    if (high) begin
+      return 23'sd4194303;
     end
-    if (value < -64'sd32768) begin
-      return -16'sd32768;
+    if (low) begin
+      return -23'sd4194304;
     end
-    return value[15:0];
+    return shifted[22:0];
   endfunction
 
   function automatic logic [31:0] conj_sample(input logic [31:0] sample);
@@ -140,10 +185,9 @@ module mac_lane
 
   // input registers
   lane_cmd_t    c0;
-  logic [255:0] half_q;
   entry_t       l_q;
   logic         r_valid_q;
-  rsqrt_t       r_q;
+  rsqrt_t [S-1:0] r_q;
   logic [4:0]   gram_shift_q;
   logic [47:0]  loading_q;
 
@@ -158,79 +202,96 @@ module mac_lane
   end
 
   always_ff @(posedge clk) begin
-    half_q <= channel_half;
     l_q <= l_value;
-    r_q <= r_value;
     gram_shift_q <= gram_shift;
     loading_q <= gram_loading;
   end
 
-  // gram entries of a pass: the diagonals first, then the rows' entries slice by slice
+  // gram entries of a pass, diagonals first
   typedef struct packed {
     logic       valid;
     logic       diagonal;
-    logic       slice;
+    logic [2:0] slice;
     logic [3:0] row;
     logic [3:0] col;
   } entry_info_t;
 
-  function automatic entry_info_t gram_entry(input logic [4:0] pass, input logic e);
+  function automatic entry_info_t gram_entry(input logic [6:0] pass, input logic e);
     entry_info_t info;
-    logic [5:0]  position;
-    logic        m;
-    logic [5:0]  rest;
+    logic [6:0]  position;
+    logic [2:0]  m;
+    logic [6:0]  rest;
     logic [3:0]  slice;
     info = '0;
     if (int'(pass) < S) begin
-      m = (S == 2) ? pass[0] : 1'b0;
+      m = 3'(pass);
       info.valid = 1'b1;
       info.diagonal = 1'b1;
       info.slice = m;
       info.row = row_of(int'(m), e);
       info.col = info.row;
     end else begin
-      position = {pass, e} - 6'(2 * S);
-      m = position >= 6'd15;
-      rest = m ? position - 6'd15 : position;
+      position = 7'({1'b0, pass, e} - 8'(2 * S));
+      m = '0;
+      for (int k = 1; k < 8; k++) begin
+        if (position >= 7'(15 * k)) begin
+          m = 3'(k);
+        end
+      end
+      rest = position - 7'(15 * int'(m));
       slice = 4'(slice_of(int'(m)));
       if (int'(m) < S) begin
         info.valid = 1'b1;
         info.slice = m;
-        if (rest < 6'(slice)) begin
+        if (rest < 7'(slice)) begin
           info.row = slice;
           info.col = 4'(rest);
         end else begin
           info.row = 4'd15 - slice;
-          info.col = 4'(rest - 6'(slice));
+          info.col = 4'(rest - 7'(slice));
         end
       end
     end
     return info;
   endfunction
 
-  // gram row assembly
-  logic [255:0]       low_half;
-  logic [15:0][31:0]  antenna_row;
-  logic [4:0]         row_pass;
-  logic [5:0]         row_antenna;
-  entry_info_t        row_entry [2];
+  // accumulator of an entry: the diagonal passes keep theirs until the gram shift is known
+  function automatic logic [5:0] gram_index(input logic [6:0] pass, input logic e);
+    if (int'(pass) < S) begin
+      return 6'(2 + 2 * int'(pass)) + 6'(e);
+    end
+    return 6'(e);
+  endfunction
+
+  // gram operands: the four samples of the pass's two entries are taken from the antenna's halves
+  entry_info_t        pass_entry [2];
+  logic [3:0][31:0]   operand_pending;
+  logic [3:0][31:0]   operand;
+  logic [6:0]         operand_pass;
+  logic [5:0]         operand_antenna;
   logic               issue_entry0;
   logic               issue_entry1;
 
+  // the H broadcast is captured straight into these registers, selected by the command beside it
+  assign pass_entry[0] = gram_entry(cmd.pass, 1'b0);
+  assign pass_entry[1] = gram_entry(cmd.pass, 1'b1);
+
   always_ff @(posedge clk) begin
-    if (c0.gram && !c0.half) begin
-      low_half <= half_q;
-    end
-    if (c0.gram && c0.half) begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        antenna_row[stream] <= ((stream >> 1) & 1) != 0
-                             ? half_q[64 * (stream >> 2) + 32 * (stream & 1) +: 32]
-                             : low_half[64 * (stream >> 2) + 32 * (stream & 1) +: 32];
+    for (int position = 0; position < 4; position++) begin
+      logic [3:0]  stream;
+      logic [31:0] sample;
+      stream = position[0] ? pass_entry[position >> 1].col : pass_entry[position >> 1].row;
+      sample = channel_half[64 * int'(stream[3:2]) + 32 * int'(stream[0]) +: 32];
+      if (cmd.gram && !cmd.half && !stream[1]) begin
+        operand_pending[position] <= sample;
       end
-      row_pass <= c0.pass;
-      row_antenna <= c0.antenna;
-      row_entry[0] <= gram_entry(c0.pass, 1'b0);
-      row_entry[1] <= gram_entry(c0.pass, 1'b1);
+      if (cmd.gram && cmd.half) begin
+        operand[position] <= stream[1] ? sample : operand_pending[position];
+      end
+    end
+    if (cmd.gram && cmd.half) begin
+      operand_pass <= cmd.pass;
+      operand_antenna <= cmd.antenna;
     end
   end
 
@@ -239,16 +300,12 @@ module mac_lane
       issue_entry0 <= 1'b0;
       issue_entry1 <= 1'b0;
     end else begin
-      issue_entry0 <= c0.gram && c0.half;
+      issue_entry0 <= cmd.gram && cmd.half;
       issue_entry1 <= issue_entry0;
     end
   end
 
-  entry_info_t entry;
-
-  assign entry = row_entry[issue_entry1 ? 1 : 0];
-
-  // cholesky bookkeeping
+  // cholesky column state
   logic [3:0]                    column_q;
   logic [S-1:0][1:0]             chol_read_exist;
   logic [S-1:0][1:0][45:0]       column_entry;
@@ -256,56 +313,53 @@ module mac_lane
   logic [S-1:0]                  read_hit_1;
   logic [S-1:0]                  read_hit_2;
   logic [S-1:0]                  read_hit_3;
+  logic [S-1:0]                  diagonal_hit_1;
+  logic [S-1:0]                  diagonal_hit_2;
+  logic [S-1:0]                  diagonal_hit_3;
   logic                          read_slot_1;
   logic                          read_slot_2;
   logic                          read_slot_3;
-  logic                          spine_pending_1;
-  logic                          spine_pending_2;
-  logic                          spine_pending_3;
-  logic                          spine_slice_1;
-  logic                          spine_slice_2;
-  logic                          spine_slice_3;
   logic                          chol_capture_1;
   logic                          chol_capture_2;
   logic                          chol_capture_3;
+  logic                          spine_pending_1;
+  logic                          spine_pending_2;
+  logic                          spine_pending_3;
+  logic [2:0]                    spine_slice_1;
+  logic [2:0]                    spine_slice_2;
+  logic [2:0]                    spine_slice_3;
 
   // factor read requests
   logic [S-1:0]       factor_ren_next;
   logic [S-1:0][4:0]  factor_raddr_next;
   logic [S-1:0]       chol_hit;
-  logic               fread_owner;
-  logic               fread_slice;
   logic [3:0]         fread_row_slice;
-
-  // update pipeline, read issued two cycles after the command
+  logic               fread_owner;
+  logic [2:0]         fread_slice;
   logic               update_valid_1;
-  logic               update_valid_2;
-  logic               update_slice_1;
-  logic               update_slice_2;
+  logic [2:0]         update_slice_1;
   logic [4:0]         update_word_1;
-  logic [4:0]         update_word_2;
 
   always_comb begin
     fread_row_slice = (c0.row < 4'd8) ? c0.row : 4'd15 - c0.row;
     fread_owner = c0.fread && (int'(fread_row_slice) % LANES == LANE);
-    fread_slice = (S == 2) ? fread_row_slice >= 4'(LANES) : 1'b0;
+    fread_slice = 3'(int'(fread_row_slice) / LANES);
     for (int m = 0; m < S; m++) begin
       logic [3:0] row;
       row = row_of(m, c0.chol_slot);
       chol_hit[m] = c0.chol_read && (row >= c0.column);
       factor_ren_next[m] = 1'b0;
-      factor_raddr_next[m] = '0;
+      factor_raddr_next[m] = word_of(row, c0.column);
       if (chol_hit[m]) begin
         factor_ren_next[m] = 1'b1;
-        factor_raddr_next[m] = word_of(row, c0.column);
       end
-      if (fread_owner && int'(fread_slice) == m) begin
+      if (fread_owner && slice_index(fread_slice) == m) begin
         factor_ren_next[m] = 1'b1;
         factor_raddr_next[m] = word_of(c0.row, c0.column);
       end
-      if (update_valid_2 && int'(update_slice_2) == m) begin
+      if (update_valid_1 && slice_index(update_slice_1) == m) begin
         factor_ren_next[m] = 1'b1;
-        factor_raddr_next[m] = update_word_2;
+        factor_raddr_next[m] = update_word_1;
       end
     end
   end
@@ -322,34 +376,37 @@ module mac_lane
     factor_raddr <= factor_raddr_next;
   end
 
-  // cholesky read tracking
   always_ff @(posedge clk) begin
     if (rst) begin
       read_hit_1 <= '0;
       read_hit_2 <= '0;
       read_hit_3 <= '0;
-      spine_pending_1 <= 1'b0;
-      spine_pending_2 <= 1'b0;
-      spine_pending_3 <= 1'b0;
+      diagonal_hit_1 <= '0;
+      diagonal_hit_2 <= '0;
+      diagonal_hit_3 <= '0;
       chol_capture_1 <= 1'b0;
       chol_capture_2 <= 1'b0;
       chol_capture_3 <= 1'b0;
+      spine_pending_1 <= 1'b0;
+      spine_pending_2 <= 1'b0;
+      spine_pending_3 <= 1'b0;
     end else begin
       read_hit_1 <= chol_hit;
       read_hit_2 <= read_hit_1;
       read_hit_3 <= read_hit_2;
-      spine_pending_1 <= fread_owner;
-      spine_pending_2 <= spine_pending_1;
-      spine_pending_3 <= spine_pending_2;
+      for (int m = 0; m < S; m++) begin
+        diagonal_hit_1[m] <= chol_hit[m] && (row_of(m, c0.chol_slot) == c0.column);
+      end
+      diagonal_hit_2 <= diagonal_hit_1;
+      diagonal_hit_3 <= diagonal_hit_2;
       chol_capture_1 <= c0.chol_read;
       chol_capture_2 <= chol_capture_1;
       chol_capture_3 <= chol_capture_2;
+      spine_pending_1 <= fread_owner;
+      spine_pending_2 <= spine_pending_1;
+      spine_pending_3 <= spine_pending_2;
     end
   end
-
-  logic [S-1:0] diagonal_hit_1;
-  logic [S-1:0] diagonal_hit_2;
-  logic [S-1:0] diagonal_hit_3;
 
   always_ff @(posedge clk) begin
     read_slot_1 <= c0.chol_slot;
@@ -358,17 +415,9 @@ module mac_lane
     spine_slice_1 <= fread_slice;
     spine_slice_2 <= spine_slice_1;
     spine_slice_3 <= spine_slice_2;
-    for (int m = 0; m < S; m++) begin
-      diagonal_hit_1[m] <= chol_hit[m] && (row_of(m, c0.chol_slot) == c0.column);
-    end
-    diagonal_hit_2 <= diagonal_hit_1;
-    diagonal_hit_3 <= diagonal_hit_2;
     if (c0.chol_read) begin
       column_q <= c0.column;
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (chol_capture_3) begin
       for (int m = 0; m < S; m++) begin
         column_entry[m][read_slot_3] <= factor_rdata[m];
@@ -377,18 +426,19 @@ module mac_lane
     end
   end
 
-  // spine output: a factor word just read, or an own L entry
-  logic       present_slot;
-  logic       present_slice;
+  assign diagonal_read = |diagonal_hit_1;
 
+  // spine output
   always_comb begin
     logic [3:0] present_row_slice;
+    logic       present_slot;
+    logic [2:0] present_slice;
     present_row_slice = (c0.present_row < 4'd8) ? c0.present_row : 4'd15 - c0.present_row;
     present_slot = c0.present_row >= 4'd8;
-    present_slice = (S == 2) ? present_row_slice >= 4'(LANES) : 1'b0;
-    spine_data = l_own[present_slice][present_slot];
+    present_slice = 3'(int'(present_row_slice) / LANES);
+    spine_data = l_own[slice_index(present_slice)][present_slot];
     if (spine_pending_3) begin
-      spine_data = factor_rdata[slice_pick(spine_slice_3)];
+      spine_data = factor_rdata[slice_index(spine_slice_3)];
     end
     for (int m = 0; m < S; m++) begin
       if (diagonal_hit_3[m]) begin
@@ -397,17 +447,79 @@ module mac_lane
     end
   end
 
-  // column scaling, first slot when r arrives and the other slot a cycle later
-  logic                          scale_first;
-  logic                          scale_second;
-  logic                          scale_slot_1;
-  logic                          scale_active_1;
-  rsqrt_t                        r_hold;
-  logic [S-1:0]                  scale_exist_1;
-  logic [S-1:0][1:0][39:0]       scale_product_1;
-  logic [3:0]                    scale_k_1;
+  // post-scaling multipliers
+  logic                     scale_first;
+  logic                     scale_second;
+  logic                     scale_active_1;
+  logic                     scale_slot_1;
+  logic [3:0]               scale_k_1;
+  logic [S-1:0]             scale_exist_1;
+  logic [S-1:0][1:0][32:0]  scale_high;
+  logic [S-1:0][1:0][32:0]  scale_low;
+  logic [S-1:0][1:0][40:0]  scale_product;
+
+  logic signed [48:0]       rounder_re;
+  logic signed [48:0]       rounder_im;
+  logic                     norm_valid_0;
+  logic                     norm_valid_1;
+  logic                     norm_valid_2;
+  logic signed [48:0]       round_in_re;
+  logic signed [48:0]       round_in_im;
+  logic [5:0]               round_count;
+  logic [15:0]              norm_mant_0;
+  logic [2:0]               norm_slice_0;
+  logic [2:0]               norm_slice_1;
+  logic [2:0]               norm_slice_2;
+  logic [5:0]               norm_word_0;
+  logic [5:0]               norm_word_1;
+  logic [5:0]               norm_word_2;
+  logic                     norm_own_0;
+  logic                     norm_own_1;
+  logic                     norm_own_2;
+  logic [31:0]              norm_other_0;
+  logic [31:0]              norm_other_1;
+  logic [31:0]              norm_other_2;
+
+  // the stage that reads an accumulator for the gram store or a normalization
+  part_t                    norm_value_re;
+  part_t                    norm_value_im;
+  logic [INDEX-1:0]         read_index;
+  logic                     read_pair;
+  logic                     fetch_active;
+  part_t                    fetch_re;
+  part_t                    fetch_im;
+  logic                     read_store;
+  logic                     read_diagonal;
+  entry_info_t              read_info;
+  logic                     read_norm;
+  logic                     read_first;
+  logic                     read_back;
+  logic signed [15:0]       read_x_re;
+  logic signed [15:0]       read_x_im;
+  logic [5:0]               read_shift;
+  logic [15:0]              read_mant;
+  logic [2:0]               read_slice;
+  logic [5:0]               read_word;
+  logic                     read_own;
+  logic [31:0]              read_other;
 
   assign scale_first = r_valid_q;
+
+  // r stays for both slots of a column, and the normalization puts its mantissa here too, so the
+  // multipliers take it straight from a register; each slice has its own copy to keep the fanout low
+  logic [S-1:0][32:0] scale_round;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < S; m++) begin
+      if (r_valid) begin
+        r_q[m] <= r_value;
+        scale_round[m] <= 33'd1 << (4 + int'(r_value.shift));
+      end else if (norm_valid_0) begin
+        r_q[m].mant <= norm_mant_0;
+        scale_round[m] <= 33'd1 << 22;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -419,217 +531,174 @@ module mac_lane
     end
   end
 
+  // operands wait in registers: the first slot's entry until r arrives, the second one cycle more,
+  // and P of a normalization
+  logic [S-1:0][1:0][23:0] scale_operand;
+
   always_ff @(posedge clk) begin
-    logic       slot;
-    rsqrt_t     r_use;
-    if (r_valid_q) begin
-      r_hold <= r_q;
-    end
-    slot = scale_first ? (column_q >= 4'd8) : 1'b1;
-    r_use = scale_first ? r_q : r_hold;
-    scale_slot_1 <= slot;
-    scale_k_1 <= r_use.shift;
+    logic first_slot;
+    logic next_slot;
+    first_slot = column_q >= 4'd8;
+    next_slot = scale_first ? 1'b1 : first_slot;
     for (int m = 0; m < S; m++) begin
-      logic signed [22:0] re;
-      logic signed [22:0] im;
-      re = column_entry[m][slot][22:0];
-      im = column_entry[m][slot][45:23];
-      scale_exist_1[m] <= chol_read_exist[m][slot];
-      scale_product_1[m][0] <= 40'(re * $signed({1'b0, r_use.mant}));
-      scale_product_1[m][1] <= 40'(im * $signed({1'b0, r_use.mant}));
+      scale_operand[m][0] <= 24'($signed(column_entry[m][next_slot][22:0]));
+      scale_operand[m][1] <= 24'($signed(column_entry[m][next_slot][45:23]));
+      if (m == 0 && norm_valid_0) begin
+        scale_operand[m][0] <= saturate_24(rounder_re);
+        scale_operand[m][1] <= saturate_24(rounder_im);
+      end
     end
   end
 
-  // shared scaler for the solves: P times the reciprocal mantissa
-  logic                 norm_valid_0;
-  logic                 norm_valid_1;
-  logic                 norm_valid_2;
-  part_t                norm_acc_re;
-  part_t                norm_acc_im;
-  logic [5:0]           norm_shift_0;
-  logic [15:0]          norm_mant_0;
-  logic [3:0]           norm_index_0;
-  logic [5:0]           norm_word_0;
-  logic                 norm_own_0;
-  logic                 norm_hold_0;
-  logic [3:0]           norm_index_1;
-  logic [3:0]           norm_index_2;
-  logic [5:0]           norm_word_1;
-  logic [5:0]           norm_word_2;
-  logic                 norm_own_1;
-  logic                 norm_own_2;
-  logic                 norm_hold_1;
-  logic                 norm_hold_2;
-  logic signed [23:0]   norm_p_re;
-  logic signed [23:0]   norm_p_im;
-  logic [15:0]          norm_mant_1;
-  logic signed [40:0]   norm_product_re;
-  logic signed [40:0]   norm_product_im;
+  always_ff @(posedge clk) begin
+    logic       slot;
+    slot = scale_first ? (column_q >= 4'd8) : 1'b1;
+    scale_slot_1 <= slot;
+    scale_k_1 <= r_q[0].shift;
+    for (int m = 0; m < S; m++) begin
+      scale_exist_1[m] <= chol_read_exist[m][slot];
+      for (int part = 0; part < 2; part++) begin
+        scale_high[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q[m].mant[15:8]}));
+        scale_low[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q[m].mant[7:0]}))
+                            + scale_round[m];
+      end
+    end
+  end
+
+  // the reciprocal mantissa is split in bytes so that each half of the product fits a cycle, and the
+  // rounding half joins the low byte's product, which leaves a plain shift for the second stage
+  always_comb begin
+    for (int m = 0; m < S; m++) begin
+      for (int part = 0; part < 2; part++) begin
+        scale_product[m][part] = (41'($signed(scale_high[m][part])) <<< 8) + 41'($signed(scale_low[m][part]));
+      end
+    end
+  end
 
   // accumulators
   part_t acc_re [ENTRIES];
   part_t acc_im [ENTRIES];
-  logic [ENTRIES-1:0][63:0] held;
 
-  // multiplier input selection
-  logic                  mac_valid;
-  logic signed [23:0]    mac_a_re;
-  logic signed [23:0]    mac_a_im;
-  logic signed [23:0]    mac_b_re;
-  logic signed [23:0]    mac_b_im;
-
-  typedef struct packed {
-    logic       valid;
-    logic       gram;
-    logic       chol;
-    logic       block;
-    logic       user_gram;
-    logic       beam;
-    logic       entry_valid;
-    logic       diagonal;
-    logic [3:0] entry_row;
-    logic [3:0] entry_col;
-    logic       slice;
-    logic [4:0] word;
-    logic [3:0] index;
-    logic       first;
-    logic       last;
-    logic       own;
-    logic       own_half;
-    logic [4:0] own_left;
-    logic [5:0] own_right;
-    logic [1:0] step;
-    logic [2:0] user;
-    logic [5:0] shift;
-    logic [4:0] pass;
-    logic [5:0] out_right;
-    logic [4:0] out_left;
-  } tag_t;
-
-  tag_t tag_in;
-  tag_t tag_1;
-  tag_t tag_2;
-  tag_t tag_3;
-  tag_t tag_4;
-  tag_t tag_5;
-
-  // workspace command pipeline
-  lane_cmd_t work_1;
-  lane_cmd_t work_2;
-  lane_cmd_t work_3;
-  logic [63:0] work_data;
+  // multiplier inputs
+  logic [63:0]        work_data;
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
   logic signed [15:0] xp_re;
   logic signed [15:0] xp_im;
   logic signed [15:0] xq_re;
   logic signed [15:0] xq_im;
+  mac_cmd_t           mac_op;
+
+  assign mac_op = c0.mac;
+  assign work_data = solve_rdata[slice_index(index_slice(mac_op.index))];
+  assign x_re = mac_op.operand_half ? work_data[47:32] : work_data[15:0];
+  assign x_im = mac_op.operand_half ? work_data[63:48] : work_data[31:16];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      work_1 <= '0;
-      work_2 <= '0;
-      work_3 <= '0;
-    end else begin
-      work_1 <= c0.work ? c0 : '0;
-      work_2 <= work_1;
-      work_3 <= work_2;
-    end
-  end
-
-  assign work_data = solve_rdata[index_slice(work_3.index)];
-  assign x_re = work_3.operand_half ? work_data[47:32] : work_data[15:0];
-  assign x_im = work_3.operand_half ? work_data[63:48] : work_data[31:16];
-
-  always_ff @(posedge clk) begin
-    if (work_3.work && work_3.kind == WORK_USER_GRAM && work_3.step == 2'd0) begin
+    if (mac_op.valid && (mac_op.kind == WORK_USER_GRAM || mac_op.kind == WORK_BEAM) && mac_op.step == 2'd0) begin
       xp_re <= x_re;
       xp_im <= x_im;
     end
-    if (work_3.work && work_3.kind == WORK_BEAM && work_3.step == 2'd0) begin
-      xp_re <= x_re;
-      xp_im <= x_im;
-    end
-    if (work_3.work && (work_3.kind == WORK_USER_GRAM || work_3.kind == WORK_BEAM) && work_3.step == 2'd1) begin
+    if (mac_op.valid && (mac_op.kind == WORK_USER_GRAM || mac_op.kind == WORK_BEAM) && mac_op.step == 2'd1) begin
       xq_re <= x_re;
       xq_im <= x_im;
     end
   end
 
-  // chol update: a row of this lane that the broadcast entry reaches
+  // trailing update
   logic       update_hit;
-  logic       update_slice;
+  logic [2:0] update_slice;
   logic [3:0] update_row;
 
   always_comb begin
-    int m;
-    m = int'(c0.chol_step) >> 1;
-    update_slice = slice_pick(c0.chol_step[1]);
-    update_row = row_of(m, c0.chol_step[0]);
-    update_hit = c0.chol_update && (m < S) && (update_row >= c0.row);
+    update_slice = 3'(c0.chol_step >> 1);
+    update_row = row_of(slice_index(update_slice), c0.chol_step[0]);
+    update_hit = c0.chol_update && (int'(c0.chol_step >> 1) < S) && (update_row >= c0.row);
   end
 
+  typedef enum logic [2:0] {
+    TAG_NONE,
+    TAG_GRAM,
+    TAG_CHOL,
+    TAG_BLOCK,
+    TAG_USER_GRAM,
+    TAG_BEAM
+  } tag_kind_t;
+
+  typedef struct packed {
+    tag_kind_t  kind;
+    logic [5:0] index;
+    logic       first;
+    logic       last;
+    logic       diagonal;
+    logic       add;
+    logic [1:0] step;
+    logic [2:0] slice;
+    logic [4:0] word;
+    logic [6:0] pass;
+  } tag_t;
+
+  tag_t               tag_in;
+  tag_t               tag_1;
+  tag_t               tag_2;
+  tag_t               tag_3;
+  tag_t               tag_4;
+  tag_t               tag_5;
+  logic signed [23:0] mac_a_re;
+  logic signed [23:0] mac_a_im;
+  logic signed [23:0] mac_b_re;
+  logic signed [23:0] mac_b_im;
+
   always_comb begin
-    logic signed [15:0] a_re;
-    logic signed [15:0] a_im;
-    logic signed [15:0] b_re;
-    logic signed [15:0] b_im;
-    mac_valid = 1'b0;
+    logic [31:0] a;
+    logic [31:0] b;
+    entry_info_t info;
     mac_a_re = '0;
     mac_a_im = '0;
     mac_b_re = '0;
     mac_b_im = '0;
     tag_in = '0;
+    info = '0;
+    a = issue_entry1 ? operand[2] : operand[0];
+    b = issue_entry1 ? operand[3] : operand[1];
     if (issue_entry0 || issue_entry1) begin
-      a_re = antenna_row[entry.row][15:0];
-      a_im = antenna_row[entry.row][31:16];
-      b_re = antenna_row[entry.col][15:0];
-      b_im = antenna_row[entry.col][31:16];
-      mac_valid = 1'b1;
-      mac_a_re = 24'(a_re);
-      mac_a_im = -24'(a_im);
-      mac_b_re = 24'(b_re);
-      mac_b_im = 24'(b_im);
-      tag_in.gram = 1'b1;
-      tag_in.entry_valid = entry.valid;
-      tag_in.diagonal = entry.diagonal;
-      tag_in.entry_row = entry.row;
-      tag_in.entry_col = entry.col;
-      tag_in.slice = entry.slice;
-      tag_in.index = {3'd0, issue_entry1};
-      tag_in.first = row_antenna == 6'd0;
-      tag_in.last = row_antenna == 6'd63;
-      tag_in.pass = row_pass;
+      info = gram_entry(operand_pass, issue_entry1);
+      mac_a_re = 24'($signed(a[15:0]));
+      mac_a_im = -24'($signed(a[31:16]));
+      mac_b_re = 24'($signed(b[15:0]));
+      mac_b_im = 24'($signed(b[31:16]));
+      tag_in.kind = TAG_GRAM;
+      tag_in.index = gram_index(operand_pass, issue_entry1);
+      tag_in.first = operand_antenna == 6'd0;
+      tag_in.last = operand_antenna == 6'd63;
+      tag_in.diagonal = info.diagonal;
+      tag_in.pass = operand_pass;
     end else if (update_hit) begin
-      mac_valid = 1'b1;
-      mac_a_re = 24'($signed(l_own[update_slice][c0.chol_step[0]][22:0]));
-      mac_a_im = 24'($signed(l_own[update_slice][c0.chol_step[0]][45:23]));
+      mac_a_re = 24'($signed(l_own[slice_index(update_slice)][c0.chol_step[0]][22:0]));
+      mac_a_im = 24'($signed(l_own[slice_index(update_slice)][c0.chol_step[0]][45:23]));
       mac_b_re = 24'($signed(l_q.re));
       mac_b_im = -24'($signed(l_q.im));
-      tag_in.chol = 1'b1;
+      tag_in.kind = TAG_CHOL;
       tag_in.slice = update_slice;
       tag_in.word = word_of(update_row, c0.row);
-      tag_in.shift = 6'd22;
-    end else if (work_3.work && work_3.kind == WORK_BLOCK) begin
-      mac_valid = 1'b1;
-      if (work_3.mac) begin
+    end else if (mac_op.valid && mac_op.kind == WORK_BLOCK) begin
+      if (mac_op.own) begin
+        mac_a_re = 24'(x_re);
+        mac_a_im = 24'(x_im);
+        mac_b_re = 24'sd1;
+      end else begin
         mac_a_re = 24'($signed(l_q.re));
-        mac_a_im = work_3.back ? -24'($signed(l_q.im)) : 24'($signed(l_q.im));
+        mac_a_im = mac_op.back ? -24'($signed(l_q.im)) : 24'($signed(l_q.im));
         mac_b_re = 24'(x_re);
         mac_b_im = 24'(x_im);
       end
-      tag_in.block = 1'b1;
-      tag_in.index = work_3.index;
-      tag_in.first = work_3.first;
-      tag_in.last = work_3.last;
-      tag_in.own = work_3.first;
-      tag_in.own_half = work_3.own_half;
-      tag_in.own_left = work_3.own_left;
-      tag_in.own_right = work_3.own_right;
-      tag_in.shift = work_3.shift;
-    end else if (work_3.work && work_3.kind == WORK_USER_GRAM) begin
-      mac_valid = 1'b1;
-      unique case (work_3.step)
+      tag_in.kind = TAG_BLOCK;
+      tag_in.index = mac_op.index;
+      tag_in.first = mac_op.first;
+      tag_in.last = mac_op.last;
+      tag_in.add = mac_op.own;
+    end else if (mac_op.valid && mac_op.kind == WORK_USER_GRAM) begin
+      unique case (mac_op.step)
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
           mac_a_im = -24'(x_im);
@@ -643,14 +712,13 @@ module mac_lane
           mac_b_im = -24'(xq_im);
         end
       endcase
-      tag_in.user_gram = 1'b1;
-      tag_in.index = {2'd0, work_3.step};
-      tag_in.first = work_3.first;
-      tag_in.last = work_3.last;
-      tag_in.step = work_3.step;
-    end else if (work_3.work && work_3.kind == WORK_BEAM) begin
-      mac_valid = 1'b1;
-      unique case (work_3.step)
+      tag_in.kind = TAG_USER_GRAM;
+      tag_in.index = {4'd0, mac_op.step};
+      tag_in.first = mac_op.first;
+      tag_in.last = mac_op.last;
+      tag_in.step = mac_op.step;
+    end else if (mac_op.valid && mac_op.kind == WORK_BEAM) begin
+      unique case (mac_op.step)
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
           mac_a_im = -24'(x_im);
@@ -664,29 +732,24 @@ module mac_lane
           mac_a_im = -24'(xq_im);
         end
       endcase
-      mac_b_re = 24'(work_3.coef.re);
-      mac_b_im = 24'(work_3.coef.im);
-      tag_in.beam = 1'b1;
-      tag_in.index = {3'd0, work_3.step[1]};
-      tag_in.first = !work_3.step[0];
-      tag_in.step = work_3.step;
-      tag_in.user = work_3.user;
-      tag_in.word = {work_3.index[2:0], 2'(BEAM_SLOT)};
-      tag_in.slice = index_slice(work_3.index);
-      tag_in.shift = work_3.shift;
-      tag_in.out_right = work_3.out_right;
-      tag_in.out_left = work_3.out_left;
+      mac_b_re = 24'(mac_op.coef.re);
+      mac_b_im = 24'(mac_op.coef.im);
+      tag_in.kind = TAG_BEAM;
+      tag_in.index = {5'd0, mac_op.step[1]};
+      tag_in.first = !mac_op.step[0];
+      tag_in.step = mac_op.step;
+      tag_in.slice = index_slice(mac_op.index);
+      tag_in.word = {mac_op.index[2:0], beam_slot(index_slice(mac_op.index))};
     end
-    tag_in.valid = mac_valid;
   end
 
-  // complex multiply-accumulate, three stages
-  logic signed [23:0]           mac_in_a_re;
-  logic signed [23:0]           mac_in_a_im;
-  logic signed [23:0]           mac_in_b_re;
-  logic signed [23:0]           mac_in_b_im;
-  logic signed [MAC_PRODUCT-1:0] product_re;
-  logic signed [MAC_PRODUCT-1:0] product_im;
+  // complex multiply, three stages
+  logic signed [23:0]    mac_in_a_re;
+  logic signed [23:0]    mac_in_a_im;
+  logic signed [23:0]    mac_in_b_re;
+  logic signed [23:0]    mac_in_b_im;
+  product_t              product_re;
+  product_t              product_im;
 
   always_ff @(posedge clk) begin
     mac_in_a_re <= mac_a_re;
@@ -723,53 +786,71 @@ module mac_lane
     .p_im (product_im)
   );
 
-  // rounding of each term to its accumulator
+  // each term rounded to its accumulator, or moved up to it for the own term of a back-solve row
   product_t term_re;
   product_t term_im;
 
-  always_ff @(posedge clk) begin
-    term_re <= round_product(product_re, tag_4.shift);
-    term_im <= round_product(product_im, tag_4.shift);
-  end
-
-  // accumulate
-  part_t     base_re;
-  part_t     base_im;
-  part_t     sum_re;
-  part_t     sum_im;
-  logic [63:0] own_word;
-  logic signed [15:0] own_re;
-  logic signed [15:0] own_im;
-  part_t     own_term_re;
-  part_t     own_term_im;
-
-  function automatic part_t own_term(input logic signed [15:0] value, input logic [4:0] left, input logic [5:0] right);
-    logic signed [48:0] wide;
-    wide = 49'(value);
+  function automatic product_t move_term(input product_t value, input logic [5:0] right, input logic [4:0] left);
     if (left != 5'd0) begin
-      return part_t'(wide <<< left);
+      return product_t'($signed(value[16:0])) <<< left;
     end
-    return part_t'(round_wide(wide, right));
+    return round_product(value, right);
   endfunction
 
-  // the held word does not change during a block, so its term is formed a stage early
-  assign own_word = held[tag_4.index[INDEX-1:0]];
-  assign own_re = tag_4.own_half ? own_word[47:32] : own_word[15:0];
-  assign own_im = tag_4.own_half ? own_word[63:48] : own_word[31:16];
+  always_ff @(posedge clk) begin
+    unique case (tag_4.kind)
+      TAG_CHOL: begin
+        term_re <= round_product(product_re, 6'd22);
+        term_im <= round_product(product_im, 6'd22);
+      end
+      TAG_GRAM: begin
+        term_re <= product_re;
+        term_im <= product_im;
+      end
+      default: begin
+        term_re <= move_term(product_re, c0.term.right, c0.term.left);
+        term_im <= move_term(product_im, c0.term.right, c0.term.left);
+      end
+    endcase
+  end
+
+  // accumulate; the entry is read a stage early, with the sum of the cycle passed on when the
+  // next operation adds to the same entry (the two products of a beam sample)
+  part_t base_re;
+  part_t base_im;
+  part_t read_re;
+  part_t read_im;
+  part_t sum_re;
+  part_t sum_im;
+  part_t previous_sum_re;
+  part_t previous_sum_im;
+  logic  accumulating;
+  part_t port_re;
+  part_t port_im;
+
+  assign accumulating = tag_5.kind != TAG_NONE && tag_5.kind != TAG_CHOL;
 
   always_ff @(posedge clk) begin
-    own_term_re <= own_term(own_re, tag_4.own_left, tag_4.own_right);
-    own_term_im <= own_term(own_im, tag_4.own_left, tag_4.own_right);
+    if (accumulating && tag_5.index == tag_4.index) begin
+      read_re <= sum_re;
+      read_im <= sum_im;
+    end else begin
+      read_re <= port_re;
+      read_im <= port_im;
+    end
+    if (accumulating) begin
+      previous_sum_re <= sum_re;
+    end
   end
 
   always_comb begin
-    base_re = acc_re[tag_5.index[INDEX-1:0]];
-    base_im = acc_im[tag_5.index[INDEX-1:0]];
+    base_re = read_re;
+    base_im = read_im;
     if (tag_5.first) begin
-      base_re = tag_5.own ? own_term_re : '0;
-      base_im = tag_5.own ? own_term_im : '0;
+      base_re = '0;
+      base_im = '0;
     end
-    if (tag_5.block) begin
+    if (tag_5.kind == TAG_BLOCK && !tag_5.add) begin
       sum_re = base_re - part_t'(term_re);
       sum_im = base_im - part_t'(term_im);
     end else begin
@@ -779,122 +860,196 @@ module mac_lane
   end
 
   always_ff @(posedge clk) begin
-    if (tag_5.valid && (tag_5.gram || tag_5.block || tag_5.user_gram || tag_5.beam)) begin
+    if (accumulating) begin
       acc_re[tag_5.index[INDEX-1:0]] <= sum_re;
       acc_im[tag_5.index[INDEX-1:0]] <= sum_im;
     end
   end
 
-  // gram results: the first entry of a pass finishes a cycle before the second
-  typedef struct packed {
-    logic                valid;
-    logic                slice;
-    logic [4:0]          word;
-    logic signed [48:0]  re;
-    logic signed [48:0]  im;
-  } store_t;
-
-  store_t             first_entry;
-  store_t [1:0]       pass_result;
+  // gram results: off-diagonal pairs are stored as their pass ends, diagonals once the shift is known
   logic               pass_done;
-  store_t [QUEUE-1:0] diagonal_store;
-  store_t [QUEUE-1:0] queue;
+  logic               store_active;
+  logic               store_diagonal;
+  part_t [1:0]        pair_re;
+  part_t [1:0]        pair_im;
+  logic [5:0]         store_index;
+  logic [5:0]         store_last;
+  logic [6:0]         store_pass;
+  entry_info_t        store_info;
+
+  assign pass_done = tag_5.kind == TAG_GRAM && tag_5.last && tag_5.index[0];
 
   always_ff @(posedge clk) begin
-    if (tag_5.valid && tag_5.gram && !tag_5.index[0]) begin
-      first_entry.valid <= tag_5.entry_valid;
-      first_entry.slice <= tag_5.slice;
-      first_entry.word <= word_of(tag_5.entry_row, tag_5.entry_col);
-      first_entry.re <= '0;
-      first_entry.im <= '0;
+    if (rst) begin
+      store_active <= 1'b0;
+      store_diagonal <= 1'b0;
+      store_index <= '0;
+      store_last <= '0;
+      store_pass <= '0;
+    end else if (c0.gram_store) begin
+      store_active <= 1'b1;
+      store_diagonal <= 1'b1;
+      store_index <= 6'd2;
+      store_last <= 6'(1 + 2 * S);
+    end else if (pass_done && !tag_5.diagonal) begin
+      store_active <= 1'b1;
+      store_diagonal <= 1'b0;
+      store_index <= 6'd0;
+      store_last <= 6'd1;
+      store_pass <= tag_5.pass;
+      pair_re <= {sum_re, previous_sum_re};
+      pair_im <= {sum_im, previous_sum_im};
+    end else if (store_active) begin
+      store_index <= store_index + 6'd1;
+      store_active <= store_index != store_last;
     end
   end
 
   always_comb begin
-    pass_done = tag_5.valid && tag_5.gram && tag_5.last && tag_5.index[0];
-    pass_result[0] = first_entry;
-    pass_result[0].re = 49'(acc_re[0]);
-    pass_result[0].im = 49'(acc_im[0]);
-    pass_result[1].valid = tag_5.entry_valid;
-    pass_result[1].slice = tag_5.slice;
-    pass_result[1].word = word_of(tag_5.entry_row, tag_5.entry_col);
-    pass_result[1].re = 49'(sum_re);
-    pass_result[1].im = 49'(sum_im);
-    if (int'(tag_5.pass) < S) begin
-      pass_result[0].re = pass_result[0].re + 49'(loading_q);
-      pass_result[1].re = pass_result[1].re + 49'(loading_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      diagonal_store <= '0;
-    end else if (pass_done && int'(tag_5.pass) < S) begin
-      diagonal_store[2 * int'(tag_5.pass)] <= pass_result[0];
-      diagonal_store[2 * int'(tag_5.pass) + 1] <= pass_result[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue <= '0;
-    end else if (c0.gram_store) begin
-      queue <= diagonal_store;
-    end else if (pass_done && int'(tag_5.pass) >= S) begin
-      queue <= '0;
-      queue[0] <= pass_result[0];
-      queue[1] <= pass_result[1];
+    logic [5:0] position;
+    position = store_index - 6'd2;
+    if (store_diagonal) begin
+      store_info = gram_entry(7'(position[5:1]), position[0]);
     end else begin
-      for (int position = 0; position < QUEUE - 1; position++) begin
-        queue[position] <= queue[position + 1];
-      end
-      queue[QUEUE - 1] <= '0;
+      store_info = gram_entry(store_pass, store_index[0]);
     end
   end
 
-  // magnitude bits for the gram shift and for the back-solve row exponent
+  // magnitude bits for the gram shift and for the back-solve row exponent, taken a cycle after
+  // each sum so that no adder sits in front of them
+  part_t earlier_sum_re;
+  logic  previous_block;
+  logic  previous_clear;
+  logic  previous_last;
+  logic  previous_diagonal;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_block <= 1'b0;
+      previous_diagonal <= 1'b0;
+    end else begin
+      previous_block <= tag_5.kind == TAG_BLOCK;
+      previous_diagonal <= pass_done && tag_5.diagonal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_clear <= tag_5.first && tag_5.index == 6'd0;
+    previous_last <= tag_5.last;
+    if (accumulating) begin
+      previous_sum_im <= sum_im;
+      earlier_sum_re <= previous_sum_re;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       magnitude_bits <= '0;
-    end else if (c0.gram && c0.pass == 5'd0 && c0.antenna == 6'd0 && !c0.half) begin
+    end else if (c0.gram && c0.pass == 7'd0 && c0.antenna == 6'd0 && !c0.half) begin
       magnitude_bits <= '0;
-    end else if (pass_done && int'(tag_5.pass) < S) begin
-      magnitude_bits <= magnitude_bits | pass_result[0].re | (pass_result[1].valid ? pass_result[1].re : 49'd0);
-    end else if (tag_5.valid && tag_5.block) begin
-      magnitude_bits <= ((tag_5.first && tag_5.index == 4'd0) ? 49'd0 : magnitude_bits)
-                      | (tag_5.last ? (magnitude(49'(sum_re)) | magnitude(49'(sum_im))) : 49'd0);
+    end else if (previous_diagonal) begin
+      magnitude_bits <= magnitude_bits | (49'(earlier_sum_re) + 49'(loading_q)) | (49'(previous_sum_re) + 49'(loading_q));
+    end else if (previous_block) begin
+      magnitude_bits <= (previous_clear ? 49'd0 : magnitude_bits)
+                      | (previous_last ? (magnitude(49'(previous_sum_re)) | magnitude(49'(previous_sum_im))) : 49'd0);
     end
   end
 
-  // factor writes: gram store, column scaling, trailing update
-  logic [S-1:0]       factor_wen_next;
-  logic [S-1:0][4:0]  factor_waddr_next;
-  logic [S-1:0][45:0] factor_wdata_next;
+  // beam samples
+  logic     beam_raw_valid;
+  logic     beam_raw_second;
+  logic [4:0] beam_left;
+  logic [2:0] beam_user;
+  logic [4:0] beam_raw_word;
+  logic [2:0] beam_raw_slice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beam_raw_valid <= 1'b0;
+    end else begin
+      beam_raw_valid <= tag_5.kind == TAG_BEAM && tag_5.step[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beam_raw_second <= tag_5.step[1];
+    beam_left <= c0.format.out_left;
+    beam_user <= c0.format.user;
+    beam_raw_word <= tag_5.word;
+    beam_raw_slice <= tag_5.slice;
+  end
+
+  // shared rounding: gram store and row normalization from the accumulator, beam format
+  logic               store_valid_0;
+  entry_info_t        store_info_0;
+
+  // the one input register of the rounder, loaded by whichever of them is running
+  always_ff @(posedge clk) begin
+    if (read_store) begin
+      round_in_re <= 49'(fetch_re) + (read_diagonal ? 49'(loading_q) : 49'd0);
+      round_in_im <= 49'(fetch_im);
+      round_count <= 6'(gram_shift_q);
+    end else if (read_norm) begin
+      round_in_re <= 49'(norm_value_re);
+      round_in_im <= 49'(norm_value_im);
+      round_count <= read_shift;
+    end else if (tag_5.kind == TAG_BEAM && tag_5.step[0]) begin
+      round_in_re <= 49'(sum_re);
+      round_in_im <= 49'(sum_im);
+      round_count <= c0.format.out_right;
+    end
+  end
+
+  assign rounder_re = round_right(round_in_re, round_count);
+  assign rounder_im = round_right(round_in_im, round_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid_0 <= 1'b0;
+    end else begin
+      store_valid_0 <= read_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_info_0 <= read_info;
+  end
+
+  // factor writes
+  logic [S-1:0]            factor_wen_next;
+  logic [S-1:0][4:0]       factor_waddr_next;
+  logic [S-1:0][45:0]      factor_wdata_next;
   logic [S-1:0][1:0][22:0] scaled;
+  logic [45:0]             updated;
+  logic [45:0]             update_entry;
+
+  // one trailing update a cycle: its entry is read a cycle early and picked into a register
+  always_ff @(posedge clk) begin
+    update_entry <= factor_rdata[slice_index(tag_4.slice)];
+  end
+
+  assign updated = {saturate_23(49'($signed(update_entry[45:23])) - 49'(term_im)),
+                    saturate_23(49'($signed(update_entry[22:0])) - 49'(term_re))};
 
   always_comb begin
     for (int m = 0; m < S; m++) begin
-      scaled[m][0] = saturate_23(round_wide(49'(signed'(scale_product_1[m][0])), 6'(5 + scale_k_1)));
-      scaled[m][1] = saturate_23(round_wide(49'(signed'(scale_product_1[m][1])), 6'(5 + scale_k_1)));
+      scaled[m][0] = shift_saturate_23($signed(scale_product[m][0]), 5'(5 + scale_k_1));
+      scaled[m][1] = shift_saturate_23($signed(scale_product[m][1]), 5'(5 + scale_k_1));
       factor_wen_next[m] = 1'b0;
-      factor_waddr_next[m] = '0;
-      factor_wdata_next[m] = '0;
-      if (queue[0].valid && int'(queue[0].slice) == m) begin
+      factor_waddr_next[m] = tag_5.word;
+      factor_wdata_next[m] = updated;
+      if (store_valid_0 && store_info_0.valid && slice_index(store_info_0.slice) == m) begin
         factor_wen_next[m] = 1'b1;
-        factor_waddr_next[m] = queue[0].word;
-        factor_wdata_next[m] = {saturate_23(round_wide(queue[0].im, 6'(gram_shift_q))),
-                                saturate_23(round_wide(queue[0].re, 6'(gram_shift_q)))};
+        factor_waddr_next[m] = word_of(store_info_0.row, store_info_0.col);
+        factor_wdata_next[m] = {saturate_23(rounder_im), saturate_23(rounder_re)};
       end
       if (scale_active_1 && scale_exist_1[m]) begin
         factor_wen_next[m] = 1'b1;
-        factor_waddr_next[m] = word_of(scale_slot_1 ? 4'(15 - slice_of(m)) : 4'(slice_of(m)), column_q);
+        factor_waddr_next[m] = word_of(row_of(m, scale_slot_1), column_q);
         factor_wdata_next[m] = {scaled[m][1], scaled[m][0]};
       end
-      if (tag_5.valid && tag_5.chol && int'(tag_5.slice) == m) begin
+      if (tag_5.kind == TAG_CHOL && slice_index(tag_5.slice) == m) begin
         factor_wen_next[m] = 1'b1;
-        factor_waddr_next[m] = tag_5.word;
-        factor_wdata_next[m] = {saturate_23(49'($signed(factor_rdata[m][45:23])) - 49'(term_im)),
-                                saturate_23(49'($signed(factor_rdata[m][22:0])) - 49'(term_re))};
       end
     end
   end
@@ -909,8 +1064,6 @@ module mac_lane
     end
   end
 
-  assign diagonal_read = |diagonal_hit_1;
-
   always_ff @(posedge clk) begin
     factor_waddr <= factor_waddr_next;
     factor_wdata <= factor_wdata_next;
@@ -921,22 +1074,18 @@ module mac_lane
     end
   end
 
-  // update read address, two cycles behind the command
+  // update read address
   always_ff @(posedge clk) begin
     if (rst) begin
       update_valid_1 <= 1'b0;
-      update_valid_2 <= 1'b0;
     end else begin
       update_valid_1 <= update_hit;
-      update_valid_2 <= update_valid_1;
     end
   end
 
   always_ff @(posedge clk) begin
     update_slice_1 <= update_slice;
-    update_slice_2 <= update_slice_1;
     update_word_1 <= word_of(update_row, c0.row);
-    update_word_2 <= update_word_1;
   end
 
   // workspace reads
@@ -945,14 +1094,90 @@ module mac_lane
       solve_ren <= '0;
     end else begin
       for (int m = 0; m < S; m++) begin
-        solve_ren[m] <= c0.work && c0.read && int'(index_slice(c0.index)) == m;
+        solve_ren[m] <= c0.work && c0.read && slice_index(index_slice(c0.index)) == m;
       end
     end
   end
 
+  logic [5:0] solve_raddr_q;
+
   always_ff @(posedge clk) begin
+    solve_raddr_q <= {c0.index[2:0], c0.pair};
+  end
+
+  always_comb begin
     for (int m = 0; m < S; m++) begin
-      solve_raddr[m] <= {c0.index[2:0], c0.pair};
+      solve_raddr[m] = solve_raddr_q;
+    end
+  end
+
+  // row sum before normalization; the forward solve adds its conj(H) term here, the back solve
+  // added its own term in the row's last block
+
+  // one read port serves the gram store and the normalization, which never overlap; the entry
+  // is registered before anything is added to it
+  assign read_index = store_active ? store_index[INDEX-1:0] : mac_op.index[INDEX-1:0];
+  assign read_pair = store_active && !store_diagonal;
+  assign fetch_active = (store_active && store_diagonal) || (mac_op.valid && mac_op.kind == WORK_NORMALIZE);
+
+  // with more than one slice a lane the accumulators take one read port, and the schedule keeps the
+  // store and the normalization apart from the accumulation
+  always_comb begin
+    logic [INDEX-1:0] index;
+    index = (SHARED_READ && fetch_active) ? read_index : tag_4.index[INDEX-1:0];
+    port_re = acc_re[index];
+    port_im = acc_im[index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (SHARED_READ && !rst && fetch_active && tag_4.kind != TAG_NONE && tag_4.kind != TAG_CHOL && !tag_4.first) begin
+      read_port_free : assert (accumulating && tag_5.index == tag_4.index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_store <= 1'b0;
+      read_norm <= 1'b0;
+    end else begin
+      read_store <= store_active;
+      read_norm <= mac_op.valid && mac_op.kind == WORK_NORMALIZE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pair) begin
+      fetch_re <= pair_re[store_index[0]];
+      fetch_im <= pair_im[store_index[0]];
+    end else if (SHARED_READ) begin
+      fetch_re <= port_re;
+      fetch_im <= port_im;
+    end else begin
+      fetch_re <= acc_re[read_index];
+      fetch_im <= acc_im[read_index];
+    end
+    read_diagonal <= store_diagonal;
+    read_info <= store_info;
+    read_first <= mac_op.first;
+    read_back <= mac_op.back;
+    read_x_re <= x_re;
+    read_x_im <= x_im;
+    read_shift <= mac_op.norm_shift;
+    read_mant <= mac_op.mant;
+    read_slice <= index_slice(mac_op.index);
+    read_word <= {mac_op.index[2:0], mac_op.write_pair};
+    read_own <= mac_op.own_half;
+    read_other <= mac_op.own_half ? work_data[31:0] : work_data[63:32];
+  end
+
+  always_comb begin
+    logic [4:0] left;
+    left = 5'd25 - gram_shift_q[4:1];
+    norm_value_re = read_first ? '0 : fetch_re;
+    norm_value_im = read_first ? '0 : fetch_im;
+    if (!read_back) begin
+      norm_value_re = norm_value_re + (part_t'(read_x_re) <<< left);
+      norm_value_im = norm_value_im + (part_t'(read_x_im) <<< left);
     end
   end
 
@@ -963,34 +1188,26 @@ module mac_lane
       norm_valid_1 <= 1'b0;
       norm_valid_2 <= 1'b0;
     end else begin
-      norm_valid_0 <= c0.work && c0.kind == WORK_NORMALIZE;
+      norm_valid_0 <= read_norm;
       norm_valid_1 <= norm_valid_0;
       norm_valid_2 <= norm_valid_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    norm_acc_re <= acc_re[c0.index[INDEX-1:0]];
-    norm_acc_im <= acc_im[c0.index[INDEX-1:0]];
-    norm_shift_0 <= c0.norm_shift;
-    norm_mant_0 <= c0.mant;
-    norm_index_0 <= c0.index;
-    norm_word_0 <= {c0.index[2:0], c0.write_pair};
-    norm_own_0 <= c0.own_half;
-    norm_hold_0 <= c0.hold_write;
-    norm_p_re <= saturate_24(round_wide(49'(norm_acc_re), norm_shift_0));
-    norm_p_im <= saturate_24(round_wide(49'(norm_acc_im), norm_shift_0));
-    norm_mant_1 <= norm_mant_0;
-    norm_index_1 <= norm_index_0;
+    norm_mant_0 <= read_mant;
+    norm_slice_0 <= read_slice;
+    norm_word_0 <= read_word;
+    norm_own_0 <= read_own;
+    norm_other_0 <= read_other;
+    norm_slice_1 <= norm_slice_0;
     norm_word_1 <= norm_word_0;
     norm_own_1 <= norm_own_0;
-    norm_hold_1 <= norm_hold_0;
-    norm_product_re <= 41'(norm_p_re * $signed({1'b0, norm_mant_1}));
-    norm_product_im <= 41'(norm_p_im * $signed({1'b0, norm_mant_1}));
-    norm_index_2 <= norm_index_1;
+    norm_other_1 <= norm_other_0;
+    norm_slice_2 <= norm_slice_1;
     norm_word_2 <= norm_word_1;
     norm_own_2 <= norm_own_1;
-    norm_hold_2 <= norm_hold_1;
+    norm_other_2 <= norm_other_1;
   end
 
   logic signed [15:0] norm_y_re;
@@ -998,41 +1215,34 @@ module mac_lane
   logic [63:0]        norm_merged;
 
   always_comb begin
-    norm_y_re = saturate_16(64'(round_wide(49'(norm_product_re), 6'd23)));
-    norm_y_im = saturate_16(64'(round_wide(49'(norm_product_im), 6'd23)));
-    norm_merged = norm_own_2 ? {norm_y_im, norm_y_re, held[norm_index_2[INDEX-1:0]][31:0]}
-                             : {held[norm_index_2[INDEX-1:0]][63:32], norm_y_im, norm_y_re};
+    norm_y_re = saturate_16(49'($signed(scale_product[0][0])) >>> 23);
+    norm_y_im = saturate_16(49'($signed(scale_product[0][1])) >>> 23);
+    norm_merged = norm_own_2 ? {norm_y_im, norm_y_re, norm_other_2} : {norm_other_2, norm_y_im, norm_y_re};
   end
 
-  // held words: own and neighbouring stream of every antenna
-  always_ff @(posedge clk) begin
-    if (norm_valid_2 && norm_hold_2) begin
-      held[norm_index_2[INDEX-1:0]] <= norm_merged;
-    end
-    if (work_3.work && work_3.hold_read) begin
-      held[work_3.index[INDEX-1:0]] <= work_data;
-    end
-  end
-
-  // workspace writes: conj(H) copy during the gram, rows after normalization
-  logic [S-1:0]       solve_wen_next;
-  logic [S-1:0][5:0]  solve_waddr_next;
-  logic [S-1:0][63:0] solve_wdata_next;
+  // workspace writes: one slice a cycle, so address and data registers are shared by the slices
+  logic [S-1:0] solve_wen_next;
+  logic [5:0]   solve_waddr_next;
+  logic [63:0]  solve_wdata_next;
+  logic [5:0]   solve_waddr_q;
+  logic [63:0]  solve_wdata_q;
 
   always_comb begin
     logic [63:0] pair_data;
-    pair_data = half_q[64 * int'(c0.pass[2:1]) +: 64];
+    pair_data = channel_half[64 * int'(cmd.pass[2:1]) +: 64];
+    solve_waddr_next = {cmd.antenna[5:3], cmd.pass[2:0]};
+    solve_wdata_next = {conj_sample(pair_data[63:32]), conj_sample(pair_data[31:0])};
+    if (norm_valid_2) begin
+      solve_waddr_next = norm_word_2;
+      solve_wdata_next = norm_merged;
+    end
     for (int m = 0; m < S; m++) begin
       solve_wen_next[m] = 1'b0;
-      solve_waddr_next[m] = {c0.antenna[5:3], c0.pass[2:0]};
-      solve_wdata_next[m] = {conj_sample(pair_data[63:32]), conj_sample(pair_data[31:0])};
-      if (c0.gram && c0.pass < 5'd8 && c0.half == c0.pass[0] && int'(c0.antenna[2:0]) == slice_of(m)) begin
+      if (cmd.gram && cmd.pass < 7'd8 && cmd.half == cmd.pass[0] && int'(cmd.antenna[2:0]) == slice_of(m)) begin
         solve_wen_next[m] = 1'b1;
       end
-      if (norm_valid_2 && int'(index_slice(norm_index_2)) == m) begin
+      if (norm_valid_2 && slice_index(norm_slice_2) == m) begin
         solve_wen_next[m] = 1'b1;
-        solve_waddr_next[m] = norm_word_2;
-        solve_wdata_next[m] = norm_merged;
       end
     end
   end
@@ -1046,88 +1256,54 @@ module mac_lane
   end
 
   always_ff @(posedge clk) begin
-    solve_waddr <= solve_waddr_next;
-    solve_wdata <= solve_wdata_next;
+    solve_waddr_q <= solve_waddr_next;
+    solve_wdata_q <= solve_wdata_next;
   end
 
-  // user gram partial sums
+  always_comb begin
+    for (int m = 0; m < S; m++) begin
+      solve_waddr[m] = solve_waddr_q;
+      solve_wdata[m] = solve_wdata_q;
+    end
+  end
+
+  // user gram partial sums, read from the accumulators in the one cycle that all three are final
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= tag_5.valid && tag_5.user_gram && tag_5.last && tag_5.step == 2'd2;
+      sum_valid <= tag_5.kind == TAG_USER_GRAM && tag_5.last && tag_5.step == 2'd2;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_5.valid && tag_5.user_gram && tag_5.last && tag_5.step == 2'd2) begin
-      sum_c00 <= acc_re[0];
-      sum_c11 <= acc_re[1];
-      sum_c01_re <= sum_re;
-      sum_c01_im <= sum_im;
-    end
-  end
+  assign sum_c00 = acc_re[0];
+  assign sum_c11 = acc_re[1];
+  assign sum_c01_re = acc_re[2];
+  assign sum_c01_im = acc_im[2];
 
-  // beam samples, formatted a cycle after their second product
-  function automatic logic signed [15:0] beam_part(input part_t value, input logic [5:0] right, input logic [4:0] left);
-    if (left != 5'd0) begin
-      return saturate_16(64'(value) <<< left);
-    end
-    return saturate_16(64'(round_wide(49'(value), right)));
-  endfunction
+  // staggered beam writes
+  logic [31:0] beam_column0;
+  logic [31:0] beam_formatted;
+  logic        beam_word_done;
+  logic        stage_valid;
+  logic [1:0]  stage_count;
+  logic [2:0]  stage_slice;
 
-  logic               beam_raw_valid;
-  logic               beam_raw_second;
-  part_t              beam_raw_re;
-  part_t              beam_raw_im;
-  logic [5:0]         beam_raw_right;
-  logic [4:0]         beam_raw_left;
-  logic [7:0]         beam_raw_word;
-  logic               beam_raw_slice;
-  logic [31:0]        beam_column0;
-  logic               stage_valid;
-  logic [1:0]         stage_count;
-  logic [63:0]        stage_word;
-  logic [7:0]         stage_addr;
-  logic               stage_slice;
-  logic [31:0]        beam_formatted;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beam_raw_valid <= 1'b0;
-    end else begin
-      beam_raw_valid <= tag_5.valid && tag_5.beam && tag_5.step[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beam_raw_second <= tag_5.step[1];
-    beam_raw_re <= sum_re;
-    beam_raw_im <= sum_im;
-    beam_raw_right <= tag_5.out_right;
-    beam_raw_left <= tag_5.out_left;
-    beam_raw_word <= {tag_5.word, tag_5.user};
-    beam_raw_slice <= tag_5.slice;
-  end
-
-  assign beam_formatted = {beam_part(beam_raw_im, beam_raw_right, beam_raw_left),
-                           beam_part(beam_raw_re, beam_raw_right, beam_raw_left)};
+  assign beam_formatted = (beam_left != 5'd0)
+                        ? {shift_saturate_16(part_t'(round_in_im), beam_left), shift_saturate_16(part_t'(round_in_re), beam_left)}
+                        : {saturate_16(rounder_im), saturate_16(rounder_re)};
+  assign beam_word_done = beam_raw_valid && beam_raw_second;
 
   always_ff @(posedge clk) begin
     if (beam_raw_valid && !beam_raw_second) begin
       beam_column0 <= beam_formatted;
     end
-    if (beam_raw_valid && beam_raw_second) begin
-      stage_word <= {beam_formatted, beam_column0};
-      stage_addr <= beam_raw_word;
+    if (beam_word_done) begin
+      beam_wdata <= {beam_formatted, beam_column0};
+      beam_addr <= {beam_raw_word, beam_user};
       stage_slice <= beam_raw_slice;
     end
   end
-
-  // the four lanes of a beam macro write in turn, one cycle apart
-  logic beam_word_done;
-
-  assign beam_word_done = beam_raw_valid && beam_raw_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1138,11 +1314,11 @@ module mac_lane
       beam_we <= '0;
       if (BEAM_SLOT == 0 && beam_word_done) begin
         for (int m = 0; m < S; m++) begin
-          beam_we[m] <= int'(beam_raw_slice) == m;
+          beam_we[m] <= slice_index(beam_raw_slice) == m;
         end
       end else if (stage_valid && stage_count == 2'd0) begin
         for (int m = 0; m < S; m++) begin
-          beam_we[m] <= int'(stage_slice) == m;
+          beam_we[m] <= slice_index(stage_slice) == m;
         end
       end
       if (BEAM_SLOT != 0 && beam_word_done) begin
@@ -1153,16 +1329,6 @@ module mac_lane
       end else begin
         stage_valid <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (BEAM_SLOT == 0 && beam_word_done) begin
-      beam_addr <= beam_raw_word;
-      beam_wdata <= {beam_formatted, beam_column0};
-    end else if (stage_valid && stage_count == 2'd0) begin
-      beam_addr <= stage_addr;
-      beam_wdata <= stage_word;
     end
   end
 

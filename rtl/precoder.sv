@@ -29,8 +29,8 @@ module precoder
 );
 
   // any other lane count leaves slices without a lane, so elaboration stops on a missing module
-  if (LANES != 4 && LANES != 8) begin : lanes_check
-    lanes_must_be_4_or_8 u_refuse ();
+  if (LANES != 1 && LANES != 2 && LANES != 4 && LANES != 8) begin : lanes_check
+    lanes_must_divide_8 u_refuse ();
   end
 
   localparam int S = SLICES_PER_LANE;
@@ -1008,14 +1008,15 @@ module precoder
   end
 
   // users reach svd2x2 no faster than it takes them
+  // rst_n keeps both checks quiet until the first reset has passed the synchronizer
   always_ff @(posedge core_clk) begin
-    if (!func_rst && svd_in_valid) begin
+    if (rst_n && !func_rst && svd_in_valid) begin
       svd_pace : assert (svd_in_ready);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (!func_rst && (|lane_scaled_write)) begin
+    if (rst_n && !func_rst && (|lane_scaled_write)) begin
       loop_budget : assert (int'(loop_cycles) + 2 <= FACTOR_LOOP);
     end
   end

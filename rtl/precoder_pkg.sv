@@ -1,6 +1,6 @@
 package precoder_pkg;
 
-  // lane count: 8 planned, 4 accepted
+  // lane count: 8 planned; 4, 2 and 1 also build
   localparam int LANES = 8;
 
   localparam int SLICES = 8;
@@ -53,7 +53,7 @@ package precoder_pkg;
   } config_t;
 
   typedef enum logic [2:0] {
-    WORK_PREFETCH,
+    WORK_NONE,
     WORK_BLOCK,
     WORK_NORMALIZE,
     WORK_USER_GRAM,
@@ -64,23 +64,25 @@ package precoder_pkg;
   typedef struct packed {
     logic        valid;
     work_t       kind;
-    logic [3:0]  index;
+    logic [5:0]  index;
     logic        mac;
+    logic        own;
     logic        operand_half;
     logic        own_half;
     logic        back;
     logic        first;
     logic        last;
     logic [1:0]  step;
-    logic        hold_read;
+    logic [2:0]  write_pair;
+    logic [5:0]  norm_shift;
+    logic [15:0] mant;
     sample_t     coef;
   } mac_cmd_t;
 
   // fields used when the product is rounded to its accumulator
   typedef struct packed {
-    logic [5:0]  shift;
-    logic [4:0]  own_left;
-    logic [5:0]  own_right;
+    logic [5:0]  right;
+    logic [4:0]  left;
   } term_cmd_t;
 
   // fields used when a beam sample is formatted
@@ -93,7 +95,7 @@ package precoder_pkg;
   // command to every lane, one a cycle; the last three parts belong to earlier operations
   typedef struct packed {
     logic        gram;
-    logic [4:0]  pass;
+    logic [6:0]  pass;
     logic [5:0]  antenna;
     logic        half;
     logic        gram_store;
@@ -101,7 +103,7 @@ package precoder_pkg;
     logic        chol_read;
     logic        chol_slot;
     logic        chol_update;
-    logic [1:0]  chol_step;
+    logic [3:0]  chol_step;
     logic [3:0]  column;
     logic [3:0]  row;
     logic        present;
@@ -110,14 +112,9 @@ package precoder_pkg;
 
     logic        work;
     work_t       kind;
-    logic [3:0]  index;
+    logic [5:0]  index;
     logic [2:0]  pair;
     logic        read;
-    logic [2:0]  write_pair;
-    logic        own_half;
-    logic        hold_write;
-    logic [5:0]  norm_shift;
-    logic [15:0] mant;
 
     mac_cmd_t    mac;
     term_cmd_t   term;
@@ -127,7 +124,7 @@ package precoder_pkg;
   // cycles from an operation to the use of its late fields
   localparam int MAC_DELAY = 3;
   localparam int TERM_DELAY = 7;
-  localparam int FORMAT_DELAY = 9;
+  localparam int FORMAT_DELAY = 8;
 
   // slice of factor row i (rows s and 15-s share slice s)
   function automatic int row_slice(input int row);

@@ -50,24 +50,23 @@ module sequencer
   localparam int OPS = 8 * S;
   localparam int PASSES = S + (15 * S + 1) / 2;
   localparam int STEPS = 2 * S;
-  localparam int STEP_BITS = (S == 2) ? 2 : 1;
-  localparam int FORWARD_GAP = (OPS >= 9) ? 0 : 9 - OPS;
+  localparam int STEP_BITS = (S == 8) ? 4 : (S == 4) ? 3 : (S == 2) ? 2 : 1;
+  localparam int GRAM_DRAIN_LAST = 19 + 2 * S;
+  localparam int NORMALIZE_GAP = (S > 1) ? 4 : 0;
 
   typedef enum logic [4:0] {
     IDLE,
     GRAM,
     GRAM_DRAIN,
     CHOL,
-    FORWARD_PREFETCH,
     FORWARD_BLOCK,
-    FORWARD_GAP_WAIT,
+    FORWARD_GAP,
     FORWARD_NORMALIZE,
-    BACK_PREFETCH,
     BACK_BLOCK,
+    BACK_OWN,
     BACK_WAIT,
     BACK_NORMALIZE,
     USER_GRAM,
-    SVD_WAIT,
     BEAM_WAIT,
     BEAM,
     BEAM_DRAIN
@@ -109,16 +108,16 @@ module sequencer
   logic signed [7:0]    output_exponent;
 
   // counters
-  logic [4:0]           pass;
+  logic [6:0]           pass;
   logic [6:0]           word;
   logic [3:0]           column;
-  logic [6:0]           tick;
+  logic [8:0]           tick;
   logic [3:0]           row;
   logic [3:0]           block;
-  logic [3:0]           index;
+  logic [5:0]           index;
   logic [1:0]           step;
   logic [2:0]           user;
-  logic [4:0]           wait_count;
+  logic [5:0]           wait_count;
 
   // results kept for the solves, the user gram and the beams
   rsqrt_t               r_file [STREAMS];
@@ -137,7 +136,7 @@ module sequencer
   lane_cmd_t            next_cmd;
   lane_cmd_t            cmd_gram;
   logic                 column_last;
-  logic [6:0]           column_length;
+  logic [8:0]           column_length;
 
   // loading aligned to the matrix exponent
   function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [7:0] exponent,
@@ -167,8 +166,8 @@ module sequencer
 
   // cholesky column schedule
   always_comb begin
-    column_length = (column == 4'd15) ? 7'd11 : 7'(19 + STEPS * (15 - int'(column)));
-    column_last = tick == column_length - 7'd1;
+    column_length = (column == 4'd15) ? 9'd11 : 9'(19 + STEPS * (15 - int'(column)));
+    column_last = tick == column_length - 9'd1;
   end
 
   // per-block shifts of the back solve
@@ -178,10 +177,7 @@ module sequencer
 
   always_comb begin
     block_shift = clamp_shift(accumulator_scale - 12'(f_file[block]) + 12'sd11);
-    if (state == FORWARD_BLOCK) begin
-      own_left = 5'd25 - 5'(gram_shift[4:1]);
-      own_right = 6'd0;
-    end else if (accumulator_scale <= -12'sd14) begin
+    if (accumulator_scale <= -12'sd14) begin
       own_left = 5'(-12'sd14 - accumulator_scale);
       own_right = 6'd0;
     end else begin
@@ -221,92 +217,96 @@ module sequencer
     end
   end
 
-  // command of the next cycle
-  logic [6:0] present_offset;
-  logic [6:0] update_offset;
-  logic [6:0] present_k;
-  logic [6:0] update_k;
-  logic block_single;
+  // command of the next cycle, and the late fields of the same operation
+  mac_cmd_t    next_mac;
+  term_cmd_t   next_term;
+  format_cmd_t next_format;
+  logic [8:0] present_offset;
+  logic [8:0] update_offset;
+  logic [8:0] present_k;
+  logic [8:0] update_k;
   logic solve_back;
   logic zero_column;
+  logic beam_ready;
 
   always_comb begin
-    present_offset = tick - 7'd12;
-    update_offset = tick - 7'd14;
-    present_k = 7'(column) + 7'd1 + (present_offset >> STEP_BITS);
-    update_k = 7'(column) + 7'd1 + (update_offset >> STEP_BITS);
-    solve_back = state == BACK_BLOCK || state == BACK_NORMALIZE;
-    block_single = solve_back ? (row == 4'd15) : (row == 4'd0);
+    present_offset = tick - 9'd12;
+    update_offset = tick - 9'd14;
+    present_k = 9'(column) + 9'd1 + (present_offset >> STEP_BITS);
+    update_k = 9'(column) + 9'd1 + (update_offset >> STEP_BITS);
+    solve_back = state == BACK_BLOCK || state == BACK_OWN || state == BACK_NORMALIZE;
     zero_column = m_zero[user][step[1]];
+    beam_ready = svd_out_count > 4'(user);
     next_cmd = '0;
+    next_mac = '0;
+    next_term = '0;
+    next_format = '0;
     unique case (state)
       CHOL: begin
         next_cmd.column = column;
-        if (tick == 7'd0) begin
+        if (tick == 9'd0) begin
           next_cmd.chol_read = 1'b1;
           next_cmd.chol_slot = column >= 4'd8;
         end
-        if (tick == 7'd1) begin
+        if (tick == 9'd1) begin
           next_cmd.chol_read = 1'b1;
           next_cmd.chol_slot = column < 4'd8;
         end
-        if (column != 4'd15 && tick >= 7'd12 && present_offset[STEP_BITS-1:0] == '0 && present_k <= 7'd15) begin
+        if (column != 4'd15 && tick >= 9'd12 && present_offset[STEP_BITS-1:0] == '0 && present_k <= 9'd15) begin
           next_cmd.present = 1'b1;
           next_cmd.present_row = 4'(present_k);
         end
-        if (column != 4'd15 && tick >= 7'd14 && update_k <= 7'd15) begin
+        if (column != 4'd15 && tick >= 9'd14 && update_k <= 9'd15) begin
           next_cmd.chol_update = 1'b1;
           next_cmd.row = 4'(update_k);
-          next_cmd.chol_step = 2'(update_offset[STEP_BITS-1:0]);
+          next_cmd.chol_step = 4'(update_offset[STEP_BITS-1:0]);
         end
-      end
-      FORWARD_PREFETCH, BACK_PREFETCH: begin
-        next_cmd.work = 1'b1;
-        next_cmd.kind = WORK_PREFETCH;
-        next_cmd.index = index;
-        next_cmd.read = 1'b1;
-        next_cmd.hold_read = 1'b1;
-        next_cmd.pair = (state == FORWARD_PREFETCH) ? 3'd0 : 3'd7;
       end
       FORWARD_BLOCK, BACK_BLOCK: begin
         next_cmd.work = 1'b1;
         next_cmd.kind = WORK_BLOCK;
         next_cmd.index = index;
-        next_cmd.read = !block_single;
-        next_cmd.mac = !block_single;
-        next_cmd.back = solve_back;
+        next_cmd.read = 1'b1;
         next_cmd.pair = block[3:1];
-        next_cmd.operand_half = block[0];
-        next_cmd.own_half = row[0];
-        next_cmd.first = solve_back ? (block == 4'd15 || block_single) : (block == 4'd0);
-        next_cmd.last = solve_back ? (block == row + 4'd1 || block_single) : (block == row - 4'd1 || block_single);
-        next_cmd.shift = solve_back ? block_shift : 6'd0;
-        next_cmd.own_left = own_left;
-        next_cmd.own_right = own_right;
-        if (int'(index) == OPS - 2 && !next_cmd.last) begin
+        next_mac.mac = 1'b1;
+        next_mac.back = solve_back;
+        next_mac.operand_half = block[0];
+        next_mac.first = solve_back ? (block == 4'd15) : (block == 4'd0);
+        next_mac.last = !solve_back && block == row - 4'd1;
+        next_term.right = solve_back ? block_shift : 6'd0;
+        if (int'(index) == OPS - 2 && (solve_back ? block != row + 4'd1 : block != row - 4'd1)) begin
           next_cmd.fread = 1'b1;
           next_cmd.row = solve_back ? block - 4'd1 : row;
           next_cmd.column = solve_back ? row : block + 4'd1;
         end
       end
+      BACK_OWN: begin
+        next_cmd.work = 1'b1;
+        next_cmd.kind = WORK_BLOCK;
+        next_cmd.index = index;
+        next_cmd.read = 1'b1;
+        next_cmd.pair = row[3:1];
+        next_mac.own = 1'b1;
+        next_mac.back = 1'b1;
+        next_mac.operand_half = row[0];
+        next_mac.first = row == 4'd15;
+        next_mac.last = 1'b1;
+        next_term.right = own_right;
+        next_term.left = own_left;
+      end
       FORWARD_NORMALIZE, BACK_NORMALIZE: begin
         next_cmd.work = 1'b1;
         next_cmd.kind = WORK_NORMALIZE;
         next_cmd.index = index;
-        next_cmd.write_pair = row[3:1];
-        next_cmd.own_half = row[0];
-        next_cmd.norm_shift = solve_back ? row_shift : 6'(r_file[row].shift) + 6'd4;
-        next_cmd.mant = r_file[row].mant;
-        if (solve_back) begin
-          next_cmd.hold_write = row[0];
-          next_cmd.hold_read = !row[0] && row != 4'd0;
-          next_cmd.pair = 3'((row - 4'd1) >> 1);
-        end else begin
-          next_cmd.hold_write = !row[0] && row != 4'd15;
-          next_cmd.hold_read = row[0] && row != 4'd15;
-          next_cmd.pair = 3'((row + 4'd1) >> 1);
-        end
-        next_cmd.read = next_cmd.hold_read;
+        next_cmd.read = 1'b1;
+        next_cmd.pair = row[3:1];
+        next_mac.operand_half = row[0];
+        next_mac.own_half = row[0];
+        next_mac.back = solve_back;
+        next_mac.first = !solve_back && row == 4'd0;
+        next_mac.write_pair = row[3:1];
+        next_mac.norm_shift = solve_back ? row_shift : 6'(r_file[row].shift) + 6'd4;
+        next_mac.mant = r_file[row].mant;
         if (int'(index) == OPS - 2 && (solve_back ? row != 4'd0 : row != 4'd15)) begin
           next_cmd.fread = 1'b1;
           next_cmd.row = solve_back ? 4'd15 : row + 4'd1;
@@ -317,39 +317,72 @@ module sequencer
         next_cmd.work = 1'b1;
         next_cmd.kind = WORK_USER_GRAM;
         next_cmd.index = index;
-        next_cmd.step = step;
-        next_cmd.user = user;
         next_cmd.read = step != 2'd2;
         next_cmd.pair = (step == 2'd0) ? stream_p[3:1] : stream_q[3:1];
-        next_cmd.operand_half = (step == 2'd0) ? stream_p[0] : stream_q[0];
-        next_cmd.first = index == 4'd0;
-        next_cmd.last = int'(index) == OPS - 1;
+        next_mac.step = step;
+        next_mac.operand_half = (step == 2'd0) ? stream_p[0] : stream_q[0];
+        next_mac.first = index == 6'd0;
+        next_mac.last = int'(index) == OPS - 1;
       end
       BEAM: begin
-        next_cmd.work = 1'b1;
+        next_cmd.work = beam_ready;
         next_cmd.kind = WORK_BEAM;
         next_cmd.index = index;
-        next_cmd.step = step;
-        next_cmd.user = user;
         next_cmd.read = !step[1];
         next_cmd.pair = step[0] ? stream_q[3:1] : stream_p[3:1];
-        next_cmd.operand_half = step[0] ? stream_q[0] : stream_p[0];
-        next_cmd.shift = step[0] ? lag_q : lag_p;
-        next_cmd.coef = zero_column ? '0 : m_table[user][step[0]][step[1]];
-        next_cmd.out_right = beam_right;
-        next_cmd.out_left = beam_left;
+        next_mac.step = step;
+        next_mac.operand_half = step[0] ? stream_q[0] : stream_p[0];
+        next_mac.coef = zero_column ? '0 : m_table[user][step[0]][step[1]];
+        next_term.right = step[0] ? lag_q : lag_p;
+        next_format.out_right = beam_right;
+        next_format.out_left = beam_left;
+        next_format.user = user;
       end
       default: begin
       end
     endcase
+    next_mac.valid = next_cmd.work;
+    next_mac.kind = next_cmd.kind;
+    next_mac.index = next_cmd.index;
   end
+
+  // the late fields reach the lanes when each operation's read data and products do
+  mac_cmd_t    mac_line [MAC_DELAY + 1];
+  term_cmd_t   term_line [TERM_DELAY + 1];
+  format_cmd_t format_line [FORMAT_DELAY + 1];
+  lane_cmd_t   cmd_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd <= '0;
+      cmd_op <= '0;
+      for (int stage = 0; stage <= MAC_DELAY; stage++) begin
+        mac_line[stage] <= '0;
+      end
     end else begin
-      cmd <= next_cmd | cmd_gram;
+      cmd_op <= next_cmd | cmd_gram;
+      mac_line[0] <= next_mac;
+      for (int stage = 1; stage <= MAC_DELAY; stage++) begin
+        mac_line[stage] <= mac_line[stage - 1];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    term_line[0] <= next_term;
+    for (int stage = 1; stage <= TERM_DELAY; stage++) begin
+      term_line[stage] <= term_line[stage - 1];
+    end
+    format_line[0] <= next_format;
+    for (int stage = 1; stage <= FORMAT_DELAY; stage++) begin
+      format_line[stage] <= format_line[stage - 1];
+    end
+  end
+
+  always_comb begin
+    cmd = cmd_op;
+    cmd.mac = mac_line[MAC_DELAY];
+    cmd.term = term_line[TERM_DELAY];
+    cmd.format = format_line[FORMAT_DELAY];
   end
 
   // phase control
@@ -391,7 +424,7 @@ module sequencer
         GRAM: begin
           word <= word + 7'd1;
           if (word == 7'd127) begin
-            pass <= pass + 5'd1;
+            pass <= pass + 7'd1;
           end
           if (gram_reads_done) begin
             state <= GRAM_DRAIN;
@@ -399,57 +432,49 @@ module sequencer
           end
         end
         GRAM_DRAIN: begin
-          wait_count <= wait_count + 5'd1;
-          if (wait_count == 5'd15) begin
+          wait_count <= wait_count + 6'd1;
+          if (int'(wait_count) == GRAM_DRAIN_LAST) begin
             state <= CHOL;
             column <= '0;
             tick <= '0;
           end
         end
         CHOL: begin
-          tick <= tick + 7'd1;
+          tick <= tick + 9'd1;
           if (column_last) begin
             tick <= '0;
             column <= column + 4'd1;
             if (column == 4'd15) begin
-              state <= FORWARD_PREFETCH;
+              state <= FORWARD_NORMALIZE;
               index <= '0;
               row <= '0;
             end
           end
         end
-        FORWARD_PREFETCH, BACK_PREFETCH: begin
-          index <= index + 4'd1;
-          if (int'(index) == OPS - 1) begin
-            index <= '0;
-            state <= (state == FORWARD_PREFETCH) ? FORWARD_BLOCK : BACK_BLOCK;
-            block <= (state == FORWARD_PREFETCH) ? 4'd0 : 4'd15;
-          end
-        end
         FORWARD_BLOCK: begin
-          index <= index + 4'd1;
+          index <= index + 6'd1;
           if (int'(index) == OPS - 1) begin
             index <= '0;
             block <= block + 4'd1;
-            if (row == 4'd0 || block == row - 4'd1) begin
-              state <= (FORWARD_GAP == 0) ? FORWARD_NORMALIZE : FORWARD_GAP_WAIT;
+            if (block == row - 4'd1) begin
+              state <= (NORMALIZE_GAP == 0) ? FORWARD_NORMALIZE : FORWARD_GAP;
               wait_count <= '0;
             end
           end
         end
-        FORWARD_GAP_WAIT: begin
-          wait_count <= wait_count + 5'd1;
-          if (int'(wait_count) == FORWARD_GAP - 1) begin
+        FORWARD_GAP: begin
+          wait_count <= wait_count + 6'd1;
+          if (int'(wait_count) == NORMALIZE_GAP - 1) begin
             state <= FORWARD_NORMALIZE;
           end
         end
         FORWARD_NORMALIZE: begin
-          index <= index + 4'd1;
+          index <= index + 6'd1;
           if (int'(index) == OPS - 1) begin
             index <= '0;
             block <= '0;
             if (row == 4'd15) begin
-              state <= BACK_PREFETCH;
+              state <= BACK_OWN;
             end else begin
               row <= row + 4'd1;
               state <= FORWARD_BLOCK;
@@ -457,24 +482,31 @@ module sequencer
           end
         end
         BACK_BLOCK: begin
-          index <= index + 4'd1;
+          index <= index + 6'd1;
           if (int'(index) == OPS - 1) begin
             index <= '0;
             block <= block - 4'd1;
-            if (row == 4'd15 || block == row + 4'd1) begin
-              state <= BACK_WAIT;
-              wait_count <= '0;
+            if (block == row + 4'd1) begin
+              state <= BACK_OWN;
             end
           end
         end
+        BACK_OWN: begin
+          index <= index + 6'd1;
+          if (int'(index) == OPS - 1) begin
+            index <= '0;
+            state <= BACK_WAIT;
+            wait_count <= '0;
+          end
+        end
         BACK_WAIT: begin
-          wait_count <= wait_count + 5'd1;
-          if (wait_count == 5'd12) begin
+          wait_count <= wait_count + 6'd1;
+          if (wait_count == 6'd13) begin
             state <= BACK_NORMALIZE;
           end
         end
         BACK_NORMALIZE: begin
-          index <= index + 4'd1;
+          index <= index + 6'd1;
           if (int'(index) == OPS - 1) begin
             index <= '0;
             block <= 4'd15;
@@ -492,19 +524,14 @@ module sequencer
           step <= step + 2'd1;
           if (step == 2'd2) begin
             step <= '0;
-            index <= index + 4'd1;
+            index <= index + 6'd1;
             if (int'(index) == OPS - 1) begin
               index <= '0;
               user <= user + 3'd1;
               if (user == 3'd7) begin
-                state <= SVD_WAIT;
+                state <= BEAM_WAIT;
               end
             end
-          end
-        end
-        SVD_WAIT: begin
-          if (svd_out_count == 4'd8) begin
-            state <= BEAM_WAIT;
           end
         end
         BEAM_WAIT: begin
@@ -516,21 +543,24 @@ module sequencer
           end
         end
         BEAM: begin
-          step <= step + 2'd1;
-          if (step == 2'd3) begin
-            user <= user + 3'd1;
-            if (user == 3'd7) begin
-              index <= index + 4'd1;
+          if (beam_ready) begin
+            step <= step + 2'd1;
+            if (step == 2'd3) begin
+              index <= index + 6'd1;
               if (int'(index) == OPS - 1) begin
-                state <= BEAM_DRAIN;
-                wait_count <= '0;
+                index <= '0;
+                user <= user + 3'd1;
+                if (user == 3'd7) begin
+                  state <= BEAM_DRAIN;
+                  wait_count <= '0;
+                end
               end
             end
           end
         end
         BEAM_DRAIN: begin
-          wait_count <= wait_count + 5'd1;
-          if (wait_count == 5'd23) begin
+          wait_count <= wait_count + 6'd1;
+          if (wait_count == 6'd23) begin
             state <= IDLE;
             channel_bank <= !channel_bank;
             factor_bank <= !factor_bank;
@@ -558,9 +588,9 @@ module sequencer
   assign scale = matrix_config.scale;
 
   // channel reads and the H broadcast
-  logic [4:0]       read_pass;
+  logic [6:0]       read_pass;
   logic [1:0]       read_valid_delay;
-  logic [1:0][4:0]  read_pass_delay;
+  logic [1:0][6:0]  read_pass_delay;
   logic [1:0][6:0]  read_word_delay;
   logic             read_bank_1;
   logic             read_bank_2;
@@ -613,7 +643,7 @@ module sequencer
       gram_store_next <= 1'b0;
       gram_shift <= '0;
     end else begin
-      gram_store_next <= 1'b0;
+      gram_store_next <= state == GRAM_DRAIN && wait_count == 6'd12;
       if (state == GRAM && int'(pass) == S - 1 && word == 7'd127) begin
         diagonal_timer_run <= 1'b1;
         diagonal_timer <= '0;
@@ -624,8 +654,7 @@ module sequencer
           length = bit_length(magnitude_bits);
           gram_shift <= (length <= 6'd21) ? 5'd0 : 5'((int'(length) - 21 + 1) & ~1);
         end
-        if (diagonal_timer == 5'd18) begin
-          gram_store_next <= 1'b1;
+        if (diagonal_timer == 5'd17) begin
           diagonal_timer_run <= 1'b0;
         end
       end
@@ -641,7 +670,7 @@ module sequencer
     if (rst) begin
       rsqrt_valid <= 1'b0;
     end else begin
-      rsqrt_valid <= state == CHOL && tick == 7'd5;
+      rsqrt_valid <= state == CHOL && tick == 9'd5;
     end
   end
 
@@ -686,14 +715,14 @@ module sequencer
   logic [5:0] row_length;
 
   always_ff @(posedge clk) begin
-    if (state == BACK_PREFETCH) begin
+    if (state == FORWARD_NORMALIZE) begin
       accumulator_scale <= -12'sd40;
       largest_exponent <= -12'sd2048;
     end
-    if (state == BACK_WAIT && wait_count == 5'd11) begin
+    if (state == BACK_WAIT && wait_count == 6'd12) begin
       row_length <= bit_length(magnitude_bits);
     end
-    if (state == BACK_WAIT && wait_count == 5'd12) begin
+    if (state == BACK_WAIT && wait_count == 6'd13) begin
       logic [5:0]         shift;
       logic signed [11:0] exponent;
       logic signed [11:0] largest;
@@ -751,8 +780,8 @@ module sequencer
   end
 
   // beam bank hand-over
-  assign beam_done[0] = state == BEAM_DRAIN && wait_count == 5'd23 && !beam_bank;
-  assign beam_done[1] = state == BEAM_DRAIN && wait_count == 5'd23 && beam_bank;
+  assign beam_done[0] = state == BEAM_DRAIN && wait_count == 6'd23 && !beam_bank;
+  assign beam_done[1] = state == BEAM_DRAIN && wait_count == 6'd23 && beam_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
