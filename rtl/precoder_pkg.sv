@@ -1,7 +1,7 @@
 package precoder_pkg;
 
-  // lane count: 8 planned; 4, 2 and 1 also build
-  localparam int LANES = 8;
+  // lane count, set to 4 from the measured cell counts (8 planned; 8, 2 and 1 also build)
+  localparam int LANES = 4;
 
   localparam int SLICES = 8;
   localparam int SLICES_PER_LANE = SLICES / LANES;
