@@ -73,9 +73,55 @@ Units
      -
      - Wrappers of the kit's ICG and the reset synchronizer
 
-LANES is the sizing parameter, set in ``precoder_pkg`` to 4 or 8. The memories form 8 slices that
-do not depend on LANES, and lane l serves slices l and l + LANES. Elaboration refuses any other
-value, because at 5 to 7 lanes some rows and antennas would have no owner.
+LANES is the sizing parameter, set in ``precoder_pkg``. The memories form 8 slices that do not
+depend on LANES, and lane l serves the slices s with s mod LANES = l. The RTL builds at 1, 2, 4 and
+8 lanes and gives the same outputs at each, and elaboration refuses any other value, because at 3
+or 5 to 7 lanes some rows and antennas would have no owner. The accepted range is 4 to 8.
+
+Cell budget
+-----------
+
+The plan estimated 85,000 cells at 8 lanes, with 7,000 a lane. Trial synthesis of the whole
+design with the speed-mapping settings, before scan, gave the counts below. A complex 24 x 24
+multiplier pipelined for 1.45 GHz alone takes about 5,400 cells, and ``svd2x2`` about 14,700
+against 6,000, so the estimate was low by a factor of about 2.6 at 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - One lane
+     - Cycles a matrix
+     - Limit
+   * - 8
+     - 221,000
+     - 21,700
+     - 4,712
+     - 5,000
+   * - 4
+     - 159,000
+     - 28,200
+     - 8,790
+     - 9,400
+   * - 2
+     - 130,000
+     - 42,000
+     - 16,954
+     - 18,200
+   * - 1
+     - 109,000
+     - 63,700
+     - 33,282
+     - 35,800
+
+The other units take about 45,000 cells at any lane count: ``svd2x2`` 14,700, ``sequencer``
+10,400, the 36 wrappers 12,000, ``lane_reduce`` 3,000, ``rsqrt`` 1,500, ``ingress`` and ``packer``
+2,800. LANES is set to 4, the value in the accepted range nearest the planned size and the only one
+under the ceiling of 170,000 cells. The block then stays above the planned 85,000 and above the
+110,000 cells that a whole sign-off run fits on the project's machine, so the size is an open item
+(README). The cycle figures come from the testbench's sustained workload, which holds every lane
+count within its limit.
 
 Memories
 --------
@@ -161,7 +207,9 @@ divided by the lanes, one CMAC a lane a cycle.
      - about 7,700
 
 The throughput limit is 600 + 35,200 / LANES cycles a matrix, which is 5,000 at 8 lanes and 9,400
-at 4. The margin at 8 lanes is about 700 cycles. The Gram of matrix n + 1 could be issued into the
+at 4. The RTL measures 4,712 cycles at 8 lanes (Gram 1,174, Cholesky 536, forward solve 1,088, back
+solve 1,440 of which 224 are the 16 round trips of the row exponents, user Gram 192, beams 282) and
+8,790 at 4 lanes, in the testbench's sustained workload. The Gram of matrix n + 1 could be issued into the
 lanes' free slots during the column-serial part of the Cholesky of matrix n, which the factor
 ping-pong allows. It is held in reserve and is built only if the measured figure exceeds 4,750
 cycles. Ingress and output take 512 beats each, far less than a matrix's compute, and each runs
