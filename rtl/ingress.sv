@@ -163,7 +163,12 @@ module ingress
   always_ff @(posedge clk) begin
     if (beat && first && !config_packet) begin
       channel_config[fill_bank] <= active_config;
-      channel_exponent[7*fill_bank +: 7] <= beat_user[7:1];
+      // constant halves, because a netlist written from a variable-offset write here simulated wrongly
+      if (fill_bank) begin
+        channel_exponent[13:7] <= beat_user[7:1];
+      end else begin
+        channel_exponent[6:0] <= beat_user[7:1];
+      end
     end
   end
 
