@@ -168,8 +168,17 @@ def extremes():
     # no loading, so every diagonal of the zero channel is clamped
     case.config(Config(ADJACENT, 0, 0, 0x6000))
     case.channel(zero, zero, -12)
+
+    # user 3 sees the same channel on both its streams, so its second singular value is
+    # a rounding residue that only the floor keeps from a full-size beam
+    case.config(config(ADJACENT, 0.05, -12, 0x6000))
+    h_re, h_im = random_channel(case.rng)
+    h_re[:, 7] = h_re[:, 6]
+    h_im[:, 7] = h_im[:, 6]
+    case.channel(h_re, h_im, -12)
     case.note("matrix 0 all zero, 1 with stream 5 zero, 2 identity at full scale, "
-              "3 after a refused map, 4 all zero without loading")
+              "3 after a refused map, 4 all zero without loading, "
+              "5 with streams 6 and 7 on one channel")
     return case
 
 
