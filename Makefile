@@ -1,0 +1,97 @@
+include tools/tools.mk
+
+DESIGN = precoder
+BUILD ?= build/$(DESIGN)
+export RESULT_DIR = $(BUILD)
+LOGS = $(BUILD)/logs
+KIT = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(KIT)/lib/NLDM
+MACROS = fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+RTL_FILES ?= rtl/precoder_pkg.sv $(filter-out rtl/precoder_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SLOW_LIBS = $(foreach flavor,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)))
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CELL_LEFS = $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+CONSTRAINTS = constraints/flow.sdc constraints/core_clk.sdc constraints/ports.sdc
+
+.PHONY: synth cells floorplan place picture clock_tree ci FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+cells: $(BUILD)/reports/synth_units.txt
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/placed.def
+picture: $(BUILD)/placed.png
+clock_tree: $(BUILD)/6_clock_tree.odb
+
+# the flow as far as it reaches
+ci: cells place picture clock_tree
+
+# A stage runs again only when the digest of its inputs changes. Each digest is rewritten only when
+# its content differs, so file dates never start a stage on their own.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.sum: FORCE
+	$(call digest,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_DONT_USE))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(LOGS)
+	SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports \
+	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E "$(SYNTH_SUMMARY)" $(LOGS)/synth.log || true
+
+$(BUILD)/cells.sum: FORCE $(BUILD)/synth.sum
+	$(call digest,flow/cell_report.py $(BUILD)/synth.sum,)
+
+$(BUILD)/reports/synth_units.txt: $(BUILD)/cells.sum | $(BUILD)/synth.v
+	python3 flow/cell_report.py $(BUILD)/synth.v $(addprefix --lef ,$(CELL_LEFS)) > $@
+	@cat $@
+
+# place-and-route stages, each from the database of the one before
+PNR_STAGES = 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_detail_place 6_clock_tree
+STAGE_SCRIPT_1_floorplan = flow/floorplan.tcl
+STAGE_SCRIPT_2_power_grid = flow/power_grid.tcl
+STAGE_SCRIPT_3_scan_swap = flow/scan_swap.tcl
+STAGE_SCRIPT_4_global_place = flow/global_place.tcl
+STAGE_SCRIPT_5_detail_place = flow/detail_place.tcl
+STAGE_SCRIPT_6_clock_tree = flow/clock_tree.tcl
+STAGE_BEFORE_1_floorplan = synth
+STAGE_BEFORE_2_power_grid = 1_floorplan
+STAGE_BEFORE_3_scan_swap = 2_power_grid
+STAGE_BEFORE_4_global_place = 3_scan_swap
+STAGE_BEFORE_5_detail_place = 4_global_place
+STAGE_BEFORE_6_clock_tree = 5_detail_place
+STAGE_INPUT_synth = $(BUILD)/synth.v
+$(foreach stage,$(PNR_STAGES),$(eval STAGE_INPUT_$(stage) = $(BUILD)/$(stage).odb))
+
+define pnr_stage
+$(BUILD)/$(1).sum: FORCE $(BUILD)/$(STAGE_BEFORE_$(1)).sum
+	$$(call digest,$(STAGE_SCRIPT_$(1)) flow/settings.tcl $(CONSTRAINTS) tools/tools.mk $(FLOW_HOOKS) $(BUILD)/$(STAGE_BEFORE_$(1)).sum,)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum | $(STAGE_INPUT_$(STAGE_BEFORE_$(1)))
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) -log $(LOGS)/$(1).log $(STAGE_SCRIPT_$(1)) > /dev/null 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+$(BUILD)/placed.def: | $(BUILD)/5_detail_place.odb
+	@test -f $@ || { echo "detailed placement wrote no DEF"; exit 1; }
+
+$(BUILD)/picture.sum: FORCE $(BUILD)/5_detail_place.sum
+	$(call digest,flow/picture.tcl flow/settings.tcl $(BUILD)/5_detail_place.sum,)
+
+$(BUILD)/placed.png: $(BUILD)/picture.sum | $(BUILD)/placed.def
+	$(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@test -f $@ || { echo "no picture written"; exit 1; }

@@ -1,0 +1,116 @@
+set design precoder
+set result_dir $::env(RESULT_DIR)
+set report_dir $result_dir/reports
+file mkdir $result_dir $report_dir
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {L R SL} { file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set macro_masters {fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64}
+set macro_lefs [lmap master $macro_masters { file join $platform_dir lef $master.lef }]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set lib_dir $platform_dir/lib/NLDM
+foreach corner {SS FF} {
+  set corner_libs($corner) {}
+  foreach flavor {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE} {
+      lappend corner_libs($corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavor}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    lappend corner_libs($corner) $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  }
+  # the macros have a typical view only, which serves both corners
+  lappend corner_libs($corner) {*}[lmap master $macro_masters { file join $lib_dir $master.lib }]
+}
+set sdc_file constraints/flow.sdc
+
+proc load_timing {} {
+  global corner_libs
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
+  }
+}
+
+proc load_constraints {} {
+  global platform_dir sdc_file
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
+
+# settings of the place-and-route tool's own, from the file that the make include names
+proc stage_hooks {stage} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} return
+  set ::hook_stage $stage
+  uplevel #0 [list source $::env(FLOW_HOOKS)]
+}
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.6
+set core_margin 1.08
+set region_density 0.60
+set spine_least 10.0
+set channel_least 15.0
+set pin_gap 12.0
+set macro_halo 1.08
+set pin_edge_halo 3.0
+
+# scan twins for the flops of synthesis, same drive and threshold
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Units by instance name, as synthesis keeps them in the cell names. The first matching pattern
+# places a unit; lanes go to the tiles of their slices. Memory wrappers follow their macro.
+set unit_region {
+  u_rsqrt.*                    spine
+  u_sequencer.*                spine
+  u_reduce.*                   spine
+  u_mbist.u_channel_group.*    north_west
+  u_mbist.u_beam_group.*       south_east
+  u_mbist.*                    south_west
+  u_reset_sync.*               south_west
+  u_svd.*                      north_east
+  u_ingress.*                  west_band
+  u_packer.*                   east_band
+  u_beam_staging.*             east_band
+}
+set lane_pattern {^lanes\[(\d+)\]\.}
+# lanes stay unfenced, so that they can take the corners that the test units leave
+set fenced_regions {spine north_west south_east south_west north_east}
+
+# where the bank, slice and macro indexes stand in a macro's instance name, in order
+set macro_index {
+  fakeram7_128x64   {bank macro}
+  fakeregfile_32x46 {bank slice}
+  fakeregfile_64x64 {slice}
+  fakeram_256x64    {bank macro}
+}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.30}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.5 -pitch 21.6 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0}
+set strap_m9 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set hold_margin 5
+
+# placement
+set slvt_share 0.24
+set slvt_margin 30.0
+set place_density 0.72
+set scan_chains 16
