@@ -76,9 +76,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
