@@ -29,7 +29,23 @@ picture: $(BUILD)/placed.png
 clock_tree: $(BUILD)/6_clock_tree.odb
 
 # the flow as far as it reaches
-ci: cells place picture clock_tree
+# continuous integration: every step runs and is recorded, and .ci/run prints the count
+STEP = python3 scripts/ci_step.py
+SIGNOFF_CONFIG = signoff/precoder.toml
+
+ci:
+	-$(STEP) signoff-function --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	-$(STEP) model-tests -- python3 -m pytest model -q
+	-$(STEP) check-tests -- python3 -m pytest scripts -q
+	-$(STEP) synthesis --timeout 3600 -- $(MAKE) synth cells
+	-$(STEP) placement --timeout 3600 -- $(MAKE) place picture
+	-$(STEP) signoff-early --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	-$(STEP) macros-grid --timeout 1800 -- signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(BUILD)/placed.def
+	-$(STEP) floorplan-targets --pending check_floorplan -- python3 scripts/check_floorplan.py $(BUILD)/placed.def --floorplan-def $(BUILD)/3_scan_swap.def
+	-$(STEP) scan-chains -- python3 scripts/check_scan.py $(BUILD)/placed.def
+	-$(STEP) slvt-placed -- python3 scripts/check_vt.py $(BUILD)/placed.def --by-unit
+	-$(STEP) placed-slack -- python3 scripts/check_slack.py $(BUILD)/reports/place_timing.txt
+	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv
 
 # A stage runs again only when the digest of its inputs changes. Each digest is rewritten only when
 # its content differs, so file dates never start a stage on their own.

@@ -36,3 +36,4 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 write_db $result_dir/3_scan_swap.odb
+write_def $result_dir/3_scan_swap.def

@@ -1,9 +1,12 @@
 include = "signoff/precoder.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/precoder/final.def"
+
 [files]
 synth = "build/precoder/synth.v"
-def = "build/precoder/final.def"
+def = "$layout"
 gds = "build/precoder/final.gds"
 
 [[mode]]
