@@ -111,3 +111,4 @@ $(BUILD)/picture.sum: FORCE $(BUILD)/5_detail_place.sum
 $(BUILD)/placed.png: $(BUILD)/picture.sum | $(BUILD)/placed.def
 	$(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -f $@ || { echo "no picture written"; exit 1; }
+include flow/backend.mk

@@ -78,13 +78,9 @@ proc macro {master bank slice number} {
 # x and y are the lower left corner in core coordinates
 proc put_macro {inst x y orientation} {
   global core_margin site_width row_height
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr {round(($core_margin + floor($x / $site_width + 1e-6) * $site_width) * $dbu)}]
-  set y [expr {round(($core_margin + [snap $y $row_height]) * $dbu)}]
-  $inst setOrient $orientation
-  $inst setLocation $x $y
-  set box [$inst getBBox]
-  $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+  set x [expr {$core_margin + floor($x / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_margin + [snap $y $row_height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 

@@ -89,7 +89,7 @@ set macro_index {
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -104,8 +104,8 @@ set strap_m9 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0}
 
 # clock tree
 set clock_wire_layer M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 40
 set hold_margin 5
 

@@ -1,0 +1,85 @@
+source flow/settings.tcl
+
+read_db $result_dir/8_detail_route.odb
+load_timing
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef -corner SS $result_dir/routed.spef
+read_spef -corner FF $result_dir/routed.spef
+stage_hooks eco
+remove_fillers
+
+# cells and pins as routed, to find afterwards what the repair touched
+set block [ord::get_db_block]
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+
+# the same margins as before routing
+set macro_clock_pins [get_pins -quiet {u_*.u_macro/clk u_*.u_macro/rclk u_*.u_macro/wclk}]
+set_clock_uncertainty -hold 25 $macro_clock_pins
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+
+# only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
+  if {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# every net whose cells or pins changed loses its wires and is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { dict set touched $name $net }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets touched"
+global_route -end_incremental
+
+# An untouched design keeps its routing, since a plain detailed route of the whole block
+# takes as long as the first one.
+if {[dict size $touched]} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+check_placement -verbose
+
+set eco_report [open $report_dir/eco.txt w]
+puts $eco_report "nets routed again: [dict size $touched]"
+close $eco_report
+report_wns -max >> $report_dir/eco.txt
+report_tns -max >> $report_dir/eco.txt
+report_wns -min >> $report_dir/eco.txt
+report_tns -min >> $report_dir/eco.txt
+
+write_db $result_dir/9_eco.odb
