@@ -18,7 +18,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS = $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 CONSTRAINTS = constraints/flow.sdc constraints/core_clk.sdc constraints/ports.sdc
 
-.PHONY: synth cells floorplan place picture clock_tree ci FORCE
+.PHONY: synth cells floorplan place picture netlist clock_tree ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -26,6 +26,7 @@ cells: $(BUILD)/reports/synth_units.txt
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/placed.def
 picture: $(BUILD)/placed.png
+netlist: $(BUILD)/placed.v
 clock_tree: $(BUILD)/6_clock_tree.odb
 
 # the flow as far as it reaches
@@ -63,7 +64,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_THREADS=$(THREADS) \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports SYNTH_STAGES=$(BUILD)/stages \
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E "$(SYNTH_SUMMARY)" $(LOGS)/synth.log || true
 
@@ -111,4 +112,13 @@ $(BUILD)/picture.sum: FORCE $(BUILD)/5_detail_place.sum
 $(BUILD)/placed.png: $(BUILD)/picture.sum | $(BUILD)/placed.def
 	$(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -f $@ || { echo "no picture written"; exit 1; }
+
+$(BUILD)/netlist.sum: FORCE $(BUILD)/5_detail_place.sum
+	$(call digest,flow/write_netlist.tcl flow/settings.tcl tools/tools.mk $(BUILD)/5_detail_place.sum,)
+
+$(BUILD)/placed.v: $(BUILD)/netlist.sum | $(BUILD)/placed.def
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/write_netlist.log; exit 1; }
+	@test -f $@ || { echo "the netlist was not written"; exit 1; }
 include flow/backend.mk
+include tools/equiv.mk
