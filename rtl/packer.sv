@@ -133,9 +133,16 @@ module packer (
   always_ff @(posedge clk) begin
     if (pop) begin
       m_axis_tdata <= fifo_data[read_pointer];
-      m_axis_tuser <= beam_exponent[8*fifo_bank[read_pointer] +: 8];
       output_bank <= fifo_bank[read_pointer];
     end
+  end
+
+  // the exponent is a sideband the next block may sample at any time, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (rst)
+      m_axis_tuser <= 8'd0;
+    else if (pop)
+      m_axis_tuser <= beam_exponent[8*fifo_bank[read_pointer] +: 8];
   end
 
   always_ff @(posedge clk) begin
