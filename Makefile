@@ -18,7 +18,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS = $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 CONSTRAINTS = constraints/flow.sdc constraints/core_clk.sdc constraints/ports.sdc
 
-.PHONY: synth cells floorplan place picture netlist clock_tree ci FORCE
+.PHONY: synth cells floorplan place picture readme-picture netlist clock_tree ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -27,6 +27,10 @@ floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/placed.def
 picture: $(BUILD)/placed.png
 netlist: $(BUILD)/placed.v
+
+# the README's picture, a smaller copy of the placement's
+readme-picture: $(BUILD)/placed.png
+	cp $(BUILD)/placed_small.png doc/placement.png
 clock_tree: $(BUILD)/6_clock_tree.odb
 
 # the flow as far as it reaches
@@ -122,3 +126,5 @@ $(BUILD)/placed.v: $(BUILD)/netlist.sum | $(BUILD)/placed.def
 	@test -f $@ || { echo "the netlist was not written"; exit 1; }
 include flow/backend.mk
 include tools/equiv.mk
+include tools/bench.mk
+include tools/netlist_sim.mk

@@ -19,6 +19,8 @@ units in Streams.
    arith
    memories
    streams
+   backend
+   test_access
    verification
    design_review
 

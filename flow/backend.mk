@@ -41,6 +41,9 @@ $(BUILD)/routed.def: | $(BUILD)/8_detail_route.odb
 $(BUILD)/final.def: | $(BUILD)/10_finish.odb
 	@test -f $@ || { echo "the finishing stage wrote no DEF"; exit 1; }
 
+$(BUILD)/final.v: | $(BUILD)/10_finish.odb
+	@test -f $@ || { echo "the finishing stage wrote no netlist"; exit 1; }
+
 # the stream merge runs in KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

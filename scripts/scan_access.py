@@ -46,8 +46,9 @@ def read_mode(folder, mode):
     if not period:
         raise layout.CheckError(f"{path}: no core_period")
     states = {}
-    for value, port in re.findall(r"^set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]", text, re.M):
-        states[port] = int(value)
+    for value, ports in re.findall(r"^set_case_analysis\s+([01])\s+\[get_ports\s+\{?([\w\s]+?)\}?\]", text, re.M):
+        for port in ports.split():
+            states[port] = int(value)
     missing = [port for port in TEST_CONTROLS if port not in states]
     if missing:
         raise layout.CheckError(f"{path}: no case analysis on {', '.join(missing)}")
