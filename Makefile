@@ -18,7 +18,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS = $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 CONSTRAINTS = constraints/flow.sdc constraints/core_clk.sdc constraints/ports.sdc
 
-.PHONY: synth cells floorplan place picture readme-picture netlist clock_tree ci FORCE
+.PHONY: synth cells floorplan place picture readme-picture netlist clock_tree ci signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -50,7 +50,25 @@ ci:
 	-$(STEP) scan-chains -- python3 scripts/check_scan.py $(BUILD)/placed.def
 	-$(STEP) slvt-placed -- python3 scripts/check_vt.py $(BUILD)/placed.def --by-unit
 	-$(STEP) placed-slack -- python3 scripts/check_slack.py $(BUILD)/reports/place_timing.txt
-	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv
+	-$(STEP) layout --timeout 5400 -- $(MAKE) finish gds power_sources
+	-$(STEP) signoff-routed --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) --only routing,slack --out $(BUILD)/signoff/routed
+	-$(STEP) clock --pending check_clock -- python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/ci/clock
+	-$(STEP) slvt-final --pending check_vt_final -- python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
+	-$(STEP) scan-final -- python3 scripts/check_scan.py $(BUILD)/final.def
+	-$(STEP) scan-shift-sim --timeout 1800 -- $(MAKE) scan-access scan-sim
+	-$(STEP) reset-sim --timeout 1800 -- $(MAKE) reset-sim
+	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+
+# the whole sign-off on the final layout, then the project's own scripts
+SIGNOFF_JOBS ?= 4
+
+signoff: finish gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/signoff/clock
+	python3 scripts/check_floorplan.py $(BUILD)/final.def --stage routed --floorplan-def $(BUILD)/3_scan_swap.def
+	python3 scripts/check_scan.py $(BUILD)/final.def
+	python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
+	$(MAKE) scan-access scan-sim reset-sim
 
 # A stage runs again only when the digest of its inputs changes. Each digest is rewritten only when
 # its content differs, so file dates never start a stage on their own.

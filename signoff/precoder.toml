@@ -43,3 +43,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched by location after the floorplan"
+
+# the chip's reset, synchronized for assertion and release; test_mode bypasses it in shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset input, synchronized for both edges by reset_sync before any other register sees it"
