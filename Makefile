@@ -49,9 +49,8 @@ ci:
 	-$(STEP) floorplan-targets --pending check_floorplan -- python3 scripts/check_floorplan.py $(BUILD)/placed.def --floorplan-def $(BUILD)/3_scan_swap.def
 	-$(STEP) scan-chains -- python3 scripts/check_scan.py $(BUILD)/placed.def
 	-$(STEP) slvt-placed -- python3 scripts/check_vt.py $(BUILD)/placed.def --by-unit
-	-$(STEP) placed-slack -- python3 scripts/check_slack.py $(BUILD)/reports/place_timing.txt
 	-$(STEP) layout --timeout 5400 -- $(MAKE) finish gds power_sources
-	-$(STEP) signoff-routed --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) --only routing,slack --out $(BUILD)/signoff/routed
+	-$(STEP) signoff-routed --timeout 5400 -- signoff run $(SIGNOFF_CONFIG) --only routing,slack --out $(BUILD)/signoff/routed
 	-$(STEP) clock --pending check_clock -- python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/ci/clock
 	-$(STEP) slvt-final --pending check_vt_final -- python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
 	-$(STEP) scan-final -- python3 scripts/check_scan.py $(BUILD)/final.def

@@ -3,19 +3,20 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan alone, and the review
 cases below were worked through it. Each row gives the failing case, its severity, the change made
-to the plan, and the test or run that covers it. A second set of cases (R2) was found later by
-reading the plan and the requirements, and each was run on the design as it stands. The state of
-each test is in the README's table of open items.
+to the plan, the test or run that covers it, and the state of that test. A second set of cases
+(R2) was found later by reading the plan and the requirements, and each was run on the design as it
+stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 26 7 26 20 15
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - State
    * - DR-01
      - At 4 lanes a lane owns 34 factor entries for a 32-word macro and 128 workspace words for a 64-word
        one, and at 5 to 7 lanes rows and antennas have no owner
@@ -24,6 +25,7 @@ each test is in the README's table of open items.
        elaboration refuses any LANES other than 4 or 8
      - The bench's workload at LANES = 8 (CI) and LANES = 4 (``make bench-lanes4``), each with its cycle
        figure
+     - Passes: 8,790 cycles at 4 lanes, 4,712 at 8
    * - DR-02
      - With user 0 on streams 0 and 2 and user 1 on 1 and 3, a stream-ordered output word needs two user
        passes and read-modify-write of the single-port beam macro, about 5,046 cycles a matrix
@@ -33,6 +35,7 @@ each test is in the README's table of open items.
        cycles
      - Bench run ``config_change`` with a non-adjacent and a scrambled map, checked bit-exactly, and
        ``workload`` at the throughput goal
+     - Passes
    * - DR-03
      - The bank gates' enables reset to 0 and their test pin is ``scan_en``, low in MBIST, so no macro
        sees an edge and every ``mbist_fail`` bit sets on good memories
@@ -41,6 +44,7 @@ each test is in the README's table of open items.
        selection of their group, and the wrappers and collars take the MBIST reset
      - Bench run ``mbist`` on good memories on the RTL and on both netlists from random starts (sign-off
        gate simulation), and ``mbist_fault``, which must flag exactly one macro
+     - Passes on the RTL and, in sign-off gate simulation, on both netlists (runs/05)
    * - DR-04
      - ``rst_n`` falling mid-cycle reaches about 20,000 reset inputs late, so a beat can be counted
        upstream and lost, and ``s_axis_tready`` can go metastable
@@ -49,6 +53,7 @@ each test is in the README's table of open items.
        and ``m_axis_tvalid`` registers take the reset one cycle ahead of the rest
      - Bench run ``reset_midtraffic``, which checks that no beat is accepted or presented in reset, and
        offers a beat in the first cycle after reset
+     - Passes
    * - DR-05
      - A zero channel column gives sigma_2 = 0 and s / 0, a map with a repeated stream gives a
        full-size beam in an arbitrary direction, and an identity channel at full scale wraps 32768 to
@@ -58,6 +63,7 @@ each test is in the README's table of open items.
        saturation of every beam part
      - Bench run ``extremes``: an all-zero channel, a single-layer user, a repeated-stream map and an
        identity channel at full scale, each against the model
+     - Passes
    * - DR-06
      - With the mode SDCs' case analysis in the flow, BIST and shift-hold paths are first timed at
        sign-off, because an ICG with ENA or SE held at 1 passes no edge in the timer
@@ -66,6 +72,7 @@ each test is in the README's table of open items.
        the sign-off modes use case analysis
      - ``signoff run --only slack`` in ``mbist`` and ``shift`` on the first routed layout, recorded in
        runs/
+     - Run in the whole sign-off of runs/05: shift met, mbist met but for rst_n
    * - DR-07
      - Lane tiles sized by dividing the width reach 64 to 68% of their free area and the spine 71%,
        rising to 77 to 88% after routing growth, while the macro bands hold little logic
@@ -74,6 +81,7 @@ each test is in the README's table of open items.
        only ``rsqrt``, ``sequencer``, ``lane_reduce`` and the broadcast registers, and the floorplan
        script reports each region's density
      - The floorplan script's region densities after placement, in CI and in runs/
+     - Densities 55 to 67% after placement (runs/03); the keep-outs hold cells that they should not
    * - DR-08
      - The kit's macro Liberty gives about 3.9 mW a clocked macro pin, so the functional load is near
        160 mW and the IR drop about 4% against 3%
@@ -81,6 +89,7 @@ each test is in the README's table of open items.
      - The sign-off load is the binding one, bumps 50 um apart on each rail are modeled as 16 um pads,
        the M8 and M9 straps are sized for the load, and ``rclk`` and ``wclk`` are gated separately
      - Sign-off's ``ir`` check on the first routed layout, with the grid's sizing derived in the plan
+     - Ran with the block's M9 pins as feed (1.65%); the bump model is not yet in the configuration
    * - DR-09
      - A stage has about 520 ps of logic at SS, and multiplier datapaths met 715 ps only at +57% area and
        36% SLVT, which would take the block past the machine's 110,000 cells
@@ -89,18 +98,21 @@ each test is in the README's table of open items.
        the unit table is rebuilt from those counts, and SLVT is budgeted per unit
      - The first synthesis's cell count by unit and the SLVT share (``scripts/check_vt.py``), with
        placed WNS within 35 ps at SS
+     - 157,873 cells, SLVT 21.9% placed; placed WNS -42.9 ps, open
    * - DR-10
      - One solve-group gate drives 16 macro clock pins over about 330 um, 60 to 90 ps later than a lane
        register, which threatens the 60 ps skew and the macros' 50 ps input hold
      - medium
      - An ICG in each wrapper at the macro, enabled by bank and lane, and one per stack in the bands
      - The clock latency and skew script over every sink, macros included, by gate at SS and FF
+     - Passes: 300.6 ps and 30.3 ps at SS, 205.9 ps and 26.4 ps at FF (runs/05)
    * - DR-11
      - 45% and 40% of 689.66 ps are 310.35 and 275.86 ps, so an SDC that types 310 and 275 is easier than
        the locked shares
      - medium
      - The SDC computes every port delay as its share of the period, which also gives the shift delays
      - ``signoff run --early`` on the placed layout in CI, in all three modes
+     - Passes in all three modes
    * - R2-1
      - In MBIST all 36 macros run at once with both clocks of every register file open, about 234 mW
        against a grid sized for the functional 160 mW, so the March test runs below the signed-off
@@ -111,6 +123,7 @@ each test is in the README's table of open items.
        functional load
      - Bench run ``mbist`` gives the cycle count of the sequential test against the 20,000-cycle limit.
        An IR run with MBIST activity is open
+     - mbist passes in 4,834 cycles; the IR run with MBIST activity is open
    * - R2-2
      - The diagonal loading had no defined scale against the block exponent, so a model and RTL sharing
        the wrong meaning would pass every test
@@ -119,6 +132,7 @@ each test is in the README's table of open items.
        matrix's own exponent (Interface, Configuration packet)
      - Bench run ``lambda_scale``: one configuration over matrices with equal mantissas and different
        exponents, against the model and the double-precision reference
+     - Passes
    * - R2-3
      - The configuration in force after reset was undefined, so a block reset alone would send useless
        matrices without ``frame_error``
@@ -126,3 +140,4 @@ each test is in the README's table of open items.
      - No configuration is in force after reset, and every channel packet is dropped with
        ``frame_error`` until a valid configuration has been accepted (Interface, Configuration in force)
      - Bench run ``first_after_reset``: a channel packet as the first transfer after reset
+     - Passes

@@ -9,20 +9,8 @@ W_k holds the user's two columns of W, V_k and sigma are the right singular vect
 values of W_k, and s is the configured output scale. The beams have orthonormal columns scaled by
 s, so power normalization is part of the rotation. The ports and what is seen at them are in the
 interface specification (Interface). The number formats are in the section on numbers (Numbers),
-the arithmetic units in Arithmetic units, the memories and their BIST in Memories, and the stream
-units in Streams.
-
-.. toctree::
-
-   interface
-   numbers
-   arith
-   memories
-   streams
-   backend
-   test_access
-   verification
-   design_review
+the arithmetic units in Arithmetic units, the memories and their BIST in Memories, the stream units
+in Streams, the clock tree and routing in Back end, and the scan and BIST access in Test access.
 
 Units
 -----
@@ -274,7 +262,9 @@ The core is a 1.6 : 1 rectangle at 62% utilization, counting cells, taps and mac
 with the scan-inserted netlist. The macros take 9,205 um2 (8 x 361, 16 x 102, 8 x 234 and 4 x 702
 um2). With C um2 of standard cells the core area is (9,205 + C) / 0.62, its height
 sqrt(area / 1.6) and its width 1.6 times that. The outline is computed by the floorplan script from
-the measured cell area, and it is fixed at RTL freeze.
+the measured cell area with the scan twins, and it is fixed at RTL freeze. At 4 lanes the cells take
+22,866 um2, which gives a core of 287.7 x 179.8 um (51,736 um2) and a die 2.16 um larger each way,
+against 230 x 144 um at the planned size.
 
 .. list-table::
    :header-rows: 1

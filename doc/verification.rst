@@ -202,3 +202,39 @@ Running
 four-state simulator, whose command lines are in ``tools/``. A run passes when its last line is
 ``BENCH PASS``. A failing check prints ``BENCH FAIL`` with the cycle, the run stops after 20
 failures, and it ends with ``$fatal``.
+
+Mutants, coverage and netlists
+------------------------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic
+and runs every bench run on each. The runs catch enough of both draws to pass (sign-off run of
+runs/05). Three mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+   * - ``part_convert.sv`` line 16, ``force_zero_1`` stuck at 0 in ``svd2x2``'s output conversion
+     - The sequencer zeroes a floored beam column from ``svd2x2``'s zero flags as well, so the forced
+       zero of the mantissa never reaches a port. The ``extremes`` case has two floored columns (a zero
+       stream, and two streams on one channel) and both stay zero with the mutant
+   * - ``packer.sv`` line 79, the reset of ``access_valid``
+     - A reset also clears the bank flags and the skid buffer's counts, so a stale read request after
+       reset is dropped before it reaches the output. Not proved, and open
+   * - ``mbist_collar.sv`` line 59, ``func_read`` stuck at 1 in the read register's enable
+     - The read register then loads on every cycle. Every reader takes the data exactly two cycles after
+       its request and never later, so the extra loads change no output. They cost power only
+
+Coverage over all runs is above 90% of lines and branches. The bench passes in gate simulation on
+the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
+of runs/05).
+
+The project's own netlist simulations are ``make scan-sim``, which flushes all 16 chains of the
+final netlist at 200 MHz against the scan access description, and ``make reset-sim``, which checks
+in the four-state simulator that no control output is unknown after reset, in function, MBIST and
+test mode, on the RTL and on the synthesized netlist. The 8-lane build runs with ``make
+bench-lanes8``.
+
+The lane count reported by ``FIGURE lanes`` comes from the ``+lanes`` plusarg of the run, because the
+testbench can't read the design's parameters, so it must be kept equal to ``LANES`` by hand.

@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is from the layout tool's timer at SS
+(setup) and FF (hold) unless the row says sign-off, with estimated wires up to global routing and
+extracted ones after it. Hold before the clock tree is with ideal clocks. Overflow is the global
+router's count of tracks over capacity, violations the detailed router's markers, and area the
+standard-cell area. A record of each run, with its paths and the change that followed, is in the
+file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS ps
+     - TNS ns
+     - Hold ps
+     - Overflow
+     - Violations
+     - Area um2
+   * - 01, ``01-first-placement.rst``
+     - 8 lanes, 288,763 cells
+     - detailed placement
+     - -99.9
+     - -273.7
+     - -11.9
+     -
+     -
+     - 41,800
+   * - 02, ``02-lane-area.rst``
+     - 8 lanes, 226,000 cells
+     - detailed placement
+     - -70.5
+     - -56.6
+     -
+     -
+     -
+     -
+   * - 03, ``03-four-lanes.rst``
+     - 4 lanes, 157,873 cells
+     - detailed placement
+     - -20.95
+     - -0.080
+     - -11.8
+     -
+     -
+     - 34,364
+   * - 04, ``04-clock-and-routing-trials.rst``, runs 1 to 9
+     - 8 lanes, 226,000 cells
+     - GDS (trial placement)
+     - -272 to -293
+     - -965 to -1,043
+     - 0
+     - 3 to 1,417
+     - 4
+     - 48,400
+   * - 05, ``05-first-routed.rst``
+     - 4 lanes, 157,873 cells
+     - GDS, whole sign-off
+     - -107 (sign-off, rst_n only)
+     - -0.107
+     - 0
+     - 22
+     - 4
+     - 35,112
+   * - 06, ``06-ci-at-head.rst``
+     - 4 lanes, 158,540 cells
+     - GDS, routed sign-off checks
+     - -42.9 placed, -144 (sign-off, rst_n only)
+     - -6.19 placed
+     - 0
+     -
+     - 4
+     -
+   * - 06, split multiplier
+     - 4 lanes, 157,044 cells
+     - detailed placement
+     - -55.4
+     - -26.6
+     - -12.5
+     -
+     -
+     -

@@ -1,0 +1,105 @@
+# Encausto-PRC precoder
+
+A block-diagonalization precoder for 64-antenna TDD massive MIMO, built as one flat block
+(`precoder`) on ASAP7 at 1.45 GHz. For each calibrated 64 x 16 complex channel (8 users of 2
+streams) it forms the diagonally loaded Gram matrix, factors it by Cholesky, runs the forward and
+back triangular solves, and rotates each user's two nulling columns by a 2 x 2 SVD into two
+power-normalized beams. The channel arrives on an AXI4-Stream input on the west edge and the beams
+leave on an AXI4-Stream output on the east edge. The block holds 36 of the kit's SRAM macros behind
+wrappers with memory BIST, and full scan in 16 chains.
+
+![placement](doc/placement.png)
+
+The picture is the placed block at 4 lanes (core 287 x 180 um): the channel banks on the west
+edge, the lane array in two rows around the spine with their factor macros beside it and their
+solve macros on the outer edges, and the beam banks on the east edge. It is written by
+`make readme-picture` from the placement.
+
+**The block is not signed off.** The figures below come from two runs, as each row names: the whole
+sign-off on the routed layout of commit 9230d47 (runs/05), and the CI run of commit 51b42c7
+(runs/06), whose RTL is that of this commit. The bench figures hold for this commit.
+
+## Targets and results
+
+| Target | Limit | Result | From |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | every path met in all modes but rst_n to the synchronizer, -107 ps | sign-off, runs/05 |
+| Placed WNS at SS | -35 ps at most | -42.9 ps (-20.95 and -33.1 in runs 03 and 05) | CI placement at this commit, runs/06 |
+| Hold at FF | 0 ps | met in all modes | sign-off, runs/05 |
+| Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 8,790 cycles a matrix | bench workload |
+| Throughput at 8 lanes | 5,000 cycles | 4,712 cycles a matrix | `make bench-lanes8` |
+| Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
+| MBIST, full simulation | under 20,000 cycles | 4,834 cycles, every macro reported | bench mbist |
+| Cells | 85,000 planned, 170,000 ceiling | 157,873 at LANES = 4 | synthesis, runs/03 |
+| LANES | 4 to 8 | 4 | plan, Cell budget |
+| Core | 1.6 : 1 at 62% | 287.3 x 179.6 um, 1.600 : 1, 62.0% | floorplan check |
+| Clock insertion at SS | 380 ps | 300.6 ps | clock script, runs/05 |
+| Clock skew at SS and FF | 60 ps | 30.3 ps and 26.4 ps | clock script, runs/05 |
+| SLVT share | 25% | 21.9% placed, 25.1% final | SLVT check, runs/05 and 06 |
+| Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), all flushed in simulation | scan check and scan-shift simulation |
+| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/05 |
+| Static IR drop | 3% per rail | 1.65% VDD, 1.57% VSS, fed over the M9 pins, not the bump model | sign-off, runs/05 |
+| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/05 |
+| Router violations | 0 | 4, M4 spacing at abutting channel macros | runs/05 |
+| Signal layers | M1 to M7, M8 and M9 for power | as set | floorplan check |
+
+## Open items
+
+The block is placed, routed and streamed to GDS at full size. A whole sign-off ran on it for 81
+minutes until the system stopped it for memory in its routing check, so routing, goals, faults,
+levels and record were not judged there (runs/05); CI runs the routing and slack checks on their
+own. These items are open, each with its row in `signoff/pending` where CI judges it:
+
+* **Size.** 157,873 cells at 4 lanes, against 85,000 planned. The lane came to about 28,000 cells
+  against 7,000 in the plan, and `svd2x2` to 14,100 against 6,000 (plan, Cell budget). That is
+  beyond what a whole sign-off fits on this machine next to other work.
+* **Placed slack.** -42.9 ps at SS at this commit, against -35 ps, in the first stage of the lanes'
+  complex multipliers, the post-scaling products and `svd2x2`'s table. Splitting the multiplier's
+  first stage into quarters made it worse (-55.4 ps, runs/06) and was taken back. The repair after
+  the clock tree closes these paths: the routed layout meets every functional path.
+* **Reset input.** rst_n to the synchronizer missed setup by 107 ps in func and mbist, because its
+  45% budget counts from the mean clock arrival. The bound is now two periods; this has not been
+  rerun through sign-off.
+* **Port buffers.** `m_axis_tready` and `mbist_start` reach logic without an input buffer
+  (sign-off electrical).
+* **Exceptions.** The sign-off finds that the two rst_n exceptions of the mbist SDC match no path,
+  although the same path is timed under them in mbist mode. Not understood.
+* **Router violations.** 4 to 9 markers: M4 spacing where the stacked channel macros abut, and
+  end-of-line rules at two multiplier flops in runs/06.
+* **SLVT.** 25.1% of the final layout's cells, because the repairs after placement use SLVT freely.
+* **Keep-outs.** About 2,000 cells stand in the macros' pin-edge keep-outs after placement repair.
+* **IR drop with bumps.** The sign-off fed the grid over its M9 pins. The bump model of the plan
+  (`make power_sources`) is not yet in the sign-off configuration, and an IR run with MBIST activity
+  has not been made.
+* **Mutants.** Three survivors, listed with their reasons in the verification plan.
+* **RTL freeze** is not declared, and the outline is not fixed.
+
+No whole sign-off has reached a verdict, so the block is not signed off.
+
+## Building and testing
+
+The test command is `make ci`, which CI runs through `.ci/run`. It runs, each as a recorded step:
+the sign-off command's lock, design, bench, coverage and mutant checks; the model's own tests
+(`python3 -m pytest model -q`) and the tests of the project's check scripts; synthesis, the floorplan
+and placement at full size; the sign-off command's early run on the placed DEF in all three modes
+and its macro and grid checks; the floorplan, scan and SLVT checks of `scripts/`; the placed slack
+against `signoff/pending`; and the equivalence of the placed netlist with the RTL. It ends with a
+line `N passed, M failed`.
+
+Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
+stage and the GDS, `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
+scan-sim` and `make reset-sim` run the project's own scan-shift and four-state simulations on the
+netlist, and `make signoff` runs the whole sign-off on the final layout.
+
+The project needs the machine's sign-off command `signoff` and the synthesis, place-and-route,
+simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
+plus OpenROAD for pictures, KLayout for the GDS merge, Verilator, and Python 3 with NumPy and
+pytest. `build/` is a link to a folder outside the repository, or an empty folder in a fresh clone.
+
+## Documents
+
+The specification is [doc/plan.rst](doc/plan.rst), with the interface at the ports in
+[doc/interface.rst](doc/interface.rst), the number formats in [doc/numbers.rst](doc/numbers.rst),
+the arithmetic units, memories, streams, back end and test access in the other files of `doc/`, the
+test plan in [doc/verification.rst](doc/verification.rst) and the review cases in
+[doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/README.rst).
