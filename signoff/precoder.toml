@@ -1,4 +1,4 @@
-include = "signoff/precoder.limits.toml"
+include = ["signoff/precoder.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -51,3 +51,8 @@ from = ["rst_n"]
 to = ["u_reset_sync.meta"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset input, synchronized for both edges by reset_sync before any other register sees it"
+
+# the supply bumps, generated from the final layout
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/precoder/reports/power_sources.toml"
