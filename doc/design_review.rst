@@ -72,7 +72,7 @@ stands.
        the sign-off modes use case analysis
      - ``signoff run --only slack`` in ``mbist`` and ``shift`` on the first routed layout, recorded in
        runs/
-     - Run in the whole sign-off of runs/05: shift met, mbist met but for rst_n
+     - Passes: slack met in mbist and shift at SS and FF (runs/06)
    * - DR-07
      - Lane tiles sized by dividing the width reach 64 to 68% of their free area and the spine 71%,
        rising to 77 to 88% after routing growth, while the macro bands hold little logic
@@ -89,7 +89,7 @@ stands.
      - The sign-off load is the binding one, bumps 50 um apart on each rail are modeled as 16 um pads,
        the M8 and M9 straps are sized for the load, and ``rclk`` and ``wclk`` are gated separately
      - Sign-off's ``ir`` check on the first routed layout, with the grid's sizing derived in the plan
-     - Ran with the block's M9 pins as feed (1.65%); the bump model is not yet in the configuration
+     - Passes: 1.87% on VDD and 1.90% on VSS from the bumps (runs/06)
    * - DR-09
      - A stage has about 520 ps of logic at SS, and multiplier datapaths met 715 ps only at +57% area and
        36% SLVT, which would take the block past the machine's 110,000 cells

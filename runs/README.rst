@@ -68,12 +68,12 @@ file named in the first column.
    * - 06, ``06-ci-at-head.rst``
      - 4 lanes, 158,540 cells
      - GDS, routed sign-off checks
-     - -42.9 placed, -144 (sign-off, rst_n only)
+     - -42.9 placed; sign-off met after the rst_n bound
      - -6.19 placed
-     - 0
-     -
-     - 4
-     -
+     - +5.8
+     - 10
+     - 9
+     - 35,077
    * - 06, split multiplier
      - 4 lanes, 157,044 cells
      - detailed placement

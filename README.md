@@ -23,9 +23,9 @@ sign-off on the routed layout of commit 9230d47 (runs/05), and the CI run of com
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | every path met in all modes but rst_n to the synchronizer, -107 ps | sign-off, runs/05 |
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup and hold met in func, mbist and shift at SS and FF (54 of 54 items), after rst_n's bound went to two periods | sign-off slack on the CI layout, runs/06 |
 | Placed WNS at SS | -35 ps at most | -42.9 ps (-20.95 and -33.1 in runs 03 and 05) | CI placement at this commit, runs/06 |
-| Hold at FF | 0 ps | met in all modes | sign-off, runs/05 |
+| Hold at FF | 0 ps | met in all modes (+5.8 ps worst) | sign-off, runs/06 |
 | Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 8,790 cycles a matrix | bench workload |
 | Throughput at 8 lanes | 5,000 cycles | 4,712 cycles a matrix | `make bench-lanes8` |
 | Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
@@ -38,7 +38,7 @@ sign-off on the routed layout of commit 9230d47 (runs/05), and the CI run of com
 | SLVT share | 25% | 21.9% placed, 25.1% final | SLVT check, runs/05 and 06 |
 | Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), all flushed in simulation | scan check and scan-shift simulation |
 | Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/05 |
-| Static IR drop | 3% per rail | 1.65% VDD, 1.57% VSS, fed over the M9 pins, not the bump model | sign-off, runs/05 |
+| Static IR drop | 3% per rail | 1.87% VDD, 1.90% VSS at 128.2 mW, fed from bumps 50 um apart as 16 um pads | sign-off power and ir, runs/06 |
 | DRC, LVS | clean | passed (black-box macros) | sign-off, runs/05 |
 | Router violations | 0 | 4, M4 spacing at abutting channel macros | runs/05 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set | floorplan check |
@@ -57,9 +57,6 @@ own. These items are open, each with its row in `signoff/pending` where CI judge
   complex multipliers, the post-scaling products and `svd2x2`'s table. Splitting the multiplier's
   first stage into quarters made it worse (-55.4 ps, runs/06) and was taken back. The repair after
   the clock tree closes these paths: the routed layout meets every functional path.
-* **Reset input.** rst_n to the synchronizer missed setup by 107 ps in func and mbist, because its
-  45% budget counts from the mean clock arrival. The bound is now two periods; this has not been
-  rerun through sign-off.
 * **Port buffers.** `m_axis_tready` and `mbist_start` reach logic without an input buffer
   (sign-off electrical).
 * **Exceptions.** The sign-off finds that the two rst_n exceptions of the mbist SDC match no path,
@@ -68,9 +65,10 @@ own. These items are open, each with its row in `signoff/pending` where CI judge
   end-of-line rules at two multiplier flops in runs/06.
 * **SLVT.** 25.1% of the final layout's cells, because the repairs after placement use SLVT freely.
 * **Keep-outs.** About 2,000 cells stand in the macros' pin-edge keep-outs after placement repair.
-* **IR drop with bumps.** The sign-off fed the grid over its M9 pins. The bump model of the plan
-  (`make power_sources`) is not yet in the sign-off configuration, and an IR run with MBIST activity
-  has not been made.
+* **IR drop in MBIST.** No IR run with MBIST activity has been made.
+* **Equivalence of the final netlist.** Ended INCONCLUSIVE after its 20-minute budget, with 21,894
+  registers without a partner. CI proves the placed netlist instead, and the sign-off's own equiv
+  and rtl checks passed on the final netlist in runs/05.
 * **Mutants.** Three survivors, listed with their reasons in the verification plan.
 * **RTL freeze** is not declared, and the outline is not fixed.
 
@@ -80,11 +78,13 @@ No whole sign-off has reached a verdict, so the block is not signed off.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs, each as a recorded step:
 the sign-off command's lock, design, bench, coverage and mutant checks; the model's own tests
-(`python3 -m pytest model -q`) and the tests of the project's check scripts; synthesis, the floorplan
-and placement at full size; the sign-off command's early run on the placed DEF in all three modes
-and its macro and grid checks; the floorplan, scan and SLVT checks of `scripts/`; the placed slack
-against `signoff/pending`; and the equivalence of the placed netlist with the RTL. It ends with a
-line `N passed, M failed`.
+(`python3 -m pytest model -q`) and the tests of the project's check scripts; synthesis, placement,
+the clock tree, routing, the ECO stage and the GDS at full size; the sign-off command's early run on
+the placed DEF in all three modes, its macro and grid checks, and its routing and slack checks on
+the routed layout, each judged against `signoff/pending`; the floorplan, scan, SLVT and clock
+checks of `scripts/`; the scan-shift and four-state reset simulations; and the equivalence of the
+placed netlist with the RTL. It ends with a line `N passed, M failed`, and takes about 100 minutes
+on the project's machine.
 
 Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
 stage and the GDS, `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
