@@ -351,7 +351,10 @@ Modes
      - The 16 scan chains shift
 
 ``mbist_mode`` may change only while ``rst_n`` is low, and the block must be reset with
-``mbist_mode`` low after a BIST session before traffic. In MBIST mode ``s_axis_tready`` and
+``mbist_mode`` low after a BIST session before traffic. Each of ``scan_en``, ``test_mode`` and
+``mbist_mode`` must hold for at least seven clocks after it changes, which the shift clock's 5 ns
+period gives. The layout's constraints rest on that rule, and the assertion ``test_control_hold``
+checks it in every simulation. In MBIST mode ``s_axis_tready`` and
 ``m_axis_tvalid`` stay low and ``frame_error`` stays low.
 
 Memory BIST

@@ -781,7 +781,7 @@ module precoder_tb;
     wait_cycles(4);
     mbist_start_target = 1'b0;
     mbist_mode_target = 1'b0;
-    wait_cycles(4);
+    wait_cycles(8);
     clear_fault();
   endtask
 
