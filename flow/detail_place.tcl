@@ -6,6 +6,9 @@ load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_hooks detail_place
 
+# a buffer at every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # electrical repair, which also builds the scan_en tree, then setup repair on ideal clocks
 estimate_parasitics -placement
 repair_design
