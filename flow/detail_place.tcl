@@ -21,39 +21,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # instead cost 80 ps of WNS.
 repair_timing -recover_power 100
 
-# What is still over the SLVT budget goes to the LVT twins (same footprint), the cells with the most
-# slack first, and a last repair without SLVT mends what that costs.
-set block [ord::get_db_block]
-set cells 0
-set fast {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master] || ![string match *_ASAP7_75t_* $master]} continue
-  incr cells
-  if {![string match *_ASAP7_75t_SL $master]} continue
-  set slack 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-    if {[string is double -strict $value]} { set slack [expr {min($slack, $value)}] }
-  }
-  lappend fast [list $slack $inst]
-}
-set excess [expr {[llength $fast] - int($slvt_share * $cells)}]
-set swapped 0
-foreach entry [lsort -real -decreasing -index 0 $fast] {
-  if {$swapped >= $excess} break
-  lassign $entry slack inst
-  if {$slack < $slvt_margin} break
-  $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
-  incr swapped
-}
-puts "SLVT cells [llength $fast] of $cells, $swapped moved to LVT"
+# What is still over the SLVT budget goes to the LVT twins, and a last repair without SLVT mends what
+# that costs.
+limit_slvt
 set_dont_use {*_ASAP7_75t_SL}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
+set_keep_outs soft
 check_placement -verbose
 
 # setup binds at the slow corner, hold at the fast one

@@ -11,11 +11,15 @@ read_spef -corner FF $result_dir/routed.spef
 stage_hooks eco
 remove_fillers
 
-# cells and pins as routed, to find afterwards what the repair touched
+# Cells and pins as routed, to find afterwards what the repair touched. A change of threshold flavor
+# keeps the footprint and pins, so the cell counts as untouched.
+proc footprint {inst} {
+  list [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation] [$inst getOrient]
+}
 set block [ord::get_db_block]
 set routed_cells {}
 foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set routed_cells [$inst getName] [footprint $inst]
 }
 set routed_pins {}
 foreach net [$block getNets] {
@@ -30,6 +34,12 @@ set_clock_uncertainty -hold 25 $macro_clock_pins
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# the repairs since placement take SLVT freely, so the excess goes back to LVT, and a setup repair
+# without SLVT mends what that costs before the hold repair
+limit_slvt
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
 # only new and resized cells move in legalization
@@ -37,7 +47,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
-  if {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[lindex [dict get $routed_cells $name] 0] ne [lindex [footprint $inst] 0]} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
@@ -48,7 +58,7 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [footprint $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }

@@ -5,6 +5,7 @@ load_timing
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_hooks global_place
+set_keep_outs hard
 
 global_placement -timing_driven -density $place_density
 

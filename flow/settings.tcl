@@ -112,5 +112,51 @@ set hold_margin 5
 # placement
 set slvt_share 0.24
 set slvt_margin 30.0
+
+# The placers put cells into soft blockages, so the pin-edge keep-outs are hard while cells are placed and
+# soft again for the clock tree's hold repair. The floorplan makes no other blockage.
+proc set_keep_outs {kind} {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] == ($kind eq "soft")} continue
+    set box [$blockage getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    set blockage [odb::dbBlockage_create $block {*}$bounds]
+    if {$kind eq "soft"} { $blockage setSoft }
+  }
+}
+
+# SLVT over the budget goes to the LVT twins, which have the same footprint and pins, the cells with the
+# most setup slack first and none with less than the margin
+proc limit_slvt {} {
+  global slvt_share slvt_margin
+  set block [ord::get_db_block]
+  set cells 0
+  set fast {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || ![string match *_ASAP7_75t_* $master]} continue
+    incr cells
+    if {![string match *_ASAP7_75t_SL $master]} continue
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $value]} { set slack [expr {min($slack, $value)}] }
+    }
+    lappend fast [list $slack $inst]
+  }
+  set excess [expr {[llength $fast] - int($slvt_share * $cells)}]
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 0 $fast] {
+    if {$swapped >= $excess} break
+    lassign $entry slack inst
+    if {$slack < $slvt_margin} break
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+    incr swapped
+  }
+  puts "SLVT cells [llength $fast] of $cells, $swapped moved to LVT"
+}
 set place_density 0.72
 set scan_chains 16
