@@ -6,6 +6,9 @@ load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_hooks clock_tree
 
+# the keep-outs stay clear of logic until the hold repair
+set_keep_outs hard
+
 # the DC gates are barred in synthesis too, and the tree builder would otherwise upsize into them
 set_dont_use {ICGx*DC_*}
 
@@ -227,6 +230,7 @@ set_clock_uncertainty -hold 25 $macro_clock_pins
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+set_keep_outs soft
 repair_timing -hold -hold_margin $hold_margin
 join_groups $known
 detailed_placement

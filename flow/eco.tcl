@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef -corner SS $result_dir/routed.spef
 read_spef -corner FF $result_dir/routed.spef
 stage_hooks eco
+set_keep_outs hard
 remove_fillers
 
 # Cells and pins as routed, to find afterwards what the repair touched. A change of threshold flavor
@@ -82,6 +83,7 @@ global_route -end_incremental
 if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
+set_keep_outs soft
 check_placement -verbose
 
 set eco_report [open $report_dir/eco.txt w]

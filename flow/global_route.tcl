@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_hooks global_route
+set_keep_outs hard
 
 # Capacity held back for the detailed router. With 0.5 on M2, 0.3 on M3 and 0.2 above, 837 tracks
 # overflowed, all on the horizontal layers M2, M4 and M6 at the mouth of the west channel and at the
@@ -31,6 +32,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+set_keep_outs soft
 check_placement -verbose
 
 estimate_parasitics -global_routing
