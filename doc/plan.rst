@@ -261,10 +261,31 @@ Floorplan
 The core is a 1.6 : 1 rectangle at 62% utilization, counting cells, taps and macros over the core
 with the scan-inserted netlist. The macros take 9,205 um2 (8 x 361, 16 x 102, 8 x 234 and 4 x 702
 um2). With C um2 of standard cells the core area is (9,205 + C) / 0.62, its height
-sqrt(area / 1.6) and its width 1.6 times that. The outline is computed by the floorplan script from
-the measured cell area with the scan twins, and it is fixed at RTL freeze. At 4 lanes the cells take
-22,866 um2, which gives a core of 287.7 x 179.8 um (51,736 um2) and a die 2.16 um larger each way,
-against 230 x 144 um at the planned size.
+sqrt(area / 1.6) and its width 1.6 times that.
+
+The outline was fixed at RTL freeze from the frozen netlist at 4 lanes, whose standard cells take
+22,866.0 um2 with the scan flops in place of the plain ones. With the macros that is 32,071.1 um2,
+and at 62% a core area of 51,727.6 um2, so a width of 287.69 um and a height of 179.81 um. The width
+is rounded to whole placement sites (5,328 of 0.054 um) and the height to whole rows (666 of 0.27
+um), which gives the core below at 62.0%. The die adds a margin of 1.08 um (four rows) on each side,
+which holds the pins. The outline is set in the flow's settings, and the planned size would
+have given about 230 x 144 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width um
+     - Height um
+     - Area um2
+   * - Core
+     - 287.712
+     - 179.820
+     - 51,736
+   * - Die
+     - 289.872
+     - 181.980
+     - 52,751
 
 .. list-table::
    :header-rows: 1

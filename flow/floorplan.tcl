@@ -48,10 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core outline
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+# core outline as frozen
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

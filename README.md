@@ -43,6 +43,13 @@ sign-off on the routed layout of commit 9230d47 (runs/05), and the CI run of com
 | Router violations | 0 | 4, M4 spacing at abutting channel macros | runs/05 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set | floorplan check |
 
+## RTL freeze
+
+The RTL is frozen at the commit that declares it, with LANES = 4. From then on the RTL and the
+testbench change only for a reason from a report, a review or a failing test, which the commit
+names. The outline was fixed at the freeze from the frozen netlist: core 287.712 x 179.820 um and
+die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan, Floorplan).
+
 ## Open items
 
 The block is placed, routed and streamed to GDS at full size. A whole sign-off ran on it for 81
@@ -70,7 +77,6 @@ own. These items are open, each with its row in `signoff/pending` where CI judge
   registers without a partner. CI proves the placed netlist instead, and the sign-off's own equiv
   and rtl checks passed on the final netlist in runs/05.
 * **Mutants.** Three survivors, listed with their reasons in the verification plan.
-* **RTL freeze** is not declared, and the outline is not fixed.
 
 No whole sign-off has reached a verdict, so the block is not signed off.
 
