@@ -131,9 +131,9 @@ foreach bank {0 1} {
   set orientation [expr {$bank == 0 ? "MY" : "R0"}]
   foreach number {0 1 2 3} {
     if {$number < 2} {
-      set y [expr {$middle + $gap + $number * $channel_height}]
+      set y [expr {$middle + $gap + $number * ($channel_height + $stack_gap)}]
     } else {
-      set y [expr {$middle - $gap - ($number - 1) * $channel_height}]
+      set y [expr {$middle - $gap - ($number - 1) * $channel_height - ($number - 2) * $stack_gap}]
     }
     put_macro [macro fakeram7_128x64 $bank 0 $number] $x $y $orientation
   }
@@ -184,8 +184,8 @@ proc corner_height {region width} {
   set height [expr {max(10 * $row_height, $area / $region_density / $width)}]
   expr {ceil($height / $row_height) * $row_height}
 }
-set west_stack_top [expr {$middle + $gap + 2 * $channel_height}]
-set west_stack_bottom [expr {$middle - $gap - 2 * $channel_height}]
+set west_stack_top [expr {$middle + $gap + 2 * $channel_height + $stack_gap}]
+set west_stack_bottom [expr {$middle - $gap - 2 * $channel_height - $stack_gap}]
 set east_stack_bottom [expr {$middle - $gap - $beam_height}]
 set north_west_top [expr {min($core_height, $west_stack_top + [corner_height north_west $west_width])}]
 set south_west_top [expr {min($west_stack_bottom, [corner_height south_west $west_width])}]

@@ -58,6 +58,9 @@ set spine_least 10.0
 set channel_least 15.0
 set pin_gap 12.0
 set macro_halo 1.08
+# Abutting channel macros left a wire at one macro's last pin too close to the next one's obstruction on
+# M4, so stacked macros stand two rows apart.
+set stack_gap 0.54
 set pin_edge_halo 3.0
 
 # scan twins for the flops of synthesis, same drive and threshold
