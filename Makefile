@@ -60,9 +60,10 @@ ci:
 
 # the whole sign-off on the final layout, then the project's own scripts
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: finish gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/signoff/clock
 	python3 scripts/check_floorplan.py $(BUILD)/final.def --stage routed --floorplan-def $(BUILD)/3_scan_swap.def
 	python3 scripts/check_scan.py $(BUILD)/final.def
