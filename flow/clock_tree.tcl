@@ -175,12 +175,18 @@ foreach net $trunk_nets {
 
 # Clock and repair buffers join no fence, so the legalizer pushes those of a fenced unit out of it,
 # which left a leaf of the 2 x 2 SVD 45 um from its registers with a 190 ps edge. A new cell joins
-# the group of the cells that its output drives, and a leaf moves to the centre of its loads.
+# the group of the cells that its output drives, and a leaf moves to the centre of its loads. A
+# macro belongs to no group, so a buffer that drives only a macro pin joins the group of its own
+# driver; left out, the buffer behind a beam macro's gate stood 36 um away, outside the SVD's fence
+# that covers the macro.
 proc join_groups {known} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
     set output ""
-    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] } elseif {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
     if {$output eq "" || $output eq "NULL"} continue
     set groups {}
     set loads 0
@@ -189,11 +195,19 @@ proc join_groups {known} {
     foreach load [$output getITerms] {
       if {[$load isOutputSignal]} continue
       incr loads
-      set group [[$load getInst] getGroup]
-      dict lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
-      lassign [box_center [[$load getInst] getBBox]] x y
+      lassign [box_center [$load getBBox]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+      if {[[[$load getInst] getMaster] isBlock]} continue
+      set group [[$load getInst] getGroup]
+      dict lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+    }
+    if {![dict size $groups] && $input ne "" && $input ne "NULL"} {
+      foreach driver [$input getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set group [[$driver getInst] getGroup]
+        dict lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+      }
     }
     if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} continue
     [lindex [dict values $groups] 0 0] addInst $inst

@@ -73,7 +73,9 @@ set unit_region {
   u_sequencer.*                spine
   u_reduce.*                   spine
   u_mbist.u_channel_group.*    north_west
+  u_mbist.u_channel_clock_gate.* north_west
   u_mbist.u_beam_group.*       south_east
+  u_mbist.u_beam_clock_gate.*  south_east
   u_mbist.*                    south_west
   u_reset_sync.*               south_west
   u_svd.*                      north_east
