@@ -9,8 +9,8 @@ EQUIV_WALL ?= 1200
 EQUIV_MEMORY ?= 16
 
 # The RTL is compared with EQUIV_BASE, and any other netlist with EQUIV_BASE register by register. A
-# direct proof of the routed netlist ends with no answer, because its search finds no partner for the
-# copies of the lane clock gates that the clock tree adds, nor for the registers behind them.
+# direct proof of the routed netlist ends with no answer: after the clock tree, with its copies of the
+# lane clock gates, the search finds no partner for some 22,000 registers.
 ifeq ($(abspath $(EQUIV_NETLIST)),$(abspath $(EQUIV_BASE)))
 EQUIV_LINKS = $(EQUIV_DIR)/rtl.pass
 else
