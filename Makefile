@@ -56,7 +56,7 @@ ci:
 	-$(STEP) scan-final -- python3 scripts/check_scan.py $(BUILD)/final.def
 	-$(STEP) scan-shift-sim --timeout 1800 -- $(MAKE) scan-access scan-sim
 	-$(STEP) reset-sim --timeout 1800 -- $(MAKE) reset-sim
-	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv
+	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
 # the whole sign-off on the final layout, then the project's own scripts
 SIGNOFF_JOBS ?= 4
