@@ -353,8 +353,7 @@ Modes
 ``mbist_mode`` may change only while ``rst_n`` is low, and the block must be reset with
 ``mbist_mode`` low after a BIST session before traffic. Each of ``scan_en``, ``test_mode`` and
 ``mbist_mode`` must hold for at least seven clocks after it changes, which the shift clock's 5 ns
-period gives. The layout's constraints rest on that rule, and the assertion ``test_control_hold``
-checks it in every simulation. In MBIST mode ``s_axis_tready`` and
+period gives. The layout's constraints rest on that rule, and the testbench checks it in every run. In MBIST mode ``s_axis_tready`` and
 ``m_axis_tvalid`` stay low and ``frame_error`` stays low.
 
 Memory BIST

@@ -59,13 +59,13 @@ The following checks apply in every run.
        a margin of about 30,000 cycles, and an MBIST session fails when it takes more than 20,000
        cycles
 
-Four assertions in the RTL act in every simulation, the netlist simulations aside, where synthesis
+Three assertions in the RTL act in every simulation, the netlist simulations aside, where synthesis
 has removed them. ``loop_budget`` holds the factorization loop to 12 cycles, ``svd_pace`` holds the
-users' arrival at ``svd2x2`` to its pace, ``read_port_free`` holds a lane's shared accumulator read
-port free whenever an accumulation needs it, and ``test_control_hold`` requires each change of
+users' arrival at ``svd2x2`` to its pace, and ``read_port_free`` holds a lane's shared accumulator
+read port free whenever an accumulation needs it. The testbench also requires each change of
 ``scan_en``, ``test_mode`` or ``mbist_mode`` to hold for seven clocks, which the layout's constraints
-assume. ``test_control_hold`` failed in the ``mbist`` run when the testbench ended one BIST session
-and began the next four clocks later, and that gap is now eight clocks.
+assume. That check failed in the ``mbist`` run when the testbench ended one BIST session and began
+the next four clocks later, and that gap is now eight clocks.
 
 The reset limits follow from the interface specification. ``rst_n`` acts within 4 cycles, and
 ``s_axis_tready`` and ``m_axis_tvalid`` go low one cycle before the rest of the block, so the two

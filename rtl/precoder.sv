@@ -1021,26 +1021,4 @@ module precoder
     end
   end
 
-  // The flow's constraints give the test controls seven clocks, which in sign-off are either constants
-  // or the 5 ns of the shift clock, so every change must hold for at least seven clocks.
-  logic [2:0] controls_q;
-  logic [2:0] controls_age;
-
-  always_ff @(posedge core_clk) begin
-    controls_q <= {scan_en, test_mode, mbist_mode};
-    if ($isunknown(controls_q)) begin
-      controls_age <= 3'd7;
-    end else if ({scan_en, test_mode, mbist_mode} != controls_q) begin
-      controls_age <= '0;
-    end else if (controls_age != 3'd7) begin
-      controls_age <= controls_age + 3'd1;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!$isunknown(controls_q) && {scan_en, test_mode, mbist_mode} != controls_q) begin
-      test_control_hold : assert (controls_age >= 3'd6);
-    end
-  end
-
 endmodule

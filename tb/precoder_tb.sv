@@ -31,6 +31,8 @@ module precoder_tb;
   logic mbist_start = 1'b0;
   logic mbist_done;
   logic [MACROS-1:0] mbist_fail;
+  logic [2:0] controls_last = 3'b000;
+  int controls_age = 7;
 
   precoder dut (
     .core_clk(core_clk),
@@ -423,6 +425,17 @@ module precoder_tb;
                      cycle, in_index, in_stop, out_index, out_limit));
       finish_bench();
     end
+
+    // The layout's constraints give the test controls seven clocks after each change, in every
+    // mode that changes them (Interface, Modes).
+    if ({scan_en, test_mode, mbist_mode} != controls_last) begin
+      if (controls_age < 6)
+        fail($sformatf("test controls changed %0d clocks after their last change", controls_age + 1));
+      controls_age = 0;
+    end else if (controls_age < 7) begin
+      controls_age++;
+    end
+    controls_last = {scan_en, test_mode, mbist_mode};
 
     // known outputs after reset
     if (reset_seen) begin
