@@ -83,3 +83,39 @@ file named in the first column.
      -
      -
      -
+   * - 07, ``07-frozen-layout.rst``, trials at 4 threads
+     - 4 lanes, 158,540 cells
+     - detailed placement
+     - -33.9 with port buffers, -20.3 with hard keep-outs too
+     - -0.71, -1.68
+     - -0.35, -0.03
+     -
+     -
+     -
+   * - 07, lane multiplier RTL trial (not taken)
+     - 4 lanes, 163,270 cells
+     - detailed placement, 4 threads
+     - -27.7
+     - -3.09
+     -
+     -
+     -
+     -
+   * - 07, SVD units RTL trial (not taken)
+     - 4 lanes, 165,803 cells
+     - detailed placement, 4 threads
+     - -49.6
+     -
+     - -11.8
+     -
+     -
+     -
+   * - 07, the frozen RTL
+     - 4 lanes, 158,540 cells
+     - GDS
+     - -18.5 placed; 0 after the ECO in the flow's timer
+     - -0.40 placed
+     - -0.16 placed; 0 after the ECO
+     - 7
+     - 0
+     - 35,070
