@@ -81,7 +81,8 @@ stands.
        only ``rsqrt``, ``sequencer``, ``lane_reduce`` and the broadcast registers, and the floorplan
        script reports each region's density
      - The floorplan script's region densities after placement, in CI and in runs/
-     - Densities 55 to 67% after placement (runs/03); the keep-outs hold cells that they should not
+     - Passes: tiles 57 to 64%, spine 64% and the SVD's region 67% after placement, and no cell in
+       the keep-outs (runs/07)
    * - DR-08
      - The kit's macro Liberty gives about 3.9 mW a clocked macro pin, so the functional load is near
        160 mW and the IR drop about 4% against 3%
@@ -98,14 +99,14 @@ stands.
        the unit table is rebuilt from those counts, and SLVT is budgeted per unit
      - The first synthesis's cell count by unit and the SLVT share (``scripts/check_vt.py``), with
        placed WNS within 35 ps at SS
-     - 157,873 cells, SLVT 21.9% placed; placed WNS -42.9 ps, open
+     - Passes: 158,540 cells, SLVT 23.5% placed and 23.9% final, placed WNS -18.5 ps at SS (runs/07)
    * - DR-10
      - One solve-group gate drives 16 macro clock pins over about 330 um, 60 to 90 ps later than a lane
        register, which threatens the 60 ps skew and the macros' 50 ps input hold
      - medium
      - An ICG in each wrapper at the macro, enabled by bank and lane, and one per stack in the bands
      - The clock latency and skew script over every sink, macros included, by gate at SS and FF
-     - Passes: 300.6 ps and 30.3 ps at SS, 205.9 ps and 26.4 ps at FF (runs/05)
+     - Passes: 308.0 ps and 51.8 ps at SS, 195.6 ps and 22.9 ps at FF (runs/07)
    * - DR-11
      - 45% and 40% of 689.66 ps are 310.35 and 275.86 ps, so an SDC that types 310 and 275 is easier than
        the locked shares
