@@ -367,6 +367,44 @@ when the last group has finished, within 20,000 cycles of the start, and stays h
 reset. ``mbist_fail`` then holds one sticky flag per macro, set when any read of that macro differed
 from the expected data. A second edge of ``mbist_start`` before the next reset has no effect.
 
+The groups follow a fixed schedule, counted in rising edges of ``core_clk`` from the first edge at
+which ``mbist_start`` is high (edge 0). A group's turn takes 10 cycles for each word of its macros,
+which are March C-'s 10 operations, and 8 more to start its controller and drain the last
+compares. The first turn begins at edge 1 and each of the others at the edge at which the one
+before it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Words
+     - Cycles
+     - Edges
+   * - Channel
+     - 8
+     - 128
+     - 1,288
+     - 1 to 1,289
+   * - Gram and factor
+     - 16
+     - 32
+     - 328
+     - 1,289 to 1,617
+   * - Solve
+     - 8
+     - 64
+     - 648
+     - 1,617 to 2,265
+   * - Beam
+     - 4
+     - 256
+     - 2,568
+     - 2,265 to 4,833
+
+``mbist_done`` rises after edge 4,833 and is first sampled high at edge 4,834, so a session takes
+exactly 4,834 cycles.
+
 .. list-table::
    :header-rows: 1
 

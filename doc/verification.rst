@@ -129,8 +129,8 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
        2,000 cycles after its start, and a third runs to the end. Then a reset with ``mbist_mode``
        low and the first matrix of ``workload``
      - ``FIGURE mbist_cycles N`` from the start to ``mbist_done`` of the first session, at most
-       20,000, and the third session takes the same number of cycles. One line for each of the 36
-       macros with its result, and all must pass. ``mbist_done`` and ``mbist_fail`` hold until the
+       20,000, and every session takes the cycles of the schedule (Interface, Memory BIST). One
+       line for each of the 36 macros with its result, and all must pass. ``mbist_done`` and ``mbist_fail`` hold until the
        reset and are low after it, and the matrix after the last reset is correct
    * - ``mbist_fault``
      - Four sessions as in ``mbist``, each from its own reset, with one stuck bit in one macro of each
@@ -138,10 +138,18 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
        (bit 27) and beam bank 1 macro 0 (bit 34). With ``+fault_macro`` there is one session with the
        fault in that macro
      - Exactly the planted macro's ``mbist_fail`` bit is set in each session, every session takes the
-       same number of cycles, and the matrix after the last reset is correct
+       cycles of the schedule, and the matrix after the last reset is correct
 
 Every run except ``workload`` also raises ``mbist_start`` for 8 cycles in functional mode, 600
 cycles after the reset, which must change nothing.
+
+The first session of ``mbist`` gives the activity of the MBIST power figure. Because the testbench
+sees only the ports, it places the power windows from the schedule. It prints them in ns as
+``FIGURE mbist_from_ns`` and ``FIGURE mbist_to_ns`` for the whole session, from the first edge with
+``mbist_start`` high to the edge at which ``mbist_done`` is first high, and as
+``FIGURE mbist_GROUP_from_ns`` and ``FIGURE mbist_GROUP_to_ns`` for each group's turn, where GROUP is
+``channel``, ``factor``, ``solve`` or ``beam``. The period is measured over the session, because the
+simulator rounds the half period to its time precision (0.345 ns for 0.6897 ns).
 
 Plusargs
 --------

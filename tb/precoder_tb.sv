@@ -8,6 +8,7 @@ module precoder_tb;
   localparam int FIRST_ACCESS_LIMIT = 8;
   localparam int DROP_PULSE_LIMIT = 4;
   localparam int MBIST_LIMIT = 20000;
+  localparam int MBIST_GROUPS = 4;
   localparam int ERROR_LIMIT = 20;
 
   logic core_clk = 1'b0;
@@ -137,6 +138,8 @@ module precoder_tb;
   bit mbist_started = 1'b0;
   int mbist_start_cycle = -1;
   int mbist_done_cycle = -1;
+  realtime mbist_start_ns = 0;
+  realtime mbist_done_ns = 0;
   bit [MACROS-1:0] mbist_fail_held = '0;
 
   // random source independent of the simulator's own generator
@@ -477,11 +480,13 @@ module precoder_tb;
     if (rst_n && mbist_mode && mbist_start && !mbist_started) begin
       mbist_started = 1'b1;
       mbist_start_cycle = cycle;
+      mbist_start_ns = $realtime;
       mbist_done_cycle = -1;
     end
     if (mbist_started && rst_n) begin
       if (mbist_done && mbist_done_cycle < 0) begin
         mbist_done_cycle = cycle;
+        mbist_done_ns = $realtime;
         mbist_fail_held = mbist_fail;
       end else if (mbist_done_cycle >= 0) begin
         if (!mbist_done)
@@ -725,7 +730,55 @@ module precoder_tb;
     finish_stream(case_name, 1'b1);
   endtask
 
-  int bist_cycles = -1;
+  // march c- schedule
+  // a turn is 10 operations a word and 8 cycles to start and drain, and the start sample and the
+  // register of mbist_done add a cycle each to the session
+  function automatic string group_name(input int group);
+    case (group)
+      0: return "channel";
+      1: return "factor";
+      2: return "solve";
+      default: return "beam";
+    endcase
+  endfunction
+
+  function automatic int group_words(input int group);
+    case (group)
+      0: return 128;
+      1: return 32;
+      2: return 64;
+      default: return 256;
+    endcase
+  endfunction
+
+  function automatic int group_cycles(input int group);
+    return 10 * group_words(group) + 8;
+  endfunction
+
+  function automatic int schedule_cycles();
+    int total;
+    total = 2;
+    for (int group = 0; group < MBIST_GROUPS; group++)
+      total += group_cycles(group);
+    return total;
+  endfunction
+
+  // power windows
+  // the half period is rounded to the time precision, so the period comes from the session itself
+  task automatic report_windows();
+    real cycle_ns;
+    int from_cycle;
+
+    cycle_ns = (mbist_done_ns - mbist_start_ns) / (mbist_done_cycle - mbist_start_cycle);
+    $display("FIGURE mbist_from_ns %0.3f", mbist_start_ns);
+    $display("FIGURE mbist_to_ns %0.3f", mbist_done_ns);
+    from_cycle = 1;
+    for (int group = 0; group < MBIST_GROUPS; group++) begin
+      $display("FIGURE mbist_%s_from_ns %0.3f", group_name(group), mbist_start_ns + from_cycle * cycle_ns);
+      from_cycle += group_cycles(group);
+      $display("FIGURE mbist_%s_to_ns %0.3f", group_name(group), mbist_start_ns + from_cycle * cycle_ns);
+    end
+  endtask
 
   task automatic bist_session(input int macro_index, input bit listing, input int interrupt_at);
     bit [MACROS-1:0] expected;
@@ -766,13 +819,14 @@ module precoder_tb;
       fail($sformatf("mbist_done not within %0d cycles", MBIST_LIMIT));
       finish_bench();
     end
-    if (listing)
+    if (listing) begin
       $display("FIGURE mbist_cycles %0d", mbist_done_cycle - mbist_start_cycle);
+      report_windows();
+    end
     if (mbist_done_cycle - mbist_start_cycle > MBIST_LIMIT)
       fail($sformatf("mbist took more than %0d cycles", MBIST_LIMIT));
-    if (bist_cycles >= 0 && mbist_done_cycle - mbist_start_cycle != bist_cycles)
-      fail($sformatf("mbist took %0d cycles, the session before %0d", mbist_done_cycle - mbist_start_cycle, bist_cycles));
-    bist_cycles = mbist_done_cycle - mbist_start_cycle;
+    if (mbist_done_cycle - mbist_start_cycle != schedule_cycles())
+      fail($sformatf("mbist took %0d cycles, the schedule %0d", mbist_done_cycle - mbist_start_cycle, schedule_cycles()));
 
     // a second start edge changes nothing
     mbist_start_target = 1'b0;
