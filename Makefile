@@ -18,7 +18,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS = $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 CONSTRAINTS = constraints/flow.sdc constraints/core_clk.sdc constraints/ports.sdc
 
-.PHONY: synth cells floorplan place picture readme-picture netlist clock_tree ci signoff FORCE
+.PHONY: synth cells floorplan place picture readme-picture netlist clock_tree ci signoff mbist-power FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -69,6 +69,16 @@ signoff: finish gds
 	python3 scripts/check_scan.py $(BUILD)/final.def
 	python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
 	$(MAKE) scan-access scan-sim reset-sim
+
+# power and IR drop of the final layout under MBIST, over the whole session or, with
+# MBIST_GROUP=factor (channel, solve, beam), over that group's turn alone
+MBIST_GROUP ?=
+MBIST_WINDOW = mbist$(if $(MBIST_GROUP),_$(MBIST_GROUP))
+
+mbist-power:
+	signoff run signoff/precoder_mbist_power.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  -D window_from=$(MBIST_WINDOW)_from_ns -D window_to=$(MBIST_WINDOW)_to_ns \
+	  --out build/signoff/mbist_power$(if $(MBIST_GROUP),_$(MBIST_GROUP))
 
 # A stage runs again only when the digest of its inputs changes. Each digest is rewritten only when
 # its content differs, so file dates never start a stage on their own.

@@ -95,7 +95,9 @@ on the project's machine.
 Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
 stage and the GDS, `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
 scan-sim` and `make reset-sim` run the project's own scan-shift and four-state simulations on the
-netlist, and `make signoff` runs the whole sign-off on the final layout.
+netlist, `make mbist-power` runs the sign-off's power and IR checks on the final layout with the
+activity of an MBIST session (with `MBIST_GROUP=factor`, or `channel`, `solve` or `beam`, over that
+group's turn alone), and `make signoff` runs the whole sign-off on the final layout.
 
 The project needs the machine's sign-off command `signoff` and the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
