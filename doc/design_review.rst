@@ -122,9 +122,14 @@ stands.
      - The four memory groups are tested in turn, only the group under test is clocked, and the lane
        clocks stop in MBIST mode, so the largest group (16 register files, about 125 mW) stays within the
        functional load
-     - Bench run ``mbist`` gives the cycle count of the sequential test against the 20,000-cycle limit.
-       An IR run with MBIST activity is open
-     - mbist passes in 4,834 cycles; the IR run with MBIST activity is open
+     - Bench run ``mbist`` holds every session to the schedule (Interface, Memory BIST) against the
+       20,000-cycle limit. Sign-off's power and ir checks with the activity of ``mbist``
+       (``make mbist-power``), over the whole session and over the Gram and factor group's turn, on
+       the final layout of commit 38dbdb6
+     - mbist passes in 4,834 cycles. The session draws 59.5 mW with a drop of 1.21% on VDD and 1.44%
+       on VSS. The factor turn draws 97.5 mW, below the functional 127.7 mW on the same layout, but
+       its drop reaches 4.52% on VDD and 4.24% on VSS at the factor macros, against 3% and against
+       1.64% and 1.72% in function (runs/07). Open
    * - R2-2
      - The diagonal loading had no defined scale against the block exponent, so a model and RTL sharing
        the wrong meaning would pass every test

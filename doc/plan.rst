@@ -332,5 +332,14 @@ file with both clocks running, which is above the requirements' 3 mW and 1.5 mW,
 load is the binding one and the requirements' figures are not added to it. The functional load is
 about 160 mW, 230 mA at 0.7 V. The supply is fed from the chip's bumps, 50 um apart for each rail,
 each modeled as a 16 um pad on the M9 straps. A core of about 230 x 144 um has about 13 bumps a
-rail, so each carries about 18 mA. In MBIST only the group under test is clocked, and the largest
-group (16 register files with both clocks, about 125 mW) stays below the functional load.
+rail, so each carries about 18 mA.
+
+In MBIST only the group under test is clocked. A macro under test sees one read or one write a
+cycle, so a register file draws about 4 mW, not 7.8 mW. On the final layout of commit 38dbdb6,
+sign-off's power check with the activity of the bench's mbist run gives 59.5 mW over a whole session
+and 97.5 mW over the turn of the Gram and factor group, the largest, against 127.7 mW for the
+functional workload. The total stays below the functional load, but the 16 factor macros beside the
+spine then draw 63.4 mW between them, and the static drop at them reaches 4.52% on VDD and 4.24% on
+VSS, against 1.64% and 1.72% in function and 1.21% and 1.44% over the whole session (runs/07). The
+factor group's turn therefore exceeds the 3% limit, and a total below the functional load does not
+bound the drop.

@@ -72,7 +72,9 @@ own. These items are open, each with its row in `signoff/pending` where CI judge
   end-of-line rules at two multiplier flops in runs/06.
 * **SLVT.** 25.1% of the final layout's cells, because the repairs after placement use SLVT freely.
 * **Keep-outs.** About 2,000 cells stand in the macros' pin-edge keep-outs after placement repair.
-* **IR drop in MBIST.** No IR run with MBIST activity has been made.
+* **IR drop in MBIST.** Over the Gram and factor group's turn the block draws 97.5 mW, below the
+  functional load, but the static drop at the factor macros is 4.52% on VDD and 4.24% on VSS
+  against 3% (`make mbist-power MBIST_GROUP=factor`, runs/07).
 * **Equivalence of the final netlist.** Ended INCONCLUSIVE after its 20-minute budget, with 21,894
   registers without a partner. CI proves the placed netlist instead, and the sign-off's own equiv
   and rtl checks passed on the final netlist in runs/05.
