@@ -69,6 +69,8 @@ signoff: finish gds
 	python3 scripts/check_scan.py $(BUILD)/final.def
 	python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
 	$(MAKE) scan-access scan-sim reset-sim
+	$(MAKE) mbist-power
+	$(MAKE) mbist-power MBIST_GROUP=factor
 
 # power and IR drop of the final layout under MBIST, over the whole session or, with
 # MBIST_GROUP=factor (channel, solve, beam), over that group's turn alone
@@ -77,6 +79,7 @@ MBIST_WINDOW = mbist$(if $(MBIST_GROUP),_$(MBIST_GROUP))
 
 mbist-power:
 	signoff run signoff/precoder_mbist_power.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  -D window=$(or $(MBIST_GROUP),session) \
 	  -D window_from=$(MBIST_WINDOW)_from_ns -D window_to=$(MBIST_WINDOW)_to_ns \
 	  --out build/signoff/mbist_power$(if $(MBIST_GROUP),_$(MBIST_GROUP))
 
