@@ -30,7 +30,7 @@ netlist: $(BUILD)/placed.v
 
 # the README's picture, a smaller copy of the placement's
 readme-picture: $(BUILD)/placed.png
-	cp $(BUILD)/placed_small.png doc/placement.png
+	convert $(BUILD)/placed.png -resize 960x doc/placement.png
 clock_tree: $(BUILD)/6_clock_tree.odb
 
 # the flow as far as it reaches
