@@ -6,7 +6,9 @@ Each row is a run of the flow that decided something. Slack is from the layout t
 extracted ones after it. Hold before the clock tree is with ideal clocks. Overflow is the global
 router's count of tracks over capacity, violations the detailed router's markers, and area the
 standard-cell area. A record of each run, with its paths and the change that followed, is in the
-file named in the first column.
+file named in the first column. ``signoff.csv`` holds the main figures of the last whole sign-off,
+as the sign-off command's ``--record`` option wrote them, and its record check compares each later
+whole run with them.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +118,15 @@ file named in the first column.
      - -18.5 placed; 0 after the ECO in the flow's timer
      - -0.40 placed
      - -0.16 placed; 0 after the ECO
+     - 7
+     - 0
+     - 35,070
+   * - 08, ``08-whole-signoff.rst``
+     - 4 lanes, 158,504 cells (sign-off's count)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +14.0 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
      - 7
      - 0
      - 35,070

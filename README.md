@@ -10,77 +10,71 @@ wrappers with memory BIST, and full scan in 16 chains.
 
 ![placement](doc/placement.png)
 
-The picture is the placed block at 4 lanes (core 287 x 180 um): the channel banks on the west
-edge, the lane array in two rows around the spine with their factor macros beside it and their
-solve macros on the outer edges, and the beam banks on the east edge. It is written by
-`make readme-picture` from the placement.
+The picture is the placed block at 4 lanes (core 287.7 x 179.8 um), with the standard cells in grey:
+the channel banks on the west edge, the lane array in two rows around the spine with their factor
+macros beside it and their solve macros on the outer edges, and the beam banks on the east edge
+below the SVD unit. It is written by `make readme-picture` from the placement of commit 5f30c4a.
 
-**The block is not signed off.** The figures below come from two runs, as each row names: the whole
-sign-off on the routed layout of commit 9230d47 (runs/05), and the CI run of commit 51b42c7
-(runs/06), whose RTL is that of this commit. The bench figures hold for this commit.
+**Sign-off.** The whole sign-off (`make signoff`) ran at commit 5f30c4a, on the frozen RTL and the
+layout that the committed flow builds from it, and gave **SIGNOFF PASS** in all three modes, with
+the project's own scripts passing after it (runs/08). The block is still **not signed off in MBIST
+mode**: a further run of the same power and IR checks with the activity of the March test finds
+the static drop at the factor macros over the 3% limit during that group's turn (open items).
+The sign-off's timing is flat timing, because the block is one flat level. The figures below come
+from run 08 unless a row names another run. Later commits change documents, the testbench's MBIST
+figures and CI, not the RTL, the constraints or the stages that build the layout.
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup and hold met in func, mbist and shift at SS and FF (54 of 54 items), after rst_n's bound went to two periods | sign-off slack on the CI layout, runs/06 |
-| Placed WNS at SS | -35 ps at most | -42.9 ps (-20.95 and -33.1 in runs 03 and 05) | CI placement at this commit, runs/06 |
-| Hold at FF | 0 ps | met in all modes (+5.8 ps worst) | sign-off, runs/06 |
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +14.0 ps at SS | sign-off slack, runs/08 |
+| Hold at FF | 0 ps | +5.6 ps worst, all modes | sign-off slack, runs/08 |
+| Placed WNS at SS | -35 ps at most | -18.5 ps | placement, runs/07 |
 | Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 8,790 cycles a matrix | bench workload |
 | Throughput at 8 lanes | 5,000 cycles | 4,712 cycles a matrix | `make bench-lanes8` |
 | Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
 | MBIST, full simulation | under 20,000 cycles | 4,834 cycles, every macro reported | bench mbist |
-| Cells | 85,000 planned, 170,000 ceiling | 157,873 at LANES = 4 | synthesis, runs/03 |
+| Cells | 85,000 planned, 170,000 ceiling | 158,504 at LANES = 4 (the sign-off's count) | sign-off size, runs/08 |
 | LANES | 4 to 8 | 4 | plan, Cell budget |
-| Core | 1.6 : 1 at 62% | 287.3 x 179.6 um, 1.600 : 1, 62.0% | floorplan check |
-| Clock insertion at SS | 380 ps | 300.6 ps | clock script, runs/05 |
-| Clock skew at SS and FF | 60 ps | 30.3 ps and 26.4 ps | clock script, runs/05 |
-| SLVT share | 25% | 21.9% placed, 25.1% final | SLVT check, runs/05 and 06 |
-| Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), all flushed in simulation | scan check and scan-shift simulation |
-| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/05 |
-| Static IR drop | 3% per rail | 1.87% VDD, 1.90% VSS at 128.2 mW, fed from bumps 50 um apart as 16 um pads | sign-off power and ir, runs/06 |
-| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/05 |
-| Router violations | 0 | 4, M4 spacing at abutting channel macros | runs/05 |
-| Signal layers | M1 to M7, M8 and M9 for power | as set | floorplan check |
+| Core | 1.6 : 1 at 62% | 287.712 x 179.820 um, 1.600 : 1, 62.0%, fixed at RTL freeze | floorplan check |
+| Clock insertion at SS and FF | 380 ps | 308.0 ps and 195.6 ps | clock script, runs/08 |
+| Clock skew at SS and FF | 60 ps | 51.8 ps and 22.9 ps | clock script, runs/08 |
+| SLVT share | 25% | 23.5% placed, 23.9% final | SLVT check, runs/07 and 08 |
+| Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), all flushed in simulation | scan check and scan-shift simulation, runs/08 |
+| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/08 |
+| Static IR drop, function | 3% per rail | 1.64% VDD, 1.72% VSS at 127.7 mW, fed from bumps 50 um apart as 16 um pads | sign-off power and ir, runs/08 |
+| Static IR drop, MBIST | 3% per rail | 1.21% and 1.44% over a session; **4.52% and 4.24%** over the factor group's turn | `make mbist-power`, runs/08 |
+| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/08 |
+| Router violations | 0 | 0 | sign-off routing, runs/08 |
+| Coverage | 90% of lines and branches | 99.1% and 97.8% | sign-off coverage, runs/08 |
+| Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
 ## RTL freeze
 
-The RTL is frozen at the commit that declares it, with LANES = 4. From then on the RTL and the
-testbench change only for a reason from a report, a review or a failing test, which the commit
-names. The outline was fixed at the freeze from the frozen netlist: core 287.712 x 179.820 um and
-die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan, Floorplan).
+The RTL is frozen with LANES = 4, from the commit that declared it (e22f4bc). From then on the RTL
+and the testbench change only for a reason from a report, a review or a failing test, which the
+commit names. The outline was fixed at the freeze from the frozen netlist: core 287.712 x 179.820
+um and die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan, Floorplan).
 
 ## Open items
 
-The block is placed, routed and streamed to GDS at full size. A whole sign-off ran on it for 81
-minutes until the system stopped it for memory in its routing check, so routing, goals, faults,
-levels and record were not judged there (runs/05); CI runs the routing and slack checks on their
-own. These items are open, each with its row in `signoff/pending` where CI judges it:
+Each item that a check judges has its row in `signoff/pending`.
 
-* **Size.** 157,873 cells at 4 lanes, against 85,000 planned. The lane came to about 28,000 cells
-  against 7,000 in the plan, and `svd2x2` to 14,100 against 6,000 (plan, Cell budget). That is
-  beyond what a whole sign-off fits on this machine next to other work.
-* **Placed slack.** -42.9 ps at SS at this commit, against -35 ps, in the first stage of the lanes'
-  complex multipliers, the post-scaling products and `svd2x2`'s table. Splitting the multiplier's
-  first stage into quarters made it worse (-55.4 ps, runs/06) and was taken back. The repair after
-  the clock tree closes these paths: the routed layout meets every functional path.
-* **Port buffers.** `m_axis_tready` and `mbist_start` reach logic without an input buffer
-  (sign-off electrical).
-* **Exceptions.** The sign-off finds that the two rst_n exceptions of the mbist SDC match no path,
-  although the same path is timed under them in mbist mode. Not understood.
-* **Router violations.** 4 to 9 markers: M4 spacing where the stacked channel macros abut, and
-  end-of-line rules at two multiplier flops in runs/06.
-* **SLVT.** 25.1% of the final layout's cells, because the repairs after placement use SLVT freely.
-* **Keep-outs.** About 2,000 cells stand in the macros' pin-edge keep-outs after placement repair.
-* **IR drop in MBIST.** Over the Gram and factor group's turn the block draws 97.5 mW, below the
-  functional load, but the static drop at the factor macros is 4.52% on VDD and 4.24% on VSS
-  against 3% (`make mbist-power MBIST_GROUP=factor`, runs/07).
-* **Equivalence of the final netlist.** Ended INCONCLUSIVE after its 20-minute budget, with 21,894
-  registers without a partner. CI proves the placed netlist instead, and the sign-off's own equiv
-  and rtl checks passed on the final netlist in runs/05.
-* **Mutants.** Three survivors, listed with their reasons in the verification plan.
-
-No whole sign-off has reached a verdict, so the block is not signed off.
+* **IR drop in MBIST.** Over the Gram and factor group's turn of the March test the block draws
+  97.5 mW, below the functional 127.7 mW, but its 16 register files sit along the spine and the
+  static drop at them is 4.52% on VDD and 4.24% on VSS against 3% (`make mbist-power
+  MBIST_GROUP=factor`, runs/08). A denser supply over the factor macros or a factor turn split in
+  two would mend it, each with a new layout and a new whole sign-off.
+* **Size.** 158,504 cells at 4 lanes, against the planned 85,000. The lane came to about 28,000
+  cells against 7,000 in the plan, and `svd2x2` to 14,100 against 6,000 (plan, Cell budget). The
+  whole sign-off fitted the machine with four jobs and nothing heavy beside it, at a peak of 41.5 GB
+  of 48, above the 110,000 cells that the requirements give as the machine's size.
+* **Mutants.** Three survivors, listed with their reasons in the verification plan: part_convert's
+  zero flag (masked by the sequencer's zeroing), the packer's access flag at reset, and the
+  collar's functional read forced on.
+* **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
+  estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
 
 ## Building and testing
 
@@ -91,15 +85,17 @@ the clock tree, routing, the ECO stage and the GDS at full size; the sign-off co
 the placed DEF in all three modes, its macro and grid checks, and its routing and slack checks on
 the routed layout, each judged against `signoff/pending`; the floorplan, scan, SLVT and clock
 checks of `scripts/`; the scan-shift and four-state reset simulations; and the equivalence of the
-placed netlist with the RTL. It ends with a line `N passed, M failed`, and takes about 100 minutes
-on the project's machine.
+routed netlist with the RTL, proved through the placed netlist. It ends with a line `N passed, M
+failed`.
 
 Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
 stage and the GDS, `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
 scan-sim` and `make reset-sim` run the project's own scan-shift and four-state simulations on the
 netlist, `make mbist-power` runs the sign-off's power and IR checks on the final layout with the
 activity of an MBIST session (with `MBIST_GROUP=factor`, or `channel`, `solve` or `beam`, over that
-group's turn alone), and `make signoff` runs the whole sign-off on the final layout.
+group's turn alone), and `make signoff` rebuilds the layout where its inputs changed and runs the
+whole sign-off, the project's own scripts and both MBIST power runs. Give it
+`SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`, which the sign-off command writes.
 
 The project needs the machine's sign-off command `signoff` and the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
