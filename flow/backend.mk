@@ -59,3 +59,22 @@ $(BUILD)/power_sources.sum: FORCE $(BUILD)/10_finish.sum
 $(BUILD)/reports/power_sources.toml: $(BUILD)/power_sources.sum | $(BUILD)/final.def
 	python3 flow/power_sources.py $(BUILD)/final.def > $@
 	@grep '^#' $@
+
+# views for the chip's integration: GDS, the scan- and BIST-inserted netlist, parasitics, the
+# constraints of the three modes, a LEF abstract, a timing model for each corner, and the scan and
+# BIST access description
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SDC = constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/core_clk.sdc constraints/ports.sdc
+
+.PHONY: handoff
+
+handoff: $(BUILD)/final.gds $(BUILD)/final.def scan-access
+	@mkdir -p $(HANDOFF)/constraints
+	$(PNR_RUN) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
+	for corner in SS FF; do \
+	  HANDOFF_CORNER=$$corner $(PNR_RUN) -log $(LOGS)/timing_model_$$corner.log flow/timing_model.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/timing_model_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
+	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	ls -l $(HANDOFF)
