@@ -94,7 +94,19 @@ listed in ``signoff/pending``. A fix needs either a denser supply over the facto
 spine or a factor turn split in two halves tested one after the other (about 330 more cycles of
 the 20,000 allowed), and either needs a new layout and a new whole sign-off.
 
-The figures of the MBIST windows come from the runs on the layout of run 07, which equals this one,
-with the bench that prints the windows. The whole sign-off above ran with the bench before that
+The MBIST figures come from ``make mbist-power`` and ``make mbist-power MBIST_GROUP=factor`` on this
+layout after the whole run, at commit a161c02, whose bench prints the windows. Each took 20 minutes
+with four jobs, and the factor run ends OPEN on its pending row.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1151 s
+   figures: power_mw=59.451
+   SIGNOFF PARTIAL precoder_mbist_power-session (not signed off): 2 passed; ...
+
+   OPEN  ir           0 of 2 items passed, 1216 s
+           fail drop/VDD: 4.5247 % (at most 3), 31.7 mV at u_factor_0_2.u_macro (145.222, 110.352) [open: ...]
+           fail drop/VSS: 4.236 % (at most 3), 29.7 mV at u_factor_0_2.u_macro (145.222, 109.584) [open: ...]
+   SIGNOFF PARTIAL precoder_mbist_power-factor (not signed off): 1 passed; open: ir; ... The whole sign-off above ran with the bench before that
 change, which adds the window figures and holds each session to the documented schedule. CI runs
 the bench, coverage and mutants on the later bench.
