@@ -22,7 +22,7 @@ mode**: a further run of the same power and IR checks with the activity of the M
 the static drop at the factor macros over the 3% limit during that group's turn (open items).
 The sign-off's timing is flat timing, because the block is one flat level. The figures below come
 from run 08 unless a row names another run. Later commits change documents, the testbench's MBIST
-figures and CI, not the RTL, the constraints or the stages that build the layout.
+figures, CI and make targets, not the RTL, the constraints or the stages that build the layout.
 
 ## Targets and results
 
