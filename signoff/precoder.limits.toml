@@ -58,3 +58,9 @@ max = 8.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999.0
+
+# outline fixed at RTL freeze: 1.6 : 1 at 62% for the frozen netlist at 4 lanes,
+# core 287.712 x 179.820 um inside a die of 289.872 x 181.980 um
+[[goal]]
+figure = "die_area_um2"
+max = 52751.0
