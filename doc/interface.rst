@@ -361,8 +361,11 @@ Memory BIST
 
 With ``mbist_mode`` high and the reset released, a rising edge of ``mbist_start`` starts the test.
 The four memory groups are tested in turn (channel, Gram and factor, solve, beam), each by a March
-C- algorithm on all of its macros at once, at the full clock rate. Only the group under test is
-clocked, to keep the supply current of the test within that of the function. ``mbist_done`` rises
+C- algorithm at the full clock rate. The channel, solve and beam groups test all of their macros at
+once. The 16 Gram and factor register files stand in two rows along the spine, so they are tested
+in four sub-turns of four, each taking one register file from every quarter of the rows, north and
+south in turn. Only the macros under test are clocked, to keep the supply current of the test and
+its IR drop within those of the function. ``mbist_done`` rises
 when the last group has finished, within 20,000 cycles of the start, and stays high until the next
 reset. ``mbist_fail`` then holds one sticky flag per macro, set when any read of that macro differed
 from the expected data. A second edge of ``mbist_start`` before the next reset has no effect.
@@ -370,8 +373,8 @@ from the expected data. A second edge of ``mbist_start`` before the next reset h
 The groups follow a fixed schedule, counted in rising edges of ``core_clk`` from the first edge at
 which ``mbist_start`` is high (edge 0). A group's turn takes 10 cycles for each word of its macros,
 which are March C-'s 10 operations, and 8 more to start its controller and drain the last
-compares. The first turn begins at edge 1 and each of the others at the edge at which the one
-before it ends.
+compares. Each factor sub-turn is such a turn of its own. The first turn begins at edge 1 and each
+of the others at the edge at which the one before it ends.
 
 .. list-table::
    :header-rows: 1
@@ -386,24 +389,39 @@ before it ends.
      - 128
      - 1,288
      - 1 to 1,289
-   * - Gram and factor
-     - 16
+   * - Gram and factor, sub-turn 0
+     - 4 (bits 8, 10, 13, 15)
      - 32
      - 328
      - 1,289 to 1,617
+   * - Gram and factor, sub-turn 1
+     - 4 (bits 17, 19, 20, 22)
+     - 32
+     - 328
+     - 1,617 to 1,945
+   * - Gram and factor, sub-turn 2
+     - 4 (bits 9, 11, 12, 14)
+     - 32
+     - 328
+     - 1,945 to 2,273
+   * - Gram and factor, sub-turn 3
+     - 4 (bits 16, 18, 21, 23)
+     - 32
+     - 328
+     - 2,273 to 2,601
    * - Solve
      - 8
      - 64
      - 648
-     - 1,617 to 2,265
+     - 2,601 to 3,249
    * - Beam
      - 4
      - 256
      - 2,568
-     - 2,265 to 4,833
+     - 3,249 to 5,817
 
-``mbist_done`` rises after edge 4,833 and is first sampled high at edge 4,834, so a session takes
-exactly 4,834 cycles.
+``mbist_done`` rises after edge 5,817 and is first sampled high at edge 5,818, so a session takes
+exactly 5,818 cycles.
 
 .. list-table::
    :header-rows: 1

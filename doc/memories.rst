@@ -193,6 +193,15 @@ A group of N-word macros takes 10 N operation cycles. The controller then waits 
 compare has reached the fail register in ``mbist_top``, and the sequence moves to the next group,
 which adds 8 cycles a group. The test starts 2 cycles after ``mbist_start`` is sampled high.
 
+The Gram and factor controller runs four times. Its select (``factor_bist_sel``) has one bit for
+each sub-turn, and each register file takes the bit of its own sub-turn, so only four of the 16
+macros are accessed and clocked at a time. Each sub-turn takes one register file from every
+quarter of the spine's two rows, alternating north and south (bits 8, 10, 13 and 15 of
+``mbist_fail`` first, then 17, 19, 20 and 22, then 9, 11, 12 and 14, then 16, 18, 21 and 23). Once
+a sub-turn's ``done`` is seen, the controller is reset for one cycle and starts again with the next
+quarter, the same cadence as the step from one group to the next. Tested all at once, the 16
+register files drew 63 mW in one strip along the spine and dropped the supply by 4.5%.
+
 .. list-table::
    :header-rows: 1
 
@@ -204,15 +213,15 @@ which adds 8 cycles a group. The test starts 2 cycles after ``mbist_start`` is s
      - Channel
      - 128
      - 1,288
-   * - 2
-     - Gram and factor
+   * - 2 to 5
+     - Gram and factor, four sub-turns
      - 32
-     - 328
-   * - 3
+     - 4 x 328
+   * - 6
      - Solve
      - 64
      - 648
-   * - 4
+   * - 7
      - Beam
      - 256
      - 2,568
@@ -223,9 +232,9 @@ which adds 8 cycles a group. The test starts 2 cycles after ``mbist_start`` is s
    * -
      - Total
      -
-     - 4,834
+     - 5,818
 
-If ``mbist_start`` is first high in cycle n, ``mbist_done`` is high from cycle n + 4,834. Each bus
+If ``mbist_start`` is first high in cycle n, ``mbist_done`` is high from cycle n + 5,818. Each bus
 register added between a controller and its collars (``BUS_STAGES``) adds one cycle a group.
 
 Start, done and results

@@ -141,7 +141,7 @@ A memory test session runs as follows:
 #. ``mbist_fail`` is read while ``mbist_done`` is high. A set bit marks a macro that failed.
 #. The block is reset with ``mbist_mode`` low before any traffic.
 
-The four memory groups are tested in turn, each by a March C- on all of its macros at once. The
+The four memory groups are tested in turn, each by a March C-, the Gram and factor group in four sub-turns of four register files. The
 sequence, the cycle count of each group and the order of the ``mbist_fail`` bits are given in the
 memory section (Memories, March C- sequence and Start, done and results). The description lists
 each ``mbist_fail`` bit with the instance name of its macro in the delivered netlist. A second

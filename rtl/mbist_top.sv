@@ -15,7 +15,7 @@ module mbist_top (
   output logic        channel_bist_write,
   output logic [6:0]  channel_bist_addr,
   output logic        channel_bist_bit,
-  output logic        factor_bist_sel,
+  output logic [3:0]  factor_bist_sel,
   output logic        factor_bist_write,
   output logic [4:0]  factor_bist_addr,
   output logic        factor_bist_bit,
@@ -49,6 +49,10 @@ module mbist_top (
   logic        factor_done;
   logic        solve_done;
   logic        beam_done;
+  logic [1:0]  factor_part;
+  logic        factor_last_part;
+  logic        factor_restart;
+  logic        factor_group_sel;
 
   // test-controller inputs
   // mbist_mode only changes in reset, so its register needs no reset of its own
@@ -83,7 +87,7 @@ module mbist_top (
           end
         end
         FACTOR: begin
-          if (factor_done) begin
+          if (factor_done && factor_last_part) begin
             state <= SOLVE;
           end
         end
@@ -100,6 +104,27 @@ module mbist_top (
         default: begin
         end
       endcase
+    end
+  end
+
+  // factor sub-turns
+  // the factor group marches over a quarter of its register files at a time, so the strip of
+  // them along the spine carries a quarter of the group's current; the group starts again for
+  // each quarter as another group would after its turn
+  assign factor_last_part = factor_part == 2'd3;
+  assign factor_restart = (state == FACTOR) && factor_done && !factor_last_part;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      factor_part <= 2'd0;
+    end else if (factor_restart) begin
+      factor_part <= factor_part + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      factor_bist_sel[part] = factor_group_sel && (factor_part == 2'(part));
     end
   end
 
@@ -150,10 +175,10 @@ module mbist_top (
     .ADDR_WIDTH (5)
   ) u_factor_group (
     .clk        (factor_clk),
-    .rst        (rst),
+    .rst        (rst | factor_restart),
     .run        (state == FACTOR),
     .done       (factor_done),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_group_sel),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit)

@@ -67,7 +67,7 @@ module precoder
   logic        channel_bist_write;
   logic [6:0]  channel_bist_addr;
   logic        channel_bist_bit;
-  logic        factor_bist_sel;
+  logic [3:0]  factor_bist_sel;
   logic        factor_bist_write;
   logic [4:0]  factor_bist_addr;
   logic        factor_bist_bit;
@@ -475,6 +475,8 @@ module precoder
   );
 
   // gram and factor banks: the lanes own both, the sequencer picks the bank of the matrix
+  // the MBIST factor sub-turn of each register file takes one from every quarter of the spine's
+  // two rows, north and south in turn (Floorplan in the plan), to spread the test's current
   logic [1:0][7:0][45:0] factor_bank_rdata;
   sram_factor u_factor_0_0 (
     .clk        (core_clk),
@@ -487,7 +489,7 @@ module precoder
     .wen        (factor_wen[0 % LANES][0 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[0 % LANES][0 / LANES]),
     .wdata      (factor_wdata[0 % LANES][0 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[0]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -504,7 +506,7 @@ module precoder
     .wen        (factor_wen[1 % LANES][1 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[1 % LANES][1 / LANES]),
     .wdata      (factor_wdata[1 % LANES][1 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[2]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -521,7 +523,7 @@ module precoder
     .wen        (factor_wen[2 % LANES][2 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[2 % LANES][2 / LANES]),
     .wdata      (factor_wdata[2 % LANES][2 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[0]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -538,7 +540,7 @@ module precoder
     .wen        (factor_wen[3 % LANES][3 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[3 % LANES][3 / LANES]),
     .wdata      (factor_wdata[3 % LANES][3 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[2]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -555,7 +557,7 @@ module precoder
     .wen        (factor_wen[4 % LANES][4 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[4 % LANES][4 / LANES]),
     .wdata      (factor_wdata[4 % LANES][4 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[2]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -572,7 +574,7 @@ module precoder
     .wen        (factor_wen[5 % LANES][5 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[5 % LANES][5 / LANES]),
     .wdata      (factor_wdata[5 % LANES][5 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[0]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -589,7 +591,7 @@ module precoder
     .wen        (factor_wen[6 % LANES][6 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[6 % LANES][6 / LANES]),
     .wdata      (factor_wdata[6 % LANES][6 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[2]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -606,7 +608,7 @@ module precoder
     .wen        (factor_wen[7 % LANES][7 / LANES] & (factor_bank == 1'b0)),
     .waddr      (factor_waddr[7 % LANES][7 / LANES]),
     .wdata      (factor_wdata[7 % LANES][7 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[0]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -623,7 +625,7 @@ module precoder
     .wen        (factor_wen[0 % LANES][0 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[0 % LANES][0 / LANES]),
     .wdata      (factor_wdata[0 % LANES][0 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[3]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -640,7 +642,7 @@ module precoder
     .wen        (factor_wen[1 % LANES][1 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[1 % LANES][1 / LANES]),
     .wdata      (factor_wdata[1 % LANES][1 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[1]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -657,7 +659,7 @@ module precoder
     .wen        (factor_wen[2 % LANES][2 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[2 % LANES][2 / LANES]),
     .wdata      (factor_wdata[2 % LANES][2 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[3]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -674,7 +676,7 @@ module precoder
     .wen        (factor_wen[3 % LANES][3 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[3 % LANES][3 / LANES]),
     .wdata      (factor_wdata[3 % LANES][3 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[1]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -691,7 +693,7 @@ module precoder
     .wen        (factor_wen[4 % LANES][4 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[4 % LANES][4 / LANES]),
     .wdata      (factor_wdata[4 % LANES][4 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[1]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -708,7 +710,7 @@ module precoder
     .wen        (factor_wen[5 % LANES][5 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[5 % LANES][5 / LANES]),
     .wdata      (factor_wdata[5 % LANES][5 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[3]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -725,7 +727,7 @@ module precoder
     .wen        (factor_wen[6 % LANES][6 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[6 % LANES][6 / LANES]),
     .wdata      (factor_wdata[6 % LANES][6 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[1]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),
@@ -742,7 +744,7 @@ module precoder
     .wen        (factor_wen[7 % LANES][7 / LANES] & (factor_bank == 1'b1)),
     .waddr      (factor_waddr[7 % LANES][7 / LANES]),
     .wdata      (factor_wdata[7 % LANES][7 / LANES]),
-    .bist_sel   (factor_bist_sel),
+    .bist_sel   (factor_bist_sel[3]),
     .bist_write (factor_bist_write),
     .bist_addr  (factor_bist_addr),
     .bist_bit   (factor_bist_bit),

@@ -8,7 +8,7 @@ module precoder_tb;
   localparam int FIRST_ACCESS_LIMIT = 8;
   localparam int DROP_PULSE_LIMIT = 4;
   localparam int MBIST_LIMIT = 20000;
-  localparam int MBIST_GROUPS = 4;
+  localparam int MBIST_TURNS = 7;
   localparam int ERROR_LIMIT = 20;
 
   logic core_clk = 1'b0;
@@ -732,34 +732,38 @@ module precoder_tb;
 
   // march c- schedule
   // a turn is 10 operations a word and 8 cycles to start and drain, and the start sample and the
-  // register of mbist_done add a cycle each to the session
-  function automatic string group_name(input int group);
-    case (group)
+  // register of mbist_done add a cycle each to the session; the factor group has four turns of
+  // a quarter of its register files each
+  function automatic string turn_name(input int turn);
+    case (turn)
       0: return "channel";
-      1: return "factor";
-      2: return "solve";
+      1: return "factor_0";
+      2: return "factor_1";
+      3: return "factor_2";
+      4: return "factor_3";
+      5: return "solve";
       default: return "beam";
     endcase
   endfunction
 
-  function automatic int group_words(input int group);
-    case (group)
+  function automatic int turn_words(input int turn);
+    case (turn)
       0: return 128;
-      1: return 32;
-      2: return 64;
-      default: return 256;
+      5: return 64;
+      6: return 256;
+      default: return 32;
     endcase
   endfunction
 
-  function automatic int group_cycles(input int group);
-    return 10 * group_words(group) + 8;
+  function automatic int turn_cycles(input int turn);
+    return 10 * turn_words(turn) + 8;
   endfunction
 
   function automatic int schedule_cycles();
     int total;
     total = 2;
-    for (int group = 0; group < MBIST_GROUPS; group++)
-      total += group_cycles(group);
+    for (int turn = 0; turn < MBIST_TURNS; turn++)
+      total += turn_cycles(turn);
     return total;
   endfunction
 
@@ -773,10 +777,10 @@ module precoder_tb;
     $display("FIGURE mbist_from_ns %0.3f", mbist_start_ns);
     $display("FIGURE mbist_to_ns %0.3f", mbist_done_ns);
     from_cycle = 1;
-    for (int group = 0; group < MBIST_GROUPS; group++) begin
-      $display("FIGURE mbist_%s_from_ns %0.3f", group_name(group), mbist_start_ns + from_cycle * cycle_ns);
-      from_cycle += group_cycles(group);
-      $display("FIGURE mbist_%s_to_ns %0.3f", group_name(group), mbist_start_ns + from_cycle * cycle_ns);
+    for (int turn = 0; turn < MBIST_TURNS; turn++) begin
+      $display("FIGURE mbist_%s_from_ns %0.3f", turn_name(turn), mbist_start_ns + from_cycle * cycle_ns);
+      from_cycle += turn_cycles(turn);
+      $display("FIGURE mbist_%s_to_ns %0.3f", turn_name(turn), mbist_start_ns + from_cycle * cycle_ns);
     end
   endtask
 
@@ -866,10 +870,10 @@ module precoder_tb;
     end else if (named) begin
       bist_session(fault_macro, 1'b1, 0);
     end else begin
-      macros = '{6, 13, 27, 34};
-      words = '{100, 5, 40, 200};
-      bits = '{63, 9, 0, 31};
-      values = '{0, 1, 1, 0};
+      macros = '{6, 13, 16, 27, 34};
+      words = '{100, 5, 17, 40, 200};
+      bits = '{63, 9, 45, 0, 31};
+      values = '{0, 1, 0, 1, 0};
       for (int i = 0; i < macros.size(); i++) begin
         fault_word = words[i];
         fault_bit = bits[i];
