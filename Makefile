@@ -58,7 +58,8 @@ ci:
 	-$(STEP) reset-sim --timeout 1800 -- $(MAKE) reset-sim
 	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
-# the whole sign-off on the final layout, then the project's own scripts
+# the whole sign-off on the final layout, then the project's own scripts, then power and IR drop
+# in each MBIST turn
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
@@ -69,19 +70,24 @@ signoff: finish gds
 	python3 scripts/check_scan.py $(BUILD)/final.def
 	python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
 	$(MAKE) scan-access scan-sim reset-sim
-	$(MAKE) mbist-power
-	$(MAKE) mbist-power MBIST_GROUP=factor
+	$(MAKE) -j $(MBIST_POWER_RUNS) mbist-power
 
-# power and IR drop of the final layout under MBIST, over the whole session or, with
-# MBIST_GROUP=factor (channel, solve, beam), over that group's turn alone
-MBIST_GROUP ?=
-MBIST_WINDOW = mbist$(if $(MBIST_GROUP),_$(MBIST_GROUP))
+# Each MBIST turn is a configuration of its own, since the macro kind under test decides which
+# figure is added to the Liberty power, and the Gram and factor group has four sub-turns. The runs
+# go two at a time to stay within the machine's memory and cores.
+MBIST_TURNS = channel factor_0 factor_1 factor_2 factor_3 solve beam
+MBIST_POWER_RUNS ?= 2
 
-mbist-power:
-	signoff run signoff/precoder_mbist_power.toml --only power,ir -j $(SIGNOFF_JOBS) \
-	  -D window=$(or $(MBIST_GROUP),session) \
-	  -D window_from=$(MBIST_WINDOW)_from_ns -D window_to=$(MBIST_WINDOW)_to_ns \
-	  --out build/signoff/mbist_power$(if $(MBIST_GROUP),_$(MBIST_GROUP))
+.PHONY: $(addprefix mbist-power-,$(MBIST_TURNS))
+
+mbist-power: $(addprefix mbist-power-,$(MBIST_TURNS))
+
+$(addprefix mbist-power-,channel solve beam): mbist-power-%:
+	signoff run signoff/precoder_mbist_$*.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/mbist_$*
+
+$(addprefix mbist-power-factor_,0 1 2 3): mbist-power-factor_%:
+	signoff run signoff/precoder_mbist_factor.toml --only power,ir -j $(SIGNOFF_JOBS) -D part=$* \
+	  -D part_from=mbist_factor_$*_from_ns -D part_to=mbist_factor_$*_to_ns --out build/signoff/mbist_factor_$*
 
 # A stage runs again only when the digest of its inputs changes. Each digest is rewritten only when
 # its content differs, so file dates never start a stage on their own.
