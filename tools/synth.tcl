@@ -20,7 +20,7 @@ read_rtl -top $top $::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -tries $::env(SYNTH_TRIES) -stages $::env(SYNTH_STAGES)
 
 write_netlist -flat -paths $netlist
 report_estimate -path_count 20 > $report_dir/synth_estimate.txt
