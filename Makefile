@@ -98,13 +98,13 @@ define digest
 endef
 
 $(BUILD)/synth.sum: FORCE
-	$(call digest,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_DONT_USE))
+	$(call digest,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_TRIES) $(SYNTH_DONT_USE))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
 	SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_TRIES=$(SYNTH_TRIES) SYNTH_THREADS=$(THREADS) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports SYNTH_STAGES=$(BUILD)/stages \
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E "$(SYNTH_SUMMARY)" $(LOGS)/synth.log || true

@@ -5,7 +5,8 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases below were worked through it. Each row gives the failing case, its severity, the change made
 to the plan, the test or run that covers it, and the state of that test. A second set of cases
 (R2) was found later by reading the plan and the requirements, and each was run on the design as it
-stands.
+stands. A third set (C3) came from the first whole sign-off (runs/08) and a fourth (C4) from the
+needs of the chip's integration.
 
 .. list-table::
    :header-rows: 1
@@ -123,13 +124,10 @@ stands.
        clocks stop in MBIST mode, so the largest group (16 register files, about 125 mW) stays within the
        functional load
      - Bench run ``mbist`` holds every session to the schedule (Interface, Memory BIST) against the
-       20,000-cycle limit. Sign-off's power and ir checks with the activity of ``mbist``
-       (``make mbist-power``), over the whole session and over the Gram and factor group's turn, on
-       the final layout of commit 38dbdb6
-     - mbist passes in 4,834 cycles. The session draws 59.5 mW with a drop of 1.21% on VDD and 1.44%
-       on VSS. The factor turn draws 97.5 mW, below the functional 127.7 mW on the same layout, but
-       its drop reaches 4.52% on VDD and 4.24% on VSS at the factor macros, against 3% and against
-       1.64% and 1.72% in function (runs/07). Open
+       20,000-cycle limit. Sign-off's power and ir checks with the activity of ``mbist`` in each turn
+       (``make mbist-power``)
+     - mbist passes in 5,818 cycles. The turn of all 16 factor register files at once dropped 4.52% on
+       VDD (runs/08), which C3-2 mends
    * - R2-2
      - The diagonal loading had no defined scale against the block exponent, so a model and RTL sharing
        the wrong meaning would pass every test
@@ -147,3 +145,48 @@ stands.
        ``frame_error`` until a valid configuration has been accepted (Interface, Configuration in force)
      - Bench run ``first_after_reset``: a channel packet as the first transfer after reset
      - Passes
+   * - C3-1
+     - On the functional workload the Liberty gives the 36 macros about 20 mW, far below the
+       requirements' 3 mW and 1.5 mW per active macro (72 mW for all of them), so no IR analysis showed
+       the specified load
+     - medium
+     - Every IR analysis adds the requirements' figure for each macro kind active in it on top of the
+       Liberty power (Plan, Clock and power): all four kinds in function, the kind under test in each
+       MBIST turn. A common base configuration without the figures is included by the functional one
+       and by one configuration per MBIST turn
+     - Sign-off's power and ir checks in the functional configuration, within the whole sign-off
+     - FUNC_IR_STATE
+   * - C3-2
+     - The 16 factor register files stand in two rows along the spine and were tested at once, so their
+       63 mW concentrated in one strip and the drop at ``u_factor_0_2`` read 4.5%
+     - high
+     - The factor group is tested in four sub-turns of four register files, one from every quarter of
+       the rows, north and south in turn (Memories, March C- sequence), after the drop map of runs/08
+     - Bench runs ``mbist`` and ``mbist_fault`` (schedule of 5,818 cycles, a fault planted in a
+       register file of the last sub-turn sets exactly its bit). Sign-off's power and ir checks for each
+       turn with its own macro figure (``make mbist-power``)
+     - MBIST_IR_STATE
+   * - C3-3
+     - CI took about 70 minutes against 30, 46 of them in the sign-off command's routing and slack
+       checks on the routed layout
+     - low
+     - CI judges the routed layout by the router's own marker count and the flow's own timer on the
+       extracted parasitics, held against the pending list, and leaves the sign-off command's routing
+       and slack checks to ``make signoff``. The function checks run beside the flow
+     - A CI rehearsal in an empty clone, with the time of each step
+     - CI_STATE
+   * - C3-4
+     - Three mutants survived the sign-off's mutant check with a reason but no test or proof
+     - medium
+     - Each survivor gets a test that kills it or a proof by equivalence checking that it changes no
+       output
+     - Sign-off's mutant check and the project's own runs on each mutant by hand (Verification, Mutants)
+     - MUTANT_STATE
+   * - C3-5
+     - ``FIGURE lanes`` came from a plusarg kept equal to ``LANES`` by hand, so the throughput goal could
+       be fed a wrong lane count
+     - medium
+     - The testbench takes the lane count from the design's own parameter and fails when a plusarg
+       disagrees
+     - A bench run with ``+lanes=8`` on the 4-lane design, which fails
+     - LANES_STATE

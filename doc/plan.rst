@@ -327,19 +327,24 @@ Clock gates sit on each lane, in each memory wrapper at the macro, and on the MB
 Rails are on M1 and M2, straps on M5 and M6 cross the macros' M4 supply pins, and a grid on M8 and
 M9 carries the supply. Signals route on M1 to M7. Static IR drop must stay within 3% per rail at
 the typical corner (21 mV of 0.7 V). Sign-off takes the macros' power from the kit's Liberty on the
-simulated workload, about 3.9 mW for a clocked single-port macro and up to 7.8 mW for a register
-file with both clocks running, which is above the requirements' 3 mW and 1.5 mW, so the sign-off
-load is the binding one and the requirements' figures are not added to it. The functional load is
-about 160 mW, 230 mA at 0.7 V. The supply is fed from the chip's bumps, 50 um apart for each rail,
-each modeled as a 16 um pad on the M9 straps. A core of about 230 x 144 um has about 13 bumps a
-rail, so each carries about 18 mA.
+simulated workload, and every IR analysis adds the requirements' figure for an active macro on top
+of it: 3 mW for each 128x64 or 256x64 macro and 1.5 mW for each 32x46 or 64x64 register file, for
+every macro of each kind that is active in the analysis. In function all four kinds are active,
+since both halves of every ping-pong are busy during a matrix, which adds 72 mW (8 and 4 macros at
+3 mW, 16 and 8 register files at 1.5 mW). On the functional workload the Liberty gives the 36
+macros only about 20 mW together, so the Liberty power that stays in makes the load conservative.
+The functional load is then about 200 mW, 290 mA at 0.7 V. The supply is fed from the chip's
+bumps, 50 um apart for each rail, each modeled as a 16 um pad on the M9 straps.
 
-In MBIST only the group under test is clocked. A macro under test sees one read or one write a
-cycle, so a register file draws about 4 mW, not 7.8 mW. On the final layout of commit 38dbdb6,
-sign-off's power check with the activity of the bench's mbist run gives 59.5 mW over a whole session
-and 97.5 mW over the turn of the Gram and factor group, the largest, against 127.7 mW for the
-functional workload. The total stays below the functional load, but the 16 factor macros beside the
-spine then draw 63.4 mW between them, and the static drop at them reaches 4.52% on VDD and 4.24% on
-VSS, against 1.64% and 1.72% in function and 1.21% and 1.44% over the whole session (runs/07). The
-factor group's turn therefore exceeds the 3% limit, and a total below the functional load does not
-bound the drop.
+In MBIST only the macros under test are clocked, and each turn's analysis adds the figure of its own
+macro kind alone. The figure is given per kind, so in a factor sub-turn it is added to all 16
+register files, the 12 at rest included. Tested all at once, the 16 factor register files beside the
+spine drew 63.4 mW between them from the Liberty on the layout of run 08, and the static drop at
+them reached 4.52% on VDD and 4.24% on VSS, against 1.64% and 1.72% in function. The total of that
+turn (97.5 mW) stayed below the functional load, so a total below the functional load does not
+bound the drop, which follows the current in one strip. The drop map of that run had its peak at
+``u_factor_0_2`` in the middle of the north row and fell off along both rows, so the factor group is
+tested in four sub-turns of four register files, each taking one from every quarter of the rows and
+alternating north and south, which puts a quarter of the group's current into each strip, 46 um
+apart (Memories, March C- sequence). The whole-session window of earlier runs has no single set of
+active macros and is no longer analysed.

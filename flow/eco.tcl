@@ -83,6 +83,7 @@ global_route -end_incremental
 if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
+stage_hooks eco_routed
 set_keep_outs soft
 check_placement -verbose
 
