@@ -54,8 +54,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +lanes=4",
-      "+test=config_change +lanes=4",
+      "+test=workload",
+      "+test=config_change",
       "+test=backpressure +seed=3",
       "+test=malformed",
       "+test=first_after_reset",

@@ -63,7 +63,8 @@ module precoder_tb;
   string test_name = "workload";
   string case_name;
   real period_ns = 0.6897;
-  int lanes = 8;
+  int lanes = precoder_pkg::LANES;
+  int lanes_given = 0;
   int seed = 1;
   int watchdog_cycles = 0;
   int fault_macro = 13;
@@ -919,7 +920,10 @@ module precoder_tb;
     if (test_name == "mbist" || test_name == "mbist_fault" || test_name == "backpressure")
       case_name = "workload";
     void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("lanes=%d", lanes));
+    if ($value$plusargs("lanes=%d", lanes_given) && lanes_given != lanes) begin
+      fail($sformatf("+lanes=%0d disagrees with the %0d lanes of the design", lanes_given, lanes));
+      finish_bench();
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     fault_named = $value$plusargs("fault_macro=%d", fault_macro);
