@@ -9,6 +9,8 @@ module precoder_tb;
   localparam int DROP_PULSE_LIMIT = 4;
   localparam int MBIST_LIMIT = 20000;
   localparam int MBIST_TURNS = 7;
+  localparam int FACTOR_FILES = 16;
+  localparam int FACTOR_PARTS = 4;
   localparam int ERROR_LIMIT = 20;
 
   logic core_clk = 1'b0;
@@ -760,6 +762,16 @@ module precoder_tb;
     return 10 * turn_words(turn) + 8;
   endfunction
 
+  // factor register files of each sub-turn, by mbist_fail bit
+  function automatic bit in_factor_part(input int part, input int bit_index);
+    case (part)
+      0: return bit_index inside {8, 10, 13, 15};
+      1: return bit_index inside {17, 19, 20, 22};
+      2: return bit_index inside {9, 11, 12, 14};
+      default: return bit_index inside {16, 18, 21, 23};
+    endcase
+  endfunction
+
   function automatic int schedule_cycles();
     int total;
     total = 2;
@@ -782,6 +794,50 @@ module precoder_tb;
       $display("FIGURE mbist_%s_from_ns %0.3f", turn_name(turn), mbist_start_ns + from_cycle * cycle_ns);
       from_cycle += turn_cycles(turn);
       $display("FIGURE mbist_%s_to_ns %0.3f", turn_name(turn), mbist_start_ns + from_cycle * cycle_ns);
+    end
+  endtask
+
+  // all accesses so far of the register file behind one mbist_fail bit
+  function automatic int macro_accesses(input int bit_index);
+    int total;
+    total = 0;
+    for (int i = 0; i < macro_fault_pkg::macro_paths.size(); i++) begin
+      if (macro_fault_pkg::path_matches(macro_fault_pkg::macro_paths[i], macro_instance(bit_index)))
+        total += macro_fault_pkg::macro_accesses[i];
+    end
+    return total;
+  endfunction
+
+  // In each factor sub-turn exactly its four register files take the 10 operations of every word,
+  // and the others none. The counts are read at the falling edge, so the accesses of the rising
+  // edge before it are in, whatever the order of the gated clocks.
+  task automatic wait_session_edge(input int edge_number);
+    while (!mbist_started || cycle < mbist_start_cycle + edge_number - 1)
+      @(negedge core_clk);
+  endtask
+
+  task automatic check_factor_parts();
+    int edge_number;
+    int previous[FACTOR_FILES];
+    int count;
+    int expected;
+
+    edge_number = 1 + turn_cycles(0);
+    wait_session_edge(edge_number);
+    for (int file = 0; file < FACTOR_FILES; file++)
+      previous[file] = macro_accesses(8 + file);
+
+    for (int part = 0; part < FACTOR_PARTS; part++) begin
+      edge_number += turn_cycles(1 + part);
+      wait_session_edge(edge_number);
+      for (int file = 0; file < FACTOR_FILES; file++) begin
+        count = macro_accesses(8 + file) - previous[file];
+        previous[file] += count;
+        expected = in_factor_part(part, 8 + file) ? 10 * turn_words(1 + part) : 0;
+        if (count != expected)
+          fail($sformatf("factor sub-turn %0d: %s (bit %0d) accessed %0d times, expected %0d",
+                         part, macro_name(8 + file), 8 + file, count, expected));
+      end
     end
   endtask
 
@@ -818,6 +874,7 @@ module precoder_tb;
       return;
     end
 
+    check_factor_parts();
     while (mbist_done_cycle < 0 && cycle - mbist_start_cycle < MBIST_LIMIT + 16)
       @(posedge core_clk);
     if (mbist_done_cycle < 0) begin

@@ -12,13 +12,18 @@ module fakeram7_128x64 (
   string       checked_name = "";
   bit          planted = 1'b0;
   logic [63:0] word;
+  int          macro_index;
 
   initial begin
     path = $sformatf("%m");
+    macro_index = macro_fault_pkg::add_macro(path);
   end
 
   // a write leaves rd_out unchanged, and so does a cycle without ce_in
   always @(posedge clk) begin
+    if (ce_in) begin
+      macro_fault_pkg::macro_accesses[macro_index] += 1;
+    end
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin

@@ -15,20 +15,24 @@ module fakeregfile_32x46 (
   string       checked_name = "";
   bit          planted = 1'b0;
   logic [45:0] word;
+  int          macro_index;
 
   initial begin
     path = $sformatf("%m");
+    macro_index = macro_fault_pkg::add_macro(path);
   end
 
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+      macro_fault_pkg::macro_accesses[macro_index] += 1;
     end
   end
 
   // a read of the word written at the same edge returns the old word
   always @(posedge rclk) begin
     if (ren_in) begin
+      macro_fault_pkg::macro_accesses[macro_index] += 1;
       if (macro_fault_pkg::fault_instance != checked_name) begin
         checked_name = macro_fault_pkg::fault_instance;
         planted = macro_fault_pkg::path_matches(path, checked_name);

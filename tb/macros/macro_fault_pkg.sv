@@ -6,6 +6,16 @@ package macro_fault_pkg;
   int    fault_bit = 0;
   bit    fault_value = 1'b0;
 
+  // accesses of each macro model, by the index that add_macro gave it
+  string macro_paths[$];
+  int    macro_accesses[$];
+
+  function automatic int add_macro(string path);
+    macro_paths.push_back(path);
+    macro_accesses.push_back(0);
+    return macro_paths.size() - 1;
+  endfunction
+
   function automatic bit name_char(byte character);
     return (character >= "a" && character <= "z") ||
            (character >= "A" && character <= "Z") ||
