@@ -109,3 +109,38 @@ $(EQUIV_LAYOUT_DIR)/layout.pass: $(EQUIV_LAYOUT_DIR)/layout.sum $(EQUIV_DIR)/rtl
 	   $(equiv_common) } > $(EQUIV_LAYOUT_DIR)/job.yaml
 	$(call equiv_run,$(EQUIV_LAYOUT_DIR))
 	@cp $(EQUIV_LAYOUT_DIR)/layout.sum $@
+
+# Packer against its copy without the reset of access_valid, both behind a reset of two cycles or
+# more. The copy moves the load of access_valid out of the reset branch.
+EQUIV_PACKER_DIR = $(EQUIV_DIR)/packer_reset
+
+.PHONY: equiv-packer-reset
+
+equiv-packer-reset:
+	rm -rf $(EQUIV_PACKER_DIR)
+	mkdir -p $(EQUIV_PACKER_DIR)/in
+	perl -0777 -p \
+	  -e 's/      access_valid <= 1.b0;\n//s or die "no reset of access_valid\n";' \
+	  -e 's/      access_valid <= \|read_select;\n//s or die "no load of access_valid\n";' \
+	  -e 's/(\n  \/\/ read pipeline tags\n)/$$1  always_ff \@(posedge clk) begin\n    access_valid <= |read_select;\n  end\n\n/s;' \
+	  rtl/packer.sv > $(EQUIV_PACKER_DIR)/packer_mutant.sv
+	$(SYNTH) ref --top packer_proof $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_PACKER_DIR)/in/ref.v \
+	  rtl/packer.sv tb/proofs/packer_reset.sv > $(EQUIV_PACKER_DIR)/ref.log 2>&1
+	$(SYNTH) --top packer_proof $(addprefix --lib ,$(SLOW_LIBS)) --threads $(EQUIV_THREADS) --same-polarity \
+	  -o $(EQUIV_PACKER_DIR)/in/net.v $(EQUIV_PACKER_DIR)/packer_mutant.sv tb/proofs/packer_reset.sv \
+	  > $(EQUIV_PACKER_DIR)/synth.log 2>&1
+	@{ echo "input_paths: ['in/ref.v', 'in/net.v']"; \
+	   echo "verilog_design1_top: 'packer_proof'"; \
+	   echo "verilog_design2_top: 'packer_proof'"; \
+	   printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(realpath $(SLOW_LIBS)) | sed 's/, $$//')"; \
+	   echo "mode: reset"; \
+	   echo "reset: {rst_in: 1}"; \
+	   echo "reset_cycles: 2"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: 600"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'equiv.log'"; } > $(EQUIV_PACKER_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_PACKER_DIR))
