@@ -6,7 +6,7 @@ alone and checks every output beat bit for bit against the vectors of the Python
 written from the interface specification (Interface) and does not look inside ``dut``. Each run
 replays one case from ``tests/cases/NAME/``, which ``model/gen_cases.py`` generates in the format of
 the section on vector files below. The macro models in ``tb/macros/`` stand for the kit's memories
-in every run, and one of them can hold a planted stuck-at bit.
+in every run. They count their reads and writes, and one of them can hold a planted stuck-at bit.
 
 Testbench
 ---------
@@ -90,7 +90,7 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
        always high. Its activity gives the power figure
      - Every beat. ``FIGURE matrix_cycles N`` is the largest number of cycles between the starts of
        successive output packets after the first, and must not exceed 600 + 35,200 / L.
-       ``FIGURE lanes L`` repeats the lane count given as ``+lanes``
+       ``FIGURE lanes L`` gives L, the ``LANES`` of the design's package
    * - ``config_change``
      - Configurations with a non-adjacent and a scrambled user-to-stream map, each sent while earlier
        matrices are still buffered or computed
@@ -129,7 +129,8 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
        2,000 cycles after its start, and a third runs to the end. Then a reset with ``mbist_mode``
        low and the first matrix of ``workload``
      - ``FIGURE mbist_cycles N`` from the start to ``mbist_done`` of the first session, at most
-       20,000, and every session takes the cycles of the schedule (Interface, Memory BIST). One
+       20,000, and every session takes the cycles of the schedule (Interface, Memory BIST). Each
+       factor sub-turn accesses exactly its own register files (below). One
        line for each of the 36 macros with its result, and all must pass. ``mbist_done`` and ``mbist_fail`` hold until the
        reset and are low after it, and the matrix after the last reset is correct
    * - ``mbist_fault``
@@ -142,6 +143,18 @@ Each run is one entry of the testbench's plusargs in ``design.json``. The sign-o
 
 Every run except ``workload`` also raises ``mbist_start`` for 8 cycles in functional mode, 600
 cycles after the reset, which must change nothing.
+
+In every BIST session that runs to the end, ``mbist`` and ``mbist_fault`` alike, the testbench
+counts the accesses of the 16 Gram and factor register files in the window of each factor sub-turn,
+from the edge at which the sub-turn begins to the edge at which it ends (Interface, Memory BIST).
+Each of the sub-turn's four register files must be read or written exactly 320 times, 10 times for
+each of its 32 words, and the other twelve not at all. The counts are read at the falling edge of
+``core_clk``, after the macro clocks of the rising edge. With the expected files of sub-turns 1 and
+2 swapped, the ``mbist`` run fails on all eight files of both sub-turns in each of its two complete
+sessions::
+
+   BENCH FAIL factor sub-turn 1: factor bank 0 slice 1 (bit 9) accessed 0 times, expected 320 (cycle 1970)
+   BENCH FAIL factor sub-turn 1: factor bank 1 slice 1 (bit 17) accessed 320 times, expected 0 (cycle 1970)
 
 The first session of ``mbist`` gives the activity of the MBIST power figure. Because the testbench
 sees only the ports, it places the power windows from the schedule. It prints them in ns as
@@ -172,8 +185,9 @@ Plusargs
      - 0.6897
      - Clock period in nanoseconds
    * - ``+lanes=L``
-     - 8
-     - Lane count of the build, for the throughput limit and ``FIGURE lanes``
+     - none
+     - Lane count that the run expects. The testbench takes the lane count from ``LANES`` of
+       ``precoder_pkg``, and a run given another L fails at once
    * - ``+seed=N``
      - 1
      - Seed of the testbench's own random generator (``backpressure``)
@@ -223,24 +237,37 @@ Mutants, coverage and netlists
 ------------------------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic
-and runs every bench run on each. The runs catch enough of both draws to pass (sign-off run of
-runs/05). Three mutants survive:
+and runs every bench run on each. The runs catch enough of both draws to pass. Three mutants
+survive. Each was applied by hand to a copy of the RTL, and every bench run passes on each copy.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Mutant
-     - Why no run sees it
+     - Status
    * - ``part_convert.sv`` line 16, ``force_zero_1`` stuck at 0 in ``svd2x2``'s output conversion
-     - The sequencer zeroes a floored beam column from ``svd2x2``'s zero flags as well, so the forced
-       zero of the mantissa never reaches a port. The ``extremes`` case has two floored columns (a zero
-       stream, and two streams on one channel) and both stay zero with the mutant
+     - Not seen at a port, not proved. A part is forced to zero for a pair of zero flags (a zero
+       input, or the small singular value below the floor), for a user whose gains are zero, and
+       for the imaginary part of the small column when the off-diagonal element is zero. In the last
+       two cases the part's mantissa is zero already, and in the first the sequencer zeroes the
+       column from ``svd2x2``'s zero flags. The ``extremes`` case has two floored columns and both
+       stay zero with the mutant
    * - ``packer.sv`` line 79, the reset of ``access_valid``
-     - A reset also clears the bank flags and the skid buffer's counts, so a stale read request after
-       reset is dropped before it reaches the output. Not proved, and open
+     - Proved equivalent at the packer's ports for every reset of two cycles or more, which the
+       reset rule of the interface specification gives through the synchronizer (at least 8
+       cycles). With resets of one cycle the same check finds a stale beat on ``m_axis_tdata``.
+       The reset of ``access_valid`` is logic that no output can see
    * - ``mbist_collar.sv`` line 59, ``func_read`` stuck at 1 in the read register's enable
-     - The read register then loads on every cycle. Every reader takes the data exactly two cycles after
-       its request and never later, so the extra loads change no output. They cost power only
+       (``u_solve_0``)
+     - Not seen at a port, not proved. The read register then loads on every cycle in functional
+       mode. Every reader takes the data exactly two cycles after its request, when both designs
+       hold the word of that request. A proof of the whole block ended with no answer after 790 s
+       (1,558 registers without a partner)
+
+The packer proof compares the packer behind a reset stretched to two cycles
+(``tb/proofs/packer_reset.sv``) with the same around the mutant, from a reset of two cycles and with
+every register free. ``make equiv-packer-reset`` repeats it.
 
 Coverage over all runs is above 90% of lines and branches. The bench passes in gate simulation on
 the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
@@ -252,5 +279,9 @@ in the four-state simulator that no control output is unknown after reset, in fu
 test mode, on the RTL and on the synthesized netlist. The 8-lane build runs with ``make
 bench-lanes8``.
 
-The lane count reported by ``FIGURE lanes`` comes from the ``+lanes`` plusarg of the run, because the
-testbench can't read the design's parameters, so it must be kept equal to ``LANES`` by hand.
+``FIGURE lanes`` and the throughput limit take the lane count from ``LANES`` of ``precoder_pkg``,
+which the testbench reads as a package parameter and never as a parameter of ``dut``. The runs of
+``design.json`` give no ``+lanes``. ``make bench-lanes8`` still gives ``+lanes=8``, which confirms
+that its copy of the package has 8 lanes. On the 4-lane design a run with ``+lanes=8`` ends at once::
+
+   BENCH FAIL +lanes=8 disagrees with the 4 lanes of the design (cycle 0)

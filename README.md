@@ -70,9 +70,10 @@ Each item that a check judges has its row in `signoff/pending`.
   cells against 7,000 in the plan, and `svd2x2` to 14,100 against 6,000 (plan, Cell budget). The
   whole sign-off fitted the machine with four jobs and nothing heavy beside it, at a peak of 41.5 GB
   of 48, above the 110,000 cells that the requirements give as the machine's size.
-* **Mutants.** Three survivors, listed with their reasons in the verification plan: part_convert's
-  zero flag (masked by the sequencer's zeroing), the packer's access flag at reset, and the
-  collar's functional read forced on.
+* **Mutants.** Three survivors, listed in the verification plan. The packer's access flag at reset
+  is proved equivalent for resets of two cycles or more, which the reset rule gives. part_convert's
+  zero flag (masked by the sequencer's zeroing) and the collar's functional read forced on are
+  argued but not proved: a proof of the whole block ended with no answer.
 * **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
   estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
 
