@@ -60,6 +60,22 @@ $(BUILD)/reports/power_sources.toml: $(BUILD)/power_sources.sum | $(BUILD)/final
 	python3 flow/power_sources.py $(BUILD)/final.def > $@
 	@grep '^#' $@
 
+# the final layout timed in each sign-off mode on its extracted parasitics, one mode a run
+TIMING_MODES = func mbist shift
+TIMING_THREADS ?= 4
+TIMING_RUN = $(subst -threads $(THREADS),-threads $(TIMING_THREADS),$(PNR_RUN))
+
+.PHONY: routed-timing
+
+routed-timing:
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@rm -f $(foreach mode,$(TIMING_MODES),$(BUILD)/reports/routed_timing_$(mode).txt)
+	@for mode in $(TIMING_MODES); do \
+	  TIMING_MODE=$$mode $(TIMING_RUN) -log $(LOGS)/routed_timing_$$mode.log flow/routed_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/routed_timing_$$mode.log; exit 1; }; \
+	  cat $(BUILD)/reports/routed_timing_$$mode.txt; \
+	done
+
 # views for the chip's integration: GDS, the scan- and BIST-inserted netlist, parasitics, the
 # constraints of the three modes, a LEF abstract, a timing model for each corner, and the scan and
 # BIST access description
