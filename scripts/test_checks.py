@@ -1,5 +1,6 @@
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -334,6 +335,70 @@ def test_slack_unreadable_report():
     code, output = run("check_slack.py", case("flow_settings.tcl"))
     assert code == 2, output
     assert "no wns line" in output
+
+
+# router markers of the final layout
+
+def routed_reports(tmp_path, **texts):
+    folder = tmp_path / "reports"
+    folder.mkdir()
+    for order, name in enumerate(("route_drc.rpt", "eco.txt", "eco_drc.rpt")):
+        key = name.replace(".", "_")
+        path = folder / name
+        if key not in texts:
+            shutil.copy(case(os.path.join("routed", name)), path)
+        elif texts[key] is None:
+            continue
+        else:
+            path.write_text(texts[key])
+        # the flow writes them in this order
+        os.utime(path, (1_700_000_000 + order,) * 2)
+    return str(folder)
+
+
+def test_markers_clean(tmp_path):
+    code, output = run("check_markers.py", routed_reports(tmp_path))
+    assert code == 0, output
+    assert "check_markers: PASS (2 of 2 items passed)" in output
+
+
+def test_markers_after_the_eco(tmp_path):
+    with open(case("markers.rpt")) as stream:
+        markers = stream.read()
+    code, output = run("check_markers.py", routed_reports(tmp_path, eco_drc_rpt=markers))
+    assert code == 1, output
+    assert failed_items(output) == {"ECO markers"}
+    assert "1 Metal Spacing on M4, 1 Short on M3" in output
+
+
+def test_markers_of_an_older_eco_report_left_aside(tmp_path):
+    with open(case("markers.rpt")) as stream:
+        markers = stream.read()
+    folder = routed_reports(tmp_path, eco_drc_rpt=markers, eco_txt="nets routed again: 0\n")
+    code, output = run("check_markers.py", folder)
+    assert code == 0, output
+    assert "the ECO routed no net again" in output
+
+
+def test_markers_unreadable_report(tmp_path):
+    folder = routed_reports(tmp_path, route_drc_rpt="[INFO DRT-0199]   Number of violations = 3.\n")
+    code, output = run("check_markers.py", folder)
+    assert code == 2, output
+    assert "unexpected line" in output
+
+
+def test_markers_missing_report(tmp_path):
+    code, output = run("check_markers.py", routed_reports(tmp_path, route_drc_rpt=None))
+    assert code == 2, output
+    assert "missing file" in output
+
+
+def test_markers_eco_report_older_than_the_route(tmp_path):
+    folder = routed_reports(tmp_path)
+    os.utime(os.path.join(folder, "eco_drc.rpt"), (1_600_000_000, 1_600_000_000))
+    code, output = run("check_markers.py", folder)
+    assert code == 2, output
+    assert "is older than" in output
 
 
 # step records
