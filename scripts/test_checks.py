@@ -401,6 +401,76 @@ def test_markers_eco_report_older_than_the_route(tmp_path):
     assert "is older than" in output
 
 
+# slack of the routed layout in every mode
+
+def routed_timing(tmp_path, mode=None, *replacements):
+    folder = tmp_path / "timing"
+    folder.mkdir()
+    for name in ("func", "mbist", "shift"):
+        source = case(os.path.join("routed", f"routed_timing_{name}.txt"))
+        if name == mode:
+            mutate(folder, source, f"routed_timing_{name}.txt", *replacements)
+        else:
+            shutil.copy(source, folder / f"routed_timing_{name}.txt")
+    return str(folder)
+
+
+def test_routed_slack_met(tmp_path):
+    code, output = run("check_routed_slack.py", routed_timing(tmp_path))
+    assert code == 0, output
+    assert "check_routed_slack: PASS (12 of 12 items passed)" in output
+
+
+def test_routed_slack_missed(tmp_path):
+    folder = routed_timing(tmp_path, "mbist", ("setup SS worst 4.91 ps", "setup SS worst -12.30 ps"),
+                           ("setup SS violating 0", "setup SS violating 41"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 1, output
+    assert failed_items(output) == {"mbist setup SS"}
+
+
+def test_routed_slack_gated_registers_untimed(tmp_path):
+    folder = routed_timing(tmp_path, "shift", ("setup unconstrained registers 0 of", "setup unconstrained registers 42257 of"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert failed_items(output) == {"shift setup timed"}
+
+
+def test_routed_slack_missing_mode(tmp_path):
+    folder = routed_timing(tmp_path)
+    os.remove(os.path.join(folder, "routed_timing_shift.txt"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "routed_timing_shift.txt" in output
+
+
+def test_routed_slack_missing_corner(tmp_path):
+    folder = routed_timing(tmp_path, "func", ("hold FF worst 5.65 ps u_svd.x_m[9]$_DFFE_PP_/SI\n", ""))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "no hold figures at FF" in output
+
+
+def test_routed_slack_corner_swapped(tmp_path):
+    folder = routed_timing(tmp_path, "func", ("hold FF worst", "hold SS worst"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+
+
+def test_routed_slack_unreadable_report(tmp_path):
+    folder = routed_timing(tmp_path, "func", ("setup SS worst 4.91 ps", "setup SS worst INF ps"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "unreadable line" in output
+
+
+def test_routed_slack_cut_short(tmp_path):
+    folder = routed_timing(tmp_path, "shift", ("\nend\n", "\n"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "no end line" in output
+
+
 # step records
 
 def test_step_summary(tmp_path):
