@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fcntl
 import os
 import signal
 import subprocess
@@ -35,10 +36,15 @@ def parse_arguments(argv):
     return options
 
 
+# steps of the CI lanes end side by side, so each row is written whole under a lock
 def record(name, passed, seconds, note=""):
     os.makedirs(FOLDER, exist_ok=True)
+    row = f"{name}\t{'passed' if passed else 'failed'}\t{seconds:.0f}\t{' '.join(note.split())}\n"
     with open(RECORD, "a") as stream:
-        stream.write(f"{name}\t{'passed' if passed else 'failed'}\t{seconds:.0f}\t{note}\n")
+        fcntl.flock(stream, fcntl.LOCK_EX)
+        stream.write(row)
+        stream.flush()
+        fcntl.flock(stream, fcntl.LOCK_UN)
 
 
 def pending_reason(key):

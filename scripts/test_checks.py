@@ -501,6 +501,18 @@ def test_step_pending(tmp_path):
     assert any("stale-row" in line and "must leave signoff/pending" in line for line in lines)
 
 
+def test_step_records_of_lanes_side_by_side(tmp_path):
+    environment = dict(os.environ, CI_STEP_DIR=str(tmp_path))
+    script = os.path.join(SCRIPTS, "ci_step.py")
+    steps = [subprocess.Popen([sys.executable, script, f"lane-{index}", "--", "true"], env=environment,
+                              stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL) for index in range(12)]
+    for step in steps:
+        step.wait(timeout=60)
+    rows = (tmp_path / "steps.tsv").read_text().splitlines()
+    assert sorted(row.split("\t")[0] for row in rows) == sorted(f"lane-{index}" for index in range(12))
+    assert all(len(row.split("\t")) == 4 for row in rows)
+
+
 def test_step_summary_without_steps(tmp_path):
     environment = dict(os.environ, CI_STEP_DIR=str(tmp_path))
     result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "ci_step.py"), "--summary"],
