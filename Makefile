@@ -19,6 +19,7 @@ CELL_LEFS = $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_22012
 CONSTRAINTS = constraints/flow.sdc constraints/core_clk.sdc constraints/ports.sdc
 
 .PHONY: synth cells floorplan place picture readme-picture netlist clock_tree ci signoff mbist-power FORCE
+.PHONY: ci-function ci-placement ci-placed ci-layout ci-routed ci-clock
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -37,26 +38,59 @@ clock_tree: $(BUILD)/6_clock_tree.odb
 # continuous integration: every step runs and is recorded, and .ci/run prints the count
 STEP = python3 scripts/ci_step.py
 SIGNOFF_CONFIG = signoff/precoder.toml
+CI_DIR = build/ci
+
+# CI runs in three phases of two lanes side by side. The flow's lane takes THREADS cores (8) and the
+# other lane's sign-off runs take CI_SIDE_JOBS, so that the two stay within the machine's 15.
+CI_SIDE_JOBS ?= 7
+
+# The second lane's output is kept until both have ended, so that the log reads lane by lane.
+define lanes
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(2) > $(CI_DIR)/$(2).out 2>&1 & side=$$!; \
+	  $(MAKE) --no-print-directory $(1); first=$$?; \
+	  wait $$side; second=$$?; \
+	  cat $(CI_DIR)/$(2).out; \
+	  exit $$((first || second))
+endef
 
 ci:
-	-$(STEP) signoff-function --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(call lanes,ci-placement,ci-function)
+	$(call lanes,ci-layout,ci-placed)
+	$(call lanes,ci-routed,ci-clock)
+
+ci-function:
+	-$(STEP) signoff-function --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) -j $(CI_SIDE_JOBS) --only lock,design,bench,coverage,mutants
 	-$(STEP) model-tests -- python3 -m pytest model -q
 	-$(STEP) check-tests -- python3 -m pytest scripts -q
+
+ci-placement:
 	-$(STEP) synthesis --timeout 3600 -- $(MAKE) synth cells
 	-$(STEP) placement --timeout 3600 -- $(MAKE) place picture
-	-$(STEP) signoff-early --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
-	-$(STEP) macros-grid --timeout 1800 -- signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(BUILD)/placed.def
+
+ci-placed:
+	-$(STEP) signoff-early --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) -j $(CI_SIDE_JOBS) --early $(BUILD)/placed.def
+	-$(STEP) macros-grid --timeout 1800 -- signoff run $(SIGNOFF_CONFIG) -j $(CI_SIDE_JOBS) --only macros,grid -D layout=$(BUILD)/placed.def
 	-$(STEP) floorplan-targets --pending check_floorplan -- python3 scripts/check_floorplan.py $(BUILD)/placed.def --floorplan-def $(BUILD)/3_scan_swap.def
 	-$(STEP) scan-chains -- python3 scripts/check_scan.py $(BUILD)/placed.def
 	-$(STEP) slvt-placed -- python3 scripts/check_vt.py $(BUILD)/placed.def --by-unit
+
+ci-layout:
 	-$(STEP) layout --timeout 5400 -- $(MAKE) finish gds power_sources
-	-$(STEP) signoff-routed --timeout 5400 -- signoff run $(SIGNOFF_CONFIG) --only routing,slack --out $(BUILD)/signoff/routed
-	-$(STEP) clock --pending check_clock -- python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/ci/clock
+
+# the routing and slack checks of the sign-off command are left to make signoff
+ci-routed:
+	-$(STEP) router-markers --pending check_markers -- python3 scripts/check_markers.py $(BUILD)/reports
+	-$(STEP) routed-timing --timeout 1800 -- $(MAKE) routed-timing
+	-$(STEP) routed-slack --pending check_routed_slack -- python3 scripts/check_routed_slack.py $(BUILD)/reports
 	-$(STEP) slvt-final --pending check_vt_final -- python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
 	-$(STEP) scan-final -- python3 scripts/check_scan.py $(BUILD)/final.def
 	-$(STEP) scan-shift-sim --timeout 1800 -- $(MAKE) scan-access scan-sim
 	-$(STEP) reset-sim --timeout 1800 -- $(MAKE) reset-sim
 	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+
+ci-clock:
+	-$(STEP) clock --pending check_clock -- python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/ci/clock
 
 # the whole sign-off on the final layout, then the project's own scripts
 SIGNOFF_JOBS ?= 4

@@ -82,11 +82,13 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs, each as
 the sign-off command's lock, design, bench, coverage and mutant checks; the model's own tests
 (`python3 -m pytest model -q`) and the tests of the project's check scripts; synthesis, placement,
 the clock tree, routing, the ECO stage and the GDS at full size; the sign-off command's early run on
-the placed DEF in all three modes, its macro and grid checks, and its routing and slack checks on
-the routed layout, each judged against `signoff/pending`; the floorplan, scan, SLVT and clock
-checks of `scripts/`; the scan-shift and four-state reset simulations; and the equivalence of the
-routed netlist with the RTL, proved through the placed netlist. It ends with a line `N passed, M
-failed`.
+the placed DEF in all three modes and its macro and grid checks; the router's markers and the
+flow's own setup slack at SS and hold slack at FF of the routed layout in all three modes, each
+judged against `signoff/pending`; the floorplan, scan, SLVT and clock checks of `scripts/`; the
+scan-shift and four-state reset simulations; and the equivalence of the routed netlist with the RTL,
+proved through the placed netlist. It ends with a line `N passed, M failed`. Independent steps run
+side by side within 15 cores, and the sign-off command's routing and slack checks are left to
+`make signoff`.
 
 Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
 stage and the GDS, `make handoff` collects the views for the chip's integration in
