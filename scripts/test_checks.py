@@ -1,5 +1,6 @@
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -336,6 +337,140 @@ def test_slack_unreadable_report():
     assert "no wns line" in output
 
 
+# router markers of the final layout
+
+def routed_reports(tmp_path, **texts):
+    folder = tmp_path / "reports"
+    folder.mkdir()
+    for order, name in enumerate(("route_drc.rpt", "eco.txt", "eco_drc.rpt")):
+        key = name.replace(".", "_")
+        path = folder / name
+        if key not in texts:
+            shutil.copy(case(os.path.join("routed", name)), path)
+        elif texts[key] is None:
+            continue
+        else:
+            path.write_text(texts[key])
+        # the flow writes them in this order
+        os.utime(path, (1_700_000_000 + order,) * 2)
+    return str(folder)
+
+
+def test_markers_clean(tmp_path):
+    code, output = run("check_markers.py", routed_reports(tmp_path))
+    assert code == 0, output
+    assert "check_markers: PASS (2 of 2 items passed)" in output
+
+
+def test_markers_after_the_eco(tmp_path):
+    with open(case("markers.rpt")) as stream:
+        markers = stream.read()
+    code, output = run("check_markers.py", routed_reports(tmp_path, eco_drc_rpt=markers))
+    assert code == 1, output
+    assert failed_items(output) == {"ECO markers"}
+    assert "1 Metal Spacing on M4, 1 Short on M3" in output
+
+
+def test_markers_of_an_older_eco_report_left_aside(tmp_path):
+    with open(case("markers.rpt")) as stream:
+        markers = stream.read()
+    folder = routed_reports(tmp_path, eco_drc_rpt=markers, eco_txt="nets routed again: 0\n")
+    code, output = run("check_markers.py", folder)
+    assert code == 0, output
+    assert "the ECO routed no net again" in output
+
+
+def test_markers_unreadable_report(tmp_path):
+    folder = routed_reports(tmp_path, route_drc_rpt="[INFO DRT-0199]   Number of violations = 3.\n")
+    code, output = run("check_markers.py", folder)
+    assert code == 2, output
+    assert "unexpected line" in output
+
+
+def test_markers_missing_report(tmp_path):
+    code, output = run("check_markers.py", routed_reports(tmp_path, route_drc_rpt=None))
+    assert code == 2, output
+    assert "missing file" in output
+
+
+def test_markers_eco_report_older_than_the_route(tmp_path):
+    folder = routed_reports(tmp_path)
+    os.utime(os.path.join(folder, "eco_drc.rpt"), (1_600_000_000, 1_600_000_000))
+    code, output = run("check_markers.py", folder)
+    assert code == 2, output
+    assert "is older than" in output
+
+
+# slack of the routed layout in every mode
+
+def routed_timing(tmp_path, mode=None, *replacements):
+    folder = tmp_path / "timing"
+    folder.mkdir()
+    for name in ("func", "mbist", "shift"):
+        source = case(os.path.join("routed", f"routed_timing_{name}.txt"))
+        if name == mode:
+            mutate(folder, source, f"routed_timing_{name}.txt", *replacements)
+        else:
+            shutil.copy(source, folder / f"routed_timing_{name}.txt")
+    return str(folder)
+
+
+def test_routed_slack_met(tmp_path):
+    code, output = run("check_routed_slack.py", routed_timing(tmp_path))
+    assert code == 0, output
+    assert "check_routed_slack: PASS (12 of 12 items passed)" in output
+
+
+def test_routed_slack_missed(tmp_path):
+    folder = routed_timing(tmp_path, "mbist", ("setup SS worst 4.91 ps", "setup SS worst -12.30 ps"),
+                           ("setup SS violating 0", "setup SS violating 41"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 1, output
+    assert failed_items(output) == {"mbist setup SS"}
+
+
+def test_routed_slack_gated_registers_untimed(tmp_path):
+    folder = routed_timing(tmp_path, "shift", ("setup unconstrained registers 0 of", "setup unconstrained registers 42257 of"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert failed_items(output) == {"shift setup timed"}
+
+
+def test_routed_slack_missing_mode(tmp_path):
+    folder = routed_timing(tmp_path)
+    os.remove(os.path.join(folder, "routed_timing_shift.txt"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "routed_timing_shift.txt" in output
+
+
+def test_routed_slack_missing_corner(tmp_path):
+    folder = routed_timing(tmp_path, "func", ("hold FF worst 5.65 ps u_svd.x_m[9]$_DFFE_PP_/SI\n", ""))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "no hold figures at FF" in output
+
+
+def test_routed_slack_corner_swapped(tmp_path):
+    folder = routed_timing(tmp_path, "func", ("hold FF worst", "hold SS worst"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+
+
+def test_routed_slack_unreadable_report(tmp_path):
+    folder = routed_timing(tmp_path, "func", ("setup SS worst 4.91 ps", "setup SS worst INF ps"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "unreadable line" in output
+
+
+def test_routed_slack_cut_short(tmp_path):
+    folder = routed_timing(tmp_path, "shift", ("\nend\n", "\n"))
+    code, output = run("check_routed_slack.py", folder)
+    assert code == 2, output
+    assert "no end line" in output
+
+
 # step records
 
 def test_step_summary(tmp_path):
@@ -364,6 +499,18 @@ def test_step_pending(tmp_path):
     assert lines[-1] == "1 passed, 3 failed"
     assert any("listed-miss" in line and "pending: 12 cells in a keep-out" in line for line in lines)
     assert any("stale-row" in line and "must leave signoff/pending" in line for line in lines)
+
+
+def test_step_records_of_lanes_side_by_side(tmp_path):
+    environment = dict(os.environ, CI_STEP_DIR=str(tmp_path))
+    script = os.path.join(SCRIPTS, "ci_step.py")
+    steps = [subprocess.Popen([sys.executable, script, f"lane-{index}", "--", "true"], env=environment,
+                              stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL) for index in range(12)]
+    for step in steps:
+        step.wait(timeout=60)
+    rows = (tmp_path / "steps.tsv").read_text().splitlines()
+    assert sorted(row.split("\t")[0] for row in rows) == sorted(f"lane-{index}" for index in range(12))
+    assert all(len(row.split("\t")) == 4 for row in rows)
 
 
 def test_step_summary_without_steps(tmp_path):

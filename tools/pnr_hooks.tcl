@@ -15,4 +15,10 @@ switch $hook_stage {
     repair_routed_timing -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
       -setup_margin 0 -hold_margin $::hold_margin -all_gains
   }
+  routed_timing {
+    # Gate inputs that carry one signal are timed one by one, as sign-off's timer does. Under the mbist
+    # constraints the default of 1 took up to 160 ps of setup and 25 ps of hold slack off the lane
+    # multipliers, where sign-off read func and mbist alike.
+    set_joint_inputs 0
+  }
 }
