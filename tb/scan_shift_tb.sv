@@ -52,6 +52,9 @@ module scan_shift_tb;
     .mbist_fail(mbist_fail)
   );
 
+  // probes on every scan cell, in the order of the description's scan_cell lines
+  `include "scan_cells.svh"
+
   real period_ns = 0.0;
   string access_path = "";
   int length [CHAINS];
@@ -71,14 +74,25 @@ module scan_shift_tb;
     end
   end
 
-  // Each chain first takes a walking one, shifted by the chain's index, and then blocks of 0011.
-  // The change from one to the other within the checked window fixes the length to the exact bit.
+  // Each chain first takes a pseudo-random stream of its own and then blocks of 0011. The stream
+  // places every cell exactly, and the change to the blocks within the checked window fixes the
+  // length to the exact bit.
   function automatic bit pattern(int chain, int position);
+    logic [31:0] mixed;
     if (position < longest) begin
-      return (position % CHAINS) == chain;
+      mixed = 32'(position) * 32'h9e3779b1 ^ 32'(chain + 1) * 32'h85ebca6b;
+      mixed = mixed ^ (mixed >> 15);
+      mixed = mixed * 32'h2c1b3c6d;
+      mixed = mixed ^ (mixed >> 12);
+      return mixed[7];
     end
     return ((position + chain) >> 1) & 1;
   endfunction
+
+  int cell_chain [SCAN_CELLS];
+  int cell_position [SCAN_CELLS];
+  bit cell_inversion [SCAN_CELLS];
+  bit cell_inverting_pin [SCAN_CELLS];
 
   task automatic read_access();
     int file;
@@ -90,8 +104,18 @@ module scan_shift_tb;
     string line;
     string scan_in_name;
     string scan_out_name;
+    int cells;
+    int cell_position_read;
+    int cell_inversion_read;
+    string cell_pin;
+    string cell_name;
+    int counted [CHAINS];
     if (!$value$plusargs("scan_access=%s", access_path)) begin
       $fatal(1, "SCAN SHIFT FAIL: no +scan_access=FILE given");
+    end
+    cells = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      counted[i] = 0;
     end
     file = $fopen(access_path, "r");
     if (file == 0) begin
@@ -102,6 +126,19 @@ module scan_shift_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
           period_ns = shift_period_ns;
         end
+        continue;
+      end
+      if ($sscanf(line, "scan_cell %d %d %d %s %s", chain, cell_position_read, cell_inversion_read, cell_pin,
+                  cell_name) == 5) begin
+        if (cells >= SCAN_CELLS || chain < 0 || chain >= CHAINS || cell_position_read != counted[chain]) begin
+          $fatal(1, "SCAN SHIFT FAIL: scan_cell line %0d out of order in %s: %s", cells, access_path, line);
+        end
+        cell_chain[cells] = chain;
+        cell_position[cells] = cell_position_read;
+        cell_inversion[cells] = cell_inversion_read[0];
+        cell_inverting_pin[cells] = cell_pin == "QN";
+        counted[chain]++;
+        cells++;
         continue;
       end
       if ($sscanf(line, "chain %d in %s out %s length %d inversion %d",
@@ -129,7 +166,42 @@ module scan_shift_tb;
       if (!described[i]) begin
         $fatal(1, "SCAN SHIFT FAIL: chain %0d missing from %s", i, access_path);
       end
+      if (counted[i] != length[i]) begin
+        $fatal(1, "SCAN SHIFT FAIL: chain %0d has length %0d and %0d scan_cell lines in %s",
+               i, length[i], counted[i], access_path);
+      end
     end
+    if (cells != SCAN_CELLS) begin
+      $fatal(1, "SCAN SHIFT FAIL: %0d scan_cell lines in %s, %0d probes", cells, access_path, SCAN_CELLS);
+    end
+  endtask
+
+  // After edge k the cell at position p holds the bit driven before edge k - p, complemented when
+  // its inversion is 1.
+  int cell_errors = 0;
+
+  task automatic check_cells(int edge_count);
+    int wrong;
+    bit expected;
+    bit state;
+    wrong = 0;
+    for (int j = 0; j < SCAN_CELLS; j++) begin
+      if (edge_count - 1 - cell_position[j] < 0) begin
+        continue;
+      end
+      expected = pattern(cell_chain[j], edge_count - 1 - cell_position[j]) ^ cell_inversion[j];
+      state = cell_out[j] ^ cell_inverting_pin[j];
+      if ($isunknown(cell_out[j]) || state !== expected) begin
+        wrong++;
+        if (cell_errors + wrong <= ERROR_LIMIT) begin
+          $error("SCAN SHIFT FAIL cell %0d of chain %0d after %0d shifts: state %b, expected %b",
+                 cell_position[j], cell_chain[j], edge_count, state, expected);
+        end
+      end
+    end
+    cell_errors += wrong;
+    errors += wrong;
+    $display("scan cells after %0d shifts: %0d cells checked, %0d wrong", edge_count, SCAN_CELLS, wrong);
   endtask
 
   int first_known [CHAINS];
@@ -177,6 +249,9 @@ module scan_shift_tb;
         end
         scan_in[i] = pattern(i, edge_count);
       end
+      if (edge_count == longest || edge_count == shifts) begin
+        check_cells(edge_count);
+      end
     end
 
     for (int i = 0; i < CHAINS; i++) begin
@@ -194,7 +269,7 @@ module scan_shift_tb;
       end
     end
     if (errors == 0) begin
-      $display("SCAN SHIFT PASS (%0d chains, %0d shifts)", CHAINS, shifts);
+      $display("SCAN SHIFT PASS (%0d chains, %0d cells, %0d shifts)", CHAINS, SCAN_CELLS, shifts);
     end else begin
       $display("SCAN SHIFT FAIL (%0d errors)", errors);
     end

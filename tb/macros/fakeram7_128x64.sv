@@ -19,6 +19,7 @@ module fakeram7_128x64 (
 
   // a write leaves rd_out unchanged, and so does a cycle without ce_in
   always @(posedge clk) begin
+    macro_fault_pkg::note_clock(path);
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin

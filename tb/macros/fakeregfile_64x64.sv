@@ -21,6 +21,7 @@ module fakeregfile_64x64 (
   end
 
   always @(posedge wclk) begin
+    macro_fault_pkg::note_clock(path);
     if (wen_in) begin
       memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
     end
@@ -28,6 +29,7 @@ module fakeregfile_64x64 (
 
   // a read of the word written at the same edge returns the old word
   always @(posedge rclk) begin
+    macro_fault_pkg::note_clock(path);
     if (ren_in) begin
       if (macro_fault_pkg::fault_instance != checked_name) begin
         checked_name = macro_fault_pkg::fault_instance;

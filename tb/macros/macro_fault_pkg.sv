@@ -6,6 +6,21 @@ package macro_fault_pkg;
   int    fault_bit = 0;
   bit    fault_value = 1'b0;
 
+  // clock edges of each model by its path, counted while count_clocks is set
+  bit    count_clocks = 1'b0;
+  int    clock_edges [string];
+
+  function automatic void note_clock(string path);
+    if (!count_clocks) begin
+      return;
+    end
+    if (clock_edges.exists(path)) begin
+      clock_edges[path]++;
+    end else begin
+      clock_edges[path] = 1;
+    end
+  endfunction
+
   function automatic bit name_char(byte character);
     return (character >= "a" && character <= "z") ||
            (character >= "A" && character <= "Z") ||
