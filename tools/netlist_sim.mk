@@ -1,5 +1,8 @@
 NETSIM_DIR ?= $(BUILD)/netsim
 SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_DEF ?= $(BUILD)/final.def
+MBIST_NETLIST ?= $(SCAN_NETLIST)
+MBIST_FAULT_BIT ?= 21
 RESET_NETLIST ?= $(BUILD)/synth.v
 SCAN_ACCESS ?= $(BUILD)/handoff/scan_access.txt
 SCAN_ORDER ?= $(BUILD)/handoff/scan_chains.txt
@@ -10,7 +13,7 @@ CELL_MODEL_DIR = $(KIT)/verilog/stdcell
 MACRO_MODELS = tb/macros/macro_fault_pkg.sv $(filter-out tb/macros/macro_fault_pkg.sv,$(sort $(wildcard tb/macros/*.sv)))
 NETSIM_RUN = $(SIM) sim --timescale 1ns/1ps --seed $(NETSIM_SEED) --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --cache $(abspath $(NETSIM_DIR))/cache
 
-.PHONY: scan-access scan-sim reset-sim reset-sim-rtl reset-sim-netlist
+.PHONY: scan-access scan-sim mbist-sim reset-sim reset-sim-rtl reset-sim-netlist
 
 # A run passes only when the simulator exits 0 and the testbench printed its pass line, so a crash,
 # a time-out or a missing file fails.
@@ -38,16 +41,27 @@ $(NETSIM_DIR)/cells.v: $(wildcard $(CELL_MODEL_DIR)/*.v)
 # scan access description
 scan-access: $(SCAN_ACCESS)
 
-$(SCAN_ACCESS): $(SCAN_NETLIST) scripts/scan_access.py scripts/check_scan.py scripts/netlist.py scripts/layout.py $(wildcard constraints/*.sdc)
-	python3 scripts/scan_access.py $(SCAN_NETLIST) --order $(SCAN_ORDER) -o $@
+$(SCAN_ACCESS): $(SCAN_NETLIST) $(SCAN_DEF) rtl/precoder.sv scripts/scan_access.py scripts/check_scan.py scripts/netlist.py scripts/layout.py $(wildcard constraints/*.sdc)
+	python3 scripts/scan_access.py $(SCAN_NETLIST) --def $(SCAN_DEF) --rtl rtl/precoder.sv --order $(SCAN_ORDER) -o $@
 
-# scan shift through every chain of the stitched netlist
+# Scan shift through every chain of the stitched netlist. The probes on the scan cells are written
+# from the description, so a cell out of its described place fails the run.
 scan-sim: $(SCAN_ACCESS) $(NETSIM_DIR)/cells.v
 	@mkdir -p $(NETSIM_DIR)/scan
-	@printf '%s\n' $(abspath $(NETSIM_DIR)/cells.v $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv) > $(NETSIM_DIR)/scan/files.f
+	python3 scripts/scan_probes.py $(SCAN_ACCESS) -o $(NETSIM_DIR)/scan/scan_cells.svh
+	@printf '%s\n' +incdir+$(abspath $(NETSIM_DIR)/scan) $(abspath $(NETSIM_DIR)/cells.v $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv) > $(NETSIM_DIR)/scan/files.f
 	$(NETSIM_RUN) -f $(NETSIM_DIR)/scan/files.f --top scan_shift_tb -nospecify +scan_access=$(abspath $(SCAN_ACCESS)) \
 	  > $(NETSIM_DIR)/scan/scan_sim.log 2>&1; \
-	  $(call netsim_judge,$(NETSIM_DIR)/scan/scan_sim.log,^(scan chain|SCAN SHIFT),^SCAN SHIFT PASS)
+	  $(call netsim_judge,$(NETSIM_DIR)/scan/scan_sim.log,^(scan chain|scan cells|SCAN SHIFT),^SCAN SHIFT PASS)
+
+# one memory test session by the description's sequence, without a fault and with one planted in
+# the macro of mbist_fail bit MBIST_FAULT_BIT
+mbist-sim: $(SCAN_ACCESS) $(NETSIM_DIR)/cells.v
+	@mkdir -p $(NETSIM_DIR)/mbist
+	@printf '%s\n' $(abspath $(NETSIM_DIR)/cells.v $(MACRO_MODELS) $(MBIST_NETLIST) tb/mbist_session_tb.sv) > $(NETSIM_DIR)/mbist/files.f
+	$(NETSIM_RUN) -f $(NETSIM_DIR)/mbist/files.f --top mbist_session_tb -nospecify +scan_access=$(abspath $(SCAN_ACCESS)) \
+	  +fault_bit=$(MBIST_FAULT_BIT) > $(NETSIM_DIR)/mbist/mbist_sim.log 2>&1; \
+	  $(call netsim_judge,$(NETSIM_DIR)/mbist/mbist_sim.log,^(mbist|MBIST SESSION),^MBIST SESSION PASS)
 
 # known control outputs after reset, on the RTL and on the synthesized netlist
 reset-sim: reset-sim-rtl reset-sim-netlist
