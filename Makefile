@@ -55,6 +55,7 @@ ci:
 	-$(STEP) slvt-final --pending check_vt_final -- python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
 	-$(STEP) scan-final -- python3 scripts/check_scan.py $(BUILD)/final.def
 	-$(STEP) scan-shift-sim --timeout 1800 -- $(MAKE) scan-access scan-sim
+	-$(STEP) mbist-sim --timeout 1800 -- $(MAKE) scan-access mbist-sim
 	-$(STEP) reset-sim --timeout 1800 -- $(MAKE) reset-sim
 	-$(STEP) equivalence --timeout 3600 -- $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
@@ -68,7 +69,7 @@ signoff: finish gds
 	python3 scripts/check_floorplan.py $(BUILD)/final.def --stage routed --floorplan-def $(BUILD)/3_scan_swap.def
 	python3 scripts/check_scan.py $(BUILD)/final.def
 	python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
-	$(MAKE) scan-access scan-sim reset-sim
+	$(MAKE) scan-access scan-sim mbist-sim reset-sim
 	$(MAKE) mbist-power
 	$(MAKE) mbist-power MBIST_GROUP=factor
 
