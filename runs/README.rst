@@ -130,3 +130,12 @@ whole run with them.
      - 7
      - 0
      - 35,070
+   * - 09, ``09-test-access.rst``
+     - 4 lanes, current RTL, 30,554 scan flops
+     - scan-shift and memory test simulations of the final netlist
+     -
+     -
+     -
+     -
+     -
+     -
