@@ -1,0 +1,381 @@
+Integration
+===========
+
+The precoder is one flat hard block with one clock (``core_clk``), one reset (``rst_n``) and one
+supply pair (VDD and VSS). The radio-unit chip takes four instances of it. Each instance takes
+channel matrices from the channel estimator on its west edge, returns beams to the beam-application
+block on its east edge, and is tested by the chip's test controller through its south edge, where
+the clock also enters at the south-west corner. What is seen at the ports is specified in the
+interface specification (Interface), and the scan and memory test access in Test access.
+
+The figures of this manual come from the run records named in each table. The current figures are
+from runs 07 and 08, the layout of commit 5f30c4a that passed the whole sign-off. That layout
+predates the memory test change that splits the Gram and factor group into four sub-turns. The
+layout of the current RTL will be signed off as a whole, and its figures then replace those below,
+each of which is given in one table only.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze (plan, Floorplan) and does not change between layouts. The die
+adds a margin of 1.08 um (four rows) to the core on each side, which holds the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width um
+     - Height um
+     - Area um2
+   * - Die
+     - 289.872
+     - 181.980
+     - 52,751
+   * - Core
+     - 287.712
+     - 179.820
+     - 51,736
+
+Signals are routed on M1 to M7 inside the block, and M8 and M9 carry its supply grid. The LEF
+abstract gives the obstructions that the chip's wires must keep clear of over the block.
+
+Pin map
+-------
+
+The pins stand in three groups, one for each neighbour, and none on the north edge. The floorplan
+fixes each group's window, and the pin placer orders the pins inside it, so positions inside a
+window move by a few um from one layout to the next. Exact positions are those of the LEF abstract
+(``precoder.lef``) of the same delivery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Window (floorplan)
+     - Span in run 08
+   * - West
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[7:0]``,
+       ``s_axis_tready``, ``frame_error``
+     - M4
+     - y = 86.0 to 96.0 um, at the die's mid-height
+     - y = 87.564 to 95.724 um
+   * - East
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[7:0]``,
+       ``m_axis_tready``
+     - M4
+     - y = 86.0 to 96.0 um, at the die's mid-height
+     - y = 86.028 to 93.132 um
+   * - South, clock
+     - ``core_clk``
+     - M5
+     - x = 1.596 um, fixed
+     - x = 1.596 um
+   * - South, test and reset
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``mbist_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail[35:0]``
+     - M5
+     - from x = 3.08 um east, below the west band
+     - x = 3.084 to 49.452 um
+   * - Top
+     - VDD, VSS
+     - M9
+     - the M9 straps over the whole die
+     -
+
+Clock
+-----
+
+``core_clk`` enters at the south-west corner, 0.5 um east of the core's edge. Inside the block a
+trunk on M5 to M7 with a non-default rule carries it to the middle of the spine, and leaf trees
+hang from it in each region. The macro clock pins are on the same tree as the registers. The
+block's constraints take no source latency at the pin, 21 ps of setup and 10 ps of hold
+uncertainty, and 5% on-chip variation on cells and wires.
+
+The chip's clock tree must balance the block's pin against the neighbours' sinks with the
+insertion delay below. The figures are the latest arrival over every register and macro clock pin
+of the routed block, with the late derate, measured from the extracted parasitics by the
+project's clock script. The limits are requirements of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew inside the block
+     - Limit
+     - Run
+   * - SS
+     - 308.0 ps
+     - 51.8 ps
+     - 380 ps insertion, 60 ps skew
+     - 08
+   * - FF
+     - 195.6 ps
+     - 22.9 ps
+     -
+     - 08
+
+Port budgets
+------------
+
+Every port except ``rst_n`` is synchronous to ``core_clk`` and registered next to its pin. Each
+budget is the share of the clock period that the chip may use outside the block, counted from the
+block's mean clock arrival: the chip's path to an input pin may take up to the input share, and
+the path from an output pin to the chip's register up to the output share. The least delay outside
+is 0 on every port. Each input is timed as driven by the kit's ``BUFx4_ASAP7_75t_L``, and each
+output with a load of 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Share
+     - At 1.45 GHz
+     - At 200 MHz (scan shift)
+   * - Channel input (west)
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - 45% input
+     - 310.4 ps
+     - 2,250 ps
+   * - Channel flow control (west)
+     - ``s_axis_tready``, ``frame_error``
+     - 40% output
+     - 275.9 ps
+     - 2,000 ps
+   * - Beam output (east)
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - 40% output
+     - 275.9 ps
+     - 2,000 ps
+   * - Beam flow control (east)
+     - ``m_axis_tready``
+     - 45% input
+     - 310.4 ps
+     - 2,250 ps
+   * - Test controls (south)
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``mbist_mode``, ``mbist_start``
+     - 50% input
+     - 344.8 ps
+     - 2,500 ps
+   * - Test results (south)
+     - ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - 40% output
+     - 275.9 ps
+     - 2,000 ps
+   * - Reset (south)
+     - ``rst_n``
+     - 45% input, bounded at two periods
+     - 310.4 ps, 1,379.4 ps bound
+     - 2,250 ps
+
+``rst_n`` is asynchronous in the functional and memory test modes. There it reaches only the first
+stage of the reset synchronizer, its bound is two periods from the pin, and no hold is checked on
+it. In scan shift and capture (``test_mode`` high) it acts at the next edge and is timed like the
+other test inputs. The constraints of each mode are in the hand-off views, and the sign-off's check
+of the port delays passed in run 08.
+
+Reset
+-----
+
+``rst_n`` is active low and is synchronized inside the block for both its assertion and its
+release. ``core_clk`` must run while it is low, for at least 8 cycles. The cycles below are counted
+in rising edges of ``core_clk`` after the change of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` low
+     - From the fifth rising edge at which ``rst_n`` is low
+   * - ``frame_error``, ``mbist_done`` and ``mbist_fail`` low, the block in reset
+     - From the sixth rising edge at which ``rst_n`` is low
+   * - Reset released inside the block
+     - At the fourth rising edge after ``rst_n`` rises
+   * - ``s_axis_tready``
+     - Low in the first cycle after the release, high from the second
+   * - First input beat
+     - Can transfer in the first cycle in which ``s_axis_tready`` is high, and is taken as the
+       first beat of a packet
+
+A reset empties every bank, drops any matrix in flight (an output packet ends without
+``m_axis_tlast``, and the beam-application block must discard it), and clears the configuration
+in force. The first packet after reset must therefore be a configuration packet, since a channel
+packet without a configuration in force is dropped and ``frame_error`` pulses for it. The block's
+outputs are known from the sixth rising edge of a reset on, whatever state the block powered up in.
+
+Test control
+------------
+
+The test controller drives the south pins by these rules, which the block's constraints rest on.
+
+* ``mbist_mode`` changes only while ``rst_n`` is low, and the block is reset with ``mbist_mode`` low
+  after a memory test before any traffic.
+* ``scan_en``, ``test_mode`` and ``mbist_mode`` each hold for at least seven clocks after a change
+  (4.83 ns at 1.45 GHz). One period of the 200 MHz shift clock is enough.
+* ``test_mode`` is low in the functional and memory test modes, where the reset synchronizer is
+  needed.
+* In the functional mode all three are low, and ``mbist_start`` has no effect.
+
+The pin states of each mode, the steps of a memory test session, the 16 scan chains with every
+cell in shift order and the map from each ``mbist_fail`` bit to its macro and its place on the die
+are in the scan access description of the delivery (``scan_access.txt``), whose format is given in
+Test access.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, at 0.7 V typical. The grid is built as follows, and the
+block's supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width um
+     - Pitch um
+   * - M1, M2
+     - Rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - Straps, crossing the macros' M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - Straps
+     - 0.288
+     - 5.4
+   * - M7
+     - Sparse straps that carry the vias from M6 to M8
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - Supply grid, and the block's supply pins on M9
+     - 1.6
+     - 10.8
+
+The block was signed off with the supply fed from bumps on its own M9 straps. Each rail has a
+square grid of bumps 50 um apart, and the VSS grid sits 25 um off the VDD grid in both directions.
+A bump is a 16 um square pad that feeds its rail's M9 straps under it, one point every 4 um along
+each strap. On this die that gives 24 VDD bumps with 200 feed points and 15 VSS bumps with 120
+(the sign-off's power sources in run 08). A chip grid that feeds the block differently must be
+checked again with the block's grid.
+
+The IR drop limit is 3% per rail at the typical corner (21 mV of 0.7 V), for the block and the
+chip's grid together. The block's own static drop from its bumps is given below, and the chip's
+grid, package and bumps must hold their share within what remains of the 3%. In function that is
+1.36% (9.5 mV) on VDD and 1.28% (9.0 mV) on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Drop VDD
+     - Drop VSS
+     - Run
+   * - Functional workload, TT
+     - 127.7 mW
+     - 1.64%
+     - 1.72%
+     - 08
+   * - Memory test, whole session (4,834 cycles, one factor turn)
+     - 59.5 mW
+     - 1.21%
+     - 1.44%
+     - 08, MBIST power
+   * - Memory test, Gram and factor group in one turn
+     - 97.5 mW
+     - 4.52%
+     - 4.24%
+     - 08, MBIST power, open
+   * - Memory test, one factor sub-turn (current RTL)
+     - not measured
+     - not measured
+     - not measured
+     -
+
+The RTL that was signed off tested all 16 factor register files in one turn, and the drop at them
+then left no share for the chip. The current RTL tests them in four sub-turns of four to spread
+that current. Its drop will be measured with the sign-off of its layout, and until then the memory
+test is not signed off for IR drop.
+
+Memory macro views
+------------------
+
+The kit gives its four memory macros (``fakeram7_128x64``, ``fakeregfile_32x46``,
+``fakeregfile_64x64``, ``fakeram_256x64``) a Liberty view at the typical corner only. The block's
+timing therefore uses the typical macro view at SS and at FF, with a derate of 10% on the macros
+against 5% on the cells, and the 50 ps of hold that every macro input needs is taken from that
+view at every corner. The macros'
+power, and so their share of the power and IR figures above, is what their typical Liberty states
+on the simulated activity. Every figure that runs through a macro is an estimate, and so are the
+timing models' arcs that reach one. The DRC and LVS checks take the macros as black boxes with their
+LEF pins.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of one layout in ``build/precoder/handoff/``. The chip team
+takes them together, since the scan order and the macro positions belong to that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``final.gds``
+   * - Netlist, scan and BIST inserted
+     - ``final.v``
+   * - Parasitics
+     - ``final.spef``
+   * - Constraints by mode
+     - ``constraints/func.sdc``, ``constraints/mbist.sdc``, ``constraints/shift.sdc``
+   * - Abstract
+     - ``precoder.lef``
+   * - Timing models by corner
+     - ``precoder_SS.lib``, ``precoder_FF.lib``
+   * - Scan and BIST access description
+     - ``scan_access.txt``, with ``scan_chains.txt``
+
+The list of what each timing model covers (its mode, corner, arcs and the checks that stay inside
+the block) is added here with the models of the delivery.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Whole sign-off, three modes (slack at SS, TT and FF, routing, DRC, LVS, power, static IR,
+       electrical, equivalence, gate-level and RTL checks among 29)
+     - Passed, worst setup +14.0 ps at SS, worst hold +5.6 ps at FF
+     - 08
+   * - Static IR drop in the memory test
+     - Whole session within the limit, the factor group's one turn over it (open)
+     - 08, MBIST power
+   * - Scan shift simulation of the final netlist
+     - All 16 chains flushed
+     - 08
+   * - Four-state reset simulation of the RTL and the netlist
+     - Every output known after reset
+     - 08
+   * - Scan shift and memory test simulations of the current RTL's netlist, driven by its access
+       description
+     - Passed: every scan cell in its described place, 5,818 cycles, the planted fault found
+     - 09
+
+These were not run. The layout of the current RTL has no whole sign-off yet, so its timing,
+drop in the factor sub-turns and timing models are not checked. The DRC deck ran on 111 of the
+die's 551 windows. The netlist simulations run without delays, so they check the description and
+the logic, not timing. No test patterns beyond the chain flush were generated or simulated, and
+capture at speed was not timed apart from the functional constraints.
