@@ -9,8 +9,7 @@ the clock also enters at the south-west corner. What is seen at the ports is spe
 interface specification (Interface), and the scan and memory test access in Test access.
 
 The figures of this manual come from the run records named in each table. The current figures are
-from runs 07 and 08, the layout of commit 5f30c4a that passed the whole sign-off. That layout
-predates the memory test change that splits the Gram and factor group into four sub-turns. The
+from the whole sign-off of run 08, on the layout of run 07 (commit 5f30c4a). That layout predates the memory test change that splits the Gram and factor group into four sub-turns. The
 layout of the current RTL will be signed off as a whole, and its figures then replace those below,
 each of which is given in one table only.
 
@@ -122,7 +121,7 @@ Port budgets
 
 Every port except ``rst_n`` is synchronous to ``core_clk`` and registered next to its pin. Each
 budget is the share of the clock period that the chip may use outside the block, counted from the
-block's mean clock arrival: the chip's path to an input pin may take up to the input share, and
+block's mean clock arrival. The chip's path to an input pin may take up to the input share, and
 the path from an output pin to the chip's register up to the output share. The least delay outside
 is 0 on every port. Each input is timed as driven by the kit's ``BUFx4_ASAP7_75t_L``, and each
 output with a load of 5 fF.
@@ -191,7 +190,7 @@ in rising edges of ``core_clk`` after the change of ``rst_n``.
      - Cycle
    * - ``s_axis_tready`` and ``m_axis_tvalid`` low
      - From the fifth rising edge at which ``rst_n`` is low
-   * - ``frame_error``, ``mbist_done`` and ``mbist_fail`` low, the block in reset
+   * - ``frame_error``, ``mbist_done`` and ``mbist_fail`` low
      - From the sixth rising edge at which ``rst_n`` is low
    * - Reset released inside the block
      - At the fourth rising edge after ``rst_n`` rises
@@ -262,14 +261,28 @@ block's supply pins are its M9 straps.
 The block was signed off with the supply fed from bumps on its own M9 straps. Each rail has a
 square grid of bumps 50 um apart, and the VSS grid sits 25 um off the VDD grid in both directions.
 A bump is a 16 um square pad that feeds its rail's M9 straps under it, one point every 4 um along
-each strap. On this die that gives 24 VDD bumps with 200 feed points and 15 VSS bumps with 120
-(the sign-off's power sources in run 08). A chip grid that feeds the block differently must be
-checked again with the block's grid.
+each strap. A chip grid that feeds the block differently must be checked again with the block's
+grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps over the die
+     - Feed points on M9
+     - Run
+   * - VDD
+     - 24
+     - 200
+     - 08, the sign-off's power sources
+   * - VSS
+     - 15
+     - 120
+     - 08, the sign-off's power sources
 
 The IR drop limit is 3% per rail at the typical corner (21 mV of 0.7 V), for the block and the
-chip's grid together. The block's own static drop from its bumps is given below, and the chip's
-grid, package and bumps must hold their share within what remains of the 3%. In function that is
-1.36% (9.5 mV) on VDD and 1.28% (9.0 mV) on VSS.
+chip's grid together. The table gives the block's own static drop from its bumps, and the chip's
+grid, package and bumps must hold their drop to the bumps within what the block leaves of the 3%.
 
 .. list-table::
    :header-rows: 1
@@ -278,26 +291,31 @@ grid, package and bumps must hold their share within what remains of the 3%. In 
      - Power
      - Drop VDD
      - Drop VSS
+     - Left for the chip, VDD and VSS
      - Run
    * - Functional workload, TT
      - 127.7 mW
      - 1.64%
      - 1.72%
+     - 1.36% (9.5 mV), 1.28% (9.0 mV)
      - 08
    * - Memory test, whole session (4,834 cycles, one factor turn)
      - 59.5 mW
      - 1.21%
      - 1.44%
+     - 1.79% (12.5 mV), 1.56% (10.9 mV)
      - 08, MBIST power
    * - Memory test, Gram and factor group in one turn
      - 97.5 mW
      - 4.52%
      - 4.24%
+     - none
      - 08, MBIST power, open
    * - Memory test, one factor sub-turn (current RTL)
      - not measured
      - not measured
      - not measured
+     - not known
      -
 
 The RTL that was signed off tested all 16 factor register files in one turn, and the drop at them
