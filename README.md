@@ -84,7 +84,7 @@ the sign-off command's lock, design, bench, coverage and mutant checks; the mode
 the clock tree, routing, the ECO stage and the GDS at full size; the sign-off command's early run on
 the placed DEF in all three modes, its macro and grid checks, and its routing and slack checks on
 the routed layout, each judged against `signoff/pending`; the floorplan, scan, SLVT and clock
-checks of `scripts/`; the scan-shift and four-state reset simulations; and the equivalence of the
+checks of `scripts/`; the scan-shift, memory test and four-state reset simulations; and the equivalence of the
 routed netlist with the RTL, proved through the placed netlist. It ends with a line `N passed, M
 failed`.
 
@@ -93,8 +93,8 @@ stage and the GDS, `make handoff` collects the views for the chip's integration 
 `build/precoder/handoff/` (the GDS, the scan- and BIST-inserted netlist, its SPEF, the constraints of
 the three modes, a LEF abstract, a Liberty timing model of the functional mode at SS and at FF, and
 the scan and BIST access description), `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
-scan-sim` and `make reset-sim` run the project's own scan-shift and four-state simulations on the
-netlist, `make mbist-power` runs the sign-off's power and IR checks on the final layout with the
+scan-sim`, `make mbist-sim` and `make reset-sim` run the project's own scan-shift, memory test and
+four-state simulations on the netlist (the first two driven by the access description), `make mbist-power` runs the sign-off's power and IR checks on the final layout with the
 activity of an MBIST session (with `MBIST_GROUP=factor`, or `channel`, `solve` or `beam`, over that
 group's turn alone), and `make signoff` rebuilds the layout where its inputs changed and runs the
 whole sign-off, the project's own scripts and both MBIST power runs. Give it
@@ -110,5 +110,6 @@ pytest. `build/` is a link to a folder outside the repository, or an empty folde
 The specification is [doc/plan.rst](doc/plan.rst), with the interface at the ports in
 [doc/interface.rst](doc/interface.rst), the number formats in [doc/numbers.rst](doc/numbers.rst),
 the arithmetic units, memories, streams, back end and test access in the other files of `doc/`, the
+chip team's integration notes in [doc/integration.rst](doc/integration.rst), the
 test plan in [doc/verification.rst](doc/verification.rst) and the review cases in
 [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/README.rst).
