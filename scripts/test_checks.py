@@ -5,6 +5,8 @@ import sys
 
 import pytest
 
+import scan_access
+
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 CASES = os.path.join(ROOT, "tests", "cases", "checks")
@@ -256,6 +258,70 @@ def test_scan_missing_file():
     code, output = run("check_scan.py", case("absent.v"))
     assert code == 2
     assert "cannot run" in output
+
+
+# access description
+
+class Masters:
+    def __init__(self, names):
+        self.masters = {name: "SDFHx1_ASAP7_75t_R" for name in names}
+
+
+def macro_bits():
+    names = [f"u_channel_{bank}_{macro}.u_macro" for bank in range(2) for macro in range(4)]
+    names += [f"u_factor_{bank}_{slice_}.u_macro" for bank in range(2) for slice_ in range(8)]
+    names += [f"u_solve_{slice_}.u_macro" for slice_ in range(8)]
+    names += [f"u_beam_{bank}_{macro}.u_macro" for bank in range(2) for macro in range(2)]
+    masters = Masters([])
+    sizes = {"channel": "fakeram7_128x64", "factor": "fakeregfile_32x46", "solve": "fakeregfile_64x64",
+             "beam": "fakeram_256x64"}
+    for name in names:
+        masters.masters[name] = sizes[name.split("_")[1]]
+    return scan_access.macro_bits(masters)
+
+
+def test_access_factor_sub_turns():
+    design = Masters(["u_mbist.factor_part[0]$_SDFFE_PP0P_", "u_mbist.factor_part[1]$_SDFFE_PP0P_"])
+    parts = scan_access.factor_parts(design, os.path.join(ROOT, "rtl", "precoder.sv"))
+    turns = scan_access.mbist_turns(macro_bits(), parts)
+    assert [(turn["group"], turn["part"]) for turn in turns] == [
+        ("channel", 0), ("factor", 0), ("factor", 1), ("factor", 2), ("factor", 3), ("solve", 0), ("beam", 0)]
+    assert turns[1]["members"] == [8, 10, 13, 15]
+    assert (turns[1]["from"], turns[1]["to"]) == (1289, 1617)
+    assert turns[-1]["to"] + 1 == 5818
+
+
+def test_access_factor_in_one_turn():
+    assert scan_access.factor_parts(Masters(["u_mbist.state[0]$_DFF_P_"]), "absent.sv") is None
+    turns = scan_access.mbist_turns(macro_bits(), None)
+    assert len(turns) == 4
+    assert turns[-1]["to"] + 1 == 4834
+
+
+def test_access_macro_places(tmp_path):
+    path = tmp_path / "macros.def"
+    path.write_text("VERSION 5.8 ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\n"
+                    "COMPONENTS 2 ;\n"
+                    "    - u_beam_0_0.u_macro fakeram_256x64 + FIXED ( 234846 96960 ) FN ;\n"
+                    "    - _12_ INVx1_ASAP7_75t_R + PLACED ( 100 200 ) N ;\n"
+                    "END COMPONENTS\n")
+    assert scan_access.macro_places(str(path), ["u_beam_0_0.u_macro"]) == {
+        "u_beam_0_0.u_macro": (234.846, 96.96, "FN")}
+    with pytest.raises(scan_access.layout.CheckError):
+        scan_access.macro_places(str(path), ["u_beam_0_1.u_macro"])
+
+
+def test_scan_probes(tmp_path):
+    description = tmp_path / "scan_access.txt"
+    description.write_text("chain 0 in scan_in[0] out scan_out[0] length 2 inversion 0\n"
+                           "scan_cell 0 0 0 QN lanes[0].u_lane.acc[3]$_DFF_P_\n"
+                           "scan_cell 0 1 1 QN u_mbist.state[0]$_DFF_P_\n")
+    probes = tmp_path / "scan_cells.svh"
+    code, output = run("scan_probes.py", str(description), "-o", str(probes))
+    assert code == 0, output
+    lines = probes.read_text().splitlines()
+    assert lines[0] == "localparam int SCAN_CELLS = 2;"
+    assert lines[3] == "assign cell_out[1] = dut.\\u_mbist.state[0]$_DFF_P_ .QN;"
 
 
 # threshold voltage
