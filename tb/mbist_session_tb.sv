@@ -252,7 +252,7 @@ module mbist_session_tb;
   // The description's entry, then edges counted from the first edge with mbist_start high. Each
   // turn's macros, and only they, must be clocked between its edges, and mbist_done must be low
   // at edge done_edge - 1 and high from done_edge on.
-  task automatic session(string label, int fault_bit);
+  task automatic session(string label, int fault_bit, bit listing);
     bit [MACROS-1:0] expected;
     int baseline [MACROS];
     int turn;
@@ -295,7 +295,8 @@ module mbist_session_tb;
         fail($sformatf("%s: mbist_fail %h before mbist_done at edge %0d", label, mbist_fail, edge_count + 1));
       end
 
-      if (edge_count == 0 || (turn < turns && edge_count == turn_to[turn])) begin
+      // the clocking does not depend on the planted fault, so the first session checks it alone
+      if (listing && (edge_count == 0 || (turn < turns && edge_count == turn_to[turn]))) begin
         for (int i = 0; i < MACROS; i++) begin
           clocked = edges_of(i) - baseline[i];
           baseline[i] = edges_of(i);
@@ -309,13 +310,15 @@ module mbist_session_tb;
           end
         end
         if (edge_count > 0) begin
-          $display("mbist %s, turn %0d %s: edges %0d to %0d checked", label, turn + 1, turn_name[turn],
-                   turn_from[turn], turn_to[turn]);
+          if (listing) begin
+            $display("mbist %s, turn %0d %s: edges %0d to %0d checked", label, turn + 1, turn_name[turn],
+                     turn_from[turn], turn_to[turn]);
+          end
           turn++;
         end
       end
     end
-    if (turn != turns) begin
+    if (listing && turn != turns) begin
       fail($sformatf("%s: %0d of %0d turns reached", label, turn, turns));
     end
     if (limit_cycles > 0 && done_edge > limit_cycles) begin
@@ -336,25 +339,39 @@ module mbist_session_tb;
     macro_fault_pkg::fault_instance = "";
   endtask
 
+  // one session without a fault, then one for each planted fault
   initial begin
     int fault_bit;
+    int first_bit;
+    int last_bit;
     read_access();
-    if (!$value$plusargs("fault_bit=%d", fault_bit) || fault_bit < 0 || fault_bit >= MACROS) begin
-      $fatal(1, "MBIST SESSION FAIL: no +fault_bit=N from 0 to %0d given", MACROS - 1);
+    if ($value$plusargs("fault_bit=%d", fault_bit)) begin
+      if (fault_bit < 0 || fault_bit >= MACROS) begin
+        $fatal(1, "MBIST SESSION FAIL: fault bit %0d out of range", fault_bit);
+      end
+      first_bit = fault_bit;
+      last_bit = fault_bit;
+    end else if ($test$plusargs("fault_every")) begin
+      first_bit = 0;
+      last_bit = MACROS - 1;
+    end else begin
+      $fatal(1, "MBIST SESSION FAIL: neither +fault_bit=N nor +fault_every given");
     end
-    $display("mbist session: %s, %0d turns, mbist_done at edge %0d, %0.4f ns, fault in bit %0d (%s)",
-             access_path, turns, done_edge, period_ns, fault_bit, macro_instance[fault_bit]);
+    $display("mbist session: %s, %0d turns, mbist_done at edge %0d, %0.4f ns, faults in bits %0d to %0d",
+             access_path, turns, done_edge, period_ns, first_bit, last_bit);
     macro_fault_pkg::fault_word = 3;
     macro_fault_pkg::fault_bit = 5;
     macro_fault_pkg::fault_value = 1'b1;
     macro_fault_pkg::count_clocks = 1'b1;
 
-    session("without fault", -1);
-    session($sformatf("with a fault in bit %0d", fault_bit), fault_bit);
+    session("without fault", -1, 1'b1);
+    for (int bit_index = first_bit; bit_index <= last_bit; bit_index++) begin
+      session($sformatf("with a fault in bit %0d (%s)", bit_index, macro_instance[bit_index]), bit_index, 1'b0);
+    end
 
     if (errors == 0) begin
-      $display("MBIST SESSION PASS (%0d turns, mbist_done at edge %0d, fault in bit %0d found)",
-               turns, done_edge, fault_bit);
+      $display("MBIST SESSION PASS (%0d turns, mbist_done at edge %0d, %0d planted faults found in their bits)",
+               turns, done_edge, last_bit - first_bit + 1);
     end else begin
       $display("MBIST SESSION FAIL (%0d errors)", errors);
     end

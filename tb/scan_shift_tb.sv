@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int MACROS = 36;
   localparam int ERROR_LIMIT = 20;
+  localparam int CELL_CHECKS = 32;
 
   logic core_clk = 1'b0;
   logic rst_n = 1'b1;
@@ -177,8 +178,10 @@ module scan_shift_tb;
   endtask
 
   // After edge k the cell at position p holds the bit driven before edge k - p, complemented when
-  // its inversion is 1.
+  // its inversion is 1. The cells are checked at many edges, because two cells that change places
+  // pass any one check with a chance of a half.
   int cell_errors = 0;
+  int cell_checks = 0;
 
   task automatic check_cells(int edge_count);
     int wrong;
@@ -201,7 +204,7 @@ module scan_shift_tb;
     end
     cell_errors += wrong;
     errors += wrong;
-    $display("scan cells after %0d shifts: %0d cells checked, %0d wrong", edge_count, SCAN_CELLS, wrong);
+    cell_checks++;
   endtask
 
   int first_known [CHAINS];
@@ -249,11 +252,13 @@ module scan_shift_tb;
         end
         scan_in[i] = pattern(i, edge_count);
       end
-      if (edge_count == longest || edge_count == shifts) begin
+      if ((edge_count >= longest && edge_count < longest + CELL_CHECKS) || edge_count == shifts) begin
         check_cells(edge_count);
       end
     end
 
+    $display("scan cells: %0d cells at %0d edges from %0d shifts on, %0d wrong", SCAN_CELLS, cell_checks, longest,
+             cell_errors);
     for (int i = 0; i < CHAINS; i++) begin
       if (four_state && first_known[i] != length[i]) begin
         errors++;
