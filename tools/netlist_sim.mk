@@ -2,7 +2,7 @@ NETSIM_DIR ?= $(BUILD)/netsim
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_DEF ?= $(BUILD)/final.def
 MBIST_NETLIST ?= $(SCAN_NETLIST)
-MBIST_FAULT_BIT ?= 21
+MBIST_FAULT_BIT ?= every
 RESET_NETLIST ?= $(BUILD)/synth.v
 SCAN_ACCESS ?= $(BUILD)/handoff/scan_access.txt
 SCAN_ORDER ?= $(BUILD)/handoff/scan_chains.txt
@@ -54,13 +54,13 @@ scan-sim: $(SCAN_ACCESS) $(NETSIM_DIR)/cells.v
 	  > $(NETSIM_DIR)/scan/scan_sim.log 2>&1; \
 	  $(call netsim_judge,$(NETSIM_DIR)/scan/scan_sim.log,^(scan chain|scan cells|SCAN SHIFT),^SCAN SHIFT PASS)
 
-# one memory test session by the description's sequence, without a fault and with one planted in
-# the macro of mbist_fail bit MBIST_FAULT_BIT
+# Memory test sessions by the description's sequence, one without a fault and then one with a fault
+# planted in the macro of each mbist_fail bit, or of bit MBIST_FAULT_BIT alone when it is a number.
 mbist-sim: $(SCAN_ACCESS) $(NETSIM_DIR)/cells.v
 	@mkdir -p $(NETSIM_DIR)/mbist
 	@printf '%s\n' $(abspath $(NETSIM_DIR)/cells.v $(MACRO_MODELS) $(MBIST_NETLIST) tb/mbist_session_tb.sv) > $(NETSIM_DIR)/mbist/files.f
 	$(NETSIM_RUN) -f $(NETSIM_DIR)/mbist/files.f --top mbist_session_tb -nospecify +scan_access=$(abspath $(SCAN_ACCESS)) \
-	  +fault_bit=$(MBIST_FAULT_BIT) > $(NETSIM_DIR)/mbist/mbist_sim.log 2>&1; \
+	  $(if $(filter every,$(MBIST_FAULT_BIT)),+fault_every,+fault_bit=$(MBIST_FAULT_BIT)) > $(NETSIM_DIR)/mbist/mbist_sim.log 2>&1; \
 	  $(call netsim_judge,$(NETSIM_DIR)/mbist/mbist_sim.log,^(mbist|MBIST SESSION),^MBIST SESSION PASS)
 
 # known control outputs after reset, on the RTL and on the synthesized netlist
