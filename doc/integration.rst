@@ -389,7 +389,8 @@ What was run
      - 08
    * - Scan shift and memory test simulations of the current RTL's netlist, driven by its access
        description
-     - Passed: every scan cell in its described place, 5,818 cycles, the planted fault found
+     - Passed: every scan cell in its described place, 5,818 cycles, a fault planted in each of the
+       36 macros found in its own bit
      - 09
 
 These were not run. The layout of the current RTL has no whole sign-off yet, so its timing,

@@ -275,17 +275,18 @@ description, so a description that does not match the netlist fails them.
        its own and then 0011 blocks, for twice the longest length and four more shifts. Every bit on
        ``scan_out[i]`` from ``length`` shifts on must be the bit driven ``length`` shifts earlier,
        complemented when ``inversion`` is 1, and ``scan_out[i]`` must first be known after exactly
-       ``length`` shifts. After the longest length and again at the end, the state of every
-       ``scan_cell`` must be the bit driven position + 1 shifts earlier, complemented when its
-       inversion is 1
+       ``length`` shifts. At each of the 32 edges from the longest length on, and at the end, the
+       state of every ``scan_cell`` must be the bit driven position + 1 shifts earlier,
+       complemented when its inversion is 1
    * - ``mbist-sim``
      - ``tb/mbist_session_tb.sv``
      - Stitched netlist of the layout, with the kit's cell models and the macro models
-     - Two sessions by the description's steps at its test clock, the first without a fault and
-       the second with a stuck-at-1 bit (word 3, bit 5) in the macro that the description names
-       for bit ``MBIST_FAULT_BIT`` (21 unless set). Each macro instance must match exactly one
-       macro of the netlist. Between the edges of each turn, the macros of that turn and no others
-       must be clocked. ``mbist_done`` must be low before the described edge and high from it on,
+     - Sessions by the description's steps at its test clock, the first without a fault and then
+       one for each ``mbist_fail`` bit with a stuck-at-1 bit (word 3, bit 5) in the macro that the
+       description names for it (or for bit ``MBIST_FAULT_BIT`` alone when that is a number). Each
+       macro instance must match exactly one macro of the netlist. In the first session, between
+       the edges of each turn, the macros of that turn and no others must be clocked. In every
+       session ``mbist_done`` must be low before the described edge and high from it on,
        ``mbist_fail`` low until then and equal to the planted fault's bit after it, and the exit
        steps must clear both
    * - ``reset-sim``
