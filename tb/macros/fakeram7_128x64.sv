@@ -24,6 +24,7 @@ module fakeram7_128x64 (
     if (ce_in) begin
       macro_fault_pkg::macro_accesses[macro_index] += 1;
     end
+    macro_fault_pkg::note_clock(path);
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin
