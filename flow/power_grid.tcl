@@ -25,14 +25,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macros: the core's M5 straps pass over them and land on their M4 supply pins
+# Macros: M5 straps over each macro land on its M4 supply pins. The core's straps, 5.4 um apart,
+# crossed a 6 um register file once a rail, so the pins' own resistance carried the drop (Plan,
+# Clock and power).
 set macro_cells [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   [$inst getMaster] getName
 }]]
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 {*}$strap_m5_macro
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
