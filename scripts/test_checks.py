@@ -336,6 +336,40 @@ def test_slack_unreadable_report():
     assert "no wns line" in output
 
 
+# hand-off views
+
+def handoff_sdc(folder, *extra):
+    return run("check_handoff_sdc.py", folder, "--modes", "func", *extra)
+
+
+def test_handoff_sdc_equal(tmp_path):
+    report = tmp_path / "report.txt"
+    code, output = handoff_sdc(case("handoff_sdc"), "--report", str(report))
+    assert code == 0, output
+    assert report.read_text().startswith("check_handoff_sdc: PASS")
+
+
+def test_handoff_sdc_budget_changed(tmp_path):
+    folder = tmp_path / "figures"
+    folder.mkdir()
+    for name in os.listdir(case("handoff_sdc")):
+        (folder / name).write_text(open(os.path.join(case("handoff_sdc"), name)).read())
+    (folder / "func_SS_handoff.tsv").write_text(
+        (folder / "func_SS_handoff.tsv").read_text().replace("m_axis_tready\t13.557100", "m_axis_tready\t11.557100"))
+    report = tmp_path / "report.txt"
+    code, output = handoff_sdc(str(folder), "--report", str(report))
+    assert code == 1, output
+    assert failed_items(output) == {"func setup SS ports"}
+    assert "widest at m_axis_tready" in output
+    assert report.read_text().startswith("check_handoff_sdc: FAIL on func setup SS ports")
+
+
+def test_handoff_sdc_missing_run(tmp_path):
+    code, output = handoff_sdc(str(tmp_path))
+    assert code == 2, output
+    assert "cannot run" in output
+
+
 # step records
 
 def test_step_summary(tmp_path):
