@@ -338,6 +338,45 @@ def test_slack_unreadable_report():
 
 # hand-off views
 
+def abstract(path, *extra):
+    return run("check_abstract.py", path, "--def", case("abstract.def"), *extra)
+
+
+def test_abstract_good():
+    code, output = abstract(case("abstract_good.lef"))
+    assert code == 0, output
+    assert "check_abstract: PASS" in output
+
+
+def test_abstract_bad(tmp_path):
+    path = mutate(tmp_path, case("abstract_good.lef"), "bad.lef",
+                  ("RECT  39.916 15.012 40 15.036", "RECT  20.004 29.916 20.028 30"),
+                  ("LAYER M9 ;\n        RECT  34.6", "LAYER M8 ;\n        RECT  34.6"),
+                  ("    LAYER M5 ;\n      RECT 0.000", "    LAYER M9 ;\n      RECT 0.000"))
+    code, output = abstract(path)
+    assert code == 1, output
+    assert failed_items(output) == {"pin sides and layers", "supply VSS", "blockage over the die", "open top layers"}
+    assert "m_axis_tdata[0] on north, stated east" in output
+
+
+def test_abstract_size(tmp_path):
+    path = mutate(tmp_path, case("abstract_good.lef"), "taller.lef", ("SIZE 40 BY 30", "SIZE 40 BY 31"))
+    code, output = abstract(path)
+    assert code == 1, output
+    assert "size" in failed_items(output)
+
+
+def test_abstract_missing_pin(tmp_path):
+    text = open(case("abstract_good.lef")).read()
+    start = text.index("  PIN scan_in[0]")
+    end = text.index("  END scan_in[0]\n") + len("  END scan_in[0]\n")
+    path = tmp_path / "short.lef"
+    path.write_text(text[:start] + text[end:])
+    code, output = abstract(str(path))
+    assert code == 1, output
+    assert "first missing scan_in[0]" in output
+
+
 def handoff_sdc(folder, *extra):
     return run("check_handoff_sdc.py", folder, "--modes", "func", *extra)
 
