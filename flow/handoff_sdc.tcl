@@ -10,7 +10,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
+  foreach lib $corner_libs($corner) {
+    if {[string match *_SEQ_* $lib]} { set lib $result_dir/liberty/[file tail $lib] }
+    read_liberty -corner $corner $lib
+  }
 }
 read_verilog $result_dir/final.v
 link_design $design

@@ -8,7 +8,10 @@ file mkdir [file dirname $figures]
 suppress_message STA 1212
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib $corner_libs($corner) { read_liberty $lib }
+foreach lib $corner_libs($corner) {
+  if {[string match *_SEQ_* $lib]} { set lib $result_dir/liberty/[file tail $lib] }
+  read_liberty $lib
+}
 read_verilog $result_dir/final.v
 link_design $design
 read_spef $result_dir/final.spef
@@ -25,8 +28,10 @@ puts $stream "sdc\t$sdc"
 puts $stream "corner\t$corner"
 puts $stream "setup\t[format %.3f [worst_slack -max]]"
 puts $stream "hold\t[format %.3f [worst_slack -min]]"
+# a port held by case analysis starts no path, whatever slack the timer keeps on it
 foreach port [get_ports *] {
-  puts $stream "port\t[get_full_name $port]\t[get_property $port slack_max]\t[get_property $port slack_min]"
+  set held [sta::pin_sim_logic_value [[sta::top_instance] find_pin [get_name $port]]]
+  puts $stream "port\t[get_full_name $port]\t[get_property $port slack_max]\t[get_property $port slack_min]\t$held"
 }
 close $stream
 puts "wrote $figures"

@@ -37,8 +37,9 @@ def read_figures(path):
             words = line.rstrip("\n").split("\t")
             if words[0] in ("setup", "hold"):
                 figures[words[0]] = number(words[1])
-            elif words[0] == "port" and len(words) == 4:
-                figures["ports"][words[1]] = (number(words[2]), number(words[3]))
+            elif words[0] == "port" and len(words) >= 4:
+                held = len(words) > 4 and words[4] in ("0", "1")
+                figures["ports"][words[1]] = (number(words[2]), number(words[3]), held)
     for key in ("setup", "hold"):
         if key not in figures:
             raise layout.CheckError(f"{path}: no {key} line")
@@ -56,13 +57,21 @@ def gap(first, second):
 def port_gaps(flow, handoff, side):
     index = 0 if side == "setup" else 1
     gaps = []
+    held_ports = 0
     for port in sorted(set(flow["ports"]) | set(handoff["ports"])):
         if port not in flow["ports"] or port not in handoff["ports"]:
             gaps.append((math.inf, port))
             continue
+        held = flow["ports"][port][2], handoff["ports"][port][2]
+        if all(held):
+            held_ports += 1
+            continue
+        if any(held):
+            gaps.append((math.inf, port))
+            continue
         gaps.append((gap(flow["ports"][port][index], handoff["ports"][port][index]), port))
-    worst = max(gaps)
-    return worst if worst[0] > 0 else (0.0, "-")
+    worst = max(gaps) if gaps else (0.0, "-")
+    return (worst if worst[0] > 0 else (0.0, "-")) + (held_ports,)
 
 
 def show(value):
@@ -83,12 +92,13 @@ def main(argv=None):
 
     report = layout.Report(TITLE)
     table = [f"{'mode':<6} {'check':<6} {'corner':<6} {'flow ps':>9} {'hand-off ps':>11} {'worst port gap ps':>18}  port"]
-    for mode, side, corner, flow, handoff, (worst, port) in rows:
+    for mode, side, corner, flow, handoff, (worst, port, held) in rows:
         table.append(f"{mode:<6} {side:<6} {corner:<6} {show(flow):>9} {show(handoff):>11} {show(worst):>18}  {port}")
         report.add(f"{mode} {side} {corner}", gap(flow, handoff) <= options.tolerance_ps,
                    f"worst slack {show(flow)} ps with the flow's constraints, {show(handoff)} with the hand-off's")
         report.add(f"{mode} {side} {corner} ports", worst <= options.tolerance_ps,
-                   f"ports within {show(worst)} ps of each other" + (f" (widest at {port})" if worst else ""))
+                   f"ports within {show(worst)} ps of each other" + (f" (widest at {port})" if worst else "")
+                   + (f", {held} held by case analysis left out" if held else ""))
     for line in table:
         report.note(line)
     status = report.finish()

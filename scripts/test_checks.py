@@ -385,6 +385,7 @@ def test_handoff_sdc_equal(tmp_path):
     report = tmp_path / "report.txt"
     code, output = handoff_sdc(case("handoff_sdc"), "--report", str(report))
     assert code == 0, output
+    assert "1 held by case analysis left out" in output
     assert report.read_text().startswith("check_handoff_sdc: PASS")
 
 
