@@ -60,21 +60,65 @@ $(BUILD)/reports/power_sources.toml: $(BUILD)/power_sources.sum | $(BUILD)/final
 	python3 flow/power_sources.py $(BUILD)/final.def > $@
 	@grep '^#' $@
 
-# views for the chip's integration: GDS, the scan- and BIST-inserted netlist, parasitics, the
-# constraints of the three modes, a LEF abstract, a timing model for each corner, and the scan and
+# views for the chip's integration: GDS, the scan- and BIST-inserted netlist, parasitics, one
+# self-contained SDC and a timing model at SS and FF for each mode, a LEF abstract, and the scan and
 # BIST access description
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/core_clk.sdc constraints/ports.sdc
+HANDOFF_MODES = func mbist shift
+HANDOFF_CORNERS = SS FF
+HANDOFF_INPUTS = $(BUILD)/10_finish.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.gds
+HANDOFF_CHECK = $(BUILD)/handoff_check
 
-.PHONY: handoff
+# The hand-off constraints, their read-back and the timing models run in OpenROAD's timer, the one that
+# sign-off uses. The sign-off helper's measure of the clock tree needs OpenSTA's own commands, and the
+# place-and-route tool's timer found the lanes 17 ps short of the period in func and 155 ps in mbist
+# on a layout that sign-off passes, which went into each model's minimum period.
+TIMER = openroad
+TIMER_RUN = $(TIMER) -threads $(THREADS) -no_splash -exit
 
-handoff: $(BUILD)/final.gds $(BUILD)/final.def scan-access
-	@mkdir -p $(HANDOFF)/constraints
-	$(PNR_RUN) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
-	for corner in SS FF; do \
-	  HANDOFF_CORNER=$$corner $(PNR_RUN) -log $(LOGS)/timing_model_$$corner.log flow/timing_model.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(LOGS)/timing_model_$$corner.log; exit 1; }; \
+.PHONY: handoff handoff-check handoff-liberty
+
+# The kit's clock gates carry their clock arc only when "(ENA) + (!ENA * SE)", which OpenSTA takes
+# as false with SE held at 1, so in shift mode the registers behind every gate and the scan
+# inputs went untimed. The timer steps read copies of the sequential libraries without that condition.
+HANDOFF_LIBERTY = $(BUILD)/liberty
+GATE_LIBS = $(foreach flavor,LVT RVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+
+handoff-liberty:
+	@mkdir -p $(HANDOFF_LIBERTY)
+	for lib in $(GATE_LIBS); do \
+	  grep -q 'when : "(ENA) + (!ENA \* SE)";' $$lib || { echo "$$lib has no clock gate condition to take out"; exit 1; }; \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(HANDOFF_LIBERTY)/$$(basename $$lib); \
 	done
+
+# The hand-off takes the final layout as it stands and starts no layout stage, whatever the digests say.
+handoff:
+	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "$$file is missing: the final layout comes first"; exit 1; }; done
+	$(MAKE) scan-access -o $(BUILD)/final.v
+	$(MAKE) handoff-liberty
+	@mkdir -p $(HANDOFF)/constraints $(LOGS)
+	rm -f $(HANDOFF)/constraints/*.sdc $(HANDOFF)/*.lib
+	$(PNR_RUN) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
+	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef --def $(BUILD)/final.def
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(TIMER_RUN) -log $(LOGS)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMER_RUN) -log $(LOGS)/timing_model_$${mode}_$$corner.log flow/timing_model.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/timing_model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
-	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
-	ls -l $(HANDOFF)
+	$(MAKE) handoff-check
+	ls -l $(HANDOFF) $(HANDOFF)/constraints
+
+# each hand-off SDC read back on the final netlist and SPEF beside the flow's own, one corner a session
+handoff-check: handoff-liberty
+	@mkdir -p $(HANDOFF_CHECK) $(BUILD)/reports
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for kind in flow handoff; do \
+	  sdc=$$(test $$kind = flow && echo constraints || echo $(HANDOFF)/constraints)/$$mode.sdc; \
+	  READBACK_SDC=$$sdc READBACK_CORNER=$$corner READBACK_FIGURES=$(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.tsv \
+	    $(TIMER_RUN) -log $(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.log flow/sdc_readback.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.log; exit 1; }; \
+	done; done; done
+	python3 scripts/check_handoff_sdc.py $(HANDOFF_CHECK) --report $(BUILD)/reports/handoff_sdc.txt

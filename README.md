@@ -90,9 +90,10 @@ failed`.
 
 Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
 stage and the GDS, `make handoff` collects the views for the chip's integration in
-`build/precoder/handoff/` (the GDS, the scan- and BIST-inserted netlist, its SPEF, the constraints of
-the three modes, a LEF abstract, a Liberty timing model of the functional mode at SS and at FF, and
-the scan and BIST access description), `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
+`build/precoder/handoff/` (the GDS, the scan- and BIST-inserted netlist, its SPEF, a self-contained
+SDC for each of the three modes, a LEF abstract, a Liberty timing model of each mode at SS and at FF,
+and the scan and BIST access description) from the final layout as it stands, holds the abstract to
+the final DEF, and reads each SDC back beside the flow's own (`make handoff-check`), `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
 scan-sim` and `make reset-sim` run the project's own scan-shift and four-state simulations on the
 netlist, `make mbist-power` runs the sign-off's power and IR checks on the final layout with the
 activity of an MBIST session (with `MBIST_GROUP=factor`, or `channel`, `solve` or `beam`, over that
