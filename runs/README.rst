@@ -130,3 +130,12 @@ whole run with them.
      - 7
      - 0
      - 35,070
+   * - 09, ``09-handoff-views.rst``
+     - final layout of run 07
+     - hand-off views, SDC read-back in OpenROAD on the flow's SPEF
+     - +5.0 (func and mbist, SS)
+     - 0
+     - +5.6 (FF)
+     -
+     -
+     - 35,070
