@@ -27,4 +27,4 @@ rename sdc_set_driving_cell set_driving_cell
 read_spef -corner $corner $result_dir/final.spef
 
 report_clock_min_period
-write_timing_model -corner $corner -library_name ${design}_${mode}_$corner $handoff_dir/${design}_${mode}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_${mode}_$corner $handoff_dir/${design}_${mode}_$corner.lib
