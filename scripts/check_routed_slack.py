@@ -35,15 +35,27 @@ def parse_arguments(argv):
     return parser.parse_args(argv)
 
 
+def read_config(path, seen):
+    try:
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise layout.CheckError(f"cannot read the modes of {path}: {error}")
+    modes = [entry.get("name") for entry in config.get("mode", [])]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        child = os.path.join(ROOT, name)
+        if child not in seen:
+            seen.add(child)
+            modes.extend(read_config(child, seen))
+    return modes
+
+
+# modes may stand in an included configuration, as in the sign-off command
 def expected_modes(options):
     if options.modes:
         return [mode for mode in options.modes.split(",") if mode]
-    try:
-        with open(options.config, "rb") as stream:
-            config = tomllib.load(stream)
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise layout.CheckError(f"cannot read the modes of {options.config}: {error}")
-    modes = [entry.get("name") for entry in config.get("mode", [])]
+    modes = read_config(options.config, {options.config})
     if not modes or None in modes:
         raise layout.CheckError(f"{options.config} names no modes")
     return modes
