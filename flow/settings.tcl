@@ -107,9 +107,9 @@ set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.30}
 set strap_m5_macro {-width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.30}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set strap_m7 {-width 0.544 -spacing 0.5 -pitch 21.6 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0}
-set strap_m9 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0}
+set strap_m7 {-width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
+set strap_m9 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
 
 # clock tree
 set clock_wire_layer M5
