@@ -144,3 +144,93 @@ equiv-packer-reset:
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'equiv.log'"; } > $(EQUIV_PACKER_DIR)/job.yaml
 	$(call equiv_run,$(EQUIV_PACKER_DIR))
+
+# svd2x2 against its copy with the converter's force_zero_1 register tied low, both behind the
+# sequencer's use of the results: a user's matrix is taken at out_valid, and a column with its zero
+# flag set is read as zero. It has found no difference but ends with no answer (exit 2). The search
+# for a relation used up its share at 840 s with the registers free, and at 869 s (peak 2.3 GB)
+# with --registers keep, where 16 registers of the reference kept no partner. The stored parts of a
+# flagged column differ between the two, and names alone give no relation for them.
+EQUIV_SVD_DIR = $(EQUIV_DIR)/svd_zero
+EQUIV_SVD_FILES = rtl/precoder_pkg.sv rtl/split_multiplier.sv rtl/float_round.sv rtl/float_normalize.sv \
+  rtl/rsqrt.sv rtl/float_rsqrt.sv rtl/float_add.sv rtl/svd2x2.sv
+EQUIV_SVD_HARNESS ?= tb/proofs/svd_zero.sv
+
+.PHONY: equiv-svd-zero
+
+equiv-svd-zero:
+	rm -rf $(EQUIV_SVD_DIR)
+	mkdir -p $(EQUIV_SVD_DIR)/in
+	perl -p -e 's/force_zero_1 <= force_zero;/force_zero_1 <= 1\x27b0;/ and $$found = 1;' \
+	  -e 'END { die "no load of force_zero_1\n" unless $$found }' \
+	  rtl/part_convert.sv > $(EQUIV_SVD_DIR)/part_convert_mutant.sv
+	$(SYNTH) ref --top svd_zero_proof $(addprefix --lib ,$(SLOW_LIBS)) --findings $(EQUIV_SVD_DIR)/ref.findings \
+	  -o $(EQUIV_SVD_DIR)/in/ref.v $(EQUIV_SVD_FILES) rtl/part_convert.sv $(EQUIV_SVD_HARNESS) \
+	  > $(EQUIV_SVD_DIR)/ref.log 2>&1
+	$(SYNTH) --top svd_zero_proof $(addprefix --lib ,$(SLOW_LIBS)) --threads $(EQUIV_THREADS) --same-polarity \
+	  --registers keep \
+	  --stages $(EQUIV_SVD_DIR)/in/stages -o $(EQUIV_SVD_DIR)/in/net.v \
+	  $(EQUIV_SVD_FILES) $(EQUIV_SVD_DIR)/part_convert_mutant.sv $(EQUIV_SVD_HARNESS) \
+	  > $(EQUIV_SVD_DIR)/synth.log 2>&1
+	@{ echo "input_paths: ['in/ref.v', 'in/net.v']"; \
+	   echo "verilog_design1_top: 'svd_zero_proof'"; \
+	   echo "verilog_design2_top: 'svd_zero_proof'"; \
+	   printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(realpath $(SLOW_LIBS)) | sed 's/, $$//')"; \
+	   echo "mode: reset"; \
+	   echo "reset: {rst: 1}"; \
+	   echo "reset_cycles: 2"; \
+	   echo "coarse_cells: true"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "clock: ['clk']"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: 900"; \
+	   echo "budget_rss_gb: $(EQUIV_MEMORY)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "trace_vcd: 'trace.vcd'"; \
+	   echo "log_file: 'equiv.log'"; } > $(EQUIV_SVD_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_SVD_DIR))
+
+# sram_solve against its copy whose collar loads the read register in every functional cycle. The
+# kit's register file is replaced by a model that changes rdata_out only at a read edge, and a
+# reader on the functional reset takes rdata from two cycles after its first request on. It ends
+# with no answer (exit 2) in about 100 s: no run parts the two, and no relation between the read
+# registers is found, since they differ until the first read after a reset. With unset_registers
+# coupled, unseen or chosen_after_reset it ends the same. make proof-solve-read proves the pair by
+# model checking instead.
+EQUIV_SOLVE_DIR = $(EQUIV_DIR)/solve_read
+EQUIV_SOLVE_FILES = rtl/clock_gate.sv rtl/sram_solve.sv tb/proofs/fakeregfile_64x64.sv
+EQUIV_SOLVE_HARNESS ?= tb/proofs/solve_read.sv
+
+.PHONY: equiv-solve-read
+
+equiv-solve-read:
+	rm -rf $(EQUIV_SOLVE_DIR)
+	mkdir -p $(EQUIV_SOLVE_DIR)/in
+	perl -p -e 's/(read_issued <= test_active \? test_read : )func_read;/$${1}1\x27b1;/ and $$found = 1;' \
+	  -e 'END { die "no load of read_issued\n" unless $$found }' \
+	  rtl/mbist_collar.sv > $(EQUIV_SOLVE_DIR)/mbist_collar_mutant.sv
+	$(SYNTH) ref --top solve_read_proof $(addprefix --lib ,$(SLOW_LIBS)) --findings $(EQUIV_SOLVE_DIR)/ref.findings \
+	  -o $(EQUIV_SOLVE_DIR)/in/ref.v $(EQUIV_SOLVE_FILES) rtl/mbist_collar.sv $(EQUIV_SOLVE_HARNESS) \
+	  > $(EQUIV_SOLVE_DIR)/ref.log 2>&1
+	$(SYNTH) --top solve_read_proof $(addprefix --lib ,$(SLOW_LIBS)) --threads $(EQUIV_THREADS) --same-polarity \
+	  --stages $(EQUIV_SOLVE_DIR)/in/stages -o $(EQUIV_SOLVE_DIR)/in/net.v \
+	  $(EQUIV_SOLVE_FILES) $(EQUIV_SOLVE_DIR)/mbist_collar_mutant.sv $(EQUIV_SOLVE_HARNESS) \
+	  > $(EQUIV_SOLVE_DIR)/synth.log 2>&1
+	@{ echo "input_paths: ['in/ref.v', 'in/net.v']"; \
+	   echo "verilog_design1_top: 'solve_read_proof'"; \
+	   echo "verilog_design2_top: 'solve_read_proof'"; \
+	   printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(realpath $(SLOW_LIBS)) | sed 's/, $$//')"; \
+	   echo "mode: reset"; \
+	   echo "reset: {rst_in: 1}"; \
+	   echo "reset_cycles: 1"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "coarse_cells: true"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "clock: ['clk']"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: 900"; \
+	   echo "budget_rss_gb: $(EQUIV_MEMORY)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "trace_vcd: 'trace.vcd'"; \
+	   echo "log_file: 'equiv.log'"; } > $(EQUIV_SOLVE_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_SOLVE_DIR))
