@@ -195,6 +195,59 @@ $(BUILD)/placed.v: $(BUILD)/netlist.sum | $(BUILD)/placed.def
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/write_netlist.log; exit 1; }
 	@test -f $@ || { echo "the netlist was not written"; exit 1; }
+
+# sram_solve against the mutant of its collar that loads the read register in every functional
+# cycle, by model checking, because the equivalence checker finds no relation between the two read
+# registers (tools/equiv.mk). The kit's clock gate and register file are replaced by models.
+# ABC hangs with a long TMPDIR, so the check runs with /tmp.
+PROOF_SOLVE_DIR = $(BUILD)/proofs/solve_read
+PROOF_SOLVE_FILES = tb/proofs/ICGx4_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/sram_solve.sv tb/proofs/fakeregfile_64x64.sv
+PROOF_SOLVE_HARNESS ?= tb/proofs/solve_read.sv
+
+.PHONY: proof-solve-read
+
+proof-solve-read:
+	rm -rf $(PROOF_SOLVE_DIR)
+	mkdir -p $(PROOF_SOLVE_DIR)
+	perl -p -e 's/(read_issued <= test_active \? test_read : )func_read;/$${1}1\x27b1;/ and $$found = 1;' \
+	  -e 'END { die "no load of read_issued\n" unless $$found }' \
+	  rtl/mbist_collar.sv > $(PROOF_SOLVE_DIR)/mbist_collar_mutant.sv
+	@{ echo "[options]"; \
+	   echo "mode prove"; \
+	   echo "multiclock on"; \
+	   echo; \
+	   echo "[engines]"; \
+	   echo "abc pdr"; \
+	   echo; \
+	   echo "[script]"; \
+	   echo "read_verilog -sv -formal $(notdir $(PROOF_SOLVE_FILES)) mbist_collar.sv $(notdir $(PROOF_SOLVE_HARNESS))"; \
+	   echo "hierarchy -top solve_read_proof"; \
+	   echo "proc"; \
+	   echo "flatten"; \
+	   echo "rename solve_read_proof golden"; \
+	   echo "design -stash golden"; \
+	   echo "read_verilog -sv -formal $(notdir $(PROOF_SOLVE_FILES)) mbist_collar_mutant.sv $(notdir $(PROOF_SOLVE_HARNESS))"; \
+	   echo "hierarchy -top solve_read_proof"; \
+	   echo "proc"; \
+	   echo "flatten"; \
+	   echo "rename solve_read_proof mutant"; \
+	   echo "design -stash mutant"; \
+	   echo "design -copy-from golden -as golden golden"; \
+	   echo "design -copy-from mutant -as mutant mutant"; \
+	   echo "read_verilog -sv -formal solve_read_miter.sv"; \
+	   echo "prep -flatten -top solve_read_miter"; \
+	   echo; \
+	   echo "[files]"; \
+	   for file in $(PROOF_SOLVE_FILES) rtl/mbist_collar.sv $(PROOF_SOLVE_HARNESS) tb/proofs/solve_read_miter.sv; do \
+	     echo "$(CURDIR)/$$file"; \
+	   done; \
+	   echo "$(abspath $(PROOF_SOLVE_DIR))/mbist_collar_mutant.sv"; } > $(PROOF_SOLVE_DIR)/solve_read.sby
+	cd $(PROOF_SOLVE_DIR) && TMPDIR=/tmp sby -f -d run solve_read.sby > sby.log 2>&1; \
+	  status=$$?; \
+	  grep -h "Assert failed\|summary: engine\|DONE" sby.log | sed 's/^SBY [0-9:]* //'; \
+	  echo "model check exit $$status"; \
+	  test $$status -eq 0
+
 include flow/backend.mk
 include tools/equiv.mk
 include tools/bench.mk

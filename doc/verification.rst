@@ -252,7 +252,8 @@ survive. Each was applied by hand to a copy of the RTL, and every bench run pass
        for the imaginary part of the small column when the off-diagonal element is zero. In the last
        two cases the part's mantissa is zero already, and in the first the sequencer zeroes the
        column from ``svd2x2``'s zero flags. The ``extremes`` case has two floored columns and both
-       stay zero with the mutant
+       stay zero with the mutant. The equivalence checker finds no difference behind the
+       sequencer's masking but ends with no answer (below)
    * - ``packer.sv`` line 79, the reset of ``access_valid``
      - Proved equivalent at the packer's ports for every reset of two cycles or more, which the
        reset rule of the interface specification gives through the synchronizer (at least 8
@@ -260,14 +261,63 @@ survive. Each was applied by hand to a copy of the RTL, and every bench run pass
        The reset of ``access_valid`` is logic that no output can see
    * - ``mbist_collar.sv`` line 59, ``func_read`` stuck at 1 in the read register's enable
        (``u_solve_0``)
-     - Not seen at a port, not proved. The read register then loads on every cycle in functional
-       mode. Every reader takes the data exactly two cycles after its request, when both designs
-       hold the word of that request. A proof of the whole block ended with no answer after 790 s
-       (1,558 registers without a partner)
+     - Proved equivalent at the readers of ``sram_solve`` under the assumptions below. The read
+       register then loads on every cycle in functional mode, but the register file's output
+       changes only at a read edge, so both designs hold the same word from two cycles after the
+       first read that follows a reset. Before that read the mutant's register may hold a word read
+       in the reset where the design keeps the older one, and no reader takes it. The enable is
+       logic that no reader sees
 
 The packer proof compares the packer behind a reset stretched to two cycles
 (``tb/proofs/packer_reset.sv``) with the same around the mutant, from a reset of two cycles and with
 every register free. ``make equiv-packer-reset`` repeats it.
+
+The collar proof, ``make proof-solve-read``, compares ``sram_solve`` with its copy around the mutant
+collar by model checking (SymbiYosys, with ABC's property-directed reachability), because the
+equivalence checker finds no relation between the two read registers and ends with no answer
+(``make equiv-solve-read``). Both designs start from any state, held in reset up to the first
+clock edge (``tb/proofs/solve_read.sv`` and ``tb/proofs/solve_read_miter.sv``). The proof compares
+the word that a reader takes and ``bist_fail``, and assumes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assumption
+     - Source
+   * - The register file changes ``rdata_out`` only at a rising edge of ``rclk`` with ``ren_in``
+       high
+     - The kit's register file and the testbench's model. The proof's model
+       (``tb/proofs/fakeregfile_64x64.sv``) returns the word on its write-data pins there, which the
+       proof leaves free in functional mode, so any word can be read. The kit's clock gate is
+       modelled as a latch and an AND gate
+   * - A reader takes ``rdata`` from two cycles after a request made outside reset, and is held in
+       reset by the functional reset, which MBIST mode asserts as well
+     - Memories, Functional access. The proof's reader keeps taking the word after the first such
+       request, which covers a reader that takes it exactly two cycles after each request. Whether
+       the lanes keep to this rule is left to the bench runs
+   * - Every reset lasts three cycles or more, and ``mbist_mode`` changes only in reset
+     - The reset rule (at least 8 cycles) and the rule for the test controls in the interface
+       specification
+   * - ``scan_en`` is low
+     - Functional and MBIST mode
+
+The check passes in 7 s. With a reader that takes ``rdata`` in every cycle it fails at the first
+edge, where the two read registers still hold their power-up words::
+
+   Assert failed in solve_read_miter: solve_read_miter.sv:68.7-68.44
+
+It fails the same way with a register file model that loads at every edge of ``rclk`` whatever
+``ren_in`` holds, because the gate also opens in reset and for a BIST read.
+
+The proof for ``part_convert.sv`` line 16, ``make equiv-svd-zero``, compares ``svd2x2`` with its
+copy around the mutant converter behind the sequencer's use of the results
+(``tb/proofs/svd_zero.sv``): a user's matrix is taken at ``out_valid``, and a column whose zero
+flag is set is read as zero, as the sequencer does when it builds the beam coefficients. It starts
+from any state and a reset of two cycles. The equivalence checker has found no difference but ends
+with no answer after 15 minutes. The parts of a flagged column differ between the two designs until
+the next user overwrites them, and a proof needs that relation and the zero mantissas of a user
+with zero gains, which the search does not find.
 
 Coverage over all runs is above 90% of lines and branches. The bench passes in gate simulation on
 the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
