@@ -149,8 +149,10 @@ equiv-packer-reset:
 # sequencer's use of the results: a user's matrix is taken at out_valid, and a column with its zero
 # flag set is read as zero. It has found no difference but ends with no answer (exit 2). The search
 # for a relation used up its share at 840 s with the registers free, and at 869 s (peak 2.3 GB)
-# with --registers keep, where 16 registers of the reference kept no partner. The stored parts of a
-# flagged column differ between the two, and names alone give no relation for them.
+# with --registers keep, where 16 registers of the reference kept no partner, and at 869 s again
+# with unset_registers: coupled. The stored parts of a flagged column differ between the two, and
+# names alone give no relation for them. Without the masking (taken = m at out_valid) the job finds
+# the difference in 123 s, at taken[100], a bottom part of column 1.
 EQUIV_SVD_DIR = $(EQUIV_DIR)/svd_zero
 EQUIV_SVD_FILES = rtl/precoder_pkg.sv rtl/split_multiplier.sv rtl/float_round.sv rtl/float_normalize.sv \
   rtl/rsqrt.sv rtl/float_rsqrt.sv rtl/float_add.sv rtl/svd2x2.sv
