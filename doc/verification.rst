@@ -317,7 +317,9 @@ flag is set is read as zero, as the sequencer does when it builds the beam coeff
 from any state and a reset of two cycles. The equivalence checker has found no difference but ends
 with no answer after 15 minutes. The parts of a flagged column differ between the two designs until
 the next user overwrites them, and a proof needs that relation and the zero mantissas of a user
-with zero gains, which the search does not find.
+with zero gains, which the search does not find. Without the mask (a harness that takes ``m`` at
+``out_valid`` as it is) the same job finds the mutant in two minutes, on a bottom part of column 1,
+so the mutant is seen at ``svd2x2``'s own outputs and only the sequencer's zeroing hides it.
 
 Coverage over all runs is above 90% of lines and branches. The bench passes in gate simulation on
 the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
