@@ -29,9 +29,12 @@ place: $(BUILD)/placed.def
 picture: $(BUILD)/placed.png
 netlist: $(BUILD)/placed.v
 
-# the README's picture, a smaller copy of the placement's
-readme-picture: $(BUILD)/placed.png
+# the README's pictures, smaller copies of the placement's and of the final layout's
+readme-picture: $(BUILD)/placed.png $(BUILD)/final.png
 	convert $(BUILD)/placed.png -resize 960x doc/placement.png
+	convert $(BUILD)/final.png -resize 960x doc/layout.png
+
+
 clock_tree: $(BUILD)/6_clock_tree.odb
 
 # the flow as far as it reaches
@@ -109,9 +112,9 @@ signoff: finish gds
 
 # Each MBIST turn is a configuration of its own, since the macro kind under test decides which
 # figure is added to the Liberty power, and the Gram and factor group has four sub-turns. The runs
-# go two at a time to stay within the machine's memory and cores.
+# go four at a time, some 7 GB each, within the machine's memory and cores.
 MBIST_TURNS = channel factor_0 factor_1 factor_2 factor_3 solve beam
-MBIST_POWER_RUNS ?= 2
+MBIST_POWER_RUNS ?= 4
 
 .PHONY: $(addprefix mbist-power-,$(MBIST_TURNS))
 
@@ -248,6 +251,13 @@ proof-solve-read:
 	  grep -h "Assert failed\|summary: engine\|DONE" sby.log | sed 's/^SBY [0-9:]* //'; \
 	  echo "model check exit $$status"; \
 	  test $$status -eq 0
+
+$(BUILD)/layout_picture.sum: FORCE $(BUILD)/10_finish.sum
+	$(call digest,flow/layout_picture.tcl flow/settings.tcl $(BUILD)/10_finish.sum,)
+
+$(BUILD)/final.png: $(BUILD)/layout_picture.sum | $(BUILD)/final.def
+	$(PICTURE_RUN) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
+	@test -f $@ || { echo "no picture written"; exit 1; }
 
 include flow/backend.mk
 include tools/equiv.mk

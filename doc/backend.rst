@@ -166,8 +166,13 @@ and orientation and every net with its pins, and opens an incremental global rou
 repair and setup and hold repair then run with the same margins as before routing. Cells that kept
 their master are locked during legalization, so only new and resized cells move. Every net whose
 cells or pins changed loses its wires, the incremental global route is closed, and the detailed
-router routes those nets again. A database that needs no change keeps its routing. The stage writes
-``reports/eco.txt`` with the number of nets routed again and the slack after the repair.
+router routes those nets again. A database that needs no change keeps its routing. A last routed
+repair then runs in rounds on extracted parasitics, each round routed and extracted again and
+undone if it gains too little, with SLVT free again under its budget, since the repairs before it
+stop on estimated wires. On the netlist of the MBIST change it took the final slack at SS from
+-30.4 ps to -2.9 ps by the flow's timer, and to 0.0 ps on the layout with the denser supply grid.
+The stage writes ``reports/eco.txt`` with the number of nets routed again and the slack after the
+repair.
 
 Finishing and stream
 --------------------
@@ -197,4 +202,6 @@ from a DEF and prints the ``[power]`` sources of the sign-off configuration.
 
    python3 flow/power_sources.py build/precoder/final.def
 
-On a die of 339 x 213 um this gives 28 VDD bumps with 220 feed points and 24 VSS bumps with 180.
+On the die of 289.872 x 181.980 um this gives 24 VDD bumps and 15 VSS bumps, whose lattice starts
+25 um further in from each edge, so the VSS bumps stand farther from the west and east macro
+columns. With M9 straps 5.4 um apart each pad covers three straps of its rail.

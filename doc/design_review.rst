@@ -181,7 +181,11 @@ needs of the chip's integration.
      - Each survivor gets a test that kills it or a proof by equivalence checking that it changes no
        output
      - Sign-off's mutant check and the project's own runs on each mutant by hand (Verification, Mutants)
-     - MUTANT_STATE
+     - The packer's access flag at reset is proved equal at the outputs by the equivalence checker
+       for resets of two cycles or more, and the collar's functional read forced on by model checking
+       under stated assumptions (Verification, Mutants), so neither is logic that an output can see.
+       part_convert's zero flag is visible at ``svd2x2``'s outputs and hidden only by the sequencer's
+       zeroing; its proof ended INCONCLUSIVE and no test kills it. Open
    * - C3-5
      - ``FIGURE lanes`` came from a plusarg kept equal to ``LANES`` by hand, so the throughput goal could
        be fed a wrong lane count
@@ -189,4 +193,35 @@ needs of the chip's integration.
      - The testbench takes the lane count from the design's own parameter and fails when a plusarg
        disagrees
      - A bench run with ``+lanes=8`` on the 4-lane design, which fails
-     - LANES_STATE
+     - Passes: ``+lanes=8`` on the 4-lane design fails with ``BENCH FAIL +lanes=8 disagrees with the
+       4 lanes of the design``, and the runs without the plusarg print ``FIGURE lanes 4``
+   * - C4-1
+     - The hand-off SDCs sourced each other by repository path and the sign-off helper from a machine
+       path, so no other team could read them
+     - medium
+     - One self-contained SDC per mode is generated from the flow's constraints and the final layout,
+       with the port budgets as numbers against a named reference register and every exception with
+       its reason
+     - ``make handoff-check`` reads each back into the timer with the final netlist and SPEF beside
+       the flow's own constraints and fails on a difference over 1 ps; seen to fail on a budget
+       raised by 10 ps (runs/10)
+     - HANDOFF_SDC_STATE
+   * - C4-2
+     - The Liberty model covered only the functional mode, and the abstract's blockages and supply
+       pins were not held to the layout
+     - medium
+     - A model per mode at SS and FF, each written in a session of its own without driving cells. The
+       abstract blocks M1 to M7 over the die and M8 only at the straps, with the supply on M9, and an
+       own check holds its size, pin sides and supply pins to the final DEF
+     - ``make handoff``, and the abstract check with its failing inputs in the scripts' tests
+     - HANDOFF_MODEL_STATE
+   * - C4-3
+     - The scan and BIST access description lacked the chain order, the session steps, the factor
+       sub-turns and the macros' places, and no simulation ran from it
+     - medium
+     - The description lists every scan cell with its chain, position and inversion, the session steps
+       and turns, the ``mbist_done`` edge and each ``mbist_fail`` bit's macro and place, and the
+       scan-shift and MBIST netlist simulations take their sequences and expectations from it
+     - ``make scan-sim`` and ``make mbist-sim`` on the final netlist, each seen to fail on a wrong
+       description (runs/09)
+     - ACCESS_STATE

@@ -357,13 +357,43 @@ takes them together, since the scan order and the macro positions belong to that
      - ``constraints/func.sdc``, ``constraints/mbist.sdc``, ``constraints/shift.sdc``
    * - Abstract
      - ``precoder.lef``
-   * - Timing models by corner
-     - ``precoder_SS.lib``, ``precoder_FF.lib``
+   * - Timing models by mode and corner
+     - ``precoder_func_SS.lib``, ``precoder_func_FF.lib``, and the same for ``mbist`` and ``shift``
    * - Scan and BIST access description
      - ``scan_access.txt``, with ``scan_chains.txt``
 
-The list of what each timing model covers (its mode, corner, arcs and the checks that stay inside
-the block) is added here with the models of the delivery.
+Each SDC sets the clock and its uncertainty, the derates (10% on the macros, which have a typical
+view only), the mode's case analysis, the driving cell and load, the port budgets as numbers, and
+the exceptions with their reasons. Times are in ps and capacitances in fF, and the clock is
+propagated. The budgets count from the clock pin of one register (``-reference_pin``) that lies
+nearest the block's mean clock arrival at both corners, and each SDC states that register and the
+means of its own layout. ``make handoff-check`` reads each SDC back into the timer with the final
+netlist and SPEF beside the flow's own constraints and fails on a difference of more than 1 ps in
+the worst setup slack at SS, the worst hold slack at FF, or any port's slack.
+
+Each timing model is written at one corner with its mode's SDC, in a session of its own and without
+the driving cell, so that the fast model carries the fast clock-to-output. Input constraints are
+scalars for an ideal input edge, and the top adds its own drive. Clock-to-output arcs are tables
+over loads from 0.36 to 23.04 fF. A model holds no clock period and no case analysis, so the top
+times each one at its mode's clock and holds the same test controls. ``scan_en``, ``test_mode``
+and ``mbist_mode`` carry no arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Covers
+   * - ``precoder_func_*.lib``
+     - Setup and hold arcs on the stream, scan and BIST inputs, clock-to-output arcs on every output
+       (``scan_out`` and ``mbist_*`` included). ``rst_n`` has only the setup arc of the reset
+       synchronizer's first stage, and its two-period bound stays in the SDC
+   * - ``precoder_mbist_*.lib``
+     - As func, with the setup and hold of ``s_axis_tvalid``, ``s_axis_tlast`` and
+       ``m_axis_tready``, which the memory test gates, up to 31 ps apart at SS
+   * - ``precoder_shift_*.lib``
+     - As func at the 5 ns shift clock, and the reset bypass, with setup and hold arcs on ``rst_n``
+
+The models were not read back at a chip top against the flat netlist.
 
 What was run
 ------------

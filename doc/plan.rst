@@ -336,6 +336,37 @@ macros only about 20 mW together, so the Liberty power that stays in makes the l
 The functional load is then about 200 mW, 290 mA at 0.7 V. The supply is fed from the chip's
 bumps, 50 um apart for each rail, each modeled as a 16 um pad on the M9 straps.
 
+The grid follows the macros' current. Each macro's M4 supply pins take M5 straps 1.8 um apart over
+the macro, so that every pin is fed every 1.8 um of its length, and the core's M5 and M6 straps
+are 5.4 um apart. M7 straps, 10.8 um apart, carry the current from M6 to M8, and the M8 and M9
+straps are 1.6 um wide and 5.4 um apart, so that a 16 um pad covers three straps of its rail. The
+drop maps of the runs below put the hot spots at the macros, never in the standard-cell rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Factor sub-turn 0, VDD
+     - Channel turn, VSS
+     - Function, VSS
+   * - M5 at 5.4 um over macros, M7 at 21.6 um, M8 and M9 at 10.8 um
+     - 5.12%
+     -
+     - 3.27%
+   * - M5 at 1.8 um over macros
+     - 3.93%
+     - 5.23%
+     - 3.17%
+   * - M7 at 10.8 um, M8 and M9 at 5.4 um
+     - 1.97%
+     - 2.50%
+     - 1.45%
+
+The factor sub-turn's drop sat at the register file itself (27.5 mV against 12.6 mV at the cells
+within 8 um), and the M6 to M7 vias next to it each carried 2 mA on their way to the M7 straps
+21.6 um apart. The channel macros on the west edge lie 35 to 45 um from the nearest VSS bump, so
+their current crossed M8 and M9 laterally.
+
 In MBIST only the macros under test are clocked, and each turn's analysis adds the figure of its own
 macro kind alone. The figure is given per kind, so in a factor sub-turn it is added to all 16
 register files, the 12 at rest included. Tested all at once, the 16 factor register files beside the
@@ -346,5 +377,8 @@ bound the drop, which follows the current in one strip. The drop map of that run
 ``u_factor_0_2`` in the middle of the north row and fell off along both rows, so the factor group is
 tested in four sub-turns of four register files, each taking one from every quarter of the rows and
 alternating north and south, which puts a quarter of the group's current into each strip, 46 um
-apart (Memories, March C- sequence). The whole-session window of earlier runs has no single set of
-active macros and is no longer analysed.
+apart (Memories, March C- sequence). The sub-turns did not lower the drop by themselves: with four
+register files active the drop at ``u_factor_0_2`` read 5.12%, since it came from the register
+file's own connection to the grid, which the grid above mends. The sub-turns keep the regional
+share of the drop down. The whole-session window of earlier runs has no single set of active
+macros and is no longer analysed.

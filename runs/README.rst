@@ -148,3 +148,21 @@ whole run with them.
      -
      -
      - 35,070
+   * - 11, ``11-closure-and-grid.rst``
+     - 4 lanes, 156,742 cells (synthesis, best of four seeds)
+     - GDS, five layouts; sign-off power and IR per turn
+     - -42.5 placed; 0 final in the flow's timer
+     - -25.1 placed
+     - 0 final
+     - 8
+     - 0
+     -
+   * - 12, ``12-release-1.0.rst``
+     - 4 lanes, RELEASE_CELLS cells (sign-off's count)
+     - GDS, whole sign-off of every configuration
+     - RELEASE_SETUP (sign-off, SS)
+     - 0
+     - RELEASE_HOLD (sign-off, FF)
+     - 8
+     - 0
+     - RELEASE_AREA

@@ -8,74 +8,39 @@ power-normalized beams. The channel arrives on an AXI4-Stream input on the west 
 leave on an AXI4-Stream output on the east edge. The block holds 36 of the kit's SRAM macros behind
 wrappers with memory BIST, and full scan in 16 chains.
 
-![placement](doc/placement.png)
+![final layout](doc/layout.png)
 
-The picture is the placed block at 4 lanes (core 287.7 x 179.8 um), with the standard cells in grey:
-the channel banks on the west edge, the lane array in two rows around the spine with their factor
-macros beside it and their solve macros on the outer edges, and the beam banks on the east edge
-below the SVD unit. It is written by `make readme-picture` from the placement of commit 5f30c4a.
+The picture is the final routed layout of release 1.0 (die 289.872 x 181.980 um), written by
+`make readme-picture` from the final DEF, with the supply straps of M8 and M9 left out: the
+channel banks on the west edge, the four lanes in two rows around the spine with their factor
+register files beside it and their solve macros on the outer edges, and the beam banks on the east
+edge below the SVD unit. [doc/placement.png](doc/placement.png) shows the placed cells.
 
-**Sign-off.** The whole sign-off (`make signoff`) ran at commit 5f30c4a, on the frozen RTL and the
-layout that the committed flow builds from it, and gave **SIGNOFF PASS** in all three modes, with
-the project's own scripts passing after it (runs/08). The block is still **not signed off in MBIST
-mode**: a further run of the same power and IR checks with the activity of the March test finds
-the static drop at the factor macros over the 3% limit during that group's turn (open items).
-The sign-off's timing is flat timing, because the block is one flat level. The figures below come
-from run 08 unless a row names another run. Later commits change documents, the testbench's MBIST
-figures, CI and make targets, not the RTL, the constraints or the stages that build the layout.
+**Status.** {{STATUS}}
 
 ## Targets and results
 
+Figures come from run 12 (the whole sign-off of release 1.0, commit {{COMMIT}}) unless a row names
+another run.
+
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +14.0 ps at SS | sign-off slack, runs/08 |
-| Hold at FF | 0 ps | +5.6 ps worst, all modes | sign-off slack, runs/08 |
-| Placed WNS at SS | -35 ps at most | -18.5 ps | placement, runs/07 |
-| Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 8,790 cycles a matrix | bench workload |
-| Throughput at 8 lanes | 5,000 cycles | 4,712 cycles a matrix | `make bench-lanes8` |
-| Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
-| MBIST, full simulation | under 20,000 cycles | 4,834 cycles, every macro reported | bench mbist |
-| Cells | 85,000 planned, 170,000 ceiling | 158,504 at LANES = 4 (the sign-off's count) | sign-off size, runs/08 |
-| LANES | 4 to 8 | 4 | plan, Cell budget |
-| Core | 1.6 : 1 at 62% | 287.712 x 179.820 um, 1.600 : 1, 62.0%, fixed at RTL freeze | floorplan check |
-| Clock insertion at SS and FF | 380 ps | 308.0 ps and 195.6 ps | clock script, runs/08 |
-| Clock skew at SS and FF | 60 ps | 51.8 ps and 22.9 ps | clock script, runs/08 |
-| SLVT share | 25% | 23.5% placed, 23.9% final | SLVT check, runs/07 and 08 |
-| Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), all flushed in simulation | scan check and scan-shift simulation, runs/08 |
-| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/08 |
-| Static IR drop, function | 3% per rail | 1.64% VDD, 1.72% VSS at 127.7 mW, fed from bumps 50 um apart as 16 um pads | sign-off power and ir, runs/08 |
-| Static IR drop, MBIST | 3% per rail | 1.21% and 1.44% over a session; **4.52% and 4.24%** over the factor group's turn | `make mbist-power`, runs/08 |
-| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/08 |
-| Router violations | 0 | 0 | sign-off routing, runs/08 |
-| Coverage | 90% of lines and branches | 99.1% and 97.8% | sign-off coverage, runs/08 |
-| Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
+{{TABLE}}
 
 ## RTL freeze
 
-The RTL is frozen with LANES = 4, from the commit that declared it (e22f4bc). From then on the RTL
-and the testbench change only for a reason from a report, a review or a failing test, which the
-commit names. The outline was fixed at the freeze from the frozen netlist: core 287.712 x 179.820
-um and die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan, Floorplan).
+The RTL was frozen with LANES = 4 at commit e22f4bc, and the outline was fixed from the frozen
+netlist: core 287.712 x 179.820 um and die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan,
+Floorplan). One change came after the freeze, for a reason from a report: the MBIST factor group
+is tested in four sub-turns (commit def17fe, after the IR run of run 08). Synthesis built the
+lanes of that RTL anew, slower by its estimate, and the flow now keeps the best of four seeds and
+ends the ECO stage with a routed repair (run 11).
 
 ## Open items
 
 Each item that a check judges has its row in `signoff/pending`.
 
-* **IR drop in MBIST.** Over the Gram and factor group's turn of the March test the block draws
-  97.5 mW, below the functional 127.7 mW, but its 16 register files sit along the spine and the
-  static drop at them is 4.52% on VDD and 4.24% on VSS against 3% (`make mbist-power
-  MBIST_GROUP=factor`, runs/08). A denser supply over the factor macros or a factor turn split in
-  two would mend it, each with a new layout and a new whole sign-off.
-* **Size.** 158,504 cells at 4 lanes, against the planned 85,000. The lane came to about 28,000
-  cells against 7,000 in the plan, and `svd2x2` to 14,100 against 6,000 (plan, Cell budget). The
-  whole sign-off fitted the machine with four jobs and nothing heavy beside it, at a peak of 41.5 GB
-  of 48, above the 110,000 cells that the requirements give as the machine's size.
-* **Mutants.** Three survivors, listed in the verification plan. The packer's access flag at reset
-  is proved equivalent for resets of two cycles or more, which the reset rule gives. part_convert's
-  zero flag (masked by the sequencer's zeroing) and the collar's functional read forced on are
-  argued but not proved: a proof of the whole block ended with no answer.
-* **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
-  estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
+{{OPEN}}
 
 ## Building and testing
 
@@ -91,18 +56,19 @@ with the RTL, proved through the placed netlist. It ends with a line `N passed, 
 Independent steps run side by side within 15 cores, and the sign-off command's routing and slack
 checks are left to `make signoff`.
 
-Other targets: `make route finish gds` takes the layout through the clock tree, routing, the ECO
-stage and the GDS, `make handoff` collects the views for the chip's integration in
-`build/precoder/handoff/` (the GDS, the scan- and BIST-inserted netlist, its SPEF, a self-contained
-SDC for each of the three modes, a LEF abstract, a Liberty timing model of each mode at SS and at FF,
-and the scan and BIST access description) from the final layout as it stands, holds the abstract to
-the final DEF, and reads each SDC back beside the flow's own (`make handoff-check`), `make bench-lanes8` runs the bench on a copy of the RTL at 8 lanes, `make
-scan-sim`, `make mbist-sim` and `make reset-sim` run the project's own scan-shift, memory test and
-four-state simulations on the netlist (the first two driven by the access description), `make mbist-power` runs the sign-off's power and IR checks on the final layout with the
-activity of an MBIST session (with `MBIST_GROUP=factor`, or `channel`, `solve` or `beam`, over that
-group's turn alone), and `make signoff` rebuilds the layout where its inputs changed and runs the
-whole sign-off, the project's own scripts and both MBIST power runs. Give it
-`SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`, which the sign-off command writes.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make route finish gds` | the layout through the clock tree, routing, the ECO stage and the GDS |
+| `make signoff` | rebuilds the layout where its inputs changed, then the whole sign-off of the functional configuration, the project's own scripts (clock, floorplan, scan, SLVT, scan-shift, MBIST and reset simulations) and the sign-off's power and IR checks of each MBIST turn, four at a time (`MBIST_POWER_RUNS`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the sign-off command writes |
+| `make mbist-power-TURN` | the power and IR checks of one MBIST turn (`channel`, `factor_0` to `factor_3`, `solve`, `beam`), each a configuration of its own in `signoff/` |
+| `make handoff` | the views for the chip's integration in `build/precoder/handoff/` from the final layout as it stands: GDS, the scan- and BIST-inserted netlist, its SPEF, a self-contained SDC for each mode, a LEF abstract, a Liberty model of each mode at SS and FF, and the scan and BIST access description; `make handoff-check` reads each SDC back beside the flow's own and holds the abstract to the final DEF |
+| `make routed-timing` | the flow's own timer on the final layout in each mode, as CI runs it |
+| `make scan-sim`, `make mbist-sim`, `make reset-sim` | the scan-shift and MBIST simulations of the final netlist, driven by the access description, and the four-state reset simulation |
+| `make bench-lanes8` | the bench on a copy of the RTL at 8 lanes |
+| `make equiv` | the equivalence of a netlist with the RTL (tools/README.rst) |
+| `make readme-picture` | the pictures of this page from the placement and the final layout |
 
 The project needs the machine's sign-off command `signoff` and the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
