@@ -152,7 +152,7 @@ whole run with them.
      - 4 lanes, 156,742 cells (synthesis, best of four seeds)
      - GDS, five layouts; sign-off power and IR per turn
      - -42.5 placed; 0 final in the flow's timer
-     - -25.1 placed
+     - -8.42 placed
      - 0 final
      - 8
      - 0
