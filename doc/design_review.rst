@@ -100,7 +100,9 @@ needs of the chip's integration.
        the unit table is rebuilt from those counts, and SLVT is budgeted per unit
      - The first synthesis's cell count by unit and the SLVT share (``scripts/check_vt.py``), with
        placed WNS within 35 ps at SS
-     - Passes: 158,540 cells, SLVT 23.5% placed and 23.9% final, placed WNS -18.5 ps at SS (runs/07)
+     - The frozen RTL passed: 158,540 cells, SLVT 23.5% placed, placed WNS -18.5 ps (runs/07). The
+       layout of the MBIST change misses the placed WNS: -42.5 ps at SS with SLVT 18.3% placed,
+       156,742 cells, closed after routing (runs/11). Open
    * - DR-10
      - One solve-group gate drives 16 macro clock pins over about 330 um, 60 to 90 ps later than a lane
        register, which threatens the 60 ps skew and the macros' 50 ps input hold

@@ -9,9 +9,7 @@ the clock also enters at the south-west corner. What is seen at the ports is spe
 interface specification (Interface), and the scan and memory test access in Test access.
 
 The figures of this manual come from the run records named in each table. The current figures are
-from the whole sign-off of run 08, on the layout of run 07 (commit 5f30c4a). That layout predates the memory test change that splits the Gram and factor group into four sub-turns. The
-layout of the current RTL will be signed off as a whole, and its figures then replace those below,
-each of which is given in one table only.
+from the whole sign-off of release 1.0 (run 12, commit 6e0f33d), each given in one table only.
 
 Outline
 -------
@@ -53,13 +51,13 @@ window move by a few um from one layout to the next. Exact positions are those o
      - Ports
      - Layer
      - Window (floorplan)
-     - Span in run 08
+     - Span in run 12
    * - West
      - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[7:0]``,
        ``s_axis_tready``, ``frame_error``
      - M4
      - y = 86.0 to 96.0 um, at the die's mid-height
-     - y = 87.564 to 95.724 um
+     - y = 86.028 to 94.476 um
    * - East
      - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[7:0]``,
        ``m_axis_tready``
@@ -106,15 +104,15 @@ project's clock script. The limits are requirements of the block.
      - Limit
      - Run
    * - SS
-     - 308.0 ps
-     - 51.8 ps
+     - 313.3 ps
+     - 46.2 ps
      - 380 ps insertion, 60 ps skew
-     - 08
+     - 12
    * - FF
-     - 195.6 ps
-     - 22.9 ps
+     - 205.9 ps
+     - 29.0 ps
      -
-     - 08
+     - 12
 
 Port budgets
 ------------
@@ -174,7 +172,7 @@ output with a load of 5 fF.
 stage of the reset synchronizer, its bound is two periods from the pin, and no hold is checked on
 it. In scan shift and capture (``test_mode`` high) it acts at the next edge and is timed like the
 other test inputs. The constraints of each mode are in the hand-off views, and the sign-off's check
-of the port delays passed in run 08.
+of the port delays passed in run 12.
 
 Reset
 -----
@@ -242,21 +240,25 @@ block's supply pins are its M9 straps.
      - 0.018
      - 0.54
    * - M5
-     - Straps, crossing the macros' M4 supply pins
+     - Straps over the standard cells
      - 0.12
      - 5.4
+   * - M5 over each macro
+     - Straps on the macro's M4 supply pins
+     - 0.12
+     - 1.8
    * - M6
      - Straps
      - 0.288
      - 5.4
    * - M7
-     - Sparse straps that carry the vias from M6 to M8
+     - Straps that carry the current from M6 to M8
      - 0.544
-     - 21.6
+     - 10.8
    * - M8, M9
      - Supply grid, and the block's supply pins on M9
      - 1.6
-     - 10.8
+     - 5.4
 
 The block was signed off with the supply fed from bumps on its own M9 straps. Each rail has a
 square grid of bumps 50 um apart, and the VSS grid sits 25 um off the VDD grid in both directions.
@@ -273,12 +275,12 @@ grid.
      - Run
    * - VDD
      - 24
-     - 200
-     - 08, the sign-off's power sources
+     - 380
+     - 12, the sign-off's power sources
    * - VSS
      - 15
-     - 120
-     - 08, the sign-off's power sources
+     - 240
+     - 12, the sign-off's power sources
 
 The IR drop limit is 3% per rail at the typical corner (21 mV of 0.7 V), for the block and the
 chip's grid together. The table gives the block's own static drop from its bumps, and the chip's
@@ -293,35 +295,16 @@ grid, package and bumps must hold their drop to the bumps within what the block 
      - Drop VSS
      - Left for the chip, VDD and VSS
      - Run
-   * - Functional workload, TT
-     - 127.7 mW
-     - 1.64%
-     - 1.72%
-     - 1.36% (9.5 mV), 1.28% (9.0 mV)
-     - 08
-   * - Memory test, whole session (4,834 cycles, one factor turn)
-     - 59.5 mW
-     - 1.21%
-     - 1.44%
-     - 1.79% (12.5 mV), 1.56% (10.9 mV)
-     - 08, MBIST power
-   * - Memory test, Gram and factor group in one turn
-     - 97.5 mW
-     - 4.52%
-     - 4.24%
-     - none
-     - 08, MBIST power, open
-   * - Memory test, one factor sub-turn (current RTL)
-     - not measured
-     - not measured
-     - not measured
-     - not known
-     -
+   * - Functional workload, TT, with 72 mW of macro figures
+     - 199.6 mW
+     - 1.18%
+     - 1.45%
+     - 1.82% (12.7 mV), 1.55% (10.8 mV)
+     - 12
+{{INTEG_TURNS}}
 
-The RTL that was signed off tested all 16 factor register files in one turn, and the drop at them
-then left no share for the chip. The current RTL tests them in four sub-turns of four to spread
-that current. Its drop will be measured with the sign-off of its layout, and until then the memory
-test is not signed off for IR drop.
+Every memory test turn is analysed with the figure of its own macro kind added (plan, Clock and
+power), and the worst of them sets the chip's share in the memory test.
 
 Memory macro views
 ------------------
@@ -406,25 +389,25 @@ What was run
      - Run
    * - Whole sign-off, three modes (slack at SS, TT and FF, routing, DRC, LVS, power, static IR,
        electrical, equivalence, gate-level and RTL checks among 29)
-     - Passed, worst setup +14.0 ps at SS, worst hold +5.6 ps at FF
-     - 08
-   * - Static IR drop in the memory test
-     - Whole session within the limit, the factor group's one turn over it (open)
-     - 08, MBIST power
-   * - Scan shift simulation of the final netlist
-     - All 16 chains flushed
-     - 08
-   * - Four-state reset simulation of the RTL and the netlist
-     - Every output known after reset
-     - 08
-   * - Scan shift and memory test simulations of the current RTL's netlist, driven by its access
+     - SIGNOFF PASS, worst setup +9.4 ps at SS, worst hold +5.1 ps at FF
+     - 12
+   * - Static IR drop in each memory test turn, with its macro figure
+     - Every turn within the limit (table above)
+     - 12, MBIST turns
+   * - Scan shift and memory test simulations of the final netlist, driven by its access
        description
      - Passed: every scan cell in its described place, 5,818 cycles, a fault planted in each of the
        36 macros found in its own bit
-     - 09
+     - 12
+   * - Four-state reset simulation of the RTL and the netlist
+     - Every output known after reset
+     - 12
+   * - Hand-off SDCs read back beside the flow's constraints
+     - Equal within 1 ps in every mode
+     - 12
 
-These were not run. The layout of the current RTL has no whole sign-off yet, so its timing,
-drop in the factor sub-turns and timing models are not checked. The DRC deck ran on 111 of the
-die's 551 windows. The netlist simulations run without delays, so they check the description and
-the logic, not timing. No test patterns beyond the chain flush were generated or simulated, and
-capture at speed was not timed apart from the functional constraints.
+These were not run. The DRC deck ran on 111 of the die's 551 windows, as the sign-off draws them.
+The timing models were not read back at a chip top against the flat netlist. The netlist
+simulations run without delays, so they check the description and the logic, not timing. No test
+patterns beyond the chain flush were generated or simulated, and capture at speed was not timed
+apart from the functional constraints.

@@ -1,18 +1,34 @@
 name,figure,value
 precoder,bench_lanes,4
 precoder,bench_matrix_cycles,8790
-precoder,bench_mbist_cycles,4834
-precoder,cell_area_um2,25638.5
+precoder,bench_mbist_beam_from_ns,2259.41
+precoder,bench_mbist_beam_to_ns,4031.32
+precoder,bench_mbist_channel_from_ns,18.285
+precoder,bench_mbist_channel_to_ns,907.005
+precoder,bench_mbist_cycles,5818
+precoder,bench_mbist_factor_0_from_ns,907.005
+precoder,bench_mbist_factor_0_to_ns,1133.33
+precoder,bench_mbist_factor_1_from_ns,1133.33
+precoder,bench_mbist_factor_1_to_ns,1359.64
+precoder,bench_mbist_factor_2_from_ns,1359.64
+precoder,bench_mbist_factor_2_to_ns,1585.96
+precoder,bench_mbist_factor_3_from_ns,1585.96
+precoder,bench_mbist_factor_3_to_ns,1812.29
+precoder,bench_mbist_from_ns,17.595
+precoder,bench_mbist_solve_from_ns,1812.29
+precoder,bench_mbist_solve_to_ns,2259.41
+precoder,bench_mbist_to_ns,4032.01
+precoder,cell_area_um2,25652.4
 precoder,core_area_um2,51736.4
 precoder,die_area_um2,52750.9
 precoder,excepted_endpoints,8
 precoder,exceptions,9
-precoder,hold_slack_ns,0.005589
+precoder,hold_slack_ns,0.005085
 precoder,matrix_cycles_over_budget,-610
 precoder,max_delays_ns,1.3794
 precoder,period_ns,0.6897
-precoder,power_mw,127.676
-precoder,setup_slack_ns,0.014012
-precoder,synth_cells,158504
-precoder,timed_endpoints,189020
-precoder,wire_length_um,1.38223e+06
+precoder,power_mw,199.589
+precoder,setup_slack_ns,0.009417
+precoder,synth_cells,156706
+precoder,timed_endpoints,189032
+precoder,wire_length_um,1.37556e+06

@@ -16,16 +16,45 @@ channel banks on the west edge, the four lanes in two rows around the spine with
 register files beside it and their solve macros on the outer edges, and the beam banks on the east
 edge below the SVD unit. [doc/placement.png](doc/placement.png) shows the placed cells.
 
-**Status.** {{STATUS}}
+**Status.** Release 1.0 is commit 6e0f33d (tag `v1.0`). From a clean clone of it, CI passed (22 of
+22 steps in 19.9 minutes), and one whole `make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS**
+in the functional configuration (29 checks in func, mbist and shift, with the requirements' macro
+figures in the IR analysis), with the project's own scripts and the scan-shift, MBIST and reset
+simulations of the final netlist passing after it, and {{TURN_VERDICT}} `make handoff` then built
+the views for the chip's integration (runs/12). Later commits change only documents and run
+records. The open items below are a placed-timing target and one mutant survivor, none of which a
+sign-off check fails on.
 
 ## Targets and results
 
-Figures come from run 12 (the whole sign-off of release 1.0, commit {{COMMIT}}) unless a row names
+Figures come from run 12 (the whole sign-off of release 1.0, commit 6e0f33d) unless a row names
 another run.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-{{TABLE}}
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +9.4 ps at SS (`round_count` to `beam_wdata`) | sign-off slack, runs/12 |
+| Hold at FF | 0 ps | +5.1 ps worst, all modes | sign-off slack, runs/12 |
+| Placed WNS at SS | -35 ps at most | **-42.5 ps** (missed; closed after routing) | placement, runs/11 |
+| Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 8,790 cycles a matrix, lane count from the design's own parameter | bench workload |
+| Throughput at 8 lanes | 5,000 cycles | 4,712 cycles a matrix | `make bench-lanes8` |
+| Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
+| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/12 |
+| Cells | 85,000 planned, 170,000 ceiling | 156,600 at LANES = 4 (the sign-off's count) | sign-off size, runs/12 |
+| LANES | 4 to 8 | 4 | plan, Cell budget |
+| Core and die | 1.6 : 1 at 62%, die at most 52,751 um2 | core 287.712 x 179.820 um, 62.3%; die 52,750.9 um2 | floorplan check, sign-off goals |
+| Clock insertion at SS and FF | 380 ps | 313.3 ps and 205.9 ps | clock script, runs/12 |
+| Clock skew at SS and FF | 60 ps | 46.2 ps and 29.0 ps | clock script, runs/12 |
+| SLVT share | 25% | 18.3% placed, 23.9% final | SLVT check, runs/11 and 12 |
+| Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/12 |
+| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/12 |
+| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.18% VDD, 1.45% VSS at 199.6 mW | sign-off power and ir, runs/12 |
+| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | {{TURN_WORST}} | `make mbist-power`, runs/12 |
+| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/12 |
+| Router violations | 0 | 0 | sign-off routing, runs/12 |
+| Coverage | 90% of lines and branches | 99.1% and 97.8% | sign-off coverage, runs/12 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 (1 proved), 18 of 20; of 3 survivors 2 proved equal at the outputs, 1 open | sign-off mutants, doc/verification.rst |
+| CI time | about 35 minutes | 19.9 minutes, 22 passed, 0 failed, in an empty clone | .ci/run, runs/12 |
+| Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
 ## RTL freeze
 
@@ -40,7 +69,21 @@ ends the ECO stage with a routed repair (run 11).
 
 Each item that a check judges has its row in `signoff/pending`.
 
-{{OPEN}}
+* **Placed WNS.** -42.5 ps at SS against the review's -35 ps (DR-09). The netlist of the MBIST
+  change is slower than the frozen one by synthesis's own estimate (328 ps of miss against 301 ps),
+  and the clock tree, the ECO stage and its routed repair close the layout (run 11). Not a sign-off
+  check.
+* **Mutant survivor.** part_convert's zero flag (`force_zero_1` stuck at 0) is visible at
+  `svd2x2`'s outputs and hidden at the block's ports by the sequencer's zeroing of flagged columns.
+  Its equivalence proof ended INCONCLUSIVE in three set-ups and model checking timed out, and no
+  test kills it (doc/verification.rst). The sign-off's mutant check passes with it.
+* **Size.** 156,600 cells at 4 lanes, against the planned 85,000 and the machine's 110,000 of the
+  requirements. The whole sign-off peaked at 36.1 GB of 48 with nothing heavy beside it.
+* **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
+  estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
+* **Thin margins.** Setup +9.4 ps and hold +5.1 ps at sign-off. The flow's own timer is
+  pessimistic against sign-off in the lane multipliers unless joint input switching is turned off
+  (tools/README.rst).
 
 ## Building and testing
 
