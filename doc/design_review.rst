@@ -157,7 +157,8 @@ needs of the chip's integration.
        MBIST turn. A common base configuration without the figures is included by the functional one
        and by one configuration per MBIST turn
      - Sign-off's power and ir checks in the functional configuration, within the whole sign-off
-     - FUNC_IR_STATE
+     - Passes: 1.18% on VDD and 1.45% on VSS at 199.6 mW, on the grid that follows the macros'
+       current (Plan, Clock and power; runs/11 and 12)
    * - C3-2
      - The 16 factor register files stand in two rows along the spine and were tested at once, so their
        63 mW concentrated in one strip and the drop at ``u_factor_0_2`` read 4.5%
@@ -167,7 +168,9 @@ needs of the chip's integration.
      - Bench runs ``mbist`` and ``mbist_fault`` (schedule of 5,818 cycles, a fault planted in a
        register file of the last sub-turn sets exactly its bit). Sign-off's power and ir checks for each
        turn with its own macro figure (``make mbist-power``)
-     - MBIST_IR_STATE
+     - Passes: every turn within 3% with its own macro figure, worst 2.09% VDD in factor sub-turn 3
+       and 2.50% VSS in the channel turn. The sub-turns alone read 5.12%, since the drop sat at each
+       register file's connection to the grid, which the grid change mends (runs/11 and 12)
    * - C3-3
      - CI took about 70 minutes against 30, 46 of them in the sign-off command's routing and slack
        checks on the routed layout
@@ -176,7 +179,7 @@ needs of the chip's integration.
        extracted parasitics, held against the pending list, and leaves the sign-off command's routing
        and slack checks to ``make signoff``. The function checks run beside the flow
      - A CI rehearsal in an empty clone, with the time of each step
-     - CI_STATE
+     - Passes: 22 of 22 steps in 19.9 minutes in an empty clone of release 1.0 (runs/12)
    * - C3-4
      - Three mutants survived the sign-off's mutant check with a reason but no test or proof
      - medium
@@ -207,7 +210,7 @@ needs of the chip's integration.
      - ``make handoff-check`` reads each back into the timer with the final netlist and SPEF beside
        the flow's own constraints and fails on a difference over 1 ps; seen to fail on a budget
        raised by 10 ps (runs/10)
-     - HANDOFF_SDC_STATE
+     - Passes: 12 of 12 items on the final layout of release 1.0 (runs/12)
    * - C4-2
      - The Liberty model covered only the functional mode, and the abstract's blockages and supply
        pins were not held to the layout
@@ -216,7 +219,8 @@ needs of the chip's integration.
        abstract blocks M1 to M7 over the die and M8 only at the straps, with the supply on M9, and an
        own check holds its size, pin sides and supply pins to the final DEF
      - ``make handoff``, and the abstract check with its failing inputs in the scripts' tests
-     - HANDOFF_MODEL_STATE
+     - Passes: six models written, abstract check 7 of 7 (runs/12). The models are not read back at
+       a chip top
    * - C4-3
      - The scan and BIST access description lacked the chain order, the session steps, the factor
        sub-turns and the macros' places, and no simulation ran from it
@@ -226,4 +230,5 @@ needs of the chip's integration.
        scan-shift and MBIST netlist simulations take their sequences and expectations from it
      - ``make scan-sim`` and ``make mbist-sim`` on the final netlist, each seen to fail on a wrong
        description (runs/09)
-     - ACCESS_STATE
+     - Passes on the final netlist of release 1.0: every scan cell in its place, 36 of 36 planted
+       faults in their own bits (runs/12)

@@ -301,7 +301,48 @@ grid, package and bumps must hold their drop to the bumps within what the block 
      - 1.45%
      - 1.82% (12.7 mV), 1.55% (10.8 mV)
      - 12
-{{INTEG_TURNS}}
+   * - Memory test, channel turn
+     - 89.1 mW
+     - 1.34%
+     - 2.50%
+     - 1.66%, 0.50%
+     - 12, MBIST turns
+   * - Memory test, factor sub-turn 0 turn
+     - 73.8 mW
+     - 1.97%
+     - 1.88%
+     - 1.03%, 1.12%
+     - 12, MBIST turns
+   * - Memory test, factor sub-turn 1 turn
+     - 73.8 mW
+     - 2.07%
+     - 1.99%
+     - 0.93%, 1.01%
+     - 12, MBIST turns
+   * - Memory test, factor sub-turn 2 turn
+     - 73.8 mW
+     - 1.96%
+     - 2.00%
+     - 1.04%, 1.00%
+     - 12, MBIST turns
+   * - Memory test, factor sub-turn 3 turn
+     - 73.8 mW
+     - 2.09%
+     - 1.84%
+     - 0.91%, 1.16%
+     - 12, MBIST turns
+   * - Memory test, solve turn
+     - 79.5 mW
+     - 1.18%
+     - 1.27%
+     - 1.82%, 1.73%
+     - 12, MBIST turns
+   * - Memory test, beam turn
+     - 60.8 mW
+     - 1.14%
+     - 1.52%
+     - 1.86%, 1.48%
+     - 12, MBIST turns
 
 Every memory test turn is analysed with the figure of its own macro kind added (plan, Clock and
 power), and the worst of them sets the chip's share in the memory test.

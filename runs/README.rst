@@ -158,11 +158,11 @@ whole run with them.
      - 0
      -
    * - 12, ``12-release-1.0.rst``
-     - 4 lanes, RELEASE_CELLS cells (sign-off's count)
+     - 4 lanes, 156,600 cells (sign-off's count)
      - GDS, whole sign-off of every configuration
-     - RELEASE_SETUP (sign-off, SS)
+     - +9.4 (sign-off, SS)
      - 0
-     - RELEASE_HOLD (sign-off, FF)
+     - +5.1 (sign-off, FF)
      - 8
      - 0
-     - RELEASE_AREA
+     - 25,652

@@ -20,9 +20,9 @@ edge below the SVD unit. [doc/placement.png](doc/placement.png) shows the placed
 22 steps in 19.9 minutes), and one whole `make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS**
 in the functional configuration (29 checks in func, mbist and shift, with the requirements' macro
 figures in the IR analysis), with the project's own scripts and the scan-shift, MBIST and reset
-simulations of the final netlist passing after it, and {{TURN_VERDICT}} `make handoff` then built
-the views for the chip's integration (runs/12). Later commits change only documents and run
-records. The open items below are a placed-timing target and one mutant survivor, none of which a
+simulations of the final netlist passing after it, and every MBIST turn passed the sign-off's power and IR checks in a configuration of its own. `make handoff` then built
+the views for the chip's integration (runs/12). Later commits change only documents, run
+records, the make target of the pictures and the default of four MBIST runs at a time. The open items below are a placed-timing target and one mutant survivor, none of which a
 sign-off check fails on.
 
 ## Targets and results
@@ -48,7 +48,7 @@ another run.
 | Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/12 |
 | Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/12 |
 | Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.18% VDD, 1.45% VSS at 199.6 mW | sign-off power and ir, runs/12 |
-| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | {{TURN_WORST}} | `make mbist-power`, runs/12 |
+| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 2.09% VDD (factor sub-turn 3) and 2.50% VSS (channel turn), table in runs/12 | `make mbist-power`, runs/12 |
 | DRC, LVS | clean | passed (black-box macros) | sign-off, runs/12 |
 | Router violations | 0 | 0 | sign-off routing, runs/12 |
 | Coverage | 90% of lines and branches | 99.1% and 97.8% | sign-off coverage, runs/12 |
