@@ -97,11 +97,12 @@ ci-clock:
 	-$(STEP) clock --pending check_clock -- python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/ci/clock
 
 # the whole sign-off on the final layout, then the project's own scripts, then power and IR drop
-# in each MBIST turn
+# in each MBIST turn. The configurations read the bump feed points of the final layout as well as
+# the layout itself, so a clean checkout builds both first.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-signoff: finish gds
+signoff: finish gds power_sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/signoff/clock
 	python3 scripts/check_floorplan.py $(BUILD)/final.def --stage routed --floorplan-def $(BUILD)/3_scan_swap.def
