@@ -115,21 +115,47 @@ handoff:
 	@mkdir -p $(HANDOFF)/constraints $(LOGS)
 	rm -f $(HANDOFF)/constraints/*.sdc $(HANDOFF)/*.lib
 	$(PNR_RUN) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
-	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef --def $(BUILD)/final.def
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_MODE=$$mode $(TIMER_RUN) -log $(LOGS)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
 	done
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMER_RUN) -log $(LOGS)/timing_model_$${mode}_$$corner.log flow/timing_model.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(LOGS)/timing_model_$${mode}_$$corner.log; exit 1; }; \
-	done; done
+	$(MAKE) handoff-models
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
 	$(MAKE) handoff-check
 	ls -l $(HANDOFF) $(HANDOFF)/constraints
 
-# each hand-off SDC read back on the final netlist and SPEF beside the flow's own, one corner a session
+# A timing model for each mode and corner, one a session. The chip reads the models of the slow corner
+# for setup and those of the fast corner for hold, so the fast ones carry each output's early path.
+# The measured arcs are put into the timer's model behind the chip's drivers, whose delays on the
+# model's pins are found at a chip top of one instance.
+HANDOFF_WORK = $(BUILD)/handoff_models
+HANDOFF_EARLY_CORNERS = FF
+
+.PHONY: handoff-models
+
+handoff-models: handoff-liberty
+	@mkdir -p $(HANDOFF_WORK) $(LOGS)
+	python3 scripts/model_top.py $(BUILD)/final.v --out-verilog $(HANDOFF_WORK)/chip_top.v
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=$(DESIGN)_$${mode}_$$corner; \
+	  delay=$$(case " $(HANDOFF_EARLY_CORNERS) " in *" $$corner "*) echo min;; *) echo max;; esac); \
+	  python3 scripts/model_top.py $(BUILD)/final.v --sdc $(HANDOFF)/constraints/$$mode.sdc --corner $$corner \
+	    --out-verilog $(HANDOFF_WORK)/chip_top.v --out-sdc $(HANDOFF_WORK)/$${mode}_$$corner.sdc || exit 1; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DELAY=$$delay HANDOFF_WORK=$(HANDOFF_WORK) \
+	    $(TIMER_RUN) -log $(LOGS)/timing_model_$$name.log flow/timing_model.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/timing_model_$$name.log; exit 1; }; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
+	    $(TIMER_RUN) -log $(LOGS)/model_drivers_$$name.log flow/model_drivers.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/model_drivers_$$name.log; exit 1; }; \
+	  python3 scripts/model_arcs.py $(HANDOFF_WORK)/$$name.lib $(HANDOFF_WORK)/$$name.checks.tsv \
+	    $(HANDOFF_WORK)/$$name.drivers.tsv -o $(HANDOFF)/$$name.lib || exit 1; \
+	done; done
+
+# the abstract held to the final DEF, each hand-off SDC read back on the final netlist and SPEF
+# beside the flow's own, one corner a session, then the timing models against flat timing at a chip
+# top
 handoff-check: handoff-liberty
+	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef --def $(BUILD)/final.def
 	@mkdir -p $(HANDOFF_CHECK) $(BUILD)/reports
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for kind in flow handoff; do \
 	  sdc=$$(test $$kind = flow && echo constraints || echo $(HANDOFF)/constraints)/$$mode.sdc; \
@@ -138,3 +164,44 @@ handoff-check: handoff-liberty
 	    || { tail -20 $(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.log; exit 1; }; \
 	done; done; done
 	python3 scripts/check_handoff_sdc.py $(HANDOFF_CHECK) --report $(BUILD)/reports/handoff_sdc.txt
+	$(MAKE) model-check
+
+# The chip top of one instance timed under each mode's hand-off constraints, at SS for setup and at
+# FF for hold, with the block as its model and flat. MODEL_CHECK_MODELS names other models to judge.
+MODEL_CHECK = $(BUILD)/model_check
+MODEL_CHECK_MODELS ?= $(HANDOFF)
+MODEL_CHECK_REPORT ?= $(BUILD)/reports/model_timing.txt
+
+.PHONY: model-check model-check-bad
+
+model-check: handoff-liberty
+	@mkdir -p $(MODEL_CHECK) $(BUILD)/reports
+	python3 scripts/model_top.py $(BUILD)/final.v --out-verilog $(MODEL_CHECK)/chip_top.v
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/model_top.py $(BUILD)/final.v --sdc $(HANDOFF)/constraints/$$mode.sdc --corner $$corner \
+	    --out-verilog $(MODEL_CHECK)/chip_top.v --out-sdc $(MODEL_CHECK)/$${mode}_$$corner.sdc || exit 1; \
+	  for kind in model flat; do \
+	    test $$kind = flat -a -f $(MODEL_CHECK)/$${mode}_$${corner}_flat.tsv -a "$(MODEL_CHECK_FLAT)" = keep && continue; \
+	    MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_KIND=$$kind MODEL_WORK=$(MODEL_CHECK) \
+	      MODEL_LIBERTY=$(MODEL_CHECK_MODELS)/$(DESIGN)_$${mode}_$$corner.lib \
+	      $(TIMER_RUN) -log $(MODEL_CHECK)/$${mode}_$${corner}_$$kind.log flow/model_timing.tcl > /dev/null 2>&1 \
+	      || { tail -20 $(MODEL_CHECK)/$${mode}_$${corner}_$$kind.log; exit 1; }; \
+	  done; \
+	done; done
+	python3 scripts/check_model_timing.py $(MODEL_CHECK) --models $(MODEL_CHECK_MODELS) --report $(MODEL_CHECK_REPORT)
+
+# the check seen failing: the slow corner's functional model with the setup of s_axis_tlast moved by
+# 10 ps, judged against the flat figures of the last model check
+MODEL_CHECK_BAD = $(BUILD)/model_check_bad
+
+model-check-bad:
+	@test -f $(MODEL_CHECK)/func_SS_flat.tsv || { echo "run make model-check first"; exit 1; }
+	rm -rf $(MODEL_CHECK_BAD)
+	mkdir -p $(MODEL_CHECK_BAD)
+	cp $(HANDOFF)/$(DESIGN)_*.lib $(MODEL_CHECK)/*_flat.tsv $(MODEL_CHECK_BAD)/
+	perl -0pe 's/(pin\("s_axis_tlast"\).*?setup_rising;.*?values\(")([-\d.]+)(".*?values\(")([-\d.]+)/$$1.($$2 + 10).$$3.($$4 + 10)/se or die "no setup of s_axis_tlast\n"' \
+	  $(HANDOFF)/$(DESIGN)_func_SS.lib > $(MODEL_CHECK_BAD)/$(DESIGN)_func_SS.lib
+	diff $(HANDOFF)/$(DESIGN)_func_SS.lib $(MODEL_CHECK_BAD)/$(DESIGN)_func_SS.lib; test $$? -eq 1
+	$(MAKE) model-check MODEL_CHECK=$(MODEL_CHECK_BAD) MODEL_CHECK_MODELS=$(MODEL_CHECK_BAD) MODEL_CHECK_FLAT=keep \
+	  MODEL_CHECK_REPORT=$(MODEL_CHECK_BAD)/model_timing.txt; status=$$?; \
+	  echo "model check on the moved model exit $$status"; test $$status -ne 0

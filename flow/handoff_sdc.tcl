@@ -87,7 +87,8 @@ proc ::flat::reference {clock} {
     flush
     put "# Port budgets count from the clock arrival at [get_full_name [lindex $words $at+1]], the register"
     put "# nearest the mean arrival of $clock over the registers of this layout: [join $means { and }]."
-    put "# Against the edge at the $clock port, add that mean to every budget of the corner."
+    put "# Against the edge at the $clock port, add that mean to every input budget of the corner and take"
+    put "# it from every output budget."
     variable gap 1
   }
   return [list -clock $clock -reference_pin $pin]

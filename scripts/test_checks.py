@@ -611,6 +611,115 @@ def test_handoff_sdc_missing_run(tmp_path):
     assert "cannot run" in output
 
 
+# timing models against flat timing at a chip top
+
+MODEL_CASE = case("model_timing")
+
+
+def model_library(path, figures, drop=(), extra=()):
+    """A model with a pin for every port of the figures: checks on timed inputs, delays on timed
+    outputs, nothing on held ones, less the arcs named in drop and with those in extra."""
+    pins = []
+    for line in open(figures):
+        words = line.rstrip("\n").split("\t")
+        if words[0] != "port" or words[1] == "core_clk":
+            continue
+        port, setup, hold, held = words[1], words[2], words[3], words[4] in ("0", "1")
+        types = []
+        if not held:
+            if port.split("[")[0] in ("s_axis_tready", "frame_error", "m_axis_tdata", "m_axis_tvalid", "m_axis_tlast",
+                                      "m_axis_tuser", "scan_out", "mbist_done", "mbist_fail"):
+                types = ["rising_edge"]
+            else:
+                types = [kind for kind, slack in (("setup_rising", setup), ("hold_rising", hold)) if slack != "INF"]
+        types = [kind for kind in types if (port, kind) not in drop] + [kind for name, kind in extra if name == port]
+        timing = "".join(f'      timing() {{ related_pin : "core_clk"; timing_type : {kind}; }}\n' for kind in types)
+        pins.append(f'    pin("{port}") {{\n      direction : input;\n{timing}    }}\n')
+    path.write_text('library (model) {\n  cell ("precoder") {\n' + "".join(pins) + "  }\n}\n")
+
+
+def model_case(tmp_path, changes=None, drop=(), extra=()):
+    work = tmp_path / "figures"
+    models = tmp_path / "models"
+    work.mkdir()
+    models.mkdir()
+    for name in os.listdir(MODEL_CASE):
+        text = open(os.path.join(MODEL_CASE, name)).read()
+        for old, new in (changes or {}).get(name, ()):
+            assert old in text, f"{old!r} not in {name}"
+            text = text.replace(old, new)
+        (work / name).write_text(text)
+    for corner in ("SS", "FF"):
+        model_library(models / f"precoder_func_{corner}.lib", work / f"func_{corner}_flat.tsv", drop, extra)
+    return run("check_model_timing.py", str(work), "--models", str(models), "--modes", "func")
+
+
+def flat_port(name, port):
+    for line in open(os.path.join(MODEL_CASE, name)):
+        if line.startswith(f"port\t{port}\t"):
+            return line
+    raise AssertionError(f"no {port} in {name}")
+
+
+def test_model_timing_within_bound(tmp_path):
+    code, output = model_case(tmp_path)
+    assert code == 0, output
+    assert "check_model_timing: PASS (12 of 12 items passed)" in output
+
+
+def test_model_timing_setup_moved(tmp_path):
+    line = flat_port("func_SS_model.tsv", "s_axis_tlast")
+    words = line.split("\t")
+    moved = "\t".join(words[:2] + [f"{float(words[2]) - 10:.6f}"] + words[3:])
+    code, output = model_case(tmp_path, {"func_SS_model.tsv": [(line, moved)]})
+    assert code == 1, output
+    assert failed_items(output) == {"func setup stream in"}
+    assert "at s_axis_tlast" in output
+
+
+def test_model_timing_missing_arc(tmp_path):
+    code, output = model_case(tmp_path, drop=[("mbist_start", "hold_rising")])
+    assert code == 1, output
+    assert failed_items(output) == {"func SS arcs", "func FF arcs"}
+    assert "no arc for mbist_start (hold)" in output
+
+
+def test_model_timing_arc_on_held_port(tmp_path):
+    code, output = model_case(tmp_path, extra=[("scan_en", "setup_rising")])
+    assert code == 1, output
+    assert "arcs on held ports scan_en" in output
+
+
+def test_model_timing_missing_run(tmp_path):
+    code, output = run("check_model_timing.py", str(tmp_path), "--models", str(tmp_path), "--modes", "func")
+    assert code == 2, output
+    assert "cannot run" in output
+
+
+def test_model_top_budgets(tmp_path):
+    sdc = tmp_path / "func.sdc"
+    sdc.write_text(
+        "# nearest the mean arrival of core_clk over the registers of this layout: 276.9 ps at SS and 188.6 ps at FF.\n"
+        "set_input_delay -clock core_clk -reference_pin [get_pins {r/CLK}] -max 310.365 [get_ports a]\n"
+        "set_output_delay -clock core_clk -reference_pin [get_pins {r/CLK}] -max 275.88 [get_ports y]\n")
+    netlist = tmp_path / "final.v"
+    netlist.write_text("module precoder (core_clk,\n    a,\n    y);\n input core_clk;\n input a;\n output y;\n\n wire n;\n")
+    top = tmp_path / "top.v"
+    out = tmp_path / "top.sdc"
+    code, output = run("model_top.py", str(netlist), "--sdc", str(sdc), "--corner", "FF",
+                       "--out-verilog", str(top), "--out-sdc", str(out))
+    assert code == 0, output
+    text = out.read_text()
+    assert "-max 498.965 [get_ports a]" in text
+    assert "-max 87.280 [get_ports y]" in text
+    assert ".a(a)" in top.read_text()
+    sdc.write_text(sdc.read_text().replace("mean arrival", "arrival"))
+    code, output = run("model_top.py", str(netlist), "--sdc", str(sdc), "--corner", "FF",
+                       "--out-verilog", str(top), "--out-sdc", str(out))
+    assert code == 2, output
+    assert "names no mean clock arrival" in output
+
+
 # step records
 
 def test_step_summary(tmp_path):
