@@ -391,16 +391,29 @@ view only), the mode's case analysis, the driving cell and load, the port budget
 the exceptions with their reasons. Times are in ps and capacitances in fF, and the clock is
 propagated. The budgets count from the clock pin of one register (``-reference_pin``) that lies
 nearest the block's mean clock arrival at both corners, and each SDC states that register and the
-means of its own layout. ``make handoff-check`` reads each SDC back into the timer with the final
+means of its own layout. Against the edge at the ``core_clk`` port, an input budget grows by the
+corner's mean and an output budget shrinks by it. ``make handoff-check`` reads each SDC back into the timer with the final
 netlist and SPEF beside the flow's own constraints and fails on a difference of more than 1 ps in
 the worst setup slack at SS, the worst hold slack at FF, or any port's slack.
 
-Each timing model is written at one corner with its mode's SDC, in a session of its own and without
-the driving cell, so that the fast model carries the fast clock-to-output. Input constraints are
-scalars for an ideal input edge, and the top adds its own drive. Clock-to-output arcs are tables
-over loads from 0.36 to 23.04 fF. A model holds no clock period and no case analysis, so the top
-times each one at its mode's clock and holds the same test controls. ``scan_en``, ``test_mode``
-and ``mbist_mode`` carry no arcs.
+Each timing model is written at one corner with its mode's SDC, in a session of its own. The
+timer's own model gives the pins, their capacitances, the arcs and the output tables over loads
+from 0.36 to 23.04 fF, and the values in it are measured in the same session. The timer's model
+writer leaves the derates out of the setup and hold checks, writes one delay arc an output from its
+late path, and checks ``rst_n`` against a clock latency that its two-period bound ignores. An
+input's setup and hold are therefore taken from its worst path under the mode's derates, and each
+output's arc is moved onto its path behind the clock's driver, the early path at FF. The SDC's
+driving cell (``BUFx4_ASAP7_75t_L``) drives every input and ``core_clk`` in these measurements,
+and the driver's own delay, as the chip's timer finds it on the model's lumped pin, is taken off
+again, because the chip's timer adds it. The SDC's output load is left out, since the chip's load
+indexes the tables.
+
+The models of the slow corner hold the late paths and serve setup, and those of the fast corner
+hold the early output paths and serve hold. The chip applies its own derates to the models' delay
+arcs, as it does to its cells, and none to their checks, which already hold the block's. A model
+holds no clock period and no case analysis, so the top times each one at its mode's clock and holds
+the same test controls. ``scan_en``, ``test_mode`` and ``mbist_mode`` carry no arcs. The arcs were
+measured behind ``BUFx4_ASAP7_75t_L`` only, and how far another driver moves them was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +423,80 @@ and ``mbist_mode`` carry no arcs.
    * - ``precoder_func_*.lib``
      - Setup and hold arcs on the stream, scan and BIST inputs, clock-to-output arcs on every output
        (``scan_out`` and ``mbist_*`` included). ``rst_n`` has only the setup arc of the reset
-       synchronizer's first stage, and its two-period bound stays in the SDC
+       synchronizer's first stage, measured without clock latency, and its two-period bound stays in
+       the SDC
    * - ``precoder_mbist_*.lib``
      - As func, with the setup and hold of ``s_axis_tvalid``, ``s_axis_tlast`` and
-       ``m_axis_tready``, which the memory test gates, up to 31 ps apart at SS
+       ``m_axis_tready``, which the memory test gates
    * - ``precoder_shift_*.lib``
      - As func at the 5 ns shift clock, and the reset bypass, with setup and hold arcs on ``rst_n``
 
-The models were not read back at a chip top against the flat netlist.
+``make handoff-check`` holds the models to flat timing at a chip top of one instance whose every
+signal port is a top port. The top is timed in each mode under that mode's SDC with its budgets
+against the ``core_clk`` port, at SS for setup and at FF for hold, once with the block as its model
+and once flat with the final netlist and SPEF. Every port's worst slack must agree within 3 ps, and
+each model must carry an arc for every port that its mode times and none on a port held by case
+analysis. Since the input checks are measured on the same netlist and SPEF that the flat run reads,
+their agreement tests how the measurements are put into the model and read back at the top, not an
+independent extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Stream in
+     - Stream out
+     - Test inputs
+     - Test outputs
+     - Reset
+   * - func
+     - setup, SS
+     - 0.00
+     - +0.48
+     - 0.00
+     - +1.04
+     - 0.00
+   * - func
+     - hold, FF
+     - 0.00
+     - -0.43
+     - 0.00
+     - -0.79
+     - not timed
+   * - mbist
+     - setup, SS
+     - 0.00
+     - +0.48
+     - 0.00
+     - +1.04
+     - 0.00
+   * - mbist
+     - hold, FF
+     - 0.00
+     - -0.43
+     - 0.00
+     - -0.79
+     - not timed
+   * - shift
+     - setup, SS
+     - 0.00
+     - +0.48
+     - 0.00
+     - +1.04
+     - 0.00
+   * - shift
+     - hold, FF
+     - 0.00
+     - -0.43
+     - 0.00
+     - -0.79
+     - 0.00
+
+The table gives the worst difference of model slack minus flat slack in ps over each interface's
+ports, from run 13. Every model has its arcs as required. The models of release 1.0 were off by up
+to +284 ps at ``rst_n``, -48 ps at the outputs and +26 ps at the inputs at SS, and by up to +28 ps
+at FF (run 13), and must not be used.
 
 What was run
 ------------
@@ -445,10 +524,14 @@ What was run
      - 12
    * - Hand-off SDCs read back beside the flow's constraints
      - Equal within 1 ps in every mode
-     - 12
+     - 13
+   * - Timing models against flat timing at a chip top, every port, every mode
+     - Within 1.04 ps, every arc present and none on a held port
+     - 13
 
 These were not run. The DRC deck ran on 111 of the die's 551 windows, as the sign-off draws them.
-The timing models were not read back at a chip top against the flat netlist. The netlist
+The timing models were checked at a chip top of one instance with the SDC's drivers, not at the
+chip's own top, and setup at FF and hold at SS were not compared. The netlist
 simulations run without delays, so they check the description and the logic, not timing. No test
 patterns beyond the chain flush were generated or simulated, and capture at speed was not timed
 apart from the functional constraints.
