@@ -126,6 +126,8 @@ def gap(model, flat):
 
 
 def show(value):
+    if value is None:
+        return "untimed"
     if math.isinf(value):
         return "inf" if value > 0 else "-inf"
     return f"{value:+.2f}"
@@ -136,6 +138,8 @@ def compare(options, mode, side, corner):
     model = read_figures(os.path.join(options.work, f"{mode}_{corner}_model.tsv"))
     flat = read_figures(os.path.join(options.work, f"{mode}_{corner}_flat.tsv"))
     worst = {name: (0.0, "-") for name, _ in INTERFACES}
+    # ports with a figure on either side; an interface with none is untimed in both and shown so
+    timed = {name: 0 for name, _ in INTERFACES}
     strays = []
     for port in sorted(set(model) | set(flat)):
         if port == options.clock:
@@ -152,11 +156,16 @@ def compare(options, mode, side, corner):
         if flat[port][2] != model[port][2]:
             worst[group] = (math.inf, port)
             continue
+        if not (math.isinf(model[port][index]) and math.isinf(flat[port][index])):
+            timed[group] += 1
         difference = gap(model[port][index], flat[port][index])
         if abs(difference) > abs(worst[group][0]):
             worst[group] = (difference, port)
     if strays:
         raise layout.CheckError(f"ports in no interface group: {', '.join(strays)}")
+    for name in timed:
+        if timed[name] == 0 and worst[name][1] == "-":
+            worst[name] = (None, "-")
     return worst, flat
 
 
@@ -206,6 +215,10 @@ def main(argv=None):
         table.append(f"{mode:<6} {side:<6} {corner:<6} " + " ".join(f"{show(worst[name][0]):>12}" for name in names))
         for name in names:
             difference, port = worst[name]
+            if difference is None:
+                report.add(f"{mode} {side} {name}", True,
+                           "no port of the interface is timed, in the model or flat")
+                continue
             report.add(f"{mode} {side} {name}", abs(difference) <= options.tolerance_ps,
                        f"model minus flat {show(difference)} ps" + (f" at {port}" if port != "-" else ""))
     for mode, corner, missing, stray in arc_rows:

@@ -690,6 +690,23 @@ def test_model_timing_arc_on_held_port(tmp_path):
     assert "arcs on held ports scan_en" in output
 
 
+def test_model_timing_untimed_interface(tmp_path):
+    code, output = model_case(tmp_path)
+    assert code == 0, output
+    assert "func hold reset" in output and "no port of the interface is timed, in the model or flat" in output
+    assert "untimed" in output
+
+
+def test_model_timing_hold_only_in_model(tmp_path):
+    line = flat_port("func_FF_model.tsv", "rst_n")
+    words = line.split("\t")
+    timed = "\t".join(words[:3] + ["12.000000"] + words[4:])
+    code, output = model_case(tmp_path, {"func_FF_model.tsv": [(line, timed)]})
+    assert code == 1, output
+    assert failed_items(output) == {"func hold reset"}
+    assert "model minus flat inf ps at rst_n" in output
+
+
 def test_model_timing_missing_run(tmp_path):
     code, output = run("check_model_timing.py", str(tmp_path), "--models", str(tmp_path), "--modes", "func")
     assert code == 2, output
