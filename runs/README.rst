@@ -158,8 +158,17 @@ whole run with them.
      - 0
      -
    * - 12, ``12-release-1.0.rst``
-     - 4 lanes, 156,600 cells (sign-off's count)
+     - 4 lanes, 156,706 cells (sign-off's count)
      - GDS, whole sign-off of every configuration
+     - +9.4 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 8
+     - 0
+     - 25,652
+   * - 13, ``13-release-1.0.1.rst``
+     - 4 lanes, 156,706 cells (sign-off's count), layout rebuilt from a clean checkout, figures equal to run 12's
+     - GDS, whole sign-off of every configuration; hand-off views and the model check
      - +9.4 (sign-off, SS)
      - 0
      - +5.1 (sign-off, FF)
