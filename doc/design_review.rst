@@ -219,8 +219,10 @@ needs of the chip's integration.
        abstract blocks M1 to M7 over the die and M8 only at the straps, with the supply on M9, and an
        own check holds its size, pin sides and supply pins to the final DEF
      - ``make handoff``, and the abstract check with its failing inputs in the scripts' tests
-     - Passes: six models written, abstract check 7 of 7 (runs/12). The models are not read back at
-       a chip top
+     - Passes: six models written, abstract check 7 of 7 (runs/12). Release 1.0's models were off by
+       up to 284 ps at a chip top (runs/13); release 1.0.1's agree with flat timing within 1.04 ps at
+       every port in every mode, with every arc present, and ``make handoff-check`` runs that check
+       (runs/13)
    * - C4-3
      - The scan and BIST access description lacked the chain order, the session steps, the factor
        sub-turns and the macros' places, and no simulation ran from it

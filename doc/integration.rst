@@ -9,7 +9,10 @@ the clock also enters at the south-west corner. What is seen at the ports is spe
 interface specification (Interface), and the scan and memory test access in Test access.
 
 The figures of this manual come from the run records named in each table. The current figures are
-from the whole sign-off of release 1.0 (run 12, commit 6e0f33d), each given in one table only.
+from the whole sign-off of release 1.0 (run 12, commit 6e0f33d) and that of release 1.0.1 (run 13,
+commit 814481e), which rebuilt the layout from the same files in a clean checkout with equal
+figures, each given in one table only. The views of release 1.0.1 replace those of release 1.0, whose timing models
+were wrong (Hand-off views).
 
 Outline
 -------
@@ -392,9 +395,10 @@ the exceptions with their reasons. Times are in ps and capacitances in fF, and t
 propagated. The budgets count from the clock pin of one register (``-reference_pin``) that lies
 nearest the block's mean clock arrival at both corners, and each SDC states that register and the
 means of its own layout. Against the edge at the ``core_clk`` port, an input budget grows by the
-corner's mean and an output budget shrinks by it. ``make handoff-check`` reads each SDC back into the timer with the final
-netlist and SPEF beside the flow's own constraints and fails on a difference of more than 1 ps in
-the worst setup slack at SS, the worst hold slack at FF, or any port's slack.
+corner's mean and an output budget shrinks by it. ``make handoff-check`` reads each SDC back into
+the timer with the final netlist and SPEF beside the flow's own constraints and fails on a
+difference of more than 1 ps in the worst setup slack at SS, the worst hold slack at FF, or any
+port's slack.
 
 Each timing model is written at one corner with its mode's SDC, in a session of its own. The
 timer's own model gives the pins, their capacitances, the arcs and the output tables over loads
@@ -510,18 +514,18 @@ What was run
    * - Whole sign-off, three modes (slack at SS, TT and FF, routing, DRC, LVS, power, static IR,
        electrical, equivalence, gate-level and RTL checks among 29)
      - SIGNOFF PASS, worst setup +9.4 ps at SS, worst hold +5.1 ps at FF
-     - 12
+     - 12; 13 from a clean checkout with equal figures
    * - Static IR drop in each memory test turn, with its macro figure
      - Every turn within the limit (table above)
-     - 12, MBIST turns
+     - 12 and 13, MBIST turns
    * - Scan shift and memory test simulations of the final netlist, driven by its access
        description
      - Passed: every scan cell in its described place, 5,818 cycles, a fault planted in each of the
        36 macros found in its own bit
-     - 12
+     - 12 and 13
    * - Four-state reset simulation of the RTL and the netlist
      - Every output known after reset
-     - 12
+     - 12 and 13
    * - Hand-off SDCs read back beside the flow's constraints
      - Equal within 1 ps in every mode
      - 13
