@@ -2,6 +2,7 @@ module ingress
   import precoder_pkg::*;
 (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   input  logic              rst_early,
 

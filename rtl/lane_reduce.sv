@@ -2,6 +2,7 @@ module lane_reduce
   import precoder_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 scan_en,
   input  logic                                 rst,
 
   input  logic                                 sum_valid,

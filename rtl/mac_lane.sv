@@ -4,6 +4,7 @@ module mac_lane
   parameter int LANE = 0
 ) (
   input  logic                                    clk,
+  input  logic                                    scan_en,
   input  logic                                    rst,
 
   input  lane_cmd_t                               cmd,

@@ -1,5 +1,6 @@
 module packer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         rst_early,
 

@@ -126,6 +126,7 @@ module precoder
 
   ingress u_ingress (
     .clk                  (core_clk),
+    .scan_en              (scan_en),
     .rst                  (func_rst),
     .rst_early            (func_rst_early),
     .s_axis_tdata         (s_axis_tdata),
@@ -311,6 +312,7 @@ module precoder
 
   sequencer u_sequencer (
     .clk                  (core_clk),
+    .scan_en              (scan_en),
     .rst                  (func_rst),
     .channel_full         (channel_full),
     .channel_exponent     (channel_exponent),
@@ -403,6 +405,7 @@ module precoder
       .LANE (lane)
     ) u_lane (
       .clk            (lane_clk),
+      .scan_en        (scan_en),
       .rst            (func_rst),
       .cmd            (lane_cmd),
       .channel_half   (channel_half),
@@ -440,6 +443,7 @@ module precoder
 
   lane_reduce u_reduce (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .rst            (func_rst),
     .sum_valid      (lane_sum_valid[0]),
     .sum_c00        (sum_c00),
@@ -460,6 +464,7 @@ module precoder
 
   svd2x2 u_svd (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .rst       (func_rst),
     .in_valid  (svd_in_valid),
     .in_ready  (svd_in_ready),
@@ -915,6 +920,7 @@ module precoder
 
   packer u_packer (
     .clk                (core_clk),
+    .scan_en            (scan_en),
     .rst                (func_rst),
     .rst_early          (func_rst_early),
     .beam_full          (beam_full),

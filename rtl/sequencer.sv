@@ -2,6 +2,7 @@ module sequencer
   import precoder_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst,
 
   input  logic [1:0]              channel_full,

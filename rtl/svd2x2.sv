@@ -2,6 +2,7 @@ module svd2x2
   import precoder_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst,
   input  logic               in_valid,
   output logic               in_ready,
