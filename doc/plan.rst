@@ -71,47 +71,232 @@ or 5 to 7 lanes some rows and antennas would have no owner. The accepted range i
 Cell budget
 -----------
 
-The plan estimated 85,000 cells at 8 lanes, with 7,000 a lane. Trial synthesis of the whole
-design with the speed-mapping settings, before scan, gave the counts below. A complex 24 x 24
-multiplier pipelined for 1.45 GHz alone takes about 5,400 cells, and ``svd2x2`` about 14,700
-against 6,000, so the estimate was low by a factor of about 2.6 at 8 lanes.
+The first plan estimated 85,000 cells at 8 lanes, with 7,000 a lane. Trial synthesis gave about
+221,000 at 8 lanes and 159,000 at 4, because a complex 24 x 24 multiplier pipelined for 1.45 GHz
+alone takes about 5,400 cells and ``svd2x2`` about 14,700 against 6,000. Release 1.0 was built at
+LANES = 4 (8,790 cycles a matrix against the limit of 9,400), the value nearest the planned size
+under the ceiling of 170,000 cells.
+
+Release 1.0
+~~~~~~~~~~~
+
+The synthesized netlist of release 1.0.1 (run 13, the same RTL as release 1.0) splits by unit as
+below. Registers are counted before scan. A hold multiplexer is the cell that a register with an
+enable costs on every bit, since the kit has no flip-flop with an enable, and the column counts
+them apart. Run 14 gives the reports and how they were made.
 
 .. list-table::
    :header-rows: 1
 
-   * - LANES
+   * - Unit
      - Cells
-     - One lane
-     - Cycles a matrix
-     - Limit
-   * - 8
-     - 221,000
-     - 21,700
-     - 4,712
-     - 5,000
-   * - 4
-     - 159,000
-     - 28,200
-     - 8,790
-     - 9,400
-   * - 2
-     - 130,000
-     - 42,000
-     - 16,954
-     - 18,200
-   * - 1
-     - 109,000
-     - 63,700
-     - 33,282
-     - 35,800
+     - Registers
+     - Hold multiplexers
+     - Area um2
+   * - ``mac_lane`` (4)
+     - 110,544
+     - 20,213
+     - 11,124
+     - 14,484.5
+   * - ``svd2x2``
+     - 13,986
+     - 2,683
+     - 1,376
+     - 1,860.8
+   * - ``sequencer``
+     - 10,173
+     - 2,881
+     - 1,865
+     - 1,433.0
+   * - Memory wrappers (36)
+     - 10,692
+     - 2,556
+     - 2,052
+     - 1,359.3
+   * - ``lane_reduce``
+     - 3,963
+     - 635
+     - 189
+     - 504.2
+   * - ``rsqrt``
+     - 1,475
+     - 193
+     - 0
+     - 179.7
+   * - ``ingress``
+     - 1,401
+     - 564
+     - 394
+     - 232.1
+   * - ``packer``
+     - 1,374
+     - 450
+     - 420
+     - 209.4
+   * - ``mbist_top``
+     - 741
+     - 226
+     - 105
+     - 106.1
+   * - ``beam_staging``
+     - 587
+     - 148
+     - 0
+     - 77.3
+   * - Top and ``reset_sync``
+     - 1,770
+     - 5
+     - 0
+     - 123.3
+   * - Total
+     - 156,706
+     - 30,554
+     - 17,525
+     - 20,569.8
 
-The other units take about 45,000 cells at any lane count: ``svd2x2`` 14,700, ``sequencer``
-10,400, the 36 wrappers 12,000, ``lane_reduce`` 3,000, ``rsqrt`` 1,500, ``ingress`` and ``packer``
-2,800. LANES is set to 4, the value in the accepted range nearest the planned size and the only one
-under the ceiling of 170,000 cells. The block then stays above the planned 85,000 and above the
-110,000 cells that a whole sign-off run fits on the project's machine, so the size is an open item
-(README). The cycle figures come from the testbench's sustained workload, which holds every lane
-count within its limit.
+The wrappers' area is that of their cells, without the macros. A lane takes about 27,600 cells.
+Inside lane 0 the cells split by function as below. Each register group counts the logic whose
+output reaches it before the next register, shared equally where logic feeds several groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function in ``mac_lane``
+     - Cells
+     - Registers
+     - Hold multiplexers
+   * - Complex multiplier with its operand registers and selects
+     - 6,833
+     - 678
+     - 0
+   * - Post-scaling multipliers, two a slice, with r and its rounding constant
+     - 4,575
+     - 456
+     - 102
+   * - Accumulators, 16 entries of two 44-bit parts
+     - 3,032
+     - 1,408
+     - 1,408
+   * - Accumulate path: term rounding, entry read, tags, previous sums
+     - 2,990
+     - 458
+     - 132
+   * - Shared rounder and row normalization
+     - 2,509
+     - 428
+     - 93
+   * - Factor ports with the scaled results' shift and saturation
+     - 1,880
+     - 116
+     - 0
+   * - Per-slice copies of the factor column (column_entry, l_own, update_entry)
+     - 1,442
+     - 418
+     - 372
+   * - Gram operand registers and their sample selects
+     - 1,101
+     - 271
+     - 265
+   * - Beam formatting and staggered writes
+     - 934
+     - 126
+     - 108
+   * - Gram store
+     - 699
+     - 220
+     - 195
+   * - Magnitude bits
+     - 696
+     - 53
+     - 46
+   * - Workspace ports
+     - 304
+     - 80
+     - 0
+   * - Command and broadcast inputs
+     - 242
+     - 242
+     - 0
+   * - User Gram operands
+     - 182
+     - 65
+     - 64
+   * - Cholesky control
+     - 85
+     - 35
+     - 4
+   * - Lane 0
+     - 27,506
+     - 5,054
+     - 2,789
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps the function and LANES = 4 and must come to 110,000 cells or fewer, 46,700
+below release 1.0. The changes below are ordered by their estimates. Those in the first group rest
+only on how values are held and built, and keep every cycle of the schedule. Those in the second
+change the schedule of the factor loop or of the solves and are built only if the first group falls
+short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Units
+     - Estimate
+   * - Registers with an enable behind clock gates, one gate for each group that shares a load
+       condition (accumulator entries, column copies, operands, float variables, tables, read
+       registers), in place of 17,525 hold multiplexers
+     - All
+     - -14,500
+   * - Complex products from three real multiplications instead of four, with the same latency
+     - ``mac_lane``
+     - -4,800
+   * - One multiplier in time for the wide and narrow products, variables of disjoint lifetimes
+       sharing registers
+     - ``svd2x2``
+     - -3,000
+   * - The four sums of C_k added over several cycles on shared adders, since a user's sums come
+       about once in 48 cycles
+     - ``lane_reduce``
+     - -2,500
+   * - Shifters narrowed to the counts that the sequencer can send, repeated pipeline copies
+       dropped, one copy of r and its rounding constant in a lane
+     - ``mac_lane``
+     - -2,400
+   * - Command delay lines narrowed to what the lanes read, table and counter logic
+     - ``sequencer``
+     - -1,500
+   * - Collar compare and fail logic, pin selects
+     - Wrappers
+     - -500
+   * - First group
+     -
+     - -29,200
+   * - One post-scaling multiplier a lane instead of one a slice, scaling the entry of row j + 1
+       first so that the next column's diagonal is written within the 12-cycle loop, and the other
+       entries of the lane in the cycles after it, beside the trailing updates
+     - ``mac_lane``
+     - -9,000
+   * - A 24 x 17 complex multiplier, with the trailing update's 23 x 23 product taken in two
+       passes through the accumulator
+     - ``mac_lane``
+     - -6,000
+   * - Solves run slice by slice, so a lane needs 8 accumulator entries instead of 16
+     - ``mac_lane``
+     - -4,800
+   * - Both groups
+     -
+     - -49,000
+
+The estimates of the first group come from the counts above: a gated group saves its hold
+multiplexers less one gate, and a shared or narrowed unit saves the share of its function in the
+tables. Those of the second group take the post-scaling, multiplier and accumulator rows of the lane
+table, less the control that each needs. Every change keeps 1.45 GHz at SS, the 12-cycle factor
+loop, the throughput limits at 4 and at 8 lanes and the memories' port rules, and the locked
+testbench's output beats stay exactly the same. The figures reached are in the README and the run
+records.
 
 Memories
 --------

@@ -175,3 +175,12 @@ whole run with them.
      - 8
      - 0
      - 25,652
+   * - 14, ``14-cell-budget.rst``
+     - 4 lanes, 156,706 cells (run 13's synthesized netlist), counted by unit and by function
+     - synthesis (no new run)
+     -
+     -
+     -
+     -
+     -
+     - 20,570
