@@ -37,6 +37,11 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# release 2.0's size, below the locked ceiling: what one whole sign-off run fits on the machine
+[[goal]]
+figure = "synth_cells"
+max = 110000.0
+
 # scan chains are stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
