@@ -6,7 +6,8 @@ cases below were worked through it. Each row gives the failing case, its severit
 to the plan, the test or run that covers it, and the state of that test. A second set of cases
 (R2) was found later by reading the plan and the requirements, and each was run on the design as it
 stands. A third set (C3) came from the first whole sign-off (runs/08) and a fourth (C4) from the
-needs of the chip's integration.
+needs of the chip's integration. A fifth set (A5) came from a fresh review of the release 2.0 area
+plan (plan, Cell budget), given only the requirements and the revised plan.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,69 @@ needs of the chip's integration.
        description (runs/09)
      - Passes on the final netlist of release 1.0: every scan cell in its place, 36 of 36 planted
        faults in their own bits (runs/12)
+   * - A5-1
+     - One post-scaling multiplier a lane: at 4 lanes lane 3 holds rows 3, 7, 8 and 12, so four
+       entries of columns 0 to 2 and three of columns 3 to 6. With r captured in cycle 8 the last
+       write lands in cycle 10 + n, 14 for n = 4, against the 12-cycle loop
+     - high
+     - The change is dropped and the multipliers stay one a slice, which writes in cycles 11 and 12 at
+       4 and at 8 lanes
+     - RTL assertion ``loop_budget`` in every bench run
+     - Plan changed; the change is not built
+   * - A5-2
+     - The lane table called the post-scaling multipliers two a slice while the loop text said up to
+       two entries a lane, so the saving of one a lane could not be judged
+     - medium
+     - The plan states one multiplier a slice built from four 24 x 9 products, and that a lane scales
+       up to four entries of a column at 4 lanes, two in each of two cycles
+     - Plan text and the lane table of run 14
+     - Done
+   * - A5-3
+     - The accumulators were counted in both groups: gating takes their 1,408 hold multiplexers a lane,
+       and halving the entries then saves about 500 a lane, not 1,200. Both groups came to about
+       110,490 cells
+     - high
+     - The second group is taken from the rows as the first group leaves them (accumulators -2,000),
+       and the plan states its total of -37,200 with about 9,500 still to find. Fewer than 4 lanes is
+       no answer, since the locked goals hold the lane count to 4 to 8
+     - Synthesis after each step, with the cells by unit and by function (run records)
+     - Open: the figures reached are in the README
+   * - A5-4
+     - The lane_reduce sums come once in 48 cycles only at 4 lanes. At 8 lanes a user takes 24 cycles,
+       and adders sized for 48 would double the user Gram there (192 to 384 cycles)
+     - medium
+     - The shared adders are sized for the pace at 8 lanes
+     - ``make bench-lanes8`` with its cycle figure against 5,000
+     - Runs with the change
+   * - A5-5
+     - A shared multiplier in svd2x2 could not be checked against the user period at 8 lanes, 24
+       cycles, and each cycle over it costs 8 cycles a matrix
+     - medium
+     - The change is held to 24 cycles a user at 8 lanes
+     - ``make bench-lanes8`` with its cycle figure
+     - Runs with the change
+   * - A5-6
+     - Solves run slice by slice split each back-solve row of W^H over two passes, so either its row
+       exponent takes two round trips (224 cycles more at 4 lanes, 9,014) or it is taken over 32
+       antennas, which changes the output beats
+     - medium
+     - The plan states two round trips a row and the cycle cost. An exponent over half the antennas is
+       ruled out
+     - Bench workload, bit-exact, with its cycle figure
+     - The change is not built
+   * - A5-7
+     - One copy of r for a lane's two slices at 4 lanes drives the post-scaling multipliers of both
+       rows across the spine, twice the load of a release 1.0 copy, inside the two scaling cycles
+     - low
+     - One copy only where the placed timing allows it, judged at placement
+     - Placed WNS at SS against -35 ps
+     - Runs with the change
+   * - A5-8
+     - The plan gives no cycle for the trailing-update reads and writes of the factor macros, so a
+       double claim of a port by a change of the second group can be neither shown nor ruled out
+     - medium
+     - Before a change of the second group is built, the plan gives each factor port's use cycle by
+       cycle from column j's diagonal read to column j + 1's at 4 and 8 lanes
+     - An RTL assertion that no two requests claim one factor port in a cycle, in the bench at 4 and
+       at 8 lanes
+     - Open with the second group

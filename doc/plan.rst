@@ -156,7 +156,8 @@ them apart. Run 14 gives the reports and how they were made.
 
 The wrappers' area is that of their cells, without the macros. A lane takes about 27,600 cells.
 Inside lane 0 the cells split by function as below. Each register group counts the logic whose
-output reaches it before the next register, shared equally where logic feeds several groups.
+output reaches it before the next register, shared equally where logic feeds several groups, so
+the rows are rounded and sum to 27,504.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,7 @@ output reaches it before the next register, shared equally where logic feeds sev
      - 6,833
      - 678
      - 0
-   * - Post-scaling multipliers, two a slice, with r and its rounding constant
+   * - Post-scaling multipliers, one a slice, with r and its rounding constant
      - 4,575
      - 456
      - 102
@@ -234,10 +235,15 @@ Release 2.0
 ~~~~~~~~~~~
 
 Release 2.0 keeps the function and LANES = 4 and must come to 110,000 cells or fewer, 46,700
-below release 1.0. The changes below are ordered by their estimates. Those in the first group rest
-only on how values are held and built, and keep every cycle of the schedule. Those in the second
-change the schedule of the factor loop or of the solves and are built only if the first group falls
-short.
+below release 1.0. The locked goals hold the lane count to 4 to 8. The changes below are ordered by
+their estimates. Those in the first group rest only on how values are held and built, and keep every
+cycle of the schedule. Those in the second change the schedule of the trailing updates or of the
+solves, and are built only if the first group falls short.
+
+Each post-scaling multiplier scales one complex entry by r in two cycles, from four 24 x 9 products
+(high and low byte of r's mantissa for each part). At 4 lanes lane l holds rows l, l + 4, 11 - l and
+15 - l, so up to four entries of a column, and scales two of them in each of two cycles, one a slice.
+The 12-cycle loop needs both cycles, so the multipliers stay one a slice.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +253,23 @@ short.
      - Estimate
    * - Registers with an enable behind clock gates, one gate for each group that shares a load
        condition (accumulator entries, column copies, operands, float variables, tables, read
-       registers), in place of 17,525 hold multiplexers
+       registers), in place of 17,525 hold multiplexers, with about 300 gates and the groups of
+       fewer than 8 bits left as they are
      - All
      - -14,500
    * - Complex products from three real multiplications instead of four, with the same latency
      - ``mac_lane``
      - -4,800
    * - One multiplier in time for the wide and narrow products, variables of disjoint lifetimes
-       sharing registers
+       sharing registers, with no more than 24 cycles a user at 8 lanes
      - ``svd2x2``
      - -3,000
-   * - The four sums of C_k added over several cycles on shared adders, since a user's sums come
-       about once in 48 cycles
+   * - The four sums of C_k added over several cycles on shared adders: a user's sums come once in
+       48 cycles at 4 lanes and once in 24 at 8, so the adders are sized for 8 lanes
      - ``lane_reduce``
      - -2,500
    * - Shifters narrowed to the counts that the sequencer can send, repeated pipeline copies
-       dropped, one copy of r and its rounding constant in a lane
+       dropped, one copy of r and its rounding constant in a slice pair where timing allows
      - ``mac_lane``
      - -2,400
    * - Command delay lines narrowed to what the lanes read, table and counter logic
@@ -274,29 +281,26 @@ short.
    * - First group
      -
      - -29,200
-   * - One post-scaling multiplier a lane instead of one a slice, scaling the entry of row j + 1
-       first so that the next column's diagonal is written within the 12-cycle loop, and the other
-       entries of the lane in the cycles after it, beside the trailing updates
-     - ``mac_lane``
-     - -9,000
    * - A 24 x 17 complex multiplier, with the trailing update's 23 x 23 product taken in two
-       passes through the accumulator
+       passes, one cycle more on the update of the next diagonal (about 15 cycles a matrix)
      - ``mac_lane``
      - -6,000
-   * - Solves run slice by slice, so a lane needs 8 accumulator entries instead of 16
+   * - Solves run slice by slice, so a lane needs 8 accumulator entries instead of 16. Each back-solve
+       row then takes two row-exponent round trips, 224 cycles more a matrix at 4 lanes (9,014)
      - ``mac_lane``
-     - -4,800
+     - -2,000
    * - Both groups
      -
-     - -49,000
+     - -37,200
 
 The estimates of the first group come from the counts above: a gated group saves its hold
 multiplexers less one gate, and a shared or narrowed unit saves the share of its function in the
-tables. Those of the second group take the post-scaling, multiplier and accumulator rows of the lane
-table, less the control that each needs. Every change keeps 1.45 GHz at SS, the 12-cycle factor
-loop, the throughput limits at 4 and at 8 lanes and the memories' port rules, and the locked
-testbench's output beats stay exactly the same. The figures reached are in the README and the run
-records.
+tables. Those of the second group are taken from the rows as the first group leaves them, less the
+control that each change needs. The two groups reach about 119,500 cells, so about 9,500 more must
+come from the units as measured after the first group, and the changes of the second group are
+judged again on those figures. Every change keeps 1.45 GHz at SS, the 12-cycle factor loop, the
+throughput limits at 4 and at 8 lanes and the memories' port rules, and the locked testbench's
+output beats stay exactly the same. The figures reached are in the README and the run records.
 
 Memories
 --------
