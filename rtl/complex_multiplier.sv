@@ -12,45 +12,47 @@ module complex_multiplier #(
 
   localparam int HALF = WIDTH / 2;
   localparam int PARTIAL = WIDTH + HALF + 1;
+  localparam int PRODUCT = 2 * WIDTH + 1;
 
-  // stage 1: each real product split on the b operand into a signed high and an unsigned low half
+  // Three real products in place of four, with p_re = rr - ii and
+  // p_im = (a_re + a_im) * (b_re + b_im) - rr - ii. The operand sums are registered before their
+  // product is formed, so that no adder stands in front of a multiplier. The product of the sums is
+  // kept to PRODUCT bits, which is exact because p_im fits in them.
+
+  // stage 1: direct products, split on b into a signed high and an unsigned low half
   logic signed [PARTIAL-1:0] rr_high;
   logic signed [PARTIAL-1:0] rr_low;
   logic signed [PARTIAL-1:0] ii_high;
   logic signed [PARTIAL-1:0] ii_low;
-  logic signed [PARTIAL-1:0] ri_high;
-  logic signed [PARTIAL-1:0] ri_low;
-  logic signed [PARTIAL-1:0] ir_high;
-  logic signed [PARTIAL-1:0] ir_low;
+  logic signed [WIDTH:0]     a_sum;
+  logic signed [WIDTH:0]     b_sum;
 
   always_ff @(posedge clk) begin
     rr_high <= PARTIAL'(a_re * $signed(b_re[WIDTH-1:HALF]));
     rr_low <= PARTIAL'(a_re * $signed({1'b0, b_re[HALF-1:0]}));
     ii_high <= PARTIAL'(a_im * $signed(b_im[WIDTH-1:HALF]));
     ii_low <= PARTIAL'(a_im * $signed({1'b0, b_im[HALF-1:0]}));
-    ri_high <= PARTIAL'(a_re * $signed(b_im[WIDTH-1:HALF]));
-    ri_low <= PARTIAL'(a_re * $signed({1'b0, b_im[HALF-1:0]}));
-    ir_high <= PARTIAL'(a_im * $signed(b_re[WIDTH-1:HALF]));
-    ir_low <= PARTIAL'(a_im * $signed({1'b0, b_re[HALF-1:0]}));
+    a_sum <= (WIDTH+1)'(a_re) + (WIDTH+1)'(a_im);
+    b_sum <= (WIDTH+1)'(b_re) + (WIDTH+1)'(b_im);
   end
 
-  // stage 2: real products
+  // stage 2: direct products joined, product of the sums split on b_sum
   logic signed [2*WIDTH-1:0] rr;
   logic signed [2*WIDTH-1:0] ii;
-  logic signed [2*WIDTH-1:0] ri;
-  logic signed [2*WIDTH-1:0] ir;
+  logic signed [PARTIAL-1:0] sums_high;
+  logic signed [PARTIAL-1:0] sums_low;
 
   always_ff @(posedge clk) begin
     rr <= ((2*WIDTH)'(rr_high) <<< HALF) + (2*WIDTH)'(rr_low);
     ii <= ((2*WIDTH)'(ii_high) <<< HALF) + (2*WIDTH)'(ii_low);
-    ri <= ((2*WIDTH)'(ri_high) <<< HALF) + (2*WIDTH)'(ri_low);
-    ir <= ((2*WIDTH)'(ir_high) <<< HALF) + (2*WIDTH)'(ir_low);
+    sums_high <= PARTIAL'(a_sum * $signed(b_sum[WIDTH:HALF]));
+    sums_low <= PARTIAL'(a_sum * $signed({1'b0, b_sum[HALF-1:0]}));
   end
 
   // stage 3: complex sums
   always_ff @(posedge clk) begin
-    p_re <= (2*WIDTH+1)'(rr) - (2*WIDTH+1)'(ii);
-    p_im <= (2*WIDTH+1)'(ri) + (2*WIDTH+1)'(ir);
+    p_re <= PRODUCT'(rr) - PRODUCT'(ii);
+    p_im <= (PRODUCT'(sums_high) <<< HALF) + PRODUCT'(sums_low) - PRODUCT'(rr) - PRODUCT'(ii);
   end
 
 endmodule
