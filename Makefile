@@ -264,3 +264,4 @@ include flow/backend.mk
 include tools/equiv.mk
 include tools/bench.mk
 include tools/netlist_sim.mk
+include tools/unit_bench.mk
