@@ -23,8 +23,9 @@ module lane_reduce
   output logic [3:0]                           normal
 );
 
-  localparam int HALF = (LANES + 1) / 2;
-  localparam int WIDE = ACC_PART + 4;
+  // one bit above the sum of the lanes, so that rounding up at a shift of one never overflows
+  localparam int WIDE = ACC_PART + $clog2(LANES) + 1;
+  localparam int RANGE = 30;
 
   typedef logic signed [WIDE-1:0] wide_t;
 
@@ -40,19 +41,29 @@ module lane_reduce
     return (shifted + wide_t'(1)) >>> 1;
   endfunction
 
-  function automatic logic [5:0] bit_length(input logic [WIDE-1:0] value);
+  function automatic wide_t lane_sum(input logic signed [LANES-1:0][ACC_PART-1:0] parts);
+    wide_t sum;
+    sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum = sum + wide_t'($signed(parts[lane]));
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [WIDE-1:RANGE] magnitude_high(input wide_t value);
+    return value[WIDE-1] ? ~value[WIDE-1:RANGE] : value[WIDE-1:RANGE];
+  endfunction
+
+  // bits above RANGE of the largest magnitude, which is all that the scale needs
+  function automatic logic [5:0] excess_length(input logic [WIDE-1:RANGE] value);
     logic [5:0] length;
     length = '0;
-    for (int position = 0; position < WIDE; position++) begin
+    for (int position = RANGE; position < WIDE; position++) begin
       if (value[position]) begin
-        length = 6'(position + 1);
+        length = 6'(position + 1 - RANGE);
       end
     end
     return length;
-  endfunction
-
-  function automatic logic [WIDE-1:0] magnitude(input wide_t value);
-    return value[WIDE-1] ? ~value : value;
   endfunction
 
   // magnitude bits over the lanes
@@ -65,40 +76,14 @@ module lane_reduce
     magnitude_bits <= bits;
   end
 
-  // adder tree, two stages
-  wide_t half_c00 [2];
-  wide_t half_c11 [2];
-  wide_t half_re [2];
-  wide_t half_im [2];
-  logic  valid_1;
-
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 2; group++) begin
-      wide_t sum00;
-      wide_t sum11;
-      wide_t sum_re;
-      wide_t sum_im;
-      sum00 = '0;
-      sum11 = '0;
-      sum_re = '0;
-      sum_im = '0;
-      for (int lane = group * HALF; lane < (group + 1) * HALF && lane < LANES; lane++) begin
-        sum00 = sum00 + wide_t'($signed(sum_c00[lane]));
-        sum11 = sum11 + wide_t'($signed(sum_c11[lane]));
-        sum_re = sum_re + wide_t'($signed(sum_c01_re[lane]));
-        sum_im = sum_im + wide_t'($signed(sum_c01_im[lane]));
-      end
-      half_c00[group] <= sum00;
-      half_c11[group] <= sum11;
-      half_re[group] <= sum_re;
-      half_im[group] <= sum_im;
-    end
-  end
-
-  // the four sums then pass one shifter in turn, twice: to the common scale, then to the svd2x2 range
+  // The lanes hold their sums for this one cycle only, so the four totals are taken whole as they
+  // come. They then pass one shifter in turn, twice: to the common scale, then to the svd2x2 range.
   wide_t      total [4];
+  logic       valid_1;
   logic [3:0] step;
   logic [3:0] shift;
+  logic       rotate;
+  logic       total_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,30 +101,41 @@ module lane_reduce
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign rotate = !valid_1 && ((step >= 4'd1 && step <= 4'd4) || (step >= 4'd6 && step <= 4'd9));
+
+  clock_gate u_total_gate (
+    .clk     (clk),
+    .en      (sum_valid || rotate),
+    .test_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     logic [6:0] count;
-    logic [5:0] length;
-    logic [5:0] excess;
-    if (valid_1) begin
-      total[0] <= half_c00[0] + half_c00[1];
-      total[1] <= half_c11[0] + half_c11[1];
-      total[2] <= half_re[0] + half_re[1];
-      total[3] <= half_im[0] + half_im[1];
-    end else if ((step >= 4'd1 && step <= 4'd4) || (step >= 4'd6 && step <= 4'd9)) begin
-      unique case (step)
-        4'd1: count = {lag_first, 1'b0};
-        4'd2: count = {lag_second, 1'b0};
-        4'd3, 4'd4: count = 7'(lag_first) + 7'(lag_second);
-        default: count = 7'(shift);
-      endcase
+    unique case (step)
+      4'd1: count = {lag_first, 1'b0};
+      4'd2: count = {lag_second, 1'b0};
+      4'd3, 4'd4: count = 7'(lag_first) + 7'(lag_second);
+      default: count = 7'(shift);
+    endcase
+    if (sum_valid) begin
+      total[0] <= lane_sum(sum_c00);
+      total[1] <= lane_sum(sum_c11);
+      total[2] <= lane_sum(sum_c01_re);
+      total[3] <= lane_sum(sum_c01_im);
+    end else begin
       total[0] <= total[1];
       total[1] <= total[2];
       total[2] <= total[3];
       total[3] <= round_shift(total[0], count);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [5:0] excess;
     if (step == 4'd5) begin
-      length = bit_length(magnitude(total[0]) | magnitude(total[1]) | magnitude(total[2]) | magnitude(total[3]));
-      excess = (length > 6'd30) ? length - 6'd30 : 6'd0;
+      excess = excess_length(magnitude_high(total[0]) | magnitude_high(total[1])
+                             | magnitude_high(total[2]) | magnitude_high(total[3]));
       shift <= 4'(excess + {5'd0, excess[0]});
     end
   end
@@ -149,5 +145,12 @@ module lane_reduce
   assign c01_re = 32'(total[2]);
   assign c01_im = 32'(total[3]);
   assign normal = shift;
+
+  // a user comes only after the one before has left
+  always_ff @(posedge clk) begin
+    if (!rst && sum_valid) begin
+      sum_pace : assert (!valid_1 && step == 4'd0);
+    end
+  end
 
 endmodule
