@@ -85,11 +85,15 @@ module complex_multiplier_tb;
   end
 
   function automatic operand_t draw();
-    unique case ($urandom_range(7))
-      0: return corner[$urandom_range(CORNERS - 1)];
-      1: return operand_t'($urandom_range(255)) - operand_t'(128);
-      default: return operand_t'($urandom);
-    endcase
+    int kind;
+    kind = $urandom_range(7);
+    if (kind == 0) begin
+      return corner[$urandom_range(CORNERS - 1)];
+    end
+    if (kind == 1) begin
+      return operand_t'($urandom_range(255)) - operand_t'(128);
+    end
+    return operand_t'($urandom);
   endfunction
 
   task automatic apply(input operand_t next_a_re, input operand_t next_a_im,
