@@ -1,15 +1,31 @@
 UNIT_DIR = $(BUILD)/unit
 UNIT_SEED ?= 1
 UNIT_CYCLES ?= 4000000
+UNIT_USERS ?= 200000
 UNIT_MULTIPLIER ?= rtl/complex_multiplier.sv
+UNIT_REDUCE ?= rtl/lane_reduce.sv
+UNIT_RUN = $(SIM) sim --timescale 1ns/1ps --seed $(UNIT_SEED) --threads 1 --build-threads 2
 
-.PHONY: unit-multiplier
+.PHONY: unit unit-multiplier unit-reduce
 
-# The multiplier against the four-product form of release 1.0 and the integer products, every output
-# cycle. UNIT_MULTIPLIER takes another copy of the module, to see the testbench fail on a bad one.
+unit: unit-multiplier unit-reduce
+
+# Each unit runs against its release 1.0 form, which its testbench holds, on every output cycle. The
+# variables UNIT_MULTIPLIER and UNIT_REDUCE take another copy of the unit, to see the testbench fail.
+# A run passes only on exit 0 and the testbench's pass line.
+define unit_judge
+status=$$?; grep -E "^ERROR|^UNIT" $(1) | head -12; \
+  test $$status -eq 0 && grep -q "^UNIT PASS" $(1)
+endef
+
 unit-multiplier:
 	@mkdir -p $(UNIT_DIR)
-	$(SIM) sim $(UNIT_MULTIPLIER) tb/complex_multiplier_tb.sv --top complex_multiplier_tb --timescale 1ns/1ps \
-	  --seed $(UNIT_SEED) --threads 1 --build-threads 2 +cycles=$(UNIT_CYCLES) > $(UNIT_DIR)/complex_multiplier.log 2>&1; \
-	  status=$$?; grep -E "^ERROR|^UNIT" $(UNIT_DIR)/complex_multiplier.log | head -12; \
-	  test $$status -eq 0 && grep -q "^UNIT PASS" $(UNIT_DIR)/complex_multiplier.log
+	$(UNIT_RUN) $(UNIT_MULTIPLIER) tb/complex_multiplier_tb.sv --top complex_multiplier_tb \
+	  +cycles=$(UNIT_CYCLES) > $(UNIT_DIR)/complex_multiplier.log 2>&1; \
+	  $(call unit_judge,$(UNIT_DIR)/complex_multiplier.log)
+
+unit-reduce:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_RUN) rtl/precoder_pkg.sv rtl/clock_gate.sv $(SEQ_CELL_MODEL) $(UNIT_REDUCE) tb/lane_reduce_tb.sv \
+	  --top lane_reduce_tb +users=$(UNIT_USERS) > $(UNIT_DIR)/lane_reduce.log 2>&1; \
+	  $(call unit_judge,$(UNIT_DIR)/lane_reduce.log)
