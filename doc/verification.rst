@@ -59,10 +59,11 @@ The following checks apply in every run.
        a margin of about 30,000 cycles, and an MBIST session fails when it takes more than 20,000
        cycles
 
-Three assertions in the RTL act in every simulation, the netlist simulations aside, where synthesis
+Four assertions in the RTL act in every simulation, the netlist simulations aside, where synthesis
 has removed them. ``loop_budget`` holds the factorization loop to 12 cycles, ``svd_pace`` holds the
-users' arrival at ``svd2x2`` to its pace, and ``read_port_free`` holds a lane's shared accumulator
-read port free whenever an accumulation needs it. The testbench also requires each change of
+users' arrival at ``svd2x2`` to its pace, ``sum_pace`` lets a user's sums reach ``lane_reduce`` only
+after the user before has left it, and ``read_port_free`` holds a lane's shared accumulator read port
+free whenever an accumulation needs it. The testbench also requires each change of
 ``scan_en``, ``test_mode`` or ``mbist_mode`` to hold for seven clocks, which the layout's constraints
 assume. That check failed in the ``mbist`` run when the testbench ended one BIST session and began
 the next four clocks later, and that gap is now eight clocks.
@@ -324,6 +325,15 @@ so the mutant is seen at ``svd2x2``'s own outputs and only the sequencer's zeroi
 Coverage over all runs is above 90% of lines and branches. The bench passes in gate simulation on
 the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
 of runs/05).
+
+Two units have testbenches of their own, which compare them with their release 1.0 forms on every
+output cycle. ``make unit-multiplier`` runs ``complex_multiplier`` (three real products) beside the
+four-product form and the integer products, for every combination of the corner operands (-2^23,
+-2^23 + 1, -1, 0, 1 and 2^23 - 1) and 4 million random inputs. ``make unit-reduce`` runs
+``lane_reduce`` beside the two-stage adder tree for 200,000 users, half of them at the closest pace
+of the lanes (24 cycles), with lane sums, magnitude bits and lags that change every cycle. ``make
+unit`` runs both, and ``UNIT_MULTIPLIER`` or ``UNIT_REDUCE`` takes another copy of the unit, so that a
+faulty copy can be seen to fail.
 
 The project's own netlist simulations are ``make scan-sim``, which flushes all 16 chains of the
 final netlist at 200 MHz against the scan access description, and ``make reset-sim``, which checks
