@@ -13,11 +13,12 @@ module complex_multiplier #(
   localparam int HALF = WIDTH / 2;
   localparam int PARTIAL = WIDTH + HALF + 1;
   localparam int PRODUCT = 2 * WIDTH + 1;
+  localparam int SUMS = PRODUCT - HALF;
 
   // Three real products in place of four, with p_re = rr - ii and
   // p_im = (a_re + a_im) * (b_re + b_im) - rr - ii. The operand sums are registered before their
   // product is formed, so that no adder stands in front of a multiplier. The product of the sums is
-  // kept to PRODUCT bits, which is exact because p_im fits in them.
+  // kept to PRODUCT bits only, which is exact because p_im fits in them.
 
   // stage 1: direct products, split on b into a signed high and an unsigned low half
   logic signed [PARTIAL-1:0] rr_high;
@@ -39,14 +40,14 @@ module complex_multiplier #(
   // stage 2: direct products joined, product of the sums split on b_sum
   logic signed [2*WIDTH-1:0] rr;
   logic signed [2*WIDTH-1:0] ii;
-  logic signed [PARTIAL-1:0] sums_high;
-  logic signed [PARTIAL-1:0] sums_low;
+  logic signed [SUMS-1:0]    sums_high;
+  logic signed [SUMS-1:0]    sums_low;
 
   always_ff @(posedge clk) begin
     rr <= ((2*WIDTH)'(rr_high) <<< HALF) + (2*WIDTH)'(rr_low);
     ii <= ((2*WIDTH)'(ii_high) <<< HALF) + (2*WIDTH)'(ii_low);
-    sums_high <= PARTIAL'(a_sum * $signed(b_sum[WIDTH:HALF]));
-    sums_low <= PARTIAL'(a_sum * $signed({1'b0, b_sum[HALF-1:0]}));
+    sums_high <= SUMS'(a_sum * $signed(b_sum[WIDTH:HALF]));
+    sums_low <= SUMS'(a_sum * $signed({1'b0, b_sum[HALF-1:0]}));
   end
 
   // stage 3: complex sums
