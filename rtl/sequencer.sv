@@ -577,11 +577,21 @@ module sequencer
   end
 
   // matrix context, captured as the gram starts
+  logic matrix_clk;
+
+  clock_gate u_matrix_gate (
+    .clk     (clk),
+    .en      (state == IDLE && channel_full[channel_bank]),
+    .test_en (scan_en),
+    .gclk    (matrix_clk)
+  );
+
+  always_ff @(posedge matrix_clk) begin
+    matrix_config <= channel_config[channel_bank];
+    matrix_exponent <= channel_exponent[7 * channel_bank +: 7];
+  end
+
   always_ff @(posedge clk) begin
-    if (state == IDLE && channel_full[channel_bank]) begin
-      matrix_config <= channel_config[channel_bank];
-      matrix_exponent <= channel_exponent[7 * channel_bank +: 7];
-    end
     output_exponent <= scale_exponent(matrix_config.scale);
     gram_loading <= align_loading(matrix_config.lambda_mant, matrix_config.lambda_exp, matrix_exponent);
   end
@@ -677,8 +687,20 @@ module sequencer
 
   always_ff @(posedge clk) begin
     rsqrt_data <= 24'($signed(spine_data[diagonal_owner].re));
-    if (rsqrt_out_valid) begin
-      r_file[column] <= '{mant: rsqrt_mant, shift: rsqrt_k};
+  end
+
+  for (genvar w = 0; w < STREAMS; w++) begin : r_word
+    logic r_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rsqrt_out_valid && column == 4'(w)),
+      .test_en (scan_en),
+      .gclk    (r_clk)
+    );
+
+    always_ff @(posedge r_clk) begin
+      r_file[w] <= '{mant: rsqrt_mant, shift: rsqrt_k};
     end
   end
 
@@ -704,36 +726,77 @@ module sequencer
   always_ff @(posedge clk) begin
     present_row_pending <= cmd.present_row;
     fread_row_pending <= {fread_row_pending[2:0], cmd.row};
-    if (present_pending) begin
-      l_value <= spine_data[owner_lane(present_row_pending)];
-    end
-    if (fread_pending[3]) begin
-      l_value <= spine_data[owner_lane(fread_row_pending[3])];
-    end
+  end
+
+  // a factor read wins over an own entry of the same cycle
+  logic       l_clk;
+  logic [3:0] l_row;
+
+  assign l_row = fread_pending[3] ? fread_row_pending[3] : present_row_pending;
+
+  clock_gate u_l_gate (
+    .clk     (clk),
+    .en      (present_pending || fread_pending[3]),
+    .test_en (scan_en),
+    .gclk    (l_clk)
+  );
+
+  always_ff @(posedge l_clk) begin
+    l_value <= spine_data[owner_lane(l_row)];
   end
 
   // row exponent of the back solve, from the magnitude bits of the row
-  logic [5:0] row_length;
+  logic [5:0]         row_length;
+  logic               row_done;
+  logic [5:0]         shift;
+  logic signed [11:0] exponent;
+  logic signed [11:0] largest;
+  logic               scale_clk;
 
+  assign row_done = state == BACK_WAIT && wait_count == 6'd13;
+
+  // row_length is only read at wait_count 13, so it loads every cycle
   always_ff @(posedge clk) begin
+    row_length <= bit_length(magnitude_bits);
+  end
+
+  always_comb begin
+    shift = (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
+    exponent = accumulator_scale + 12'(shift) + 12'sd7 - 12'(r_file[row].shift);
+    largest = (exponent > largest_exponent) ? exponent : largest_exponent;
+  end
+
+  clock_gate u_scale_gate (
+    .clk     (clk),
+    .en      (state == FORWARD_NORMALIZE || row_done),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  // row_shift also loads in the forward normalize, where nothing reads it
+  always_ff @(posedge scale_clk) begin
+    row_shift <= shift;
     if (state == FORWARD_NORMALIZE) begin
       accumulator_scale <= -12'sd40;
       largest_exponent <= -12'sd2048;
-    end
-    if (state == BACK_WAIT && wait_count == 6'd12) begin
-      row_length <= bit_length(magnitude_bits);
-    end
-    if (state == BACK_WAIT && wait_count == 6'd13) begin
-      logic [5:0]         shift;
-      logic signed [11:0] exponent;
-      logic signed [11:0] largest;
-      shift = (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
-      exponent = accumulator_scale + 12'(shift) + 12'sd7 - 12'(r_file[row].shift);
-      largest = (exponent > largest_exponent) ? exponent : largest_exponent;
-      row_shift <= shift;
-      f_file[row] <= 10'(exponent);
+    end else begin
       largest_exponent <= largest;
       accumulator_scale <= (largest - 12'sd11 > -12'sd40) ? largest - 12'sd11 : -12'sd40;
+    end
+  end
+
+  for (genvar w = 0; w < STREAMS; w++) begin : f_word
+    logic f_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (row_done && row == 4'(w)),
+      .test_en (scan_en),
+      .gclk    (f_clk)
+    );
+
+    always_ff @(posedge f_clk) begin
+      f_file[w] <= 10'(exponent);
     end
   end
 
@@ -773,10 +836,22 @@ module sequencer
     if (svd_in_valid) begin
       normal[svd_in_count[2:0]] <= svd_in_normal;
     end
-    if (svd_valid) begin
-      m_table[svd_out_count[2:0]] <= svd_m;
-      m_exponent[svd_out_count[2:0]] <= svd_exponent;
-      m_zero[svd_out_count[2:0]] <= svd_zero;
+  end
+
+  for (genvar u = 0; u < USERS; u++) begin : m_word
+    logic m_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (svd_valid && svd_out_count[2:0] == 3'(u)),
+      .test_en (scan_en),
+      .gclk    (m_clk)
+    );
+
+    always_ff @(posedge m_clk) begin
+      m_table[u] <= svd_m;
+      m_exponent[u] <= svd_exponent;
+      m_zero[u] <= svd_zero;
     end
   end
 
@@ -787,16 +862,29 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       beam_full <= '0;
-      beam_exponent <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (beam_done[b]) begin
           beam_full[b] <= 1'b1;
-          beam_exponent[8 * b +: 8] <= output_exponent;
         end else if (beam_release[b]) begin
           beam_full[b] <= 1'b0;
         end
       end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : beam_half
+    logic beam_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || beam_done[b]),
+      .test_en (scan_en),
+      .gclk    (beam_clk)
+    );
+
+    always_ff @(posedge beam_clk) begin
+      beam_exponent[8 * b +: 8] <= rst ? '0 : output_exponent;
     end
   end
 
