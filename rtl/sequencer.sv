@@ -747,35 +747,63 @@ module sequencer
 
   // row exponent of the back solve, from the magnitude bits of the row
   logic [5:0]         row_length;
+  logic signed [11:0] exponent_base;
   logic               row_done;
-  logic [5:0]         shift;
   logic signed [11:0] exponent;
+  logic               row_clk;
+  logic signed [11:0] row_exponent;
+  logic               scale_update;
   logic signed [11:0] largest;
   logic               scale_clk;
 
+  assign row_length = bit_length(magnitude_bits);
   assign row_done = state == BACK_WAIT && wait_count == 6'd13;
 
-  // row_length is only read at wait_count 13, so it loads every cycle
   always_ff @(posedge clk) begin
-    row_length <= bit_length(magnitude_bits);
+    if (state == BACK_WAIT && wait_count == 6'd12) begin
+      row_shift <= (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
+    end
   end
 
-  always_comb begin
-    shift = (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
-    exponent = accumulator_scale + 12'(shift) + 12'sd7 - 12'(r_file[row].shift);
-    largest = (exponent > largest_exponent) ? exponent : largest_exponent;
+  // exponent_base is only read at wait_count 13, so it loads every cycle and keeps the r_file read off the
+  // path to f_file
+  always_ff @(posedge clk) begin
+    exponent_base <= accumulator_scale + 12'sd7 - 12'(r_file[row].shift);
   end
+
+  assign exponent = exponent_base + 12'(row_shift);
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (row_done),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_exponent <= exponent;
+  end
+
+  // The scales follow one cycle after the row, to keep the sixteen f_file loads of exponent off their path.
+  // Their next reader is a back solve operation more than a normalize row later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_update <= 1'b0;
+    end else begin
+      scale_update <= row_done;
+    end
+  end
+
+  assign largest = (row_exponent > largest_exponent) ? row_exponent : largest_exponent;
 
   clock_gate u_scale_gate (
     .clk     (clk),
-    .en      (state == FORWARD_NORMALIZE || row_done),
+    .en      (state == FORWARD_NORMALIZE || scale_update),
     .test_en (scan_en),
     .gclk    (scale_clk)
   );
 
-  // row_shift also loads in the forward normalize, where nothing reads it
   always_ff @(posedge scale_clk) begin
-    row_shift <= shift;
     if (state == FORWARD_NORMALIZE) begin
       accumulator_scale <= -12'sd40;
       largest_exponent <= -12'sd2048;
