@@ -100,6 +100,12 @@ module sequencer
     return value[5:0];
   endfunction
 
+  // svd2x2 gives a real top row, so a column keeps three parts
+  typedef struct packed {
+    logic signed [SAMPLE-1:0] top_re;
+    sample_t                  bottom;
+  } m_column_t;
+
   state_t state;
 
   // matrix context
@@ -126,7 +132,7 @@ module sequencer
   logic signed [11:0]   accumulator_scale;
   logic signed [11:0]   largest_exponent;
   logic [5:0]           row_shift;
-  sample_t [1:0][1:0]   m_table [USERS];
+  m_column_t [1:0]      m_table [USERS];
   logic signed [7:0]    m_exponent [USERS];
   logic [1:0]           m_zero [USERS];
   logic [3:0]           normal [USERS];
@@ -171,63 +177,48 @@ module sequencer
     column_last = tick == column_length - 9'd1;
   end
 
-  // per-block shifts of the back solve
-  logic [5:0] block_shift;
-  logic [4:0] own_left;
-  logic [5:0] own_right;
+  // user streams
+  logic [3:0] stream_p;
+  logic [3:0] stream_q;
 
-  always_comb begin
-    block_shift = clamp_shift(accumulator_scale - 12'(f_file[block]) + 12'sd11);
-    if (accumulator_scale <= -12'sd14) begin
-      own_left = 5'(-12'sd14 - accumulator_scale);
-      own_right = 6'd0;
-    end else begin
-      own_left = 5'd0;
-      own_right = clamp_shift(accumulator_scale + 12'sd14);
-    end
-  end
+  assign stream_p = matrix_config.first_stream[user];
+  assign stream_q = matrix_config.second_stream[user];
 
-  // user streams and lags
-  logic [3:0]         stream_p;
-  logic [3:0]         stream_q;
-  logic signed [9:0]  top_exponent;
-  logic [5:0]         lag_p;
-  logic [5:0]         lag_q;
+  // fields of mac_cmd_t that ride the delay line
+  typedef struct packed {
+    logic        valid;
+    work_t       kind;
+    logic [5:0]  index;
+    logic        own;
+    logic        operand_half;
+    logic        back;
+    logic        first;
+    logic        last;
+    logic [1:0]  step;
+    logic [2:0]  write_pair;
+  } mac_early_t;
 
-  always_comb begin
-    stream_p = matrix_config.first_stream[user];
-    stream_q = matrix_config.second_stream[user];
-    top_exponent = (f_file[stream_p] > f_file[stream_q]) ? f_file[stream_p] : f_file[stream_q];
-    lag_p = clamp_shift(12'(top_exponent) - 12'(f_file[stream_p]));
-    lag_q = clamp_shift(12'(top_exponent) - 12'(f_file[stream_q]));
-  end
+  // what the term and format fields are looked up from
+  typedef enum logic [1:0] {
+    LATE_NONE,
+    LATE_BLOCK,
+    LATE_OWN,
+    LATE_BEAM
+  } late_kind_t;
 
-  // beam output shift of the current user
-  logic signed [11:0] beam_count;
-  logic [5:0]         beam_right;
-  logic [4:0]         beam_left;
+  typedef struct packed {
+    late_kind_t  kind;
+    logic [3:0]  item;
+  } late_t;
 
-  always_comb begin
-    beam_count = 12'(normal[user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[user]);
-    if (beam_count >= 12'sd0) begin
-      beam_right = clamp_shift(beam_count);
-      beam_left = 5'd0;
-    end else begin
-      beam_right = 6'd0;
-      beam_left = (beam_count < -12'sd20) ? 5'd20 : 5'(-beam_count);
-    end
-  end
-
-  // command of the next cycle, and the late fields of the same operation
-  mac_cmd_t    next_mac;
-  term_cmd_t   next_term;
-  format_cmd_t next_format;
+  // command of the next cycle, and what its late fields come from
+  mac_early_t  next_mac;
+  late_t       next_late;
   logic [8:0] present_offset;
   logic [8:0] update_offset;
   logic [8:0] present_k;
   logic [8:0] update_k;
   logic solve_back;
-  logic zero_column;
   logic beam_ready;
 
   always_comb begin
@@ -236,12 +227,10 @@ module sequencer
     present_k = 9'(column) + 9'd1 + (present_offset >> STEP_BITS);
     update_k = 9'(column) + 9'd1 + (update_offset >> STEP_BITS);
     solve_back = state == BACK_BLOCK || state == BACK_OWN || state == BACK_NORMALIZE;
-    zero_column = m_zero[user][step[1]];
     beam_ready = svd_out_count > 4'(user);
     next_cmd = '0;
     next_mac = '0;
-    next_term = '0;
-    next_format = '0;
+    next_late = '0;
     unique case (state)
       CHOL: begin
         next_cmd.column = column;
@@ -269,12 +258,13 @@ module sequencer
         next_cmd.index = index;
         next_cmd.read = 1'b1;
         next_cmd.pair = block[3:1];
-        next_mac.mac = 1'b1;
         next_mac.back = solve_back;
         next_mac.operand_half = block[0];
         next_mac.first = solve_back ? (block == 4'd15) : (block == 4'd0);
         next_mac.last = !solve_back && block == row - 4'd1;
-        next_term.right = solve_back ? block_shift : 6'd0;
+        if (solve_back) begin
+          next_late = '{kind: LATE_BLOCK, item: block};
+        end
         if (int'(index) == OPS - 2 && (solve_back ? block != row + 4'd1 : block != row - 4'd1)) begin
           next_cmd.fread = 1'b1;
           next_cmd.row = solve_back ? block - 4'd1 : row;
@@ -292,8 +282,7 @@ module sequencer
         next_mac.operand_half = row[0];
         next_mac.first = row == 4'd15;
         next_mac.last = 1'b1;
-        next_term.right = own_right;
-        next_term.left = own_left;
+        next_late.kind = LATE_OWN;
       end
       FORWARD_NORMALIZE, BACK_NORMALIZE: begin
         next_cmd.work = 1'b1;
@@ -302,12 +291,9 @@ module sequencer
         next_cmd.read = 1'b1;
         next_cmd.pair = row[3:1];
         next_mac.operand_half = row[0];
-        next_mac.own_half = row[0];
         next_mac.back = solve_back;
         next_mac.first = !solve_back && row == 4'd0;
         next_mac.write_pair = row[3:1];
-        next_mac.norm_shift = solve_back ? row_shift : 6'(r_file[row].shift) + 6'd4;
-        next_mac.mant = r_file[row].mant;
         if (int'(index) == OPS - 2 && (solve_back ? row != 4'd0 : row != 4'd15)) begin
           next_cmd.fread = 1'b1;
           next_cmd.row = solve_back ? 4'd15 : row + 4'd1;
@@ -333,11 +319,7 @@ module sequencer
         next_cmd.pair = step[0] ? stream_q[3:1] : stream_p[3:1];
         next_mac.step = step;
         next_mac.operand_half = step[0] ? stream_q[0] : stream_p[0];
-        next_mac.coef = zero_column ? '0 : m_table[user][step[0]][step[1]];
-        next_term.right = step[0] ? lag_q : lag_p;
-        next_format.out_right = beam_right;
-        next_format.out_left = beam_left;
-        next_format.user = user;
+        next_late = '{kind: LATE_BEAM, item: {step[0], user}};
       end
       default: begin
       end
@@ -347,43 +329,142 @@ module sequencer
     next_mac.index = next_cmd.index;
   end
 
-  // the late fields reach the lanes when each operation's read data and products do
-  mac_cmd_t    mac_line [MAC_DELAY + 1];
-  term_cmd_t   term_line [TERM_DELAY + 1];
-  format_cmd_t format_line [FORMAT_DELAY + 1];
+  // delay lines
+  mac_early_t  mac_line [MAC_DELAY];
+  late_t       late_line [FORMAT_DELAY];
   lane_cmd_t   cmd_op;
+  mac_cmd_t    mac_out;
+  term_cmd_t   term_out;
+  format_cmd_t format_out;
+  mac_cmd_t    mac_next;
+  term_cmd_t   term_next;
+  format_cmd_t format_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_op <= '0;
-      for (int stage = 0; stage <= MAC_DELAY; stage++) begin
+      for (int stage = 0; stage < MAC_DELAY; stage++) begin
         mac_line[stage] <= '0;
       end
+      mac_out <= '0;
     end else begin
       cmd_op <= next_cmd | cmd_gram;
       mac_line[0] <= next_mac;
-      for (int stage = 1; stage <= MAC_DELAY; stage++) begin
+      for (int stage = 1; stage < MAC_DELAY; stage++) begin
         mac_line[stage] <= mac_line[stage - 1];
       end
+      mac_out <= mac_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_line[0] <= next_term;
-    for (int stage = 1; stage <= TERM_DELAY; stage++) begin
-      term_line[stage] <= term_line[stage - 1];
+    late_line[0] <= next_late;
+    for (int stage = 1; stage < FORMAT_DELAY; stage++) begin
+      late_line[stage] <= late_line[stage - 1];
     end
-    format_line[0] <= next_format;
-    for (int stage = 1; stage <= FORMAT_DELAY; stage++) begin
-      format_line[stage] <= format_line[stage - 1];
+    term_out <= term_next;
+    format_out <= format_next;
+  end
+
+  // The late fields are looked up as each operation leaves its line. The r, f and m tables and the scales
+  // they read do not change between the operation and its lookup, so the lanes see the values of the
+  // operation's own cycle.
+  mac_early_t  mac_early;
+  late_t       mac_late;
+  logic [3:0]  normal_row;
+  logic [2:0]  coef_user;
+
+  always_comb begin
+    mac_early = mac_line[MAC_DELAY - 1];
+    mac_late = late_line[MAC_DELAY - 1];
+    normal_row = {mac_early.write_pair, mac_early.operand_half};
+    coef_user = mac_late.item[2:0];
+    mac_next = '0;
+    mac_next.valid = mac_early.valid;
+    mac_next.kind = mac_early.kind;
+    mac_next.index = mac_early.index;
+    mac_next.mac = mac_early.kind == WORK_BLOCK && !mac_early.own;
+    mac_next.own = mac_early.own;
+    mac_next.operand_half = mac_early.operand_half;
+    mac_next.back = mac_early.back;
+    mac_next.first = mac_early.first;
+    mac_next.last = mac_early.last;
+    mac_next.step = mac_early.step;
+    mac_next.write_pair = mac_early.write_pair;
+    if (mac_early.kind == WORK_NORMALIZE) begin
+      mac_next.own_half = mac_early.operand_half;
+      mac_next.norm_shift = mac_early.back ? row_shift : 6'(r_file[normal_row].shift) + 6'd4;
+      mac_next.mant = r_file[normal_row].mant;
+    end
+    if (mac_early.kind == WORK_BEAM && !m_zero[coef_user][mac_early.step[1]]) begin
+      if (mac_early.step[0]) begin
+        mac_next.coef = m_table[coef_user][mac_early.step[1]].bottom;
+      end else begin
+        mac_next.coef.re = m_table[coef_user][mac_early.step[1]].top_re;
+      end
+    end
+  end
+
+  // term: the block shift of the back solve, or the lag of a beam stream behind the user's larger one
+  late_t              term_late;
+  logic [3:0]         late_p;
+  logic [3:0]         late_q;
+  logic signed [11:0] minuend;
+  logic [3:0]         subtrahend_row;
+
+  always_comb begin
+    term_late = late_line[TERM_DELAY - 1];
+    late_p = matrix_config.first_stream[term_late.item[2:0]];
+    late_q = matrix_config.second_stream[term_late.item[2:0]];
+    if (term_late.kind == LATE_BEAM) begin
+      minuend = 12'(f_file[term_late.item[3] ? late_p : late_q]);
+      subtrahend_row = term_late.item[3] ? late_q : late_p;
+    end else begin
+      minuend = accumulator_scale + 12'sd11;
+      subtrahend_row = term_late.item;
+    end
+    term_next = '0;
+    unique case (term_late.kind)
+      LATE_BLOCK, LATE_BEAM: begin
+        term_next.right = clamp_shift(minuend - 12'(f_file[subtrahend_row]));
+      end
+      LATE_OWN: begin
+        if (accumulator_scale <= -12'sd14) begin
+          term_next.left = 5'(-12'sd14 - accumulator_scale);
+        end else begin
+          term_next.right = clamp_shift(accumulator_scale + 12'sd14);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // format: the output shift of the beam's user
+  late_t              format_late;
+  logic [2:0]         format_user;
+  logic signed [11:0] beam_count;
+
+  always_comb begin
+    format_late = late_line[FORMAT_DELAY - 1];
+    format_user = format_late.item[2:0];
+    beam_count = 12'(normal[format_user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[format_user]);
+    format_next = '0;
+    if (format_late.kind == LATE_BEAM) begin
+      format_next.user = format_user;
+      if (beam_count >= 12'sd0) begin
+        format_next.out_right = clamp_shift(beam_count);
+      end else begin
+        format_next.out_left = (beam_count < -12'sd20) ? 5'd20 : 5'(-beam_count);
+      end
     end
   end
 
   always_comb begin
     cmd = cmd_op;
-    cmd.mac = mac_line[MAC_DELAY];
-    cmd.term = term_line[TERM_DELAY];
-    cmd.format = format_line[FORMAT_DELAY];
+    cmd.mac = mac_out;
+    cmd.term = term_out;
+    cmd.format = format_out;
   end
 
   // phase control
@@ -831,17 +912,14 @@ module sequencer
   // user gram reductions and the svd results, in user order
   logic [3:0]         reduce_p;
   logic [3:0]         reduce_q;
-  logic signed [9:0]  reduce_top;
 
-  always_comb begin
-    reduce_p = matrix_config.first_stream[reduce_user];
-    reduce_q = matrix_config.second_stream[reduce_user];
-    reduce_top = (f_file[reduce_p] > f_file[reduce_q]) ? f_file[reduce_p] : f_file[reduce_q];
-  end
+  assign reduce_p = matrix_config.first_stream[reduce_user];
+  assign reduce_q = matrix_config.second_stream[reduce_user];
 
+  // a stream's lag behind the larger of the two, which clamp_shift takes to zero for the larger one
   always_ff @(posedge clk) begin
-    lag_first <= clamp_shift(12'(reduce_top) - 12'(f_file[reduce_p]));
-    lag_second <= clamp_shift(12'(reduce_top) - 12'(f_file[reduce_q]));
+    lag_first <= clamp_shift(12'(f_file[reduce_q]) - 12'(f_file[reduce_p]));
+    lag_second <= clamp_shift(12'(f_file[reduce_p]) - 12'(f_file[reduce_q]));
   end
 
   always_ff @(posedge clk) begin
@@ -877,9 +955,17 @@ module sequencer
     );
 
     always_ff @(posedge m_clk) begin
-      m_table[u] <= svd_m;
+      for (int column = 0; column < 2; column++) begin
+        m_table[u][column] <= '{top_re: svd_m[0][column].re, bottom: svd_m[1][column]};
+      end
       m_exponent[u] <= svd_exponent;
       m_zero[u] <= svd_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && svd_valid) begin
+      top_row_real : assert (svd_m[0][0].im == '0 && svd_m[0][1].im == '0);
     end
   end
 
