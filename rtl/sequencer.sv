@@ -111,7 +111,7 @@ module sequencer
   // matrix context
   logic                 channel_bank;
   config_t              matrix_config;
-  logic signed [6:0]    matrix_exponent;
+  logic signed [9:0]    loading_position;
   logic signed [7:0]    output_exponent;
 
   // counters
@@ -145,24 +145,21 @@ module sequencer
   logic                 column_last;
   logic [8:0]           column_length;
 
-  // loading aligned to the matrix exponent
-  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [7:0] exponent,
-                                                input logic signed [6:0] block_exponent);
-    logic signed [9:0] shift;
-    logic [63:0]       wide;
-    shift = 10'(exponent) - 10'(block_exponent) - 10'(block_exponent);
-    if (shift >= 10'sd0) begin
-      if (shift > 10'sd47) begin
-        return (mant == 16'd0) ? 48'd0 : 48'hFFFF_FFFF_FFFF >> 1;
-      end
-      wide = 64'(mant) << shift;
-      return (wide > 64'h7FFF_FFFF_FFFF) ? 48'h7FFF_FFFF_FFFF : wide[47:0];
+  // Loading aligned to the matrix exponent. The mantissa is placed at bit position of a wide field, whose
+  // bits from 17 up give the loading, rounded half up at bit 16 and saturated at bit 64.
+  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [9:0] position);
+    logic [80:0] field;
+    if (position > 10'sd64) begin
+      return (mant == 16'd0) ? 48'd0 : 48'h7FFF_FFFF_FFFF;
     end
-    if (shift < -10'sd17) begin
+    if (position < 10'sd0) begin
       return '0;
     end
-    wide = (64'(mant) + (64'd1 << (-shift - 10'sd1))) >> (-shift);
-    return wide[47:0];
+    field = 81'(mant) << position[6:0];
+    if (field[80:64] != '0) begin
+      return 48'h7FFF_FFFF_FFFF;
+    end
+    return {1'b0, field[63:34], field[33:17] + 17'(field[16])};
   endfunction
 
   function automatic logic signed [7:0] scale_exponent(input logic [15:0] value);
@@ -667,14 +664,19 @@ module sequencer
     .gclk    (matrix_clk)
   );
 
+  logic signed [6:0] channel_block_exponent;
+
+  assign channel_block_exponent = channel_exponent[7 * channel_bank +: 7];
+
   always_ff @(posedge matrix_clk) begin
     matrix_config <= channel_config[channel_bank];
-    matrix_exponent <= channel_exponent[7 * channel_bank +: 7];
+    loading_position <= 10'($signed(channel_config[channel_bank].lambda_exp)) + 10'sd17 - 10'(channel_block_exponent)
+                      - 10'(channel_block_exponent);
   end
 
   always_ff @(posedge clk) begin
     output_exponent <= scale_exponent(matrix_config.scale);
-    gram_loading <= align_loading(matrix_config.lambda_mant, matrix_config.lambda_exp, matrix_exponent);
+    gram_loading <= align_loading(matrix_config.lambda_mant, loading_position);
   end
 
   assign scale = matrix_config.scale;
