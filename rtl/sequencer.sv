@@ -208,6 +208,12 @@ module sequencer
     logic [3:0]  item;
   } late_t;
 
+  typedef struct packed {
+    late_kind_t  kind;
+    logic [3:0]  minuend;
+    logic [3:0]  subtrahend;
+  } term_rows_t;
+
   // command of the next cycle, and what its late fields come from
   mac_early_t  next_mac;
   late_t       next_late;
@@ -402,28 +408,39 @@ module sequencer
     end
   end
 
-  // term: the block shift of the back solve, or the lag of a beam stream behind the user's larger one
-  late_t              term_late;
+  // Term: the block shift of the back solve, or the lag of a beam stream behind the user's larger one. The
+  // f_file rows are chosen a stage ahead, in term_rows.
+  late_t              row_late;
   logic [3:0]         late_p;
   logic [3:0]         late_q;
+  term_rows_t         rows_next;
+  term_rows_t         term_rows;
   logic signed [11:0] minuend;
-  logic [3:0]         subtrahend_row;
 
   always_comb begin
-    term_late = late_line[TERM_DELAY - 1];
-    late_p = matrix_config.first_stream[term_late.item[2:0]];
-    late_q = matrix_config.second_stream[term_late.item[2:0]];
-    if (term_late.kind == LATE_BEAM) begin
-      minuend = 12'(f_file[term_late.item[3] ? late_p : late_q]);
-      subtrahend_row = term_late.item[3] ? late_q : late_p;
+    row_late = late_line[TERM_DELAY - 2];
+    late_p = matrix_config.first_stream[row_late.item[2:0]];
+    late_q = matrix_config.second_stream[row_late.item[2:0]];
+    rows_next.kind = row_late.kind;
+    if (row_late.kind == LATE_BEAM) begin
+      rows_next.minuend = row_late.item[3] ? late_p : late_q;
+      rows_next.subtrahend = row_late.item[3] ? late_q : late_p;
     end else begin
-      minuend = accumulator_scale + 12'sd11;
-      subtrahend_row = term_late.item;
+      rows_next.minuend = '0;
+      rows_next.subtrahend = row_late.item;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    term_rows <= rows_next;
+  end
+
+  always_comb begin
+    minuend = (term_rows.kind == LATE_BEAM) ? 12'(f_file[term_rows.minuend]) : accumulator_scale + 12'sd11;
     term_next = '0;
-    unique case (term_late.kind)
+    unique case (term_rows.kind)
       LATE_BLOCK, LATE_BEAM: begin
-        term_next.right = clamp_shift(minuend - 12'(f_file[subtrahend_row]));
+        term_next.right = clamp_shift(minuend - 12'(f_file[term_rows.subtrahend]));
       end
       LATE_OWN: begin
         if (accumulator_scale <= -12'sd14) begin
@@ -848,8 +865,7 @@ module sequencer
     end
   end
 
-  // exponent_base is only read at wait_count 13, so it loads every cycle and keeps the r_file read off the
-  // path to f_file
+  // exponent_base is only read at wait_count 13, so it loads every cycle
   always_ff @(posedge clk) begin
     exponent_base <= accumulator_scale + 12'sd7 - 12'(r_file[row].shift);
   end
@@ -867,8 +883,8 @@ module sequencer
     row_exponent <= exponent;
   end
 
-  // The scales follow one cycle after the row, to keep the sixteen f_file loads of exponent off their path.
-  // Their next reader is a back solve operation more than a normalize row later.
+  // f_file loads from row_exponent a cycle after the row is done, to keep its sixteen loads off the adder.
+  // The lag pairs see row_exponent through a bypass in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       scale_update <= 1'b0;
@@ -877,11 +893,11 @@ module sequencer
     end
   end
 
-  assign largest = (row_exponent > largest_exponent) ? row_exponent : largest_exponent;
+  assign largest = (exponent > largest_exponent) ? exponent : largest_exponent;
 
   clock_gate u_scale_gate (
     .clk     (clk),
-    .en      (state == FORWARD_NORMALIZE || scale_update),
+    .en      (state == FORWARD_NORMALIZE || row_done),
     .test_en (scan_en),
     .gclk    (scale_clk)
   );
@@ -901,13 +917,13 @@ module sequencer
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (row_done && row == 4'(w)),
+      .en      (scale_update && row == 4'(w)),
       .test_en (scan_en),
       .gclk    (f_clk)
     );
 
     always_ff @(posedge f_clk) begin
-      f_file[w] <= 10'(exponent);
+      f_file[w] <= 10'(row_exponent);
     end
   end
 
@@ -918,10 +934,16 @@ module sequencer
   assign reduce_p = matrix_config.first_stream[reduce_user];
   assign reduce_q = matrix_config.second_stream[reduce_user];
 
+  logic signed [9:0] reduce_exponent_p;
+  logic signed [9:0] reduce_exponent_q;
+
+  assign reduce_exponent_p = (scale_update && reduce_p == row) ? 10'(row_exponent) : f_file[reduce_p];
+  assign reduce_exponent_q = (scale_update && reduce_q == row) ? 10'(row_exponent) : f_file[reduce_q];
+
   // a stream's lag behind the larger of the two, which clamp_shift takes to zero for the larger one
   always_ff @(posedge clk) begin
-    lag_first <= clamp_shift(12'(f_file[reduce_q]) - 12'(f_file[reduce_p]));
-    lag_second <= clamp_shift(12'(f_file[reduce_p]) - 12'(f_file[reduce_q]));
+    lag_first <= clamp_shift(12'(reduce_exponent_q) - 12'(reduce_exponent_p));
+    lag_second <= clamp_shift(12'(reduce_exponent_p) - 12'(reduce_exponent_q));
   end
 
   always_ff @(posedge clk) begin
