@@ -73,10 +73,13 @@ module sequencer
     BEAM_DRAIN
   } state_t;
 
-  function automatic logic [2:0] owner_lane(input logic [3:0] row);
-    logic [3:0] slice;
-    slice = (row < 4'd8) ? row : 4'd15 - row;
-    return 3'(int'(slice) % LANES);
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // rows s and 15 - s share slice s, and LANES is a power of two
+  function automatic logic [LANE_BITS-1:0] owner_lane(input logic [3:0] row);
+    logic [2:0] slice;
+    slice = row[2:0] ^ {3{row[3]}};
+    return (LANES > 1) ? LANE_BITS'(slice) : '0;
   endfunction
 
   function automatic logic [5:0] bit_length(input logic [48:0] value);
@@ -773,7 +776,7 @@ module sequencer
   end
 
   // diagonal to the reciprocal square root, and r to the lanes
-  logic [2:0] diagonal_owner;
+  logic [LANE_BITS-1:0] diagonal_owner;
 
   assign diagonal_owner = owner_lane(column);
 
@@ -808,10 +811,10 @@ module sequencer
   assign r_value = '{mant: rsqrt_mant, shift: rsqrt_k};
 
   // L broadcast: an own entry during the factorization, a factor read during the solves
-  logic       present_pending;
-  logic [3:0] present_row_pending;
-  logic [3:0] fread_pending;
-  logic [3:0][3:0] fread_row_pending;
+  logic                      present_pending;
+  logic [LANE_BITS-1:0]      present_lane_pending;
+  logic [3:0]                fread_pending;
+  logic [3:0][LANE_BITS-1:0] fread_lane_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -824,15 +827,15 @@ module sequencer
   end
 
   always_ff @(posedge clk) begin
-    present_row_pending <= cmd.present_row;
-    fread_row_pending <= {fread_row_pending[2:0], cmd.row};
+    present_lane_pending <= owner_lane(cmd.present_row);
+    fread_lane_pending <= {fread_lane_pending[2:0], owner_lane(cmd.row)};
   end
 
   // a factor read wins over an own entry of the same cycle
-  logic       l_clk;
-  logic [3:0] l_row;
+  logic                 l_clk;
+  logic [LANE_BITS-1:0] l_lane;
 
-  assign l_row = fread_pending[3] ? fread_row_pending[3] : present_row_pending;
+  assign l_lane = fread_pending[3] ? fread_lane_pending[3] : present_lane_pending;
 
   clock_gate u_l_gate (
     .clk     (clk),
@@ -842,7 +845,7 @@ module sequencer
   );
 
   always_ff @(posedge l_clk) begin
-    l_value <= spine_data[owner_lane(l_row)];
+    l_value <= spine_data[l_lane];
   end
 
   // row exponent of the back solve, from the magnitude bits of the row
