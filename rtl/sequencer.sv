@@ -373,8 +373,9 @@ module sequencer
   end
 
   // The late fields are looked up as each operation leaves its line. The r, f and m tables and the scales
-  // they read do not change between the operation and its lookup, so the lanes see the values of the
-  // operation's own cycle.
+  // they read do not change between a valid operation and its lookup, so the lanes see the values of the
+  // operation's own cycle. A beam operation that waits for its user's svd result is not valid, and its
+  // coef and format fields may show a result that arrived meanwhile.
   mac_early_t  mac_early;
   late_t       mac_late;
   logic [3:0]  normal_row;
