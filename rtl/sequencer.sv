@@ -73,10 +73,13 @@ module sequencer
     BEAM_DRAIN
   } state_t;
 
-  function automatic logic [2:0] owner_lane(input logic [3:0] row);
-    logic [3:0] slice;
-    slice = (row < 4'd8) ? row : 4'd15 - row;
-    return 3'(int'(slice) % LANES);
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // rows s and 15 - s share slice s, and LANES is a power of two
+  function automatic logic [LANE_BITS-1:0] owner_lane(input logic [3:0] row);
+    logic [2:0] slice;
+    slice = row[2:0] ^ {3{row[3]}};
+    return (LANES > 1) ? LANE_BITS'(slice) : '0;
   endfunction
 
   function automatic logic [5:0] bit_length(input logic [48:0] value);
@@ -100,12 +103,18 @@ module sequencer
     return value[5:0];
   endfunction
 
+  // svd2x2 gives a real top row, so a column keeps three parts
+  typedef struct packed {
+    logic signed [SAMPLE-1:0] top_re;
+    sample_t                  bottom;
+  } m_column_t;
+
   state_t state;
 
   // matrix context
   logic                 channel_bank;
   config_t              matrix_config;
-  logic signed [6:0]    matrix_exponent;
+  logic signed [9:0]    loading_position;
   logic signed [7:0]    output_exponent;
 
   // counters
@@ -126,7 +135,7 @@ module sequencer
   logic signed [11:0]   accumulator_scale;
   logic signed [11:0]   largest_exponent;
   logic [5:0]           row_shift;
-  sample_t [1:0][1:0]   m_table [USERS];
+  m_column_t [1:0]      m_table [USERS];
   logic signed [7:0]    m_exponent [USERS];
   logic [1:0]           m_zero [USERS];
   logic [3:0]           normal [USERS];
@@ -139,24 +148,21 @@ module sequencer
   logic                 column_last;
   logic [8:0]           column_length;
 
-  // loading aligned to the matrix exponent
-  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [7:0] exponent,
-                                                input logic signed [6:0] block_exponent);
-    logic signed [9:0] shift;
-    logic [63:0]       wide;
-    shift = 10'(exponent) - 10'(block_exponent) - 10'(block_exponent);
-    if (shift >= 10'sd0) begin
-      if (shift > 10'sd47) begin
-        return (mant == 16'd0) ? 48'd0 : 48'hFFFF_FFFF_FFFF >> 1;
-      end
-      wide = 64'(mant) << shift;
-      return (wide > 64'h7FFF_FFFF_FFFF) ? 48'h7FFF_FFFF_FFFF : wide[47:0];
+  // Loading aligned to the matrix exponent. The mantissa is placed at bit position of a wide field, whose
+  // bits from 17 up give the loading, rounded half up at bit 16 and saturated at bit 64.
+  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [9:0] position);
+    logic [80:0] field;
+    if (position > 10'sd64) begin
+      return (mant == 16'd0) ? 48'd0 : 48'h7FFF_FFFF_FFFF;
     end
-    if (shift < -10'sd17) begin
+    if (position < 10'sd0) begin
       return '0;
     end
-    wide = (64'(mant) + (64'd1 << (-shift - 10'sd1))) >> (-shift);
-    return wide[47:0];
+    field = 81'(mant) << position[6:0];
+    if (field[80:64] != '0) begin
+      return 48'h7FFF_FFFF_FFFF;
+    end
+    return {1'b0, field[63:34], field[33:17] + 17'(field[16])};
   endfunction
 
   function automatic logic signed [7:0] scale_exponent(input logic [15:0] value);
@@ -171,63 +177,54 @@ module sequencer
     column_last = tick == column_length - 9'd1;
   end
 
-  // per-block shifts of the back solve
-  logic [5:0] block_shift;
-  logic [4:0] own_left;
-  logic [5:0] own_right;
+  // user streams
+  logic [3:0] stream_p;
+  logic [3:0] stream_q;
 
-  always_comb begin
-    block_shift = clamp_shift(accumulator_scale - 12'(f_file[block]) + 12'sd11);
-    if (accumulator_scale <= -12'sd14) begin
-      own_left = 5'(-12'sd14 - accumulator_scale);
-      own_right = 6'd0;
-    end else begin
-      own_left = 5'd0;
-      own_right = clamp_shift(accumulator_scale + 12'sd14);
-    end
-  end
+  assign stream_p = matrix_config.first_stream[user];
+  assign stream_q = matrix_config.second_stream[user];
 
-  // user streams and lags
-  logic [3:0]         stream_p;
-  logic [3:0]         stream_q;
-  logic signed [9:0]  top_exponent;
-  logic [5:0]         lag_p;
-  logic [5:0]         lag_q;
+  // fields of mac_cmd_t that ride the delay line
+  typedef struct packed {
+    logic        valid;
+    work_t       kind;
+    logic [5:0]  index;
+    logic        own;
+    logic        operand_half;
+    logic        back;
+    logic        first;
+    logic        last;
+    logic [1:0]  step;
+    logic [2:0]  write_pair;
+  } mac_early_t;
 
-  always_comb begin
-    stream_p = matrix_config.first_stream[user];
-    stream_q = matrix_config.second_stream[user];
-    top_exponent = (f_file[stream_p] > f_file[stream_q]) ? f_file[stream_p] : f_file[stream_q];
-    lag_p = clamp_shift(12'(top_exponent) - 12'(f_file[stream_p]));
-    lag_q = clamp_shift(12'(top_exponent) - 12'(f_file[stream_q]));
-  end
+  // what the term and format fields are looked up from
+  typedef enum logic [1:0] {
+    LATE_NONE,
+    LATE_BLOCK,
+    LATE_OWN,
+    LATE_BEAM
+  } late_kind_t;
 
-  // beam output shift of the current user
-  logic signed [11:0] beam_count;
-  logic [5:0]         beam_right;
-  logic [4:0]         beam_left;
+  typedef struct packed {
+    late_kind_t  kind;
+    logic [3:0]  item;
+  } late_t;
 
-  always_comb begin
-    beam_count = 12'(normal[user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[user]);
-    if (beam_count >= 12'sd0) begin
-      beam_right = clamp_shift(beam_count);
-      beam_left = 5'd0;
-    end else begin
-      beam_right = 6'd0;
-      beam_left = (beam_count < -12'sd20) ? 5'd20 : 5'(-beam_count);
-    end
-  end
+  typedef struct packed {
+    late_kind_t  kind;
+    logic [3:0]  minuend;
+    logic [3:0]  subtrahend;
+  } term_rows_t;
 
-  // command of the next cycle, and the late fields of the same operation
-  mac_cmd_t    next_mac;
-  term_cmd_t   next_term;
-  format_cmd_t next_format;
+  // command of the next cycle, and what its late fields come from
+  mac_early_t  next_mac;
+  late_t       next_late;
   logic [8:0] present_offset;
   logic [8:0] update_offset;
   logic [8:0] present_k;
   logic [8:0] update_k;
   logic solve_back;
-  logic zero_column;
   logic beam_ready;
 
   always_comb begin
@@ -236,12 +233,10 @@ module sequencer
     present_k = 9'(column) + 9'd1 + (present_offset >> STEP_BITS);
     update_k = 9'(column) + 9'd1 + (update_offset >> STEP_BITS);
     solve_back = state == BACK_BLOCK || state == BACK_OWN || state == BACK_NORMALIZE;
-    zero_column = m_zero[user][step[1]];
     beam_ready = svd_out_count > 4'(user);
     next_cmd = '0;
     next_mac = '0;
-    next_term = '0;
-    next_format = '0;
+    next_late = '0;
     unique case (state)
       CHOL: begin
         next_cmd.column = column;
@@ -269,12 +264,13 @@ module sequencer
         next_cmd.index = index;
         next_cmd.read = 1'b1;
         next_cmd.pair = block[3:1];
-        next_mac.mac = 1'b1;
         next_mac.back = solve_back;
         next_mac.operand_half = block[0];
         next_mac.first = solve_back ? (block == 4'd15) : (block == 4'd0);
         next_mac.last = !solve_back && block == row - 4'd1;
-        next_term.right = solve_back ? block_shift : 6'd0;
+        if (solve_back) begin
+          next_late = '{kind: LATE_BLOCK, item: block};
+        end
         if (int'(index) == OPS - 2 && (solve_back ? block != row + 4'd1 : block != row - 4'd1)) begin
           next_cmd.fread = 1'b1;
           next_cmd.row = solve_back ? block - 4'd1 : row;
@@ -292,8 +288,7 @@ module sequencer
         next_mac.operand_half = row[0];
         next_mac.first = row == 4'd15;
         next_mac.last = 1'b1;
-        next_term.right = own_right;
-        next_term.left = own_left;
+        next_late.kind = LATE_OWN;
       end
       FORWARD_NORMALIZE, BACK_NORMALIZE: begin
         next_cmd.work = 1'b1;
@@ -302,12 +297,9 @@ module sequencer
         next_cmd.read = 1'b1;
         next_cmd.pair = row[3:1];
         next_mac.operand_half = row[0];
-        next_mac.own_half = row[0];
         next_mac.back = solve_back;
         next_mac.first = !solve_back && row == 4'd0;
         next_mac.write_pair = row[3:1];
-        next_mac.norm_shift = solve_back ? row_shift : 6'(r_file[row].shift) + 6'd4;
-        next_mac.mant = r_file[row].mant;
         if (int'(index) == OPS - 2 && (solve_back ? row != 4'd0 : row != 4'd15)) begin
           next_cmd.fread = 1'b1;
           next_cmd.row = solve_back ? 4'd15 : row + 4'd1;
@@ -333,11 +325,7 @@ module sequencer
         next_cmd.pair = step[0] ? stream_q[3:1] : stream_p[3:1];
         next_mac.step = step;
         next_mac.operand_half = step[0] ? stream_q[0] : stream_p[0];
-        next_mac.coef = zero_column ? '0 : m_table[user][step[0]][step[1]];
-        next_term.right = step[0] ? lag_q : lag_p;
-        next_format.out_right = beam_right;
-        next_format.out_left = beam_left;
-        next_format.user = user;
+        next_late = '{kind: LATE_BEAM, item: {step[0], user}};
       end
       default: begin
       end
@@ -347,43 +335,154 @@ module sequencer
     next_mac.index = next_cmd.index;
   end
 
-  // the late fields reach the lanes when each operation's read data and products do
-  mac_cmd_t    mac_line [MAC_DELAY + 1];
-  term_cmd_t   term_line [TERM_DELAY + 1];
-  format_cmd_t format_line [FORMAT_DELAY + 1];
+  // delay lines
+  mac_early_t  mac_line [MAC_DELAY];
+  late_t       late_line [FORMAT_DELAY];
   lane_cmd_t   cmd_op;
+  mac_cmd_t    mac_out;
+  term_cmd_t   term_out;
+  format_cmd_t format_out;
+  mac_cmd_t    mac_next;
+  term_cmd_t   term_next;
+  format_cmd_t format_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_op <= '0;
-      for (int stage = 0; stage <= MAC_DELAY; stage++) begin
+      for (int stage = 0; stage < MAC_DELAY; stage++) begin
         mac_line[stage] <= '0;
       end
+      mac_out <= '0;
     end else begin
       cmd_op <= next_cmd | cmd_gram;
       mac_line[0] <= next_mac;
-      for (int stage = 1; stage <= MAC_DELAY; stage++) begin
+      for (int stage = 1; stage < MAC_DELAY; stage++) begin
         mac_line[stage] <= mac_line[stage - 1];
       end
+      mac_out <= mac_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_line[0] <= next_term;
-    for (int stage = 1; stage <= TERM_DELAY; stage++) begin
-      term_line[stage] <= term_line[stage - 1];
+    late_line[0] <= next_late;
+    for (int stage = 1; stage < FORMAT_DELAY; stage++) begin
+      late_line[stage] <= late_line[stage - 1];
     end
-    format_line[0] <= next_format;
-    for (int stage = 1; stage <= FORMAT_DELAY; stage++) begin
-      format_line[stage] <= format_line[stage - 1];
+    term_out <= term_next;
+    format_out <= format_next;
+  end
+
+  // The late fields are looked up as each operation leaves its line. The r, f and m tables and the scales
+  // they read do not change between a valid operation and its lookup, so the lanes see the values of the
+  // operation's own cycle. A beam operation that waits for its user's svd result is not valid, and its
+  // coef and format fields may show a result that arrived meanwhile.
+  mac_early_t  mac_early;
+  late_t       mac_late;
+  logic [3:0]  normal_row;
+  logic [2:0]  coef_user;
+
+  always_comb begin
+    mac_early = mac_line[MAC_DELAY - 1];
+    mac_late = late_line[MAC_DELAY - 1];
+    normal_row = {mac_early.write_pair, mac_early.operand_half};
+    coef_user = mac_late.item[2:0];
+    mac_next = '0;
+    mac_next.valid = mac_early.valid;
+    mac_next.kind = mac_early.kind;
+    mac_next.index = mac_early.index;
+    mac_next.mac = mac_early.kind == WORK_BLOCK && !mac_early.own;
+    mac_next.own = mac_early.own;
+    mac_next.operand_half = mac_early.operand_half;
+    mac_next.back = mac_early.back;
+    mac_next.first = mac_early.first;
+    mac_next.last = mac_early.last;
+    mac_next.step = mac_early.step;
+    mac_next.write_pair = mac_early.write_pair;
+    if (mac_early.kind == WORK_NORMALIZE) begin
+      mac_next.own_half = mac_early.operand_half;
+      mac_next.norm_shift = mac_early.back ? row_shift : 6'(r_file[normal_row].shift) + 6'd4;
+      mac_next.mant = r_file[normal_row].mant;
+    end
+    if (mac_early.kind == WORK_BEAM && !m_zero[coef_user][mac_early.step[1]]) begin
+      if (mac_early.step[0]) begin
+        mac_next.coef = m_table[coef_user][mac_early.step[1]].bottom;
+      end else begin
+        mac_next.coef.re = m_table[coef_user][mac_early.step[1]].top_re;
+      end
+    end
+  end
+
+  // Term: the block shift of the back solve, or the lag of a beam stream behind the user's larger one. The
+  // f_file rows are chosen a stage ahead, in term_rows.
+  late_t              row_late;
+  logic [3:0]         late_p;
+  logic [3:0]         late_q;
+  term_rows_t         rows_next;
+  term_rows_t         term_rows;
+  logic signed [11:0] minuend;
+
+  always_comb begin
+    row_late = late_line[TERM_DELAY - 2];
+    late_p = matrix_config.first_stream[row_late.item[2:0]];
+    late_q = matrix_config.second_stream[row_late.item[2:0]];
+    rows_next.kind = row_late.kind;
+    if (row_late.kind == LATE_BEAM) begin
+      rows_next.minuend = row_late.item[3] ? late_p : late_q;
+      rows_next.subtrahend = row_late.item[3] ? late_q : late_p;
+    end else begin
+      rows_next.minuend = '0;
+      rows_next.subtrahend = row_late.item;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_rows <= rows_next;
+  end
+
+  always_comb begin
+    minuend = (term_rows.kind == LATE_BEAM) ? 12'(f_file[term_rows.minuend]) : accumulator_scale + 12'sd11;
+    term_next = '0;
+    unique case (term_rows.kind)
+      LATE_BLOCK, LATE_BEAM: begin
+        term_next.right = clamp_shift(minuend - 12'(f_file[term_rows.subtrahend]));
+      end
+      LATE_OWN: begin
+        if (accumulator_scale <= -12'sd14) begin
+          term_next.left = 5'(-12'sd14 - accumulator_scale);
+        end else begin
+          term_next.right = clamp_shift(accumulator_scale + 12'sd14);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // format: the output shift of the beam's user
+  late_t              format_late;
+  logic [2:0]         format_user;
+  logic signed [11:0] beam_count;
+
+  always_comb begin
+    format_late = late_line[FORMAT_DELAY - 1];
+    format_user = format_late.item[2:0];
+    beam_count = 12'(normal[format_user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[format_user]);
+    format_next = '0;
+    if (format_late.kind == LATE_BEAM) begin
+      format_next.user = format_user;
+      if (beam_count >= 12'sd0) begin
+        format_next.out_right = clamp_shift(beam_count);
+      end else begin
+        format_next.out_left = (beam_count < -12'sd20) ? 5'd20 : 5'(-beam_count);
+      end
     end
   end
 
   always_comb begin
     cmd = cmd_op;
-    cmd.mac = mac_line[MAC_DELAY];
-    cmd.term = term_line[TERM_DELAY];
-    cmd.format = format_line[FORMAT_DELAY];
+    cmd.mac = mac_out;
+    cmd.term = term_out;
+    cmd.format = format_out;
   end
 
   // phase control
@@ -577,13 +676,28 @@ module sequencer
   end
 
   // matrix context, captured as the gram starts
+  logic matrix_clk;
+
+  clock_gate u_matrix_gate (
+    .clk     (clk),
+    .en      (state == IDLE && channel_full[channel_bank]),
+    .test_en (scan_en),
+    .gclk    (matrix_clk)
+  );
+
+  logic signed [6:0] channel_block_exponent;
+
+  assign channel_block_exponent = channel_exponent[7 * channel_bank +: 7];
+
+  always_ff @(posedge matrix_clk) begin
+    matrix_config <= channel_config[channel_bank];
+    loading_position <= 10'($signed(channel_config[channel_bank].lambda_exp)) + 10'sd17 - 10'(channel_block_exponent)
+                      - 10'(channel_block_exponent);
+  end
+
   always_ff @(posedge clk) begin
-    if (state == IDLE && channel_full[channel_bank]) begin
-      matrix_config <= channel_config[channel_bank];
-      matrix_exponent <= channel_exponent[7 * channel_bank +: 7];
-    end
     output_exponent <= scale_exponent(matrix_config.scale);
-    gram_loading <= align_loading(matrix_config.lambda_mant, matrix_config.lambda_exp, matrix_exponent);
+    gram_loading <= align_loading(matrix_config.lambda_mant, loading_position);
   end
 
   assign scale = matrix_config.scale;
@@ -663,7 +777,7 @@ module sequencer
   end
 
   // diagonal to the reciprocal square root, and r to the lanes
-  logic [2:0] diagonal_owner;
+  logic [LANE_BITS-1:0] diagonal_owner;
 
   assign diagonal_owner = owner_lane(column);
 
@@ -677,8 +791,20 @@ module sequencer
 
   always_ff @(posedge clk) begin
     rsqrt_data <= 24'($signed(spine_data[diagonal_owner].re));
-    if (rsqrt_out_valid) begin
-      r_file[column] <= '{mant: rsqrt_mant, shift: rsqrt_k};
+  end
+
+  for (genvar w = 0; w < STREAMS; w++) begin : r_word
+    logic r_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rsqrt_out_valid && column == 4'(w)),
+      .test_en (scan_en),
+      .gclk    (r_clk)
+    );
+
+    always_ff @(posedge r_clk) begin
+      r_file[w] <= '{mant: rsqrt_mant, shift: rsqrt_k};
     end
   end
 
@@ -686,10 +812,10 @@ module sequencer
   assign r_value = '{mant: rsqrt_mant, shift: rsqrt_k};
 
   // L broadcast: an own entry during the factorization, a factor read during the solves
-  logic       present_pending;
-  logic [3:0] present_row_pending;
-  logic [3:0] fread_pending;
-  logic [3:0][3:0] fread_row_pending;
+  logic                      present_pending;
+  logic [LANE_BITS-1:0]      present_lane_pending;
+  logic [3:0]                fread_pending;
+  logic [3:0][LANE_BITS-1:0] fread_lane_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -702,55 +828,126 @@ module sequencer
   end
 
   always_ff @(posedge clk) begin
-    present_row_pending <= cmd.present_row;
-    fread_row_pending <= {fread_row_pending[2:0], cmd.row};
-    if (present_pending) begin
-      l_value <= spine_data[owner_lane(present_row_pending)];
-    end
-    if (fread_pending[3]) begin
-      l_value <= spine_data[owner_lane(fread_row_pending[3])];
-    end
+    present_lane_pending <= owner_lane(cmd.present_row);
+    fread_lane_pending <= {fread_lane_pending[2:0], owner_lane(cmd.row)};
+  end
+
+  // a factor read wins over an own entry of the same cycle
+  logic                 l_clk;
+  logic [LANE_BITS-1:0] l_lane;
+
+  assign l_lane = fread_pending[3] ? fread_lane_pending[3] : present_lane_pending;
+
+  clock_gate u_l_gate (
+    .clk     (clk),
+    .en      (present_pending || fread_pending[3]),
+    .test_en (scan_en),
+    .gclk    (l_clk)
+  );
+
+  always_ff @(posedge l_clk) begin
+    l_value <= spine_data[l_lane];
   end
 
   // row exponent of the back solve, from the magnitude bits of the row
-  logic [5:0] row_length;
+  logic [5:0]         row_length;
+  logic signed [11:0] exponent_base;
+  logic               row_done;
+  logic signed [11:0] exponent;
+  logic               row_clk;
+  logic signed [11:0] row_exponent;
+  logic               scale_update;
+  logic signed [11:0] largest;
+  logic               scale_clk;
+
+  assign row_length = bit_length(magnitude_bits);
+  assign row_done = state == BACK_WAIT && wait_count == 6'd13;
 
   always_ff @(posedge clk) begin
+    if (state == BACK_WAIT && wait_count == 6'd12) begin
+      row_shift <= (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
+    end
+  end
+
+  // exponent_base is only read at wait_count 13, so it loads every cycle
+  always_ff @(posedge clk) begin
+    exponent_base <= accumulator_scale + 12'sd7 - 12'(r_file[row].shift);
+  end
+
+  assign exponent = exponent_base + 12'(row_shift);
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (row_done),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_exponent <= exponent;
+  end
+
+  // f_file loads from row_exponent a cycle after the row is done, to keep its sixteen loads off the adder.
+  // The lag pairs see row_exponent through a bypass in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_update <= 1'b0;
+    end else begin
+      scale_update <= row_done;
+    end
+  end
+
+  assign largest = (exponent > largest_exponent) ? exponent : largest_exponent;
+
+  clock_gate u_scale_gate (
+    .clk     (clk),
+    .en      (state == FORWARD_NORMALIZE || row_done),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     if (state == FORWARD_NORMALIZE) begin
       accumulator_scale <= -12'sd40;
       largest_exponent <= -12'sd2048;
-    end
-    if (state == BACK_WAIT && wait_count == 6'd12) begin
-      row_length <= bit_length(magnitude_bits);
-    end
-    if (state == BACK_WAIT && wait_count == 6'd13) begin
-      logic [5:0]         shift;
-      logic signed [11:0] exponent;
-      logic signed [11:0] largest;
-      shift = (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
-      exponent = accumulator_scale + 12'(shift) + 12'sd7 - 12'(r_file[row].shift);
-      largest = (exponent > largest_exponent) ? exponent : largest_exponent;
-      row_shift <= shift;
-      f_file[row] <= 10'(exponent);
+    end else begin
       largest_exponent <= largest;
       accumulator_scale <= (largest - 12'sd11 > -12'sd40) ? largest - 12'sd11 : -12'sd40;
+    end
+  end
+
+  for (genvar w = 0; w < STREAMS; w++) begin : f_word
+    logic f_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (scale_update && row == 4'(w)),
+      .test_en (scan_en),
+      .gclk    (f_clk)
+    );
+
+    always_ff @(posedge f_clk) begin
+      f_file[w] <= 10'(row_exponent);
     end
   end
 
   // user gram reductions and the svd results, in user order
   logic [3:0]         reduce_p;
   logic [3:0]         reduce_q;
-  logic signed [9:0]  reduce_top;
 
-  always_comb begin
-    reduce_p = matrix_config.first_stream[reduce_user];
-    reduce_q = matrix_config.second_stream[reduce_user];
-    reduce_top = (f_file[reduce_p] > f_file[reduce_q]) ? f_file[reduce_p] : f_file[reduce_q];
-  end
+  assign reduce_p = matrix_config.first_stream[reduce_user];
+  assign reduce_q = matrix_config.second_stream[reduce_user];
 
+  logic signed [9:0] reduce_exponent_p;
+  logic signed [9:0] reduce_exponent_q;
+
+  assign reduce_exponent_p = (scale_update && reduce_p == row) ? 10'(row_exponent) : f_file[reduce_p];
+  assign reduce_exponent_q = (scale_update && reduce_q == row) ? 10'(row_exponent) : f_file[reduce_q];
+
+  // a stream's lag behind the larger of the two, which clamp_shift takes to zero for the larger one
   always_ff @(posedge clk) begin
-    lag_first <= clamp_shift(12'(reduce_top) - 12'(f_file[reduce_p]));
-    lag_second <= clamp_shift(12'(reduce_top) - 12'(f_file[reduce_q]));
+    lag_first <= clamp_shift(12'(reduce_exponent_q) - 12'(reduce_exponent_p));
+    lag_second <= clamp_shift(12'(reduce_exponent_p) - 12'(reduce_exponent_q));
   end
 
   always_ff @(posedge clk) begin
@@ -773,10 +970,30 @@ module sequencer
     if (svd_in_valid) begin
       normal[svd_in_count[2:0]] <= svd_in_normal;
     end
-    if (svd_valid) begin
-      m_table[svd_out_count[2:0]] <= svd_m;
-      m_exponent[svd_out_count[2:0]] <= svd_exponent;
-      m_zero[svd_out_count[2:0]] <= svd_zero;
+  end
+
+  for (genvar u = 0; u < USERS; u++) begin : m_word
+    logic m_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (svd_valid && svd_out_count[2:0] == 3'(u)),
+      .test_en (scan_en),
+      .gclk    (m_clk)
+    );
+
+    always_ff @(posedge m_clk) begin
+      for (int column = 0; column < 2; column++) begin
+        m_table[u][column] <= '{top_re: svd_m[0][column].re, bottom: svd_m[1][column]};
+      end
+      m_exponent[u] <= svd_exponent;
+      m_zero[u] <= svd_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && svd_valid) begin
+      top_row_real : assert (svd_m[0][0].im == '0 && svd_m[0][1].im == '0);
     end
   end
 
@@ -787,16 +1004,29 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       beam_full <= '0;
-      beam_exponent <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (beam_done[b]) begin
           beam_full[b] <= 1'b1;
-          beam_exponent[8 * b +: 8] <= output_exponent;
         end else if (beam_release[b]) begin
           beam_full[b] <= 1'b0;
         end
       end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : beam_half
+    logic beam_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || beam_done[b]),
+      .test_en (scan_en),
+      .gclk    (beam_clk)
+    );
+
+    always_ff @(posedge beam_clk) begin
+      beam_exponent[8 * b +: 8] <= rst ? '0 : output_exponent;
     end
   end
 
