@@ -266,7 +266,7 @@ module mac_lane
 
   // gram operands: the four samples of the pass's two entries are taken from the antenna's halves
   entry_info_t        pass_entry [2];
-  logic [3:0][31:0]   operand_pending;
+  logic [31:0]        operand_pending [4];
   logic [3:0][31:0]   operand;
   logic [6:0]         operand_pass;
   logic [5:0]         operand_antenna;
@@ -277,23 +277,52 @@ module mac_lane
   assign pass_entry[0] = gram_entry(cmd.pass, 1'b0);
   assign pass_entry[1] = gram_entry(cmd.pass, 1'b1);
 
-  always_ff @(posedge clk) begin
+  logic [3:0][3:0]  operand_stream;
+  logic [3:0][31:0] operand_sample;
+  logic             operand_load;
+  logic             operand_clk;
+
+  always_comb begin
     for (int position = 0; position < 4; position++) begin
-      logic [3:0]  stream;
-      logic [31:0] sample;
-      stream = position[0] ? pass_entry[position >> 1].col : pass_entry[position >> 1].row;
-      sample = channel_half[64 * int'(stream[3:2]) + 32 * int'(stream[0]) +: 32];
-      if (cmd.gram && !cmd.half && !stream[1]) begin
-        operand_pending[position] <= sample;
-      end
-      if (cmd.gram && cmd.half) begin
-        operand[position] <= stream[1] ? sample : operand_pending[position];
-      end
+      operand_stream[position] = position[0] ? pass_entry[position >> 1].col : pass_entry[position >> 1].row;
+      operand_sample[position] = channel_half[64 * int'(operand_stream[position][3:2])
+                                              + 32 * int'(operand_stream[position][0]) +: 32];
     end
-    if (cmd.gram && cmd.half) begin
-      operand_pass <= cmd.pass;
-      operand_antenna <= cmd.antenna;
+  end
+
+  for (genvar position = 0; position < 4; position++) begin : pending
+    logic        pending_clk;
+    logic [31:0] sample;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (cmd.gram && !cmd.half && !operand_stream[position][1]),
+      .test_en (scan_en),
+      .gclk    (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      sample <= operand_sample[position];
     end
+
+    assign operand_pending[position] = sample;
+  end
+
+  assign operand_load = cmd.gram && cmd.half;
+
+  clock_gate u_operand_gate (
+    .clk     (clk),
+    .en      (operand_load),
+    .test_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int position = 0; position < 4; position++) begin
+      operand[position] <= operand_stream[position][1] ? operand_sample[position] : operand_pending[position];
+    end
+    operand_pass <= cmd.pass;
+    operand_antenna <= cmd.antenna;
   end
 
   always_ff @(posedge clk) begin
@@ -308,9 +337,9 @@ module mac_lane
 
   // cholesky column state
   logic [3:0]                    column_q;
-  logic [S-1:0][1:0]             chol_read_exist;
-  logic [S-1:0][1:0][45:0]       column_entry;
-  logic [S-1:0][1:0][45:0]       l_own;
+  logic [S-1:0]                  chol_read_exist [2];
+  logic [S-1:0][45:0]            column_entry [2];
+  logic [S-1:0][45:0]            l_own [2];
   logic [S-1:0]                  read_hit_1;
   logic [S-1:0]                  read_hit_2;
   logic [S-1:0]                  read_hit_3;
@@ -419,12 +448,28 @@ module mac_lane
     if (c0.chol_read) begin
       column_q <= c0.column;
     end
-    if (chol_capture_3) begin
-      for (int m = 0; m < S; m++) begin
-        column_entry[m][read_slot_3] <= factor_rdata[m];
-        chol_read_exist[m][read_slot_3] <= read_hit_3[m] && !diagonal_hit_3[m];
-      end
+  end
+
+  // column entries by slot
+  for (genvar slot = 0; slot < 2; slot++) begin : column_slot
+    logic               column_clk;
+    logic [S-1:0][45:0] entry;
+    logic [S-1:0]       exist;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (chol_capture_3 && read_slot_3 == slot),
+      .test_en (scan_en),
+      .gclk    (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      entry <= factor_rdata;
+      exist <= read_hit_3 & ~diagonal_hit_3;
     end
+
+    assign column_entry[slot] = entry;
+    assign chol_read_exist[slot] = exist;
   end
 
   assign diagonal_read = |diagonal_hit_1;
@@ -437,7 +482,7 @@ module mac_lane
     present_row_slice = (c0.present_row < 4'd8) ? c0.present_row : 4'd15 - c0.present_row;
     present_slot = c0.present_row >= 4'd8;
     present_slice = 3'(int'(present_row_slice) / LANES);
-    spine_data = l_own[slice_index(present_slice)][present_slot];
+    spine_data = l_own[present_slot][slice_index(present_slice)];
     if (spine_pending_3) begin
       spine_data = factor_rdata[slice_index(spine_slice_3)];
     end
@@ -509,13 +554,22 @@ module mac_lane
   // r stays for both slots of a column, and the normalization puts its mantissa here too, so the
   // multipliers take it straight from a register; each slice has its own copy to keep the fanout low
   logic [S-1:0][32:0] scale_round;
+  logic               scale_clk;
 
-  always_ff @(posedge clk) begin
+  // the shift is loaded with r alone and keeps its hold arm
+  clock_gate u_scale_gate (
+    .clk     (clk),
+    .en      (r_valid || norm_valid_0),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     for (int m = 0; m < S; m++) begin
       if (r_valid) begin
         r_q[m] <= r_value;
         scale_round[m] <= 33'd1 << (4 + int'(r_value.shift));
-      end else if (norm_valid_0) begin
+      end else begin
         r_q[m].mant <= norm_mant_0;
         scale_round[m] <= 33'd1 << 22;
       end
@@ -542,8 +596,8 @@ module mac_lane
     first_slot = column_q >= 4'd8;
     next_slot = scale_first ? 1'b1 : first_slot;
     for (int m = 0; m < S; m++) begin
-      scale_operand[m][0] <= 24'($signed(column_entry[m][next_slot][22:0]));
-      scale_operand[m][1] <= 24'($signed(column_entry[m][next_slot][45:23]));
+      scale_operand[m][0] <= 24'($signed(column_entry[next_slot][m][22:0]));
+      scale_operand[m][1] <= 24'($signed(column_entry[next_slot][m][45:23]));
       if (m == 0 && norm_valid_0) begin
         scale_operand[m][0] <= saturate_24(rounder_re);
         scale_operand[m][1] <= saturate_24(rounder_im);
@@ -557,7 +611,7 @@ module mac_lane
     scale_slot_1 <= slot;
     scale_k_1 <= r_q[0].shift;
     for (int m = 0; m < S; m++) begin
-      scale_exist_1[m] <= chol_read_exist[m][slot];
+      scale_exist_1[m] <= chol_read_exist[slot][m];
       for (int part = 0; part < 2; part++) begin
         scale_high[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q[m].mant[15:8]}));
         scale_low[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q[m].mant[7:0]}))
@@ -595,15 +649,34 @@ module mac_lane
   assign x_re = mac_op.operand_half ? work_data[47:32] : work_data[15:0];
   assign x_im = mac_op.operand_half ? work_data[63:48] : work_data[31:16];
 
-  always_ff @(posedge clk) begin
-    if (mac_op.valid && (mac_op.kind == WORK_USER_GRAM || mac_op.kind == WORK_BEAM) && mac_op.step == 2'd0) begin
-      xp_re <= x_re;
-      xp_im <= x_im;
-    end
-    if (mac_op.valid && (mac_op.kind == WORK_USER_GRAM || mac_op.kind == WORK_BEAM) && mac_op.step == 2'd1) begin
-      xq_re <= x_re;
-      xq_im <= x_im;
-    end
+  logic user_sample;
+  logic xp_clk;
+  logic xq_clk;
+
+  assign user_sample = mac_op.valid && (mac_op.kind == WORK_USER_GRAM || mac_op.kind == WORK_BEAM);
+
+  clock_gate u_xp_gate (
+    .clk     (clk),
+    .en      (user_sample && mac_op.step == 2'd0),
+    .test_en (scan_en),
+    .gclk    (xp_clk)
+  );
+
+  clock_gate u_xq_gate (
+    .clk     (clk),
+    .en      (user_sample && mac_op.step == 2'd1),
+    .test_en (scan_en),
+    .gclk    (xq_clk)
+  );
+
+  always_ff @(posedge xp_clk) begin
+    xp_re <= x_re;
+    xp_im <= x_im;
+  end
+
+  always_ff @(posedge xq_clk) begin
+    xq_re <= x_re;
+    xq_im <= x_im;
   end
 
   // trailing update
@@ -675,8 +748,8 @@ module mac_lane
       tag_in.diagonal = info.diagonal;
       tag_in.pass = operand_pass;
     end else if (update_hit) begin
-      mac_a_re = 24'($signed(l_own[slice_index(update_slice)][c0.chol_step[0]][22:0]));
-      mac_a_im = 24'($signed(l_own[slice_index(update_slice)][c0.chol_step[0]][45:23]));
+      mac_a_re = 24'($signed(l_own[c0.chol_step[0]][slice_index(update_slice)][22:0]));
+      mac_a_im = 24'($signed(l_own[c0.chol_step[0]][slice_index(update_slice)][45:23]));
       mac_b_re = 24'($signed(l_q.re));
       mac_b_im = -24'($signed(l_q.im));
       tag_in.kind = TAG_CHOL;
@@ -825,6 +898,7 @@ module mac_lane
   part_t sum_im;
   part_t previous_sum_re;
   part_t previous_sum_im;
+  part_t earlier_sum_re;
   logic  accumulating;
   part_t port_re;
   part_t port_im;
@@ -838,9 +912,6 @@ module mac_lane
     end else begin
       read_re <= port_re;
       read_im <= port_im;
-    end
-    if (accumulating) begin
-      previous_sum_re <= sum_re;
     end
   end
 
@@ -860,11 +931,42 @@ module mac_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accumulating) begin
-      acc_re[tag_5.index[INDEX-1:0]] <= sum_re;
-      acc_im[tag_5.index[INDEX-1:0]] <= sum_im;
+  // accumulator writes, a clock gate for each entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : acc_entry
+    logic  acc_clk;
+    part_t re;
+    part_t im;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (accumulating && tag_5.index[INDEX-1:0] == INDEX'(entry)),
+      .test_en (scan_en),
+      .gclk    (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      re <= sum_re;
+      im <= sum_im;
     end
+
+    assign acc_re[entry] = re;
+    assign acc_im[entry] = im;
+  end
+
+  // sums of the last two accumulations
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (accumulating),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    previous_sum_re <= sum_re;
+    previous_sum_im <= sum_im;
+    earlier_sum_re <= previous_sum_re;
   end
 
   // gram results: off-diagonal pairs are stored as their pass ends, diagonals once the shift is known
@@ -898,12 +1000,24 @@ module mac_lane
       store_index <= 6'd0;
       store_last <= 6'd1;
       store_pass <= tag_5.pass;
-      pair_re <= {sum_re, previous_sum_re};
-      pair_im <= {sum_im, previous_sum_im};
     end else if (store_active) begin
       store_index <= store_index + 6'd1;
       store_active <= store_index != store_last;
     end
+  end
+
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (!rst && !c0.gram_store && pass_done && !tag_5.diagonal),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_re <= {sum_re, previous_sum_re};
+    pair_im <= {sum_im, previous_sum_im};
   end
 
   always_comb begin
@@ -918,7 +1032,6 @@ module mac_lane
 
   // magnitude bits for the gram shift and for the back-solve row exponent, taken a cycle after
   // each sum so that no adder sits in front of them
-  part_t earlier_sum_re;
   logic  previous_block;
   logic  previous_clear;
   logic  previous_last;
@@ -937,20 +1050,28 @@ module mac_lane
   always_ff @(posedge clk) begin
     previous_clear <= tag_5.first && tag_5.index == 6'd0;
     previous_last <= tag_5.last;
-    if (accumulating) begin
-      previous_sum_im <= sum_im;
-      earlier_sum_re <= previous_sum_re;
-    end
   end
 
-  always_ff @(posedge clk) begin
+  logic magnitude_clear;
+  logic magnitude_clk;
+
+  assign magnitude_clear = c0.gram && c0.pass == 7'd0 && c0.antenna == 6'd0 && !c0.half;
+
+  clock_gate u_magnitude_gate (
+    .clk     (clk),
+    .en      (rst || magnitude_clear || previous_diagonal || previous_block),
+    .test_en (scan_en),
+    .gclk    (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
     if (rst) begin
       magnitude_bits <= '0;
-    end else if (c0.gram && c0.pass == 7'd0 && c0.antenna == 6'd0 && !c0.half) begin
+    end else if (magnitude_clear) begin
       magnitude_bits <= '0;
     end else if (previous_diagonal) begin
       magnitude_bits <= magnitude_bits | (49'(earlier_sum_re) + 49'(loading_q)) | (49'(previous_sum_re) + 49'(loading_q));
-    end else if (previous_block) begin
+    end else begin
       magnitude_bits <= (previous_clear ? 49'd0 : magnitude_bits)
                       | (previous_last ? (magnitude(49'(previous_sum_re)) | magnitude(49'(previous_sum_im))) : 49'd0);
     end
@@ -985,7 +1106,19 @@ module mac_lane
   entry_info_t        store_info_0;
 
   // the one input register of the rounder, loaded by whichever of them is running
-  always_ff @(posedge clk) begin
+  logic beam_round;
+  logic round_clk;
+
+  assign beam_round = tag_5.kind == TAG_BEAM && tag_5.step[0];
+
+  clock_gate u_round_gate (
+    .clk     (clk),
+    .en      (read_store || read_norm || beam_round),
+    .test_en (scan_en),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     if (read_store) begin
       round_in_re <= 49'(fetch_re) + (read_diagonal ? 49'(loading_q) : 49'd0);
       round_in_im <= 49'(fetch_im);
@@ -994,7 +1127,7 @@ module mac_lane
       round_in_re <= 49'(norm_value_re);
       round_in_im <= 49'(norm_value_im);
       round_count <= read_shift;
-    end else if (tag_5.kind == TAG_BEAM && tag_5.step[0]) begin
+    end else begin
       round_in_re <= 49'(sum_re);
       round_in_im <= 49'(sum_im);
       round_count <= c0.format.out_right;
@@ -1068,11 +1201,27 @@ module mac_lane
   always_ff @(posedge clk) begin
     factor_waddr <= factor_waddr_next;
     factor_wdata <= factor_wdata_next;
-    for (int m = 0; m < S; m++) begin
-      if (scale_active_1) begin
-        l_own[m][scale_slot_1] <= {scaled[m][1], scaled[m][0]};
+  end
+
+  // own factor entries by slot
+  for (genvar slot = 0; slot < 2; slot++) begin : own_slot
+    logic               own_clk;
+    logic [S-1:0][45:0] entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (scale_active_1 && scale_slot_1 == slot),
+      .test_en (scan_en),
+      .gclk    (own_clk)
+    );
+
+    always_ff @(posedge own_clk) begin
+      for (int m = 0; m < S; m++) begin
+        entry[m] <= {scaled[m][1], scaled[m][0]};
       end
     end
+
+    assign l_own[slot] = entry;
   end
 
   // update read address
@@ -1295,15 +1444,31 @@ module mac_lane
                         : {saturate_16(rounder_im), saturate_16(rounder_re)};
   assign beam_word_done = beam_raw_valid && beam_raw_second;
 
-  always_ff @(posedge clk) begin
-    if (beam_raw_valid && !beam_raw_second) begin
-      beam_column0 <= beam_formatted;
-    end
-    if (beam_word_done) begin
-      beam_wdata <= {beam_formatted, beam_column0};
-      beam_addr <= {beam_raw_word, beam_user};
-      stage_slice <= beam_raw_slice;
-    end
+  logic column0_clk;
+  logic word_clk;
+
+  clock_gate u_column0_gate (
+    .clk     (clk),
+    .en      (beam_raw_valid && !beam_raw_second),
+    .test_en (scan_en),
+    .gclk    (column0_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (beam_word_done),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge column0_clk) begin
+    beam_column0 <= beam_formatted;
+  end
+
+  always_ff @(posedge word_clk) begin
+    beam_wdata <= {beam_formatted, beam_column0};
+    beam_addr <= {beam_raw_word, beam_user};
+    stage_slice <= beam_raw_slice;
   end
 
   always_ff @(posedge clk) begin
