@@ -188,7 +188,7 @@ module mac_lane
   lane_cmd_t    c0;
   entry_t       l_q;
   logic         r_valid_q;
-  rsqrt_t [S-1:0] r_q;
+  rsqrt_t       r_q;
   logic [4:0]   gram_shift_q;
   logic [47:0]  loading_q;
 
@@ -552,9 +552,9 @@ module mac_lane
   assign scale_first = r_valid_q;
 
   // r stays for both slots of a column, and the normalization puts its mantissa here too, so the
-  // multipliers take it straight from a register; each slice has its own copy to keep the fanout low
-  logic [S-1:0][32:0] scale_round;
-  logic               scale_clk;
+  // multipliers take it straight from a register
+  logic [32:0] scale_round;
+  logic        scale_clk;
 
   // the shift is loaded with r alone and keeps its hold arm
   clock_gate u_scale_gate (
@@ -565,14 +565,12 @@ module mac_lane
   );
 
   always_ff @(posedge scale_clk) begin
-    for (int m = 0; m < S; m++) begin
-      if (r_valid) begin
-        r_q[m] <= r_value;
-        scale_round[m] <= 33'd1 << (4 + int'(r_value.shift));
-      end else begin
-        r_q[m].mant <= norm_mant_0;
-        scale_round[m] <= 33'd1 << 22;
-      end
+    if (r_valid) begin
+      r_q <= r_value;
+      scale_round <= 33'd1 << (4 + int'(r_value.shift));
+    end else begin
+      r_q.mant <= norm_mant_0;
+      scale_round <= 33'd1 << 22;
     end
   end
 
@@ -609,13 +607,13 @@ module mac_lane
     logic       slot;
     slot = scale_first ? (column_q >= 4'd8) : 1'b1;
     scale_slot_1 <= slot;
-    scale_k_1 <= r_q[0].shift;
+    scale_k_1 <= r_q.shift;
     for (int m = 0; m < S; m++) begin
       scale_exist_1[m] <= chol_read_exist[slot][m];
       for (int part = 0; part < 2; part++) begin
-        scale_high[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q[m].mant[15:8]}));
-        scale_low[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q[m].mant[7:0]}))
-                            + scale_round[m];
+        scale_high[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[15:8]}));
+        scale_low[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[7:0]}))
+                            + scale_round;
       end
     end
   end
