@@ -47,6 +47,7 @@ module mac_lane
   localparam int S = SLICES_PER_LANE;
   localparam int ENTRIES = 8 * S;
   localparam int SLICE_BITS = (S == 8) ? 3 : (S == 4) ? 2 : (S == 2) ? 1 : 0;
+  localparam int SLICE_WIDTH = (S > 1) ? SLICE_BITS : 1;
   localparam int INDEX = 3 + SLICE_BITS;
   localparam int BEAM_SLOT = LANE % 4;
   localparam bit SHARED_READ = S > 1;
@@ -54,13 +55,13 @@ module mac_lane
   typedef logic signed [ACC_PART-1:0] part_t;
   typedef logic signed [MAC_PRODUCT-1:0] product_t;
 
-  // slice helpers
+  // slice helpers; S is a power of two, so an index of SLICE_WIDTH bits never passes the last slice
   function automatic logic [2:0] index_slice(input logic [5:0] index);
-    return 3'(int'(index[5:3]) % S);
+    return index[5:3] & 3'(S - 1);
   endfunction
 
-  function automatic int slice_index(input logic [2:0] slice);
-    return int'(slice) % S;
+  function automatic logic [SLICE_WIDTH-1:0] slice_index(input logic [2:0] slice);
+    return SLICE_WIDTH'(slice & 3'(S - 1));
   endfunction
 
   // position of a slice's antennas inside its beam macro
