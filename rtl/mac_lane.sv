@@ -859,16 +859,50 @@ module mac_lane
     .p_im (product_im)
   );
 
-  // each term rounded to its accumulator, or moved up to it for the own term of a back-solve row
-  product_t term_re;
-  product_t term_im;
+  // each term rounded to its accumulator, or moved up to it for the own term of a back-solve row;
+  // the term keeps the accumulator's width
+  part_t term_re;
+  part_t term_im;
 
-  function automatic product_t move_term(input product_t value, input logic [5:0] right, input logic [4:0] left);
+  // The block, user gram and beam products fit 40 bits (at most two 23-bit by 16-bit products), so
+  // their rounding shifter is cut to that width. A trailing update's term is a product rounded by 22
+  // bits, which fits 28 bits.
+  localparam int MOVE_PRODUCT = 40;
+  localparam int UPDATE_TERM = 28;
+
+  typedef logic signed [MOVE_PRODUCT-1:0] move_product_t;
+
+  function automatic part_t move_term(input product_t value, input logic [5:0] right, input logic [4:0] left);
+    move_product_t narrow;
+    move_product_t shifted;
+    narrow = move_product_t'(value);
     if (left != 5'd0) begin
-      return product_t'($signed(value[16:0])) <<< left;
+      return part_t'($signed(value[16:0])) <<< left;
     end
-    return round_product(value, right);
+    if (right == 6'd0) begin
+      return part_t'(narrow);
+    end
+    if (right >= 6'(MOVE_PRODUCT)) begin
+      return '0;
+    end
+    shifted = narrow >>> (right - 6'd1);
+    return part_t'(((MOVE_PRODUCT + 1)'(shifted) + (MOVE_PRODUCT + 1)'(1)) >>> 1);
   endfunction
+
+  function automatic logic fits(input product_t value, input int width);
+    product_t high;
+    high = value >>> (width - 1);
+    return high == '0 || high == '1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst && (tag_4.kind == TAG_BLOCK || tag_4.kind == TAG_USER_GRAM || tag_4.kind == TAG_BEAM)) begin
+      move_product_width : assert (fits(product_re, MOVE_PRODUCT) && fits(product_im, MOVE_PRODUCT));
+    end
+    if (!rst && tag_5.kind == TAG_CHOL) begin
+      update_term_width : assert (fits(product_t'(term_re), UPDATE_TERM) && fits(product_t'(term_im), UPDATE_TERM));
+    end
+  end
 
   always_ff @(posedge clk) begin
     unique case (tag_4.kind)
@@ -1161,8 +1195,12 @@ module mac_lane
     update_entry <= factor_rdata[slice_index(tag_4.slice)];
   end
 
-  assign updated = {saturate_23(49'($signed(update_entry[45:23])) - 49'(term_im)),
-                    saturate_23(49'($signed(update_entry[22:0])) - 49'(term_re))};
+  logic signed [UPDATE_TERM:0] update_re;
+  logic signed [UPDATE_TERM:0] update_im;
+
+  assign update_re = (UPDATE_TERM + 1)'($signed(update_entry[22:0])) - (UPDATE_TERM + 1)'($signed(term_re[UPDATE_TERM-1:0]));
+  assign update_im = (UPDATE_TERM + 1)'($signed(update_entry[45:23])) - (UPDATE_TERM + 1)'($signed(term_im[UPDATE_TERM-1:0]));
+  assign updated = {saturate_23(49'(update_im)), saturate_23(49'(update_re))};
 
   always_comb begin
     for (int m = 0; m < S; m++) begin
