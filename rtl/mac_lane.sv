@@ -94,16 +94,32 @@ module mac_lane
     return (shifted + product_t'(1)) >>> 1;
   endfunction
 
-  function automatic logic signed [48:0] round_right(input logic signed [48:0] value, input logic [5:0] right);
-    logic signed [48:0] shifted;
-    if (right == 6'd0) begin
-      return value;
+  // The rounder's results are all saturated to 24 bits or fewer, so a result is only formed to 26
+  // bits, and one beyond them is held at a 26-bit limit. Whether it lies beyond is found on the
+  // value's bits from right + 24 up, beside the shift. The value is doubled so that a count of zero
+  // is a shift like any other.
+  localparam int ROUNDED = 26;
+
+  function automatic logic signed [ROUNDED-1:0] round_right(input logic signed [48:0] value, input logic [5:0] right);
+    logic signed [49:0]         doubled;
+    logic signed [ROUNDED-1:0]  shifted;
+    logic [48:0]                from;
+    logic                       high;
+    logic                       low;
+    doubled = {value, 1'b0};
+    shifted = ROUNDED'(doubled >>> right);
+    for (int position = 0; position < 49; position++) begin
+      from[position] = position >= int'(right) + ROUNDED - 2;
     end
-    if (right > 6'd49) begin
-      return '0;
+    high = !value[48] && (value & from) != '0;
+    low = value[48] && ((value | ~from) != '1);
+    if (high) begin
+      return {1'b0, {(ROUNDED - 1){1'b1}}};
     end
-    shifted = value >>> (right - 6'd1);
-    return (shifted + 49'sd1) >>> 1;
+    if (low) begin
+      return {1'b1, {(ROUNDED - 1){1'b0}}};
+    end
+    return ROUNDED'(((ROUNDED + 1)'(shifted) + (ROUNDED + 1)'(1)) >>> 1);
   endfunction
 
   // saturated 16-bit value of a sample moved left, decided without forming the wide value
@@ -505,8 +521,8 @@ module mac_lane
   logic [S-1:0][1:0][32:0]  scale_low;
   logic [S-1:0][1:0][40:0]  scale_product;
 
-  logic signed [48:0]       rounder_re;
-  logic signed [48:0]       rounder_im;
+  logic signed [ROUNDED-1:0] rounder_re;
+  logic signed [ROUNDED-1:0] rounder_im;
   logic                     norm_valid_0;
   logic                     norm_valid_1;
   logic                     norm_valid_2;
