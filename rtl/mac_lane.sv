@@ -94,7 +94,7 @@ module mac_lane
     return (shifted + product_t'(1)) >>> 1;
   endfunction
 
-  // The rounder's results are all saturated to 24 bits or fewer, so a result is only formed to 26
+  // the rounder's results are all saturated to 24 bits or fewer, so a result is only formed to 26
   // bits, and one beyond them is held at a 26-bit limit. Whether it lies beyond is found on the
   // value's bits from right + 24 up, beside the shift. The value is doubled so that a count of zero
   // is a shift like any other.
@@ -880,7 +880,7 @@ module mac_lane
   part_t term_re;
   part_t term_im;
 
-  // The block, user gram and beam products fit 40 bits (at most two 23-bit by 16-bit products), so
+  // the block, user gram and beam products fit 40 bits (at most two 23-bit by 16-bit products), so
   // their rounding shifter is cut to that width. A trailing update's term is a product rounded by 22
   // bits, which fits 28 bits.
   localparam int MOVE_PRODUCT = 40;
