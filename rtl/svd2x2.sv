@@ -40,6 +40,59 @@ module svd2x2
 
   assign out_valid = step[LAST];
 
+  // clocks of the values stored at one step
+  logic capture_clk;
+  logic pair_clk;
+  logic step_1_clk;
+  logic step_4_clk;
+  logic step_5_clk;
+  logic step_6_clk;
+  logic step_7_clk;
+  logic step_8_clk;
+  logic step_9_clk;
+  logic step_10_clk;
+  logic step_14_clk;
+  logic step_15_clk;
+  logic step_16_clk;
+  logic step_18_clk;
+  logic step_19_clk;
+  logic step_24_clk;
+  logic step_26_clk;
+  logic step_28_clk;
+  logic step_31_clk;
+  logic step_32_clk;
+  logic step_33_clk;
+  logic step_35_clk;
+  logic step_36_clk;
+  logic step_40_clk;
+  logic step_42_clk;
+
+  clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
+  clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
+  clock_gate step_1_gate (.clk(clk), .en(step[1]), .test_en(scan_en), .gclk(step_1_clk));
+  clock_gate step_4_gate (.clk(clk), .en(step[4]), .test_en(scan_en), .gclk(step_4_clk));
+  clock_gate step_5_gate (.clk(clk), .en(step[5]), .test_en(scan_en), .gclk(step_5_clk));
+  clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
+  clock_gate step_7_gate (.clk(clk), .en(step[7]), .test_en(scan_en), .gclk(step_7_clk));
+  clock_gate step_8_gate (.clk(clk), .en(step[8]), .test_en(scan_en), .gclk(step_8_clk));
+  clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
+  clock_gate step_10_gate (.clk(clk), .en(step[10]), .test_en(scan_en), .gclk(step_10_clk));
+  clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
+  clock_gate step_15_gate (.clk(clk), .en(step[15]), .test_en(scan_en), .gclk(step_15_clk));
+  clock_gate step_16_gate (.clk(clk), .en(step[16]), .test_en(scan_en), .gclk(step_16_clk));
+  clock_gate step_18_gate (.clk(clk), .en(step[18]), .test_en(scan_en), .gclk(step_18_clk));
+  clock_gate step_19_gate (.clk(clk), .en(step[19]), .test_en(scan_en), .gclk(step_19_clk));
+  clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
+  clock_gate step_26_gate (.clk(clk), .en(step[26]), .test_en(scan_en), .gclk(step_26_clk));
+  clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
+  clock_gate step_31_gate (.clk(clk), .en(step[31]), .test_en(scan_en), .gclk(step_31_clk));
+  clock_gate step_32_gate (.clk(clk), .en(step[32]), .test_en(scan_en), .gclk(step_32_clk));
+  clock_gate step_33_gate (.clk(clk), .en(step[33]), .test_en(scan_en), .gclk(step_33_clk));
+  clock_gate step_35_gate (.clk(clk), .en(step[35]), .test_en(scan_en), .gclk(step_35_clk));
+  clock_gate step_36_gate (.clk(clk), .en(step[36]), .test_en(scan_en), .gclk(step_36_clk));
+  clock_gate step_40_gate (.clk(clk), .en(step[40]), .test_en(scan_en), .gclk(step_40_clk));
+  clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
+
   // input capture
   logic [30:0] diag0;
   logic [30:0] diag1;
@@ -49,16 +102,14 @@ module svd2x2
   logic        y_negative;
   logic [15:0] scale_value;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      diag0 <= c00;
-      diag1 <= c11;
-      x_abs <= c01_re[31] ? 32'(-c01_re) : 32'(c01_re);
-      y_abs <= c01_im[31] ? 32'(-c01_im) : 32'(c01_im);
-      x_negative <= c01_re[31];
-      y_negative <= c01_im[31];
-      scale_value <= scale;
-    end
+  always_ff @(posedge capture_clk) begin
+    diag0 <= c00;
+    diag1 <= c11;
+    x_abs <= c01_re[31] ? 32'(-c01_re) : 32'(c01_re);
+    y_abs <= c01_im[31] ? 32'(-c01_im) : 32'(c01_im);
+    x_negative <= c01_re[31];
+    y_negative <= c01_im[31];
+    scale_value <= scale;
   end
 
   // difference and trace
@@ -67,13 +118,11 @@ module svd2x2
   logic        swap;
   logic        zero0;
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      h_abs <= (diag0 >= diag1) ? 32'(diag0 - diag1) : 32'(diag1 - diag0);
-      trace <= 32'(diag0) + 32'(diag1);
-      swap <= diag0 < diag1;
-      zero0 <= (diag0 == 31'd0) && (diag1 == 31'd0);
-    end
+  always_ff @(posedge step_1_clk) begin
+    h_abs <= (diag0 >= diag1) ? 32'(diag0 - diag1) : 32'(diag1 - diag0);
+    trace <= 32'(diag0) + 32'(diag1);
+    swap <= diag0 < diag1;
+    zero0 <= (diag0 == 31'd0) && (diag1 == 31'd0);
   end
 
   // unit results
@@ -200,23 +249,21 @@ module svd2x2
   assign floor_left = 97'($signed({det, 32'd0}));
   assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
 
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      pair <= wide_product[62:0];
-    end
-    if (step[5]) begin
-      pair <= pair + wide_product[62:0];
-    end
-    if (step[6]) begin
-      square_sum <= wide_product + {pair[61:0], 2'b00};
-      pair_zero <= (pair == 63'd0);
-    end
-    if (step[7]) begin
-      det <= $signed(wide_product) - $signed({1'b0, pair});
-    end
-    if (step[8]) begin
-      zero1 <= (floor_left <= $signed(floor_right));
-    end
+  always_ff @(posedge pair_clk) begin
+    pair <= (step[5] ? pair : 63'd0) + wide_product[62:0];
+  end
+
+  always_ff @(posedge step_6_clk) begin
+    square_sum <= wide_product + {pair[61:0], 2'b00};
+    pair_zero <= (pair == 63'd0);
+  end
+
+  always_ff @(posedge step_7_clk) begin
+    det <= $signed(wide_product) - $signed({1'b0, pair});
+  end
+
+  always_ff @(posedge step_8_clk) begin
+    zero1 <= (floor_left <= $signed(floor_right));
   end
 
   // normalizer
@@ -293,69 +340,81 @@ module svd2x2
   );
 
   // captures of the eigen values
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      x_m <= normal_m;
-      x_e <= normal_e;
-    end
-    if (step[5]) begin
-      y_m <= normal_m;
-      y_e <= normal_e;
-    end
-    if (step[6]) begin
-      h_m <= normal_m;
-      h_e <= normal_e;
-    end
-    if (step[7]) begin
-      trace_m <= normal_m;
-      trace_e <= normal_e;
-    end
-    if (step[8]) begin
-      scale_m <= normal_m;
-      scale_e <= normal_e;
-    end
-    if (step[9]) begin
-      pair_m <= normal_m;
-      pair_e <= normal_e;
-    end
-    if (step[10]) begin
-      square_m <= normal_m;
-      square_e <= normal_e;
-    end
-    if (step[14]) begin
-      w_m <= root_m;
-      w_e <= root_e;
-      q_m <= wide_m;
-      q_e <= wide_e;
-    end
-    if (step[15]) begin
-      t_m <= root_m;
-      t_e <= root_e;
-    end
-    if (step[16]) begin
-      det_root_m <= root_m;
-      det_root_e <= root_e;
-    end
-    if (step[18]) begin
-      magnitude_m <= wide_m;
-      magnitude_e <= wide_e;
-    end
-    if (step[19]) begin
-      two_r_m <= wide_m;
-      two_r_e <= wide_e;
-    end
-    if (step[24]) begin
-      g_m <= add_m;
-      g_e <= add_e;
-    end
-    if (step[26]) begin
-      ratio_m <= wide_m;
-      ratio_e <= wide_e;
-    end
-    if (step[28]) begin
-      z_m <= root_m;
-      z_e <= root_e;
-    end
+  always_ff @(posedge step_4_clk) begin
+    x_m <= normal_m;
+    x_e <= normal_e;
+  end
+
+  always_ff @(posedge step_5_clk) begin
+    y_m <= normal_m;
+    y_e <= normal_e;
+  end
+
+  always_ff @(posedge step_6_clk) begin
+    h_m <= normal_m;
+    h_e <= normal_e;
+  end
+
+  always_ff @(posedge step_7_clk) begin
+    trace_m <= normal_m;
+    trace_e <= normal_e;
+  end
+
+  always_ff @(posedge step_8_clk) begin
+    scale_m <= normal_m;
+    scale_e <= normal_e;
+  end
+
+  always_ff @(posedge step_9_clk) begin
+    pair_m <= normal_m;
+    pair_e <= normal_e;
+  end
+
+  always_ff @(posedge step_10_clk) begin
+    square_m <= normal_m;
+    square_e <= normal_e;
+  end
+
+  always_ff @(posedge step_14_clk) begin
+    w_m <= root_m;
+    w_e <= root_e;
+    q_m <= wide_m;
+    q_e <= wide_e;
+  end
+
+  always_ff @(posedge step_15_clk) begin
+    t_m <= root_m;
+    t_e <= root_e;
+  end
+
+  always_ff @(posedge step_16_clk) begin
+    det_root_m <= root_m;
+    det_root_e <= root_e;
+  end
+
+  always_ff @(posedge step_18_clk) begin
+    magnitude_m <= wide_m;
+    magnitude_e <= wide_e;
+  end
+
+  always_ff @(posedge step_19_clk) begin
+    two_r_m <= wide_m;
+    two_r_e <= wide_e;
+  end
+
+  always_ff @(posedge step_24_clk) begin
+    g_m <= add_m;
+    g_e <= add_e;
+  end
+
+  always_ff @(posedge step_26_clk) begin
+    ratio_m <= wide_m;
+    ratio_e <= wide_e;
+  end
+
+  always_ff @(posedge step_28_clk) begin
+    z_m <= root_m;
+    z_e <= root_e;
   end
 
   // copies for the second half, taken before the next user overwrites them
@@ -370,19 +429,17 @@ module svd2x2
   logic              late_zero0;
   logic              late_zero1;
 
-  always_ff @(posedge clk) begin
-    if (step[24]) begin
-      late_x_m <= x_m;
-      late_x_e <= x_e;
-      late_y_m <= y_m;
-      late_y_e <= y_e;
-      late_x_negative <= x_negative;
-      late_y_negative <= y_negative;
-      late_swap <= swap;
-      late_pair_zero <= pair_zero;
-      late_zero0 <= zero0;
-      late_zero1 <= zero1;
-    end
+  always_ff @(posedge step_24_clk) begin
+    late_x_m <= x_m;
+    late_x_e <= x_e;
+    late_y_m <= y_m;
+    late_y_e <= y_e;
+    late_x_negative <= x_negative;
+    late_y_negative <= y_negative;
+    late_swap <= swap;
+    late_pair_zero <= pair_zero;
+    late_zero0 <= zero0;
+    late_zero1 <= zero1;
   end
 
   // gains and the rotation on the narrow multiplier
@@ -516,37 +573,41 @@ module svd2x2
     top_live = !late_zero0 && ((take_first ? g0_m : narrow_m) != 24'd0);
   end
 
-  always_ff @(posedge clk) begin
-    if (step[31]) begin
-      g0_m <= narrow_m;
-      g0_e <= narrow_e;
-    end
-    if (step[32]) begin
-      rho_m <= rho_next_m;
-      rho_e <= rho_next_e;
-    end
-    if (step[33]) begin
-      tau_m <= narrow_m;
-      tau_e <= narrow_e;
-    end
-    if (step[35]) begin
-      g1_m <= narrow_m;
-      g1_e <= narrow_e;
-      live <= top_live;
-      common_exponent <= top_live ? (take_first ? g0_e : narrow_e) + 10'sd9 : 10'sd0;
-    end
-    if (step[36]) begin
-      rho_w_m <= narrow_m;
-      rho_w_e <= narrow_e;
-    end
-    if (step[40]) begin
-      big_z_m <= narrow_m;
-      big_z_e <= narrow_e;
-    end
-    if (step[42]) begin
-      small_w_m <= narrow_m;
-      small_w_e <= narrow_e;
-    end
+  always_ff @(posedge step_31_clk) begin
+    g0_m <= narrow_m;
+    g0_e <= narrow_e;
+  end
+
+  always_ff @(posedge step_32_clk) begin
+    rho_m <= rho_next_m;
+    rho_e <= rho_next_e;
+  end
+
+  always_ff @(posedge step_33_clk) begin
+    tau_m <= narrow_m;
+    tau_e <= narrow_e;
+  end
+
+  always_ff @(posedge step_35_clk) begin
+    g1_m <= narrow_m;
+    g1_e <= narrow_e;
+    live <= top_live;
+    common_exponent <= top_live ? (take_first ? g0_e : narrow_e) + 10'sd9 : 10'sd0;
+  end
+
+  always_ff @(posedge step_36_clk) begin
+    rho_w_m <= narrow_m;
+    rho_w_e <= narrow_e;
+  end
+
+  always_ff @(posedge step_40_clk) begin
+    big_z_m <= narrow_m;
+    big_z_e <= narrow_e;
+  end
+
+  always_ff @(posedge step_42_clk) begin
+    small_w_m <= narrow_m;
+    small_w_e <= narrow_e;
   end
 
   // output parts: column 0 carries +c* in its second row, column 1 carries -c*
@@ -613,40 +674,66 @@ module svd2x2
     place_2 <= place_1;
   end
 
-  logic [1:0][15:0] top_re;
-  logic [1:0][15:0] bottom_re;
-  logic [1:0][15:0] bottom_im;
+  logic [15:0] top_re_0;
+  logic [15:0] top_re_1;
+  logic [15:0] bottom_re_0;
+  logic [15:0] bottom_re_1;
+  logic [15:0] bottom_im_0;
+  logic [15:0] bottom_im_1;
 
-  always_ff @(posedge clk) begin
-    if (write_2) begin
-      case (place_2)
-        3'b000: top_re[0] <= part;
-        3'b010: top_re[1] <= part;
-        3'b100: bottom_re[0] <= part;
-        3'b101: bottom_im[0] <= part;
-        3'b110: bottom_re[1] <= part;
-        3'b111: bottom_im[1] <= part;
-        default: begin
-        end
-      endcase
-    end
+  logic        top_re_0_clk;
+  logic        top_re_1_clk;
+  logic        bottom_re_0_clk;
+  logic        bottom_re_1_clk;
+  logic        bottom_im_0_clk;
+  logic        bottom_im_1_clk;
+
+  clock_gate top_re_0_gate (.clk(clk), .en(write_2 && place_2 == {1'b0, 1'b0, 1'b0}), .test_en(scan_en), .gclk(top_re_0_clk));
+  clock_gate top_re_1_gate (.clk(clk), .en(write_2 && place_2 == {1'b0, 1'b1, 1'b0}), .test_en(scan_en), .gclk(top_re_1_clk));
+  clock_gate bottom_re_0_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b0, 1'b0}), .test_en(scan_en), .gclk(bottom_re_0_clk));
+  clock_gate bottom_re_1_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b1, 1'b0}), .test_en(scan_en), .gclk(bottom_re_1_clk));
+  clock_gate bottom_im_0_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b0, 1'b1}), .test_en(scan_en), .gclk(bottom_im_0_clk));
+  clock_gate bottom_im_1_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b1, 1'b1}), .test_en(scan_en), .gclk(bottom_im_1_clk));
+
+  always_ff @(posedge top_re_0_clk) begin
+    top_re_0 <= part;
+  end
+
+  always_ff @(posedge top_re_1_clk) begin
+    top_re_1 <= part;
+  end
+
+  always_ff @(posedge bottom_re_0_clk) begin
+    bottom_re_0 <= part;
+  end
+
+  always_ff @(posedge bottom_re_1_clk) begin
+    bottom_re_1 <= part;
+  end
+
+  always_ff @(posedge bottom_im_0_clk) begin
+    bottom_im_0 <= part;
+  end
+
+  always_ff @(posedge bottom_im_1_clk) begin
+    bottom_im_1 <= part;
   end
 
   // exponent and flags wait until the previous user has left the outputs
-  always_ff @(posedge clk) begin
-    if (step[36]) begin
-      exponent <= common_exponent[7:0];
-      zero <= {late_zero1 || late_zero0, late_zero0};
-    end
+  always_ff @(posedge step_36_clk) begin
+    exponent <= common_exponent[7:0];
+    zero <= {late_zero1 || late_zero0, late_zero0};
   end
 
   always_comb begin
-    for (int column = 0; column < 2; column++) begin
-      m[0][column].re = top_re[column];
-      m[0][column].im = 16'sd0;
-      m[1][column].re = bottom_re[column];
-      m[1][column].im = bottom_im[column];
-    end
+    m[0][0].re = top_re_0;
+    m[0][0].im = 16'sd0;
+    m[0][1].re = top_re_1;
+    m[0][1].im = 16'sd0;
+    m[1][0].re = bottom_re_0;
+    m[1][0].im = bottom_im_0;
+    m[1][1].re = bottom_re_1;
+    m[1][1].im = bottom_im_1;
   end
 
 endmodule

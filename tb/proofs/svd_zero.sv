@@ -22,6 +22,7 @@ module svd_zero_proof
 
   svd2x2 u_svd (
     .clk       (clk),
+    .scan_en   (1'b0),
     .rst       (rst),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
