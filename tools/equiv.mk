@@ -154,7 +154,7 @@ equiv-packer-reset:
 # names alone give no relation for them. Without the masking (taken = m at out_valid) the job finds
 # the difference in 123 s, at taken[100], a bottom part of column 1.
 EQUIV_SVD_DIR = $(EQUIV_DIR)/svd_zero
-EQUIV_SVD_FILES = rtl/precoder_pkg.sv rtl/split_multiplier.sv rtl/float_round.sv rtl/float_normalize.sv \
+EQUIV_SVD_FILES = rtl/precoder_pkg.sv rtl/clock_gate.sv rtl/split_multiplier.sv rtl/float_round.sv rtl/float_normalize.sv \
   rtl/rsqrt.sv rtl/float_rsqrt.sv rtl/float_add.sv rtl/svd2x2.sv
 EQUIV_SVD_HARNESS ?= tb/proofs/svd_zero.sv
 
