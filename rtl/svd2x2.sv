@@ -17,17 +17,17 @@ module svd2x2
   output logic [1:0]         zero
 );
 
-  localparam int LAST = 50;
+  localparam int LAST = 55;
   localparam logic [23:0]       ONE_MANTISSA = 24'h800000;
   localparam logic signed [9:0] ONE_EXPONENT = -10'sd23;
 
   // timeline: bit k is set k cycles after a user was taken
-  // every unit is used within a window shorter than 24 cycles of the timeline, so users taken 24
-  // cycles apart never meet on a unit
+  // the multiplier runs 23 products of a user over 48 cycles, in 23 different slots of 24 cycles,
+  // so a user may follow the previous one by exactly 24 cycles or by 48 or more, never in between
   logic            accept;
   logic [LAST:1]   step;
 
-  assign in_ready = !(|step[23:1]);
+  assign in_ready = !(|step[23:1]) && !(|step[47:25]);
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
@@ -44,8 +44,6 @@ module svd2x2
   logic capture_clk;
   logic pair_clk;
   logic step_1_clk;
-  logic step_4_clk;
-  logic step_5_clk;
   logic step_6_clk;
   logic step_7_clk;
   logic step_8_clk;
@@ -54,24 +52,24 @@ module svd2x2
   logic step_14_clk;
   logic step_15_clk;
   logic step_16_clk;
-  logic step_18_clk;
   logic step_19_clk;
+  logic step_22_clk;
   logic step_24_clk;
-  logic step_26_clk;
+  logic step_25_clk;
   logic step_28_clk;
-  logic step_31_clk;
-  logic step_32_clk;
-  logic step_33_clk;
-  logic step_35_clk;
-  logic step_36_clk;
+  logic step_29_clk;
+  logic step_34_clk;
+  logic step_37_clk;
+  logic step_38_clk;
   logic step_40_clk;
+  logic step_41_clk;
   logic step_42_clk;
+  logic step_45_clk;
+  logic step_46_clk;
 
   clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
   clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
   clock_gate step_1_gate (.clk(clk), .en(step[1]), .test_en(scan_en), .gclk(step_1_clk));
-  clock_gate step_4_gate (.clk(clk), .en(step[4]), .test_en(scan_en), .gclk(step_4_clk));
-  clock_gate step_5_gate (.clk(clk), .en(step[5]), .test_en(scan_en), .gclk(step_5_clk));
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
   clock_gate step_7_gate (.clk(clk), .en(step[7]), .test_en(scan_en), .gclk(step_7_clk));
   clock_gate step_8_gate (.clk(clk), .en(step[8]), .test_en(scan_en), .gclk(step_8_clk));
@@ -80,18 +78,20 @@ module svd2x2
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
   clock_gate step_15_gate (.clk(clk), .en(step[15]), .test_en(scan_en), .gclk(step_15_clk));
   clock_gate step_16_gate (.clk(clk), .en(step[16]), .test_en(scan_en), .gclk(step_16_clk));
-  clock_gate step_18_gate (.clk(clk), .en(step[18]), .test_en(scan_en), .gclk(step_18_clk));
   clock_gate step_19_gate (.clk(clk), .en(step[19]), .test_en(scan_en), .gclk(step_19_clk));
+  clock_gate step_22_gate (.clk(clk), .en(step[22]), .test_en(scan_en), .gclk(step_22_clk));
   clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
-  clock_gate step_26_gate (.clk(clk), .en(step[26]), .test_en(scan_en), .gclk(step_26_clk));
+  clock_gate step_25_gate (.clk(clk), .en(step[25]), .test_en(scan_en), .gclk(step_25_clk));
   clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
-  clock_gate step_31_gate (.clk(clk), .en(step[31]), .test_en(scan_en), .gclk(step_31_clk));
-  clock_gate step_32_gate (.clk(clk), .en(step[32]), .test_en(scan_en), .gclk(step_32_clk));
-  clock_gate step_33_gate (.clk(clk), .en(step[33]), .test_en(scan_en), .gclk(step_33_clk));
-  clock_gate step_35_gate (.clk(clk), .en(step[35]), .test_en(scan_en), .gclk(step_35_clk));
-  clock_gate step_36_gate (.clk(clk), .en(step[36]), .test_en(scan_en), .gclk(step_36_clk));
+  clock_gate step_29_gate (.clk(clk), .en(step[29]), .test_en(scan_en), .gclk(step_29_clk));
+  clock_gate step_34_gate (.clk(clk), .en(step[34]), .test_en(scan_en), .gclk(step_34_clk));
+  clock_gate step_37_gate (.clk(clk), .en(step[37]), .test_en(scan_en), .gclk(step_37_clk));
+  clock_gate step_38_gate (.clk(clk), .en(step[38]), .test_en(scan_en), .gclk(step_38_clk));
   clock_gate step_40_gate (.clk(clk), .en(step[40]), .test_en(scan_en), .gclk(step_40_clk));
+  clock_gate step_41_gate (.clk(clk), .en(step[41]), .test_en(scan_en), .gclk(step_41_clk));
   clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
+  clock_gate step_45_gate (.clk(clk), .en(step[45]), .test_en(scan_en), .gclk(step_45_clk));
+  clock_gate step_46_gate (.clk(clk), .en(step[46]), .test_en(scan_en), .gclk(step_46_clk));
 
   // input capture
   logic [30:0] diag0;
@@ -135,18 +135,10 @@ module svd2x2
   logic signed [9:0] root_e;
   logic [23:0]       add_m;
   logic signed [9:0] add_e;
-  logic [23:0]       narrow_m;
-  logic signed [9:0] narrow_e;
 
   // stored floating values
-  logic [23:0]       x_m;
-  logic signed [9:0] x_e;
-  logic [23:0]       y_m;
-  logic signed [9:0] y_e;
   logic [23:0]       h_m;
   logic signed [9:0] h_e;
-  logic [23:0]       trace_m;
-  logic signed [9:0] trace_e;
   logic [23:0]       scale_m;
   logic signed [9:0] scale_e;
   logic [23:0]       pair_m;
@@ -161,18 +153,69 @@ module svd2x2
   logic signed [9:0] det_root_e;
   logic [23:0]       q_m;
   logic signed [9:0] q_e;
-  logic [23:0]       magnitude_m;
-  logic signed [9:0] magnitude_e;
   logic [23:0]       two_r_m;
   logic signed [9:0] two_r_e;
+  logic [23:0]       sum_m;
+  logic signed [9:0] sum_e;
   logic [23:0]       g_m;
   logic signed [9:0] g_e;
   logic [23:0]       ratio_m;
   logic signed [9:0] ratio_e;
   logic [23:0]       z_m;
   logic signed [9:0] z_e;
+  logic [23:0]       late_x_m;
+  logic signed [9:0] late_x_e;
+  logic [23:0]       late_y_m;
+  logic signed [9:0] late_y_e;
 
-  // wide multiplier: exact squares and products first, then floating products
+  // gains and the rotation
+  logic [23:0]       g0_m;
+  logic signed [9:0] g0_e;
+  logic [23:0]       rho_m;
+  logic signed [9:0] rho_e;
+  logic [23:0]       tau_m;
+  logic signed [9:0] tau_e;
+  logic [23:0]       g1_m;
+  logic signed [9:0] g1_e;
+  logic [23:0]       big_z_m;
+  logic signed [9:0] big_z_e;
+  logic [23:0]       small_w_m;
+  logic signed [9:0] small_w_e;
+
+  // flags kept for the second half and for the parts
+  logic              late_x_negative;
+  logic              late_y_negative;
+  logic              late_swap;
+  logic              late_zero0;
+  logic              late_pair_zero;
+  logic              late_zero1;
+  logic              part_x_negative;
+  logic              part_y_negative;
+  logic              part_swap;
+
+  // rho is exactly one for a diagonal input
+  logic [23:0]       rho_next_m;
+  logic signed [9:0] rho_next_e;
+
+  assign rho_next_m = late_pair_zero ? ONE_MANTISSA : wide_m;
+  assign rho_next_e = late_pair_zero ? ONE_EXPONENT : wide_e;
+
+  // the column led by rho takes the gain of the larger diagonal
+  logic [23:0]       big_gain_m;
+  logic signed [9:0] big_gain_e;
+  logic [23:0]       small_gain_m;
+  logic signed [9:0] small_gain_e;
+  logic [23:0]       big_gain_next_m;
+  logic signed [9:0] big_gain_next_e;
+
+  assign big_gain_m = late_swap ? g1_m : g0_m;
+  assign big_gain_e = late_swap ? g1_e : g0_e;
+  assign small_gain_m = late_swap ? g0_m : g1_m;
+  assign small_gain_e = late_swap ? g0_e : g1_e;
+  assign big_gain_next_m = late_swap ? wide_m : g0_m;
+  assign big_gain_next_e = late_swap ? wide_e : g0_e;
+
+  // multiplier: exact squares and products first, then floating products
   logic [31:0]       wide_a;
   logic [31:0]       wide_b;
   logic signed [9:0] wide_a_e;
@@ -185,31 +228,62 @@ module svd2x2
            | ({32{step[3]}} & h_abs)
            | ({32{step[4]}} & 32'(diag0))
            | ({32{step[5]}} & trace)
-           | ({32{step[10]}} & 32'(normal_m))
-           | ({32{step[14]}} & 32'(pair_m))
-           | ({32{step[15]}} & 32'(square_m))
+           | ({32{step[11] || step[15]}} & 32'(square_m))
            | ({32{step[16]}} & 32'(q_m))
-           | ({32{step[22]}} & 32'(add_m));
+           | ({32{step[30]}} & 32'(sum_m))
+           | ({32{step[32]}} & 32'(pair_m))
+           | ({32{step[33]}} & 32'(scale_m))
+           | ({32{step[34]}} & 32'(g_m))
+           | ({32{step[36] || step[37] || step[45]}} & 32'(wide_m))
+           | ({32{step[38]}} & 32'(rho_next_m))
+           | ({32{step[41]}} & 32'(big_gain_next_m))
+           | ({32{step[42] || step[44]}} & 32'(small_gain_m))
+           | ({32{step[43]}} & 32'(big_gain_m))
+           | ({32{step[46]}} & 32'(big_z_m))
+           | ({32{step[47] || step[48]}} & 32'(small_w_m));
     wide_b = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
            | ({32{step[4]}} & 32'(diag1))
            | ({32{step[5]}} & trace)
-           | ({32{step[10]}} & 32'(h_m))
-           | ({32{step[14]}} & 32'(root_m))
-           | ({32{step[15]}} & 32'(root_m))
+           | ({32{step[11]}} & 32'(h_m))
+           | ({32{step[15] || step[33]}} & 32'(root_m))
            | ({32{step[16]}} & 32'(t_m))
-           | ({32{step[22]}} & 32'(det_root_m));
-    wide_a_e = ({10{step[10]}} & normal_e)
-             | ({10{step[14]}} & pair_e)
-             | ({10{step[15]}} & square_e)
+           | ({32{step[30]}} & 32'(det_root_m))
+           | ({32{step[32] || step[38]}} & 32'(w_m))
+           | ({32{step[34] || step[36] || step[41]}} & 32'(z_m))
+           | ({32{step[37]}} & 32'(ratio_m))
+           | ({32{step[42]}} & 32'(wide_m))
+           | ({32{step[43]}} & 32'(rho_m))
+           | ({32{step[44]}} & 32'(tau_m))
+           | ({32{step[45] || step[47]}} & 32'(late_x_m))
+           | ({32{step[46] || step[48]}} & 32'(late_y_m));
+    wide_a_e = ({10{step[11] || step[15]}} & square_e)
              | ({10{step[16]}} & q_e)
-             | ({10{step[22]}} & add_e);
-    wide_b_e = ({10{step[10]}} & h_e)
-             | ({10{step[14] || step[15]}} & root_e)
+             | ({10{step[30]}} & sum_e)
+             | ({10{step[32]}} & pair_e)
+             | ({10{step[33]}} & scale_e)
+             | ({10{step[34]}} & g_e)
+             | ({10{step[36] || step[37] || step[45]}} & wide_e)
+             | ({10{step[38]}} & rho_next_e)
+             | ({10{step[41]}} & big_gain_next_e)
+             | ({10{step[42] || step[44]}} & small_gain_e)
+             | ({10{step[43]}} & big_gain_e)
+             | ({10{step[46]}} & big_z_e)
+             | ({10{step[47] || step[48]}} & small_w_e);
+    wide_b_e = ({10{step[11]}} & h_e)
+             | ({10{step[15] || step[33]}} & root_e)
              | ({10{step[16]}} & t_e)
-             | ({10{step[22]}} & det_root_e);
-    wide_exponent = wide_a_e + wide_b_e - 10'(step[22]);
+             | ({10{step[30]}} & det_root_e)
+             | ({10{step[32] || step[38]}} & w_e)
+             | ({10{step[34] || step[36] || step[41]}} & z_e)
+             | ({10{step[37]}} & ratio_e)
+             | ({10{step[42]}} & wide_e)
+             | ({10{step[43]}} & rho_e)
+             | ({10{step[44]}} & tau_e)
+             | ({10{step[45] || step[47]}} & late_x_e)
+             | ({10{step[46] || step[48]}} & late_y_e);
+    wide_exponent = wide_a_e + wide_b_e - 10'(step[30] || step[34]);
   end
 
   split_multiplier #(.WIDTH(32)) wide_multiplier (
@@ -271,15 +345,15 @@ module svd2x2
   logic signed [9:0] normal_exponent;
 
   always_comb begin
-    normal_value = ({64{step[1]}} & 64'(x_abs))
-                 | ({64{step[2]}} & 64'(y_abs))
-                 | ({64{step[3]}} & 64'(h_abs))
-                 | ({64{step[4]}} & 64'(trace))
-                 | ({64{step[5]}} & 64'(scale_value))
+    normal_value = ({64{step[3]}} & 64'(h_abs))
                  | ({64{step[6]}} & 64'(pair))
                  | ({64{step[7]}} & square_sum)
-                 | ({64{step[8] && !det[63]}} & 64'(det));
-    normal_exponent = step[5] ? -10'sd15 : 10'sd0;
+                 | ({64{step[8] && !det[63]}} & 64'(det))
+                 | ({64{step[12]}} & 64'(scale_value))
+                 | ({64{step[16]}} & 64'(trace))
+                 | ({64{step[21]}} & 64'(x_abs))
+                 | ({64{step[22]}} & 64'(y_abs));
+    normal_exponent = step[12] ? -10'sd15 : 10'sd0;
   end
 
   float_normalize normalizer (
@@ -296,9 +370,11 @@ module svd2x2
 
   always_comb begin
     root_in_m = ({24{step[9] || step[10] || step[11]}} & normal_m)
-              | ({24{step[22] || step[23]}} & add_m);
+              | ({24{step[23]}} & add_m)
+              | ({24{step[28]}} & sum_m);
     root_in_e = ({10{step[9] || step[10] || step[11]}} & normal_e)
-              | ({10{step[22] || step[23]}} & (add_e - 10'sd1));
+              | ({10{step[23]}} & (add_e - 10'sd1))
+              | ({10{step[28]}} & (sum_e - 10'sd1));
   end
 
   float_rsqrt root (
@@ -317,10 +393,10 @@ module svd2x2
   logic signed [9:0] add_b_e;
 
   always_comb begin
-    add_a_m = ({24{step[19]}} & trace_m)
+    add_a_m = ({24{step[19]}} & normal_m)
             | ({24{step[20]}} & square_m)
             | ({24{step[21]}} & h_m);
-    add_a_e = ({10{step[19]}} & trace_e)
+    add_a_e = ({10{step[19]}} & normal_e)
             | ({10{step[20]}} & square_e)
             | ({10{step[21]}} & h_e);
     add_b_m = ({24{step[19] || step[20]}} & wide_m)
@@ -340,29 +416,9 @@ module svd2x2
   );
 
   // captures of the eigen values
-  always_ff @(posedge step_4_clk) begin
-    x_m <= normal_m;
-    x_e <= normal_e;
-  end
-
-  always_ff @(posedge step_5_clk) begin
-    y_m <= normal_m;
-    y_e <= normal_e;
-  end
-
   always_ff @(posedge step_6_clk) begin
     h_m <= normal_m;
     h_e <= normal_e;
-  end
-
-  always_ff @(posedge step_7_clk) begin
-    trace_m <= normal_m;
-    trace_e <= normal_e;
-  end
-
-  always_ff @(posedge step_8_clk) begin
-    scale_m <= normal_m;
-    scale_e <= normal_e;
   end
 
   always_ff @(posedge step_9_clk) begin
@@ -378,13 +434,15 @@ module svd2x2
   always_ff @(posedge step_14_clk) begin
     w_m <= root_m;
     w_e <= root_e;
-    q_m <= wide_m;
-    q_e <= wide_e;
   end
 
   always_ff @(posedge step_15_clk) begin
     t_m <= root_m;
     t_e <= root_e;
+    q_m <= wide_m;
+    q_e <= wide_e;
+    scale_m <= normal_m;
+    scale_e <= normal_e;
   end
 
   always_ff @(posedge step_16_clk) begin
@@ -392,24 +450,30 @@ module svd2x2
     det_root_e <= root_e;
   end
 
-  always_ff @(posedge step_18_clk) begin
-    magnitude_m <= wide_m;
-    magnitude_e <= wide_e;
-  end
-
   always_ff @(posedge step_19_clk) begin
     two_r_m <= wide_m;
     two_r_e <= wide_e;
   end
 
+  always_ff @(posedge step_22_clk) begin
+    sum_m <= add_m;
+    sum_e <= add_e;
+  end
+
   always_ff @(posedge step_24_clk) begin
     g_m <= add_m;
     g_e <= add_e;
+    late_x_m <= normal_m;
+    late_x_e <= normal_e;
+    late_x_negative <= x_negative;
+    late_y_negative <= y_negative;
+    late_swap <= swap;
+    late_zero0 <= zero0;
   end
 
-  always_ff @(posedge step_26_clk) begin
-    ratio_m <= wide_m;
-    ratio_e <= wide_e;
+  always_ff @(posedge step_25_clk) begin
+    late_y_m <= normal_m;
+    late_y_e <= normal_e;
   end
 
   always_ff @(posedge step_28_clk) begin
@@ -417,144 +481,15 @@ module svd2x2
     z_e <= root_e;
   end
 
-  // copies for the second half, taken before the next user overwrites them
-  logic [23:0]       late_x_m;
-  logic signed [9:0] late_x_e;
-  logic [23:0]       late_y_m;
-  logic signed [9:0] late_y_e;
-  logic              late_x_negative;
-  logic              late_y_negative;
-  logic              late_swap;
-  logic              late_pair_zero;
-  logic              late_zero0;
-  logic              late_zero1;
-
-  always_ff @(posedge step_24_clk) begin
-    late_x_m <= x_m;
-    late_x_e <= x_e;
-    late_y_m <= y_m;
-    late_y_e <= y_e;
-    late_x_negative <= x_negative;
-    late_y_negative <= y_negative;
-    late_swap <= swap;
+  always_ff @(posedge step_29_clk) begin
     late_pair_zero <= pair_zero;
-    late_zero0 <= zero0;
     late_zero1 <= zero1;
   end
 
-  // gains and the rotation on the narrow multiplier
-  logic [23:0]       g0_m;
-  logic signed [9:0] g0_e;
-  logic [23:0]       rho_m;
-  logic signed [9:0] rho_e;
-  logic [23:0]       tau_m;
-  logic signed [9:0] tau_e;
-  logic [23:0]       g1_m;
-  logic signed [9:0] g1_e;
-  logic [23:0]       rho_w_m;
-  logic signed [9:0] rho_w_e;
-  logic [23:0]       big_z_m;
-  logic signed [9:0] big_z_e;
-  logic [23:0]       small_w_m;
-  logic signed [9:0] small_w_e;
-
-  // rho is exactly one for a diagonal input
-  logic [23:0]       rho_next_m;
-  logic signed [9:0] rho_next_e;
-
-  assign rho_next_m = late_pair_zero ? ONE_MANTISSA : narrow_m;
-  assign rho_next_e = late_pair_zero ? ONE_EXPONENT : narrow_e;
-
-  // the column led by rho takes the gain of the larger diagonal
-  logic [23:0]       big_gain_m;
-  logic signed [9:0] big_gain_e;
-  logic [23:0]       small_gain_m;
-  logic signed [9:0] small_gain_e;
-  logic [23:0]       big_gain_next_m;
-  logic signed [9:0] big_gain_next_e;
-
-  assign big_gain_m = late_swap ? g1_m : g0_m;
-  assign big_gain_e = late_swap ? g1_e : g0_e;
-  assign small_gain_m = late_swap ? g0_m : g1_m;
-  assign small_gain_e = late_swap ? g0_e : g1_e;
-  assign big_gain_next_m = late_swap ? narrow_m : g0_m;
-  assign big_gain_next_e = late_swap ? narrow_e : g0_e;
-
-  logic [23:0]       narrow_a;
-  logic [23:0]       narrow_b;
-  logic signed [9:0] narrow_a_e;
-  logic signed [9:0] narrow_b_e;
-  logic signed [9:0] narrow_exponent;
-
-  always_comb begin
-    narrow_a = ({24{step[27]}} & scale_m)
-             | ({24{step[28]}} & g_m)
-             | ({24{step[29]}} & magnitude_m)
-             | ({24{step[31]}} & narrow_m)
-             | ({24{step[32]}} & rho_next_m)
-             | ({24{step[35]}} & big_gain_next_m)
-             | ({24{step[36]}} & big_gain_m)
-             | ({24{step[37] || step[38]}} & small_gain_m)
-             | ({24{step[40] || step[42]}} & narrow_m)
-             | ({24{step[41]}} & big_z_m)
-             | ({24{step[43]}} & small_w_m);
-    narrow_b = ({24{step[27] || step[28]}} & root_m)
-             | ({24{step[29] || step[36]}} & z_m)
-             | ({24{step[31]}} & ratio_m)
-             | ({24{step[32]}} & w_m)
-             | ({24{step[35]}} & rho_m)
-             | ({24{step[37]}} & tau_m)
-             | ({24{step[38]}} & rho_w_m)
-             | ({24{step[40] || step[42]}} & late_x_m)
-             | ({24{step[41] || step[43]}} & late_y_m);
-    narrow_a_e = ({10{step[27]}} & scale_e)
-               | ({10{step[28]}} & g_e)
-               | ({10{step[29]}} & magnitude_e)
-               | ({10{step[31] || step[40] || step[42]}} & narrow_e)
-               | ({10{step[32]}} & rho_next_e)
-               | ({10{step[35]}} & big_gain_next_e)
-               | ({10{step[36]}} & big_gain_e)
-               | ({10{step[37] || step[38]}} & small_gain_e)
-               | ({10{step[41]}} & big_z_e)
-               | ({10{step[43]}} & small_w_e);
-    narrow_b_e = ({10{step[27] || step[28]}} & root_e)
-               | ({10{step[29] || step[36]}} & z_e)
-               | ({10{step[31]}} & ratio_e)
-               | ({10{step[32]}} & w_e)
-               | ({10{step[35]}} & rho_e)
-               | ({10{step[37]}} & tau_e)
-               | ({10{step[38]}} & rho_w_e)
-               | ({10{step[40] || step[42]}} & late_x_e)
-               | ({10{step[41] || step[43]}} & late_y_e);
-    narrow_exponent = narrow_a_e + narrow_b_e - 10'(step[28]);
+  always_ff @(posedge step_34_clk) begin
+    ratio_m <= wide_m;
+    ratio_e <= wide_e;
   end
-
-  logic [47:0] narrow_product;
-
-  split_multiplier #(.WIDTH(24)) narrow_multiplier (
-    .clk     (clk),
-    .a       (narrow_a),
-    .b       (narrow_b),
-    .product (narrow_product)
-  );
-
-  logic signed [9:0] narrow_exponent_1;
-  logic signed [9:0] narrow_exponent_2;
-  logic signed [9:0] narrow_exponent_3;
-
-  always_ff @(posedge clk) begin
-    narrow_exponent_1 <= narrow_exponent;
-    narrow_exponent_2 <= narrow_exponent_1;
-    narrow_exponent_3 <= narrow_exponent_2;
-  end
-
-  float_round narrow_round (
-    .clk          (clk),
-    .product      (narrow_product),
-    .exponent     (narrow_exponent_3),
-    .mantissa_out (narrow_m),
-    .exponent_out (narrow_e)
-  );
 
   // common exponent from the larger live gain, with g1 taken as it leaves the multiplier
   logic first_greater;
@@ -564,50 +499,49 @@ module svd2x2
   logic live;
 
   always_comb begin
-    if ((g0_m == 24'd0) || (narrow_m == 24'd0)) begin
+    if ((g0_m == 24'd0) || (wide_m == 24'd0)) begin
       first_greater = (g0_m != 24'd0);
     end else begin
-      first_greater = (g0_e > narrow_e) || ((g0_e == narrow_e) && (g0_m > narrow_m));
+      first_greater = (g0_e > wide_e) || ((g0_e == wide_e) && (g0_m > wide_m));
     end
     take_first = late_zero1 || first_greater;
-    top_live = !late_zero0 && ((take_first ? g0_m : narrow_m) != 24'd0);
+    top_live = !late_zero0 && ((take_first ? g0_m : wide_m) != 24'd0);
   end
 
-  always_ff @(posedge step_31_clk) begin
-    g0_m <= narrow_m;
-    g0_e <= narrow_e;
+  always_ff @(posedge step_37_clk) begin
+    g0_m <= wide_m;
+    g0_e <= wide_e;
   end
 
-  always_ff @(posedge step_32_clk) begin
+  always_ff @(posedge step_38_clk) begin
     rho_m <= rho_next_m;
     rho_e <= rho_next_e;
   end
 
-  always_ff @(posedge step_33_clk) begin
-    tau_m <= narrow_m;
-    tau_e <= narrow_e;
-  end
-
-  always_ff @(posedge step_35_clk) begin
-    g1_m <= narrow_m;
-    g1_e <= narrow_e;
-    live <= top_live;
-    common_exponent <= top_live ? (take_first ? g0_e : narrow_e) + 10'sd9 : 10'sd0;
-  end
-
-  always_ff @(posedge step_36_clk) begin
-    rho_w_m <= narrow_m;
-    rho_w_e <= narrow_e;
-  end
-
   always_ff @(posedge step_40_clk) begin
-    big_z_m <= narrow_m;
-    big_z_e <= narrow_e;
+    tau_m <= wide_m;
+    tau_e <= wide_e;
   end
 
-  always_ff @(posedge step_42_clk) begin
-    small_w_m <= narrow_m;
-    small_w_e <= narrow_e;
+  // the parts come after the first copies of the flags are overwritten, so they take copies of their own
+  always_ff @(posedge step_41_clk) begin
+    g1_m <= wide_m;
+    g1_e <= wide_e;
+    live <= top_live;
+    common_exponent <= top_live ? (take_first ? g0_e : wide_e) + 10'sd9 : 10'sd0;
+    part_x_negative <= late_x_negative;
+    part_y_negative <= late_y_negative;
+    part_swap <= late_swap;
+  end
+
+  always_ff @(posedge step_45_clk) begin
+    big_z_m <= wide_m;
+    big_z_e <= wide_e;
+  end
+
+  always_ff @(posedge step_46_clk) begin
+    small_w_m <= wide_m;
+    small_w_e <= wide_e;
   end
 
   // output parts: column 0 carries +c* in its second row, column 1 carries -c*
@@ -620,26 +554,26 @@ module svd2x2
   logic [2:0]         part_place;  // row, column, imaginary
   logic               part_start;
 
-  assign big_column_zero = late_swap ? (late_zero1 || !live) : !live;
-  assign small_column_zero = late_swap ? !live : (late_zero1 || !live);
+  assign big_column_zero = part_swap ? (late_zero1 || !live) : !live;
+  assign small_column_zero = part_swap ? !live : (late_zero1 || !live);
 
   always_comb begin
-    part_m = (late_pair_zero && step[46]) ? small_gain_m : narrow_m;
-    part_e = (late_pair_zero && step[46]) ? small_gain_e : narrow_e;
-    part_negative = (step[44] && (late_x_negative != late_swap))
-                  | (step[45] && (late_y_negative == late_swap))
-                  | (step[46] && (late_x_negative == late_swap) && !late_pair_zero)
-                  | (step[47] && (late_y_negative != late_swap) && !late_pair_zero);
-    part_zero = ((step[39] || step[44] || step[45]) && big_column_zero)
-              | ((step[41] || step[46]) && small_column_zero)
-              | (step[47] && (small_column_zero || late_pair_zero));
-    part_place = ({3{step[39]}} & {1'b0, late_swap, 1'b0})
-               | ({3{step[41]}} & {1'b0, !late_swap, 1'b0})
-               | ({3{step[44]}} & {1'b1, late_swap, 1'b0})
-               | ({3{step[45]}} & {1'b1, late_swap, 1'b1})
-               | ({3{step[46]}} & {1'b1, !late_swap, 1'b0})
-               | ({3{step[47]}} & {1'b1, !late_swap, 1'b1});
-    part_start = step[39] || step[41] || step[44] || step[45] || step[46] || step[47];
+    part_m = (late_pair_zero && step[51]) ? (part_swap ? g0_m : g1_m) : wide_m;
+    part_e = (late_pair_zero && step[51]) ? (part_swap ? g0_e : g1_e) : wide_e;
+    part_negative = (step[49] && (part_x_negative != part_swap))
+                  | (step[50] && (part_y_negative == part_swap))
+                  | (step[51] && (part_x_negative == part_swap) && !late_pair_zero)
+                  | (step[52] && (part_y_negative != part_swap) && !late_pair_zero);
+    part_zero = ((step[47] || step[49] || step[50]) && big_column_zero)
+              | ((step[48] || step[51]) && small_column_zero)
+              | (step[52] && (small_column_zero || late_pair_zero));
+    part_place = ({3{step[47]}} & {1'b0, part_swap, 1'b0})
+               | ({3{step[48]}} & {1'b0, !part_swap, 1'b0})
+               | ({3{step[49]}} & {1'b1, part_swap, 1'b0})
+               | ({3{step[50]}} & {1'b1, part_swap, 1'b1})
+               | ({3{step[51]}} & {1'b1, !part_swap, 1'b0})
+               | ({3{step[52]}} & {1'b1, !part_swap, 1'b1});
+    part_start = |step[52:47];
   end
 
   logic signed [15:0] part;
@@ -720,7 +654,7 @@ module svd2x2
   end
 
   // exponent and flags wait until the previous user has left the outputs
-  always_ff @(posedge step_36_clk) begin
+  always_ff @(posedge step_42_clk) begin
     exponent <= common_exponent[7:0];
     zero <= {late_zero1 || late_zero0, late_zero0};
   end
