@@ -43,7 +43,6 @@ module svd2x2
   // clocks of the values stored at one step
   logic capture_clk;
   logic pair_clk;
-  logic step_1_clk;
   logic step_6_clk;
   logic step_7_clk;
   logic step_8_clk;
@@ -69,7 +68,6 @@ module svd2x2
 
   clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
   clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
-  clock_gate step_1_gate (.clk(clk), .en(step[1]), .test_en(scan_en), .gclk(step_1_clk));
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
   clock_gate step_7_gate (.clk(clk), .en(step[7]), .test_en(scan_en), .gclk(step_7_clk));
   clock_gate step_8_gate (.clk(clk), .en(step[8]), .test_en(scan_en), .gclk(step_8_clk));
@@ -93,9 +91,11 @@ module svd2x2
   clock_gate step_45_gate (.clk(clk), .en(step[45]), .test_en(scan_en), .gclk(step_45_clk));
   clock_gate step_46_gate (.clk(clk), .en(step[46]), .test_en(scan_en), .gclk(step_46_clk));
 
-  // input capture
-  logic [30:0] diag0;
-  logic [30:0] diag1;
+  // input capture, with the difference and the trace in place of the diagonals
+  logic [31:0] h_abs;
+  logic [31:0] trace;
+  logic        swap;
+  logic        zero0;
   logic [31:0] x_abs;
   logic [31:0] y_abs;
   logic        x_negative;
@@ -103,26 +103,15 @@ module svd2x2
   logic [15:0] scale_value;
 
   always_ff @(posedge capture_clk) begin
-    diag0 <= c00;
-    diag1 <= c11;
+    h_abs <= (c00 >= c11) ? 32'(c00 - c11) : 32'(c11 - c00);
+    trace <= 32'(c00) + 32'(c11);
+    swap <= c00 < c11;
+    zero0 <= (c00 == 31'd0) && (c11 == 31'd0);
     x_abs <= c01_re[31] ? 32'(-c01_re) : 32'(c01_re);
     y_abs <= c01_im[31] ? 32'(-c01_im) : 32'(c01_im);
     x_negative <= c01_re[31];
     y_negative <= c01_im[31];
     scale_value <= scale;
-  end
-
-  // difference and trace
-  logic [31:0] h_abs;
-  logic [31:0] trace;
-  logic        swap;
-  logic        zero0;
-
-  always_ff @(posedge step_1_clk) begin
-    h_abs <= (diag0 >= diag1) ? 32'(diag0 - diag1) : 32'(diag1 - diag0);
-    trace <= 32'(diag0) + 32'(diag1);
-    swap <= diag0 < diag1;
-    zero0 <= (diag0 == 31'd0) && (diag1 == 31'd0);
   end
 
   // unit results
@@ -215,7 +204,7 @@ module svd2x2
   assign big_gain_next_m = late_swap ? wide_m : g0_m;
   assign big_gain_next_e = late_swap ? wide_e : g0_e;
 
-  // multiplier: exact squares and products first, then floating products
+  // multiplier: exact squares first, then floating products
   logic [31:0]       wide_a;
   logic [31:0]       wide_b;
   logic signed [9:0] wide_a_e;
@@ -226,8 +215,7 @@ module svd2x2
     wide_a = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[4]}} & 32'(diag0))
-           | ({32{step[5]}} & trace)
+           | ({32{step[4] || step[5]}} & trace)
            | ({32{step[11] || step[15]}} & 32'(square_m))
            | ({32{step[16]}} & 32'(q_m))
            | ({32{step[30]}} & 32'(sum_m))
@@ -244,8 +232,7 @@ module svd2x2
     wide_b = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[4]}} & 32'(diag1))
-           | ({32{step[5]}} & trace)
+           | ({32{step[4] || step[5]}} & trace)
            | ({32{step[11]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
            | ({32{step[16]}} & 32'(t_m))
@@ -312,14 +299,18 @@ module svd2x2
   );
 
   // exact sums and the floor test
+  // the square of the trace less h^2 + 4 pair is exactly 4 det, since (c00 + c11)^2 - (c00 - c11)^2
+  // is 4 c00 c11, so the diagonals need no product of their own
   logic [62:0]        pair;
-  logic [63:0]        square_sum;
+  logic [65:0]        square_sum;
   logic signed [63:0] det;
   logic               pair_zero;
   logic               zero1;
+  logic [66:0]        four_det;
   logic signed [96:0] floor_left;
   logic [96:0]        floor_right;
 
+  assign four_det = 67'(wide_product) - 67'(square_sum);
   assign floor_left = 97'($signed({det, 32'd0}));
   assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
 
@@ -328,12 +319,12 @@ module svd2x2
   end
 
   always_ff @(posedge step_6_clk) begin
-    square_sum <= wide_product + {pair[61:0], 2'b00};
+    square_sum <= 66'(wide_product) + {1'b0, pair, 2'b00};
     pair_zero <= (pair == 63'd0);
   end
 
   always_ff @(posedge step_7_clk) begin
-    det <= $signed(wide_product) - $signed({1'b0, pair});
+    det <= four_det[65:2];
   end
 
   always_ff @(posedge step_8_clk) begin
@@ -347,7 +338,7 @@ module svd2x2
   always_comb begin
     normal_value = ({64{step[3]}} & 64'(h_abs))
                  | ({64{step[6]}} & 64'(pair))
-                 | ({64{step[7]}} & square_sum)
+                 | ({64{step[7]}} & square_sum[63:0])
                  | ({64{step[8] && !det[63]}} & 64'(det))
                  | ({64{step[12]}} & 64'(scale_value))
                  | ({64{step[16]}} & 64'(trace))
