@@ -50,21 +50,18 @@ module svd2x2
   logic step_10_clk;
   logic step_14_clk;
   logic step_15_clk;
-  logic step_16_clk;
-  logic step_19_clk;
   logic step_22_clk;
   logic step_24_clk;
   logic step_25_clk;
   logic step_28_clk;
   logic step_29_clk;
-  logic step_34_clk;
   logic step_37_clk;
   logic step_38_clk;
-  logic step_40_clk;
   logic step_41_clk;
   logic step_42_clk;
-  logic step_45_clk;
-  logic step_46_clk;
+  logic early_product_clk;
+  logic late_product_clk;
+  logic early_root_clk;
 
   clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
   clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
@@ -75,21 +72,23 @@ module svd2x2
   clock_gate step_10_gate (.clk(clk), .en(step[10]), .test_en(scan_en), .gclk(step_10_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
   clock_gate step_15_gate (.clk(clk), .en(step[15]), .test_en(scan_en), .gclk(step_15_clk));
-  clock_gate step_16_gate (.clk(clk), .en(step[16]), .test_en(scan_en), .gclk(step_16_clk));
-  clock_gate step_19_gate (.clk(clk), .en(step[19]), .test_en(scan_en), .gclk(step_19_clk));
   clock_gate step_22_gate (.clk(clk), .en(step[22]), .test_en(scan_en), .gclk(step_22_clk));
   clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
   clock_gate step_25_gate (.clk(clk), .en(step[25]), .test_en(scan_en), .gclk(step_25_clk));
   clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
   clock_gate step_29_gate (.clk(clk), .en(step[29]), .test_en(scan_en), .gclk(step_29_clk));
-  clock_gate step_34_gate (.clk(clk), .en(step[34]), .test_en(scan_en), .gclk(step_34_clk));
   clock_gate step_37_gate (.clk(clk), .en(step[37]), .test_en(scan_en), .gclk(step_37_clk));
   clock_gate step_38_gate (.clk(clk), .en(step[38]), .test_en(scan_en), .gclk(step_38_clk));
-  clock_gate step_40_gate (.clk(clk), .en(step[40]), .test_en(scan_en), .gclk(step_40_clk));
   clock_gate step_41_gate (.clk(clk), .en(step[41]), .test_en(scan_en), .gclk(step_41_clk));
   clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
-  clock_gate step_45_gate (.clk(clk), .en(step[45]), .test_en(scan_en), .gclk(step_45_clk));
-  clock_gate step_46_gate (.clk(clk), .en(step[46]), .test_en(scan_en), .gclk(step_46_clk));
+  clock_gate early_product_gate (.clk(clk), .en(step[15] || step[19]), .test_en(scan_en), .gclk(early_product_clk));
+  clock_gate late_product_gate (
+    .clk     (clk),
+    .en      (step[34] || step[40] || step[45] || step[46]),
+    .test_en (scan_en),
+    .gclk    (late_product_clk)
+  );
+  clock_gate early_root_gate (.clk(clk), .en(step[15] || step[16]), .test_en(scan_en), .gclk(early_root_clk));
 
   // input capture, with the difference and the trace in place of the diagonals
   logic [31:0] h_abs;
@@ -136,20 +135,10 @@ module svd2x2
   logic signed [9:0] square_e;
   logic [23:0]       w_m;
   logic signed [9:0] w_e;
-  logic [23:0]       t_m;
-  logic signed [9:0] t_e;
-  logic [23:0]       det_root_m;
-  logic signed [9:0] det_root_e;
-  logic [23:0]       q_m;
-  logic signed [9:0] q_e;
-  logic [23:0]       two_r_m;
-  logic signed [9:0] two_r_e;
   logic [23:0]       sum_m;
   logic signed [9:0] sum_e;
   logic [23:0]       g_m;
   logic signed [9:0] g_e;
-  logic [23:0]       ratio_m;
-  logic signed [9:0] ratio_e;
   logic [23:0]       z_m;
   logic signed [9:0] z_e;
   logic [23:0]       late_x_m;
@@ -157,19 +146,22 @@ module svd2x2
   logic [23:0]       late_y_m;
   logic signed [9:0] late_y_e;
 
+  // values that share a register, one after the other: t and the root of det, q and 2r, then
+  // ratio, tau, big_z and small_w
+  logic [23:0]       early_root_m;
+  logic signed [9:0] early_root_e;
+  logic [23:0]       early_product_m;
+  logic signed [9:0] early_product_e;
+  logic [23:0]       late_product_m;
+  logic signed [9:0] late_product_e;
+
   // gains and the rotation
   logic [23:0]       g0_m;
   logic signed [9:0] g0_e;
   logic [23:0]       rho_m;
   logic signed [9:0] rho_e;
-  logic [23:0]       tau_m;
-  logic signed [9:0] tau_e;
   logic [23:0]       g1_m;
   logic signed [9:0] g1_e;
-  logic [23:0]       big_z_m;
-  logic signed [9:0] big_z_e;
-  logic [23:0]       small_w_m;
-  logic signed [9:0] small_w_e;
 
   // flags kept for the second half and for the parts
   logic              late_x_negative;
@@ -217,7 +209,7 @@ module svd2x2
            | ({32{step[3]}} & h_abs)
            | ({32{step[4] || step[5]}} & trace)
            | ({32{step[11] || step[15]}} & 32'(square_m))
-           | ({32{step[16]}} & 32'(q_m))
+           | ({32{step[16]}} & 32'(early_product_m))
            | ({32{step[30]}} & 32'(sum_m))
            | ({32{step[32]}} & 32'(pair_m))
            | ({32{step[33]}} & 32'(scale_m))
@@ -227,26 +219,23 @@ module svd2x2
            | ({32{step[41]}} & 32'(big_gain_next_m))
            | ({32{step[42] || step[44]}} & 32'(small_gain_m))
            | ({32{step[43]}} & 32'(big_gain_m))
-           | ({32{step[46]}} & 32'(big_z_m))
-           | ({32{step[47] || step[48]}} & 32'(small_w_m));
+           | ({32{step[46] || step[47] || step[48]}} & 32'(late_product_m));
     wide_b = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
            | ({32{step[4] || step[5]}} & trace)
            | ({32{step[11]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
-           | ({32{step[16]}} & 32'(t_m))
-           | ({32{step[30]}} & 32'(det_root_m))
+           | ({32{step[16] || step[30]}} & 32'(early_root_m))
            | ({32{step[32] || step[38]}} & 32'(w_m))
            | ({32{step[34] || step[36] || step[41]}} & 32'(z_m))
-           | ({32{step[37]}} & 32'(ratio_m))
+           | ({32{step[37] || step[44]}} & 32'(late_product_m))
            | ({32{step[42]}} & 32'(wide_m))
            | ({32{step[43]}} & 32'(rho_m))
-           | ({32{step[44]}} & 32'(tau_m))
            | ({32{step[45] || step[47]}} & 32'(late_x_m))
            | ({32{step[46] || step[48]}} & 32'(late_y_m));
     wide_a_e = ({10{step[11] || step[15]}} & square_e)
-             | ({10{step[16]}} & q_e)
+             | ({10{step[16]}} & early_product_e)
              | ({10{step[30]}} & sum_e)
              | ({10{step[32]}} & pair_e)
              | ({10{step[33]}} & scale_e)
@@ -256,18 +245,15 @@ module svd2x2
              | ({10{step[41]}} & big_gain_next_e)
              | ({10{step[42] || step[44]}} & small_gain_e)
              | ({10{step[43]}} & big_gain_e)
-             | ({10{step[46]}} & big_z_e)
-             | ({10{step[47] || step[48]}} & small_w_e);
+             | ({10{step[46] || step[47] || step[48]}} & late_product_e);
     wide_b_e = ({10{step[11]}} & h_e)
              | ({10{step[15] || step[33]}} & root_e)
-             | ({10{step[16]}} & t_e)
-             | ({10{step[30]}} & det_root_e)
+             | ({10{step[16] || step[30]}} & early_root_e)
              | ({10{step[32] || step[38]}} & w_e)
              | ({10{step[34] || step[36] || step[41]}} & z_e)
-             | ({10{step[37]}} & ratio_e)
+             | ({10{step[37] || step[44]}} & late_product_e)
              | ({10{step[42]}} & wide_e)
              | ({10{step[43]}} & rho_e)
-             | ({10{step[44]}} & tau_e)
              | ({10{step[45] || step[47]}} & late_x_e)
              | ({10{step[46] || step[48]}} & late_y_e);
     wide_exponent = wide_a_e + wide_b_e - 10'(step[30] || step[34]);
@@ -391,9 +377,9 @@ module svd2x2
             | ({10{step[20]}} & square_e)
             | ({10{step[21]}} & h_e);
     add_b_m = ({24{step[19] || step[20]}} & wide_m)
-            | ({24{step[21]}} & two_r_m);
+            | ({24{step[21]}} & early_product_m);
     add_b_e = ({10{step[19] || step[20]}} & wide_e)
-            | ({10{step[21]}} & two_r_e);
+            | ({10{step[21]}} & early_product_e);
   end
 
   float_add adder (
@@ -428,22 +414,18 @@ module svd2x2
   end
 
   always_ff @(posedge step_15_clk) begin
-    t_m <= root_m;
-    t_e <= root_e;
-    q_m <= wide_m;
-    q_e <= wide_e;
     scale_m <= normal_m;
     scale_e <= normal_e;
   end
 
-  always_ff @(posedge step_16_clk) begin
-    det_root_m <= root_m;
-    det_root_e <= root_e;
+  always_ff @(posedge early_root_clk) begin
+    early_root_m <= root_m;
+    early_root_e <= root_e;
   end
 
-  always_ff @(posedge step_19_clk) begin
-    two_r_m <= wide_m;
-    two_r_e <= wide_e;
+  always_ff @(posedge early_product_clk) begin
+    early_product_m <= wide_m;
+    early_product_e <= wide_e;
   end
 
   always_ff @(posedge step_22_clk) begin
@@ -477,9 +459,9 @@ module svd2x2
     late_zero1 <= zero1;
   end
 
-  always_ff @(posedge step_34_clk) begin
-    ratio_m <= wide_m;
-    ratio_e <= wide_e;
+  always_ff @(posedge late_product_clk) begin
+    late_product_m <= wide_m;
+    late_product_e <= wide_e;
   end
 
   // common exponent from the larger live gain, with g1 taken as it leaves the multiplier
@@ -509,11 +491,6 @@ module svd2x2
     rho_e <= rho_next_e;
   end
 
-  always_ff @(posedge step_40_clk) begin
-    tau_m <= wide_m;
-    tau_e <= wide_e;
-  end
-
   // the parts come after the first copies of the flags are overwritten, so they take copies of their own
   always_ff @(posedge step_41_clk) begin
     g1_m <= wide_m;
@@ -523,16 +500,6 @@ module svd2x2
     part_x_negative <= late_x_negative;
     part_y_negative <= late_y_negative;
     part_swap <= late_swap;
-  end
-
-  always_ff @(posedge step_45_clk) begin
-    big_z_m <= wide_m;
-    big_z_e <= wide_e;
-  end
-
-  always_ff @(posedge step_46_clk) begin
-    small_w_m <= wide_m;
-    small_w_e <= wide_e;
   end
 
   // output parts: column 0 carries +c* in its second row, column 1 carries -c*
