@@ -45,7 +45,6 @@ module svd2x2
   logic pair_clk;
   logic step_6_clk;
   logic step_7_clk;
-  logic step_8_clk;
   logic step_9_clk;
   logic step_10_clk;
   logic step_14_clk;
@@ -54,7 +53,6 @@ module svd2x2
   logic step_24_clk;
   logic step_25_clk;
   logic step_28_clk;
-  logic step_29_clk;
   logic step_37_clk;
   logic step_38_clk;
   logic step_41_clk;
@@ -67,7 +65,6 @@ module svd2x2
   clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
   clock_gate step_7_gate (.clk(clk), .en(step[7]), .test_en(scan_en), .gclk(step_7_clk));
-  clock_gate step_8_gate (.clk(clk), .en(step[8]), .test_en(scan_en), .gclk(step_8_clk));
   clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
   clock_gate step_10_gate (.clk(clk), .en(step[10]), .test_en(scan_en), .gclk(step_10_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
@@ -76,19 +73,28 @@ module svd2x2
   clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
   clock_gate step_25_gate (.clk(clk), .en(step[25]), .test_en(scan_en), .gclk(step_25_clk));
   clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
-  clock_gate step_29_gate (.clk(clk), .en(step[29]), .test_en(scan_en), .gclk(step_29_clk));
   clock_gate step_37_gate (.clk(clk), .en(step[37]), .test_en(scan_en), .gclk(step_37_clk));
   clock_gate step_38_gate (.clk(clk), .en(step[38]), .test_en(scan_en), .gclk(step_38_clk));
   clock_gate step_41_gate (.clk(clk), .en(step[41]), .test_en(scan_en), .gclk(step_41_clk));
   clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
-  clock_gate early_product_gate (.clk(clk), .en(step[15] || step[19]), .test_en(scan_en), .gclk(early_product_clk));
+  clock_gate early_product_gate (
+    .clk     (clk),
+    .en      (step[15] || step[19]),
+    .test_en (scan_en),
+    .gclk    (early_product_clk)
+  );
   clock_gate late_product_gate (
     .clk     (clk),
     .en      (step[34] || step[40] || step[45] || step[46]),
     .test_en (scan_en),
     .gclk    (late_product_clk)
   );
-  clock_gate early_root_gate (.clk(clk), .en(step[15] || step[16]), .test_en(scan_en), .gclk(early_root_clk));
+  clock_gate early_root_gate (
+    .clk     (clk),
+    .en      (step[15] || step[16]),
+    .test_en (scan_en),
+    .gclk    (early_root_clk)
+  );
 
   // input capture, with the difference and the trace in place of the diagonals
   logic [31:0] h_abs;
@@ -313,8 +319,10 @@ module svd2x2
     det <= four_det[65:2];
   end
 
-  always_ff @(posedge step_8_clk) begin
-    zero1 <= (floor_left <= $signed(floor_right));
+  always_ff @(posedge clk) begin
+    if (step[8]) begin
+      zero1 <= (floor_left <= $signed(floor_right));
+    end
   end
 
   // normalizer
@@ -452,9 +460,6 @@ module svd2x2
   always_ff @(posedge step_28_clk) begin
     z_m <= root_m;
     z_e <= root_e;
-  end
-
-  always_ff @(posedge step_29_clk) begin
     late_pair_zero <= pair_zero;
     late_zero1 <= zero1;
   end
@@ -491,7 +496,8 @@ module svd2x2
     rho_e <= rho_next_e;
   end
 
-  // the parts come after the first copies of the flags are overwritten, so they take copies of their own
+  // the parts are converted after the next user has overwritten the late flags, so they read
+  // copies of their own
   always_ff @(posedge step_41_clk) begin
     g1_m <= wide_m;
     g1_e <= wide_e;
@@ -580,12 +586,42 @@ module svd2x2
   logic        bottom_im_0_clk;
   logic        bottom_im_1_clk;
 
-  clock_gate top_re_0_gate (.clk(clk), .en(write_2 && place_2 == {1'b0, 1'b0, 1'b0}), .test_en(scan_en), .gclk(top_re_0_clk));
-  clock_gate top_re_1_gate (.clk(clk), .en(write_2 && place_2 == {1'b0, 1'b1, 1'b0}), .test_en(scan_en), .gclk(top_re_1_clk));
-  clock_gate bottom_re_0_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b0, 1'b0}), .test_en(scan_en), .gclk(bottom_re_0_clk));
-  clock_gate bottom_re_1_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b1, 1'b0}), .test_en(scan_en), .gclk(bottom_re_1_clk));
-  clock_gate bottom_im_0_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b0, 1'b1}), .test_en(scan_en), .gclk(bottom_im_0_clk));
-  clock_gate bottom_im_1_gate (.clk(clk), .en(write_2 && place_2 == {1'b1, 1'b1, 1'b1}), .test_en(scan_en), .gclk(bottom_im_1_clk));
+  clock_gate top_re_0_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b0, 1'b0, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (top_re_0_clk)
+  );
+  clock_gate top_re_1_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b0, 1'b1, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (top_re_1_clk)
+  );
+  clock_gate bottom_re_0_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b0, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (bottom_re_0_clk)
+  );
+  clock_gate bottom_re_1_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b1, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (bottom_re_1_clk)
+  );
+  clock_gate bottom_im_0_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b0, 1'b1}),
+    .test_en (scan_en),
+    .gclk    (bottom_im_0_clk)
+  );
+  clock_gate bottom_im_1_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b1, 1'b1}),
+    .test_en (scan_en),
+    .gclk    (bottom_im_1_clk)
+  );
 
   always_ff @(posedge top_re_0_clk) begin
     top_re_0 <= part;
