@@ -22,7 +22,7 @@ module svd2x2
   localparam logic signed [9:0] ONE_EXPONENT = -10'sd23;
 
   // timeline: bit k is set k cycles after a user was taken
-  // the multiplier runs 23 products of a user over 48 cycles, in 23 different slots of 24 cycles,
+  // the multiplier runs 22 products of a user over 48 cycles, each in its own slot of 24 cycles,
   // so a user may follow the previous one by exactly 24 cycles or by 48 or more, never in between
   logic            accept;
   logic [LAST:1]   step;
@@ -44,7 +44,6 @@ module svd2x2
   logic capture_clk;
   logic pair_clk;
   logic step_6_clk;
-  logic step_7_clk;
   logic step_9_clk;
   logic step_10_clk;
   logic step_14_clk;
@@ -64,7 +63,6 @@ module svd2x2
   clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
   clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
-  clock_gate step_7_gate (.clk(clk), .en(step[7]), .test_en(scan_en), .gclk(step_7_clk));
   clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
   clock_gate step_10_gate (.clk(clk), .en(step[10]), .test_en(scan_en), .gclk(step_10_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
@@ -213,7 +211,7 @@ module svd2x2
     wide_a = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[4] || step[5]}} & trace)
+           | ({32{step[5]}} & trace)
            | ({32{step[11] || step[15]}} & 32'(square_m))
            | ({32{step[16]}} & 32'(early_product_m))
            | ({32{step[30]}} & 32'(sum_m))
@@ -229,7 +227,7 @@ module svd2x2
     wide_b = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[4] || step[5]}} & trace)
+           | ({32{step[5]}} & trace)
            | ({32{step[11]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
            | ({32{step[16] || step[30]}} & 32'(early_root_m))
@@ -291,8 +289,8 @@ module svd2x2
   );
 
   // exact sums and the floor test
-  // the square of the trace less h^2 + 4 pair is exactly 4 det, since (c00 + c11)^2 - (c00 - c11)^2
-  // is 4 c00 c11, so the diagonals need no product of their own
+  // (c00 + c11)^2 - (c00 - c11)^2 is 4 c00 c11, so the square of the trace less square_sum is
+  // exactly 4 det: det needs no product or register of its own, and is read at step 8 only
   logic [62:0]        pair;
   logic [65:0]        square_sum;
   logic signed [63:0] det;
@@ -303,6 +301,7 @@ module svd2x2
   logic [96:0]        floor_right;
 
   assign four_det = 67'(wide_product) - 67'(square_sum);
+  assign det = four_det[65:2];
   assign floor_left = 97'($signed({det, 32'd0}));
   assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
 
@@ -313,10 +312,6 @@ module svd2x2
   always_ff @(posedge step_6_clk) begin
     square_sum <= 66'(wide_product) + {1'b0, pair, 2'b00};
     pair_zero <= (pair == 63'd0);
-  end
-
-  always_ff @(posedge step_7_clk) begin
-    det <= four_det[65:2];
   end
 
   always_ff @(posedge clk) begin
