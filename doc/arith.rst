@@ -124,9 +124,9 @@ eigenvalue is never formed as a difference.
 Exact front end
 ^^^^^^^^^^^^^^^
 
-The squares c01_re^2 and c01_im^2, h^2, c00 c11 and t^2 (t = c00 + c11) are exact 64-bit
-products, so P = abs(c01)^2, T2 = h^2 + 4P and det = c00 c11 - P are exact. The floor test of the
-section on numbers runs on these values.
+The squares c01_re^2 and c01_im^2, h^2 and t^2 (t = c00 + c11) are exact 64-bit products, so
+P = abs(c01)^2 and T2 = h^2 + 4P are exact. det = c00 c11 - P is taken exactly as (t^2 - T2) / 4,
+because t^2 - h^2 is 4 c00 c11. The floor test of the section on numbers runs on these values.
 
 Floating values
 ^^^^^^^^^^^^^^^
@@ -174,15 +174,17 @@ row are always 0.
 Timing and ports
 ^^^^^^^^^^^^^^^^
 
-The unit takes a user when ``in_valid`` and ``in_ready`` are both high, and ``in_ready`` is low
-for the 23 cycles that follow, so one user is taken in every 24 cycles at most. The result is in
-the output registers, with a one-cycle ``out_valid``, exactly 50 cycles after the user was taken,
-and it holds until 36 cycles after the next user is taken.
-Inside, a shift register of 50 bits marks the cycles of each user in flight. Each of the six
-time-multiplexed units (a 32 x 32 multiplier for the exact products and the first half of the floating
-products, a 24 x 24 multiplier for the second half, the conversion of integers, ``rsqrt``, the
-adder and the output conversion) is used within a window of fewer than 24 cycles, so two users
-never meet on a unit.
+The unit takes a user when ``in_valid`` and ``in_ready`` are both high. ``in_ready`` is then low
+for 23 cycles, high in the 24th and low again until 48 cycles after the user was taken, so a user
+follows the previous one by exactly 24 cycles or by 48 or more. The sequencer gives them 24 cycles
+apart at 8 lanes and 48 at 4. The result is in the output registers, with a one-cycle
+``out_valid``, exactly 55 cycles after the user was taken, and it holds until 42 cycles after the
+next user is taken.
+Inside, a shift register of 55 bits marks the cycles of each user in flight. One 32 x 32
+multiplier forms the 22 products of a user, the exact squares first, over 48 cycles, and no two of
+them fall in the same cycle of a 24-cycle period. The other time-multiplexed units (the
+conversion of integers, ``rsqrt``, the adder and the output conversion) are each used within a
+window of fewer than 24 cycles, so two users never meet on a unit.
 
 .. list-table::
    :header-rows: 1
