@@ -48,12 +48,11 @@ module svd2x2
   logic step_10_clk;
   logic step_14_clk;
   logic step_15_clk;
-  logic step_22_clk;
+  logic step_23_clk;
   logic step_24_clk;
-  logic step_25_clk;
   logic step_28_clk;
+  logic step_35_clk;
   logic step_37_clk;
-  logic step_38_clk;
   logic step_41_clk;
   logic step_42_clk;
   logic early_product_clk;
@@ -67,12 +66,11 @@ module svd2x2
   clock_gate step_10_gate (.clk(clk), .en(step[10]), .test_en(scan_en), .gclk(step_10_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
   clock_gate step_15_gate (.clk(clk), .en(step[15]), .test_en(scan_en), .gclk(step_15_clk));
-  clock_gate step_22_gate (.clk(clk), .en(step[22]), .test_en(scan_en), .gclk(step_22_clk));
+  clock_gate step_23_gate (.clk(clk), .en(step[23]), .test_en(scan_en), .gclk(step_23_clk));
   clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
-  clock_gate step_25_gate (.clk(clk), .en(step[25]), .test_en(scan_en), .gclk(step_25_clk));
   clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
+  clock_gate step_35_gate (.clk(clk), .en(step[35]), .test_en(scan_en), .gclk(step_35_clk));
   clock_gate step_37_gate (.clk(clk), .en(step[37]), .test_en(scan_en), .gclk(step_37_clk));
-  clock_gate step_38_gate (.clk(clk), .en(step[38]), .test_en(scan_en), .gclk(step_38_clk));
   clock_gate step_41_gate (.clk(clk), .en(step[41]), .test_en(scan_en), .gclk(step_41_clk));
   clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
   clock_gate early_product_gate (
@@ -83,7 +81,7 @@ module svd2x2
   );
   clock_gate late_product_gate (
     .clk     (clk),
-    .en      (step[34] || step[40] || step[45] || step[46]),
+    .en      (step[32] || step[40] || step[45] || step[46]),
     .test_en (scan_en),
     .gclk    (late_product_clk)
   );
@@ -139,10 +137,6 @@ module svd2x2
   logic signed [9:0] square_e;
   logic [23:0]       w_m;
   logic signed [9:0] w_e;
-  logic [23:0]       sum_m;
-  logic signed [9:0] sum_e;
-  logic [23:0]       g_m;
-  logic signed [9:0] g_e;
   logic [23:0]       z_m;
   logic signed [9:0] z_e;
   logic [23:0]       late_x_m;
@@ -214,12 +208,11 @@ module svd2x2
            | ({32{step[5]}} & trace)
            | ({32{step[11] || step[15]}} & 32'(square_m))
            | ({32{step[16]}} & 32'(early_product_m))
-           | ({32{step[30]}} & 32'(sum_m))
+           | ({32{step[28] || step[31]}} & 32'(add_m))
            | ({32{step[32]}} & 32'(pair_m))
            | ({32{step[33]}} & 32'(scale_m))
-           | ({32{step[34]}} & 32'(g_m))
            | ({32{step[36] || step[37] || step[45]}} & 32'(wide_m))
-           | ({32{step[38]}} & 32'(rho_next_m))
+           | ({32{step[38]}} & 32'(rho_m))
            | ({32{step[41]}} & 32'(big_gain_next_m))
            | ({32{step[42] || step[44]}} & 32'(small_gain_m))
            | ({32{step[43]}} & 32'(big_gain_m))
@@ -230,9 +223,9 @@ module svd2x2
            | ({32{step[5]}} & trace)
            | ({32{step[11]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
-           | ({32{step[16] || step[30]}} & 32'(early_root_m))
+           | ({32{step[16] || step[28]}} & 32'(early_root_m))
            | ({32{step[32] || step[38]}} & 32'(w_m))
-           | ({32{step[34] || step[36] || step[41]}} & 32'(z_m))
+           | ({32{step[31] || step[36] || step[41]}} & 32'(z_m))
            | ({32{step[37] || step[44]}} & 32'(late_product_m))
            | ({32{step[42]}} & 32'(wide_m))
            | ({32{step[43]}} & 32'(rho_m))
@@ -240,27 +233,26 @@ module svd2x2
            | ({32{step[46] || step[48]}} & 32'(late_y_m));
     wide_a_e = ({10{step[11] || step[15]}} & square_e)
              | ({10{step[16]}} & early_product_e)
-             | ({10{step[30]}} & sum_e)
+             | ({10{step[28] || step[31]}} & add_e)
              | ({10{step[32]}} & pair_e)
              | ({10{step[33]}} & scale_e)
-             | ({10{step[34]}} & g_e)
              | ({10{step[36] || step[37] || step[45]}} & wide_e)
-             | ({10{step[38]}} & rho_next_e)
+             | ({10{step[38]}} & rho_e)
              | ({10{step[41]}} & big_gain_next_e)
              | ({10{step[42] || step[44]}} & small_gain_e)
              | ({10{step[43]}} & big_gain_e)
              | ({10{step[46] || step[47] || step[48]}} & late_product_e);
     wide_b_e = ({10{step[11]}} & h_e)
              | ({10{step[15] || step[33]}} & root_e)
-             | ({10{step[16] || step[30]}} & early_root_e)
+             | ({10{step[16] || step[28]}} & early_root_e)
              | ({10{step[32] || step[38]}} & w_e)
-             | ({10{step[34] || step[36] || step[41]}} & z_e)
+             | ({10{step[31] || step[36] || step[41]}} & z_e)
              | ({10{step[37] || step[44]}} & late_product_e)
              | ({10{step[42]}} & wide_e)
              | ({10{step[43]}} & rho_e)
              | ({10{step[45] || step[47]}} & late_x_e)
              | ({10{step[46] || step[48]}} & late_y_e);
-    wide_exponent = wide_a_e + wide_b_e - 10'(step[30] || step[34]);
+    wide_exponent = wide_a_e + wide_b_e - 10'(step[28] || step[31]);
   end
 
   split_multiplier #(.WIDTH(32)) wide_multiplier (
@@ -330,9 +322,9 @@ module svd2x2
                  | ({64{step[7]}} & square_sum[63:0])
                  | ({64{step[8] && !det[63]}} & 64'(det))
                  | ({64{step[12]}} & 64'(scale_value))
-                 | ({64{step[16]}} & 64'(trace))
-                 | ({64{step[21]}} & 64'(x_abs))
-                 | ({64{step[22]}} & 64'(y_abs));
+                 | ({64{step[20]}} & 64'(x_abs))
+                 | ({64{step[21]}} & 64'(y_abs))
+                 | ({64{step[22]}} & 64'(trace));
     normal_exponent = step[12] ? -10'sd15 : 10'sd0;
   end
 
@@ -350,11 +342,9 @@ module svd2x2
 
   always_comb begin
     root_in_m = ({24{step[9] || step[10] || step[11]}} & normal_m)
-              | ({24{step[23]}} & add_m)
-              | ({24{step[28]}} & sum_m);
+              | ({24{step[23] || step[28]}} & add_m);
     root_in_e = ({10{step[9] || step[10] || step[11]}} & normal_e)
-              | ({10{step[23]}} & (add_e - 10'sd1))
-              | ({10{step[28]}} & (sum_e - 10'sd1));
+              | ({10{step[23] || step[28]}} & (add_e - 10'sd1));
   end
 
   float_rsqrt root (
@@ -373,16 +363,16 @@ module svd2x2
   logic signed [9:0] add_b_e;
 
   always_comb begin
-    add_a_m = ({24{step[19]}} & normal_m)
+    add_a_m = ({24{step[25]}} & normal_m)
             | ({24{step[20]}} & square_m)
-            | ({24{step[21]}} & h_m);
-    add_a_e = ({10{step[19]}} & normal_e)
+            | ({24{step[28]}} & h_m);
+    add_a_e = ({10{step[25]}} & normal_e)
             | ({10{step[20]}} & square_e)
-            | ({10{step[21]}} & h_e);
-    add_b_m = ({24{step[19] || step[20]}} & wide_m)
-            | ({24{step[21]}} & early_product_m);
-    add_b_e = ({10{step[19] || step[20]}} & wide_e)
-            | ({10{step[21]}} & early_product_e);
+            | ({10{step[28]}} & h_e);
+    add_b_m = ({24{step[20]}} & wide_m)
+            | ({24{step[25] || step[28]}} & early_product_m);
+    add_b_e = ({10{step[20]}} & wide_e)
+            | ({10{step[25] || step[28]}} & early_product_e);
   end
 
   float_add adder (
@@ -431,25 +421,18 @@ module svd2x2
     early_product_e <= wide_e;
   end
 
-  always_ff @(posedge step_22_clk) begin
-    sum_m <= add_m;
-    sum_e <= add_e;
+  always_ff @(posedge step_23_clk) begin
+    late_x_m <= normal_m;
+    late_x_e <= normal_e;
   end
 
   always_ff @(posedge step_24_clk) begin
-    g_m <= add_m;
-    g_e <= add_e;
-    late_x_m <= normal_m;
-    late_x_e <= normal_e;
+    late_y_m <= normal_m;
+    late_y_e <= normal_e;
     late_x_negative <= x_negative;
     late_y_negative <= y_negative;
     late_swap <= swap;
     late_zero0 <= zero0;
-  end
-
-  always_ff @(posedge step_25_clk) begin
-    late_y_m <= normal_m;
-    late_y_e <= normal_e;
   end
 
   always_ff @(posedge step_28_clk) begin
@@ -481,14 +464,14 @@ module svd2x2
     top_live = !late_zero0 && ((take_first ? g0_m : wide_m) != 24'd0);
   end
 
+  always_ff @(posedge step_35_clk) begin
+    rho_m <= rho_next_m;
+    rho_e <= rho_next_e;
+  end
+
   always_ff @(posedge step_37_clk) begin
     g0_m <= wide_m;
     g0_e <= wide_e;
-  end
-
-  always_ff @(posedge step_38_clk) begin
-    rho_m <= rho_next_m;
-    rho_e <= rho_next_e;
   end
 
   // the parts are converted after the next user has overwritten the late flags, so they read
