@@ -45,9 +45,8 @@ module svd2x2
   logic pair_clk;
   logic step_6_clk;
   logic step_9_clk;
-  logic step_10_clk;
   logic step_14_clk;
-  logic step_15_clk;
+  logic step_16_clk;
   logic step_23_clk;
   logic step_24_clk;
   logic step_28_clk;
@@ -63,9 +62,8 @@ module svd2x2
   clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
   clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
-  clock_gate step_10_gate (.clk(clk), .en(step[10]), .test_en(scan_en), .gclk(step_10_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
-  clock_gate step_15_gate (.clk(clk), .en(step[15]), .test_en(scan_en), .gclk(step_15_clk));
+  clock_gate step_16_gate (.clk(clk), .en(step[16]), .test_en(scan_en), .gclk(step_16_clk));
   clock_gate step_23_gate (.clk(clk), .en(step[23]), .test_en(scan_en), .gclk(step_23_clk));
   clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
   clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
@@ -75,7 +73,7 @@ module svd2x2
   clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
   clock_gate early_product_gate (
     .clk     (clk),
-    .en      (step[15] || step[19]),
+    .en      (step[14] || step[19]),
     .test_en (scan_en),
     .gclk    (early_product_clk)
   );
@@ -133,8 +131,6 @@ module svd2x2
   logic signed [9:0] scale_e;
   logic [23:0]       pair_m;
   logic signed [9:0] pair_e;
-  logic [23:0]       square_m;
-  logic signed [9:0] square_e;
   logic [23:0]       w_m;
   logic signed [9:0] w_e;
   logic [23:0]       z_m;
@@ -206,7 +202,7 @@ module svd2x2
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
            | ({32{step[5]}} & trace)
-           | ({32{step[11] || step[15]}} & 32'(square_m))
+           | ({32{step[10] || step[15]}} & 32'(normal_m))
            | ({32{step[16]}} & 32'(early_product_m))
            | ({32{step[28] || step[31]}} & 32'(add_m))
            | ({32{step[32]}} & 32'(pair_m))
@@ -221,7 +217,7 @@ module svd2x2
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
            | ({32{step[5]}} & trace)
-           | ({32{step[11]}} & 32'(h_m))
+           | ({32{step[10]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
            | ({32{step[16] || step[28]}} & 32'(early_root_m))
            | ({32{step[32] || step[38]}} & 32'(w_m))
@@ -231,7 +227,7 @@ module svd2x2
            | ({32{step[43]}} & 32'(rho_m))
            | ({32{step[45] || step[47]}} & 32'(late_x_m))
            | ({32{step[46] || step[48]}} & 32'(late_y_m));
-    wide_a_e = ({10{step[11] || step[15]}} & square_e)
+    wide_a_e = ({10{step[10] || step[15]}} & normal_e)
              | ({10{step[16]}} & early_product_e)
              | ({10{step[28] || step[31]}} & add_e)
              | ({10{step[32]}} & pair_e)
@@ -242,7 +238,7 @@ module svd2x2
              | ({10{step[42] || step[44]}} & small_gain_e)
              | ({10{step[43]}} & big_gain_e)
              | ({10{step[46] || step[47] || step[48]}} & late_product_e);
-    wide_b_e = ({10{step[11]}} & h_e)
+    wide_b_e = ({10{step[10]}} & h_e)
              | ({10{step[15] || step[33]}} & root_e)
              | ({10{step[16] || step[28]}} & early_root_e)
              | ({10{step[32] || step[38]}} & w_e)
@@ -313,19 +309,20 @@ module svd2x2
   end
 
   // normalizer
+  // square_sum is normalized anew for each of its three uses, which is cheaper than holding it
   logic [63:0]       normal_value;
   logic signed [9:0] normal_exponent;
 
   always_comb begin
     normal_value = ({64{step[3]}} & 64'(h_abs))
                  | ({64{step[6]}} & 64'(pair))
-                 | ({64{step[7]}} & square_sum[63:0])
+                 | ({64{step[7] || step[12] || step[17]}} & square_sum[63:0])
                  | ({64{step[8] && !det[63]}} & 64'(det))
-                 | ({64{step[12]}} & 64'(scale_value))
+                 | ({64{step[13]}} & 64'(scale_value))
                  | ({64{step[20]}} & 64'(x_abs))
                  | ({64{step[21]}} & 64'(y_abs))
                  | ({64{step[22]}} & 64'(trace));
-    normal_exponent = step[12] ? -10'sd15 : 10'sd0;
+    normal_exponent = step[13] ? -10'sd15 : 10'sd0;
   end
 
   float_normalize normalizer (
@@ -363,11 +360,9 @@ module svd2x2
   logic signed [9:0] add_b_e;
 
   always_comb begin
-    add_a_m = ({24{step[25]}} & normal_m)
-            | ({24{step[20]}} & square_m)
+    add_a_m = ({24{step[20] || step[25]}} & normal_m)
             | ({24{step[28]}} & h_m);
-    add_a_e = ({10{step[25]}} & normal_e)
-            | ({10{step[20]}} & square_e)
+    add_a_e = ({10{step[20] || step[25]}} & normal_e)
             | ({10{step[28]}} & h_e);
     add_b_m = ({24{step[20]}} & wide_m)
             | ({24{step[25] || step[28]}} & early_product_m);
@@ -396,17 +391,12 @@ module svd2x2
     pair_e <= normal_e;
   end
 
-  always_ff @(posedge step_10_clk) begin
-    square_m <= normal_m;
-    square_e <= normal_e;
-  end
-
   always_ff @(posedge step_14_clk) begin
     w_m <= root_m;
     w_e <= root_e;
   end
 
-  always_ff @(posedge step_15_clk) begin
+  always_ff @(posedge step_16_clk) begin
     scale_m <= normal_m;
     scale_e <= normal_e;
   end
