@@ -42,7 +42,7 @@ module svd2x2
 
   // clocks of the values stored at one step
   logic capture_clk;
-  logic pair_clk;
+  logic square_clk;
   logic step_6_clk;
   logic step_9_clk;
   logic step_14_clk;
@@ -59,7 +59,12 @@ module svd2x2
   logic early_root_clk;
 
   clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
-  clock_gate pair_gate (.clk(clk), .en(step[4] || step[5]), .test_en(scan_en), .gclk(pair_clk));
+  clock_gate square_gate (
+    .clk     (clk),
+    .en      (step[4] || step[5] || step[6]),
+    .test_en (scan_en),
+    .gclk    (square_clk)
+  );
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
   clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
@@ -277,10 +282,12 @@ module svd2x2
   );
 
   // exact sums and the floor test
+  // square_sum gathers 4 x^2 and 4 y^2, cut to 65 bits so that pair is taken modulo 2^63 as in
+  // release 1.0, and then h^2; pair is read off it at step 6 only
   // (c00 + c11)^2 - (c00 - c11)^2 is 4 c00 c11, so the square of the trace less square_sum is
   // exactly 4 det: det needs no product or register of its own, and is read at step 8 only
-  logic [62:0]        pair;
   logic [65:0]        square_sum;
+  logic [62:0]        pair;
   logic signed [63:0] det;
   logic               pair_zero;
   logic               zero1;
@@ -288,17 +295,21 @@ module svd2x2
   logic signed [96:0] floor_left;
   logic [96:0]        floor_right;
 
+  assign pair = square_sum[64:2];
   assign four_det = 67'(wide_product) - 67'(square_sum);
   assign det = four_det[65:2];
   assign floor_left = 97'($signed({det, 32'd0}));
   assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
 
-  always_ff @(posedge pair_clk) begin
-    pair <= (step[5] ? pair : 63'd0) + wide_product[62:0];
+  always_ff @(posedge square_clk) begin
+    if (step[6]) begin
+      square_sum <= square_sum + 66'(wide_product);
+    end else begin
+      square_sum <= {1'b0, (step[5] ? square_sum[64:0] : 65'd0) + {wide_product[62:0], 2'b00}};
+    end
   end
 
   always_ff @(posedge step_6_clk) begin
-    square_sum <= 66'(wide_product) + {1'b0, pair, 2'b00};
     pair_zero <= (pair == 63'd0);
   end
 
