@@ -22,7 +22,7 @@ module svd2x2
   localparam logic signed [9:0] ONE_EXPONENT = -10'sd23;
 
   // timeline: bit k is set k cycles after a user was taken
-  // the multiplier runs 22 products of a user over 48 cycles, each in its own slot of 24 cycles,
+  // the multiplier runs 23 products of a user over 48 cycles, each in its own slot of 24 cycles,
   // so a user may follow the previous one by exactly 24 cycles or by 48 or more, never in between
   logic            accept;
   logic [LAST:1]   step;
@@ -44,6 +44,7 @@ module svd2x2
   logic capture_clk;
   logic square_clk;
   logic step_6_clk;
+  logic step_8_clk;
   logic step_9_clk;
   logic step_14_clk;
   logic step_16_clk;
@@ -66,6 +67,7 @@ module svd2x2
     .gclk    (square_clk)
   );
   clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
+  clock_gate step_8_gate (.clk(clk), .en(step[8]), .test_en(scan_en), .gclk(step_8_clk));
   clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
   clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
   clock_gate step_16_gate (.clk(clk), .en(step[16]), .test_en(scan_en), .gclk(step_16_clk));
@@ -90,7 +92,7 @@ module svd2x2
   );
   clock_gate early_root_gate (
     .clk     (clk),
-    .en      (step[15] || step[16]),
+    .en      (step[15] || step[17]),
     .test_en (scan_en),
     .gclk    (early_root_clk)
   );
@@ -206,7 +208,7 @@ module svd2x2
     wide_a = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[5]}} & trace)
+           | ({32{step[5] || step[6]}} & trace)
            | ({32{step[10] || step[15]}} & 32'(normal_m))
            | ({32{step[16]}} & 32'(early_product_m))
            | ({32{step[28] || step[31]}} & 32'(add_m))
@@ -221,7 +223,7 @@ module svd2x2
     wide_b = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[5]}} & trace)
+           | ({32{step[5] || step[6]}} & trace)
            | ({32{step[10]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
            | ({32{step[16] || step[28]}} & 32'(early_root_m))
@@ -285,7 +287,8 @@ module svd2x2
   // square_sum gathers 4 x^2 and 4 y^2, cut to 65 bits so that pair is taken modulo 2^63 as in
   // release 1.0, and then h^2; pair is read off it at step 6 only
   // (c00 + c11)^2 - (c00 - c11)^2 is 4 c00 c11, so the square of the trace less square_sum is
-  // exactly 4 det: det needs no product or register of its own, and is read at step 8 only
+  // exactly 4 det, and det needs no product of its own; the trace is squared twice, for det at
+  // step 8 and for the floor test at step 9
   logic [65:0]        square_sum;
   logic [62:0]        pair;
   logic signed [63:0] det;
@@ -297,7 +300,6 @@ module svd2x2
 
   assign pair = square_sum[64:2];
   assign four_det = 67'(wide_product) - 67'(square_sum);
-  assign det = four_det[65:2];
   assign floor_left = 97'($signed({det, 32'd0}));
   assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
 
@@ -313,8 +315,12 @@ module svd2x2
     pair_zero <= (pair == 63'd0);
   end
 
+  always_ff @(posedge step_8_clk) begin
+    det <= four_det[65:2];
+  end
+
   always_ff @(posedge clk) begin
-    if (step[8]) begin
+    if (step[9]) begin
       zero1 <= (floor_left <= $signed(floor_right));
     end
   end
@@ -328,7 +334,7 @@ module svd2x2
     normal_value = ({64{step[3]}} & 64'(h_abs))
                  | ({64{step[6]}} & 64'(pair))
                  | ({64{step[7] || step[12] || step[17]}} & square_sum[63:0])
-                 | ({64{step[8] && !det[63]}} & 64'(det))
+                 | ({64{step[9] && !det[63]}} & 64'(det))
                  | ({64{step[13]}} & 64'(scale_value))
                  | ({64{step[20]}} & 64'(x_abs))
                  | ({64{step[21]}} & 64'(y_abs))
@@ -349,9 +355,9 @@ module svd2x2
   logic signed [9:0] root_in_e;
 
   always_comb begin
-    root_in_m = ({24{step[9] || step[10] || step[11]}} & normal_m)
+    root_in_m = ({24{step[9] || step[10] || step[12]}} & normal_m)
               | ({24{step[23] || step[28]}} & add_m);
-    root_in_e = ({10{step[9] || step[10] || step[11]}} & normal_e)
+    root_in_e = ({10{step[9] || step[10] || step[12]}} & normal_e)
               | ({10{step[23] || step[28]}} & (add_e - 10'sd1));
   end
 
