@@ -181,7 +181,7 @@ apart at 8 lanes and 48 at 4. The result is in the output registers, with a one-
 ``out_valid``, exactly 55 cycles after the user was taken, and it holds until 42 cycles after the
 next user is taken.
 Inside, a shift register of 55 bits marks the cycles of each user in flight. One 32 x 32
-multiplier forms the 22 products of a user, the exact squares first, over 48 cycles, and no two of
+multiplier forms the 23 products of a user, the exact squares first, over 48 cycles, and no two of
 them fall in the same cycle of a 24-cycle period. The other time-multiplexed units (the
 conversion of integers, ``rsqrt``, the adder and the output conversion) are each used within a
 window of fewer than 24 cycles, so two users never meet on a unit.
