@@ -17,17 +17,17 @@ module svd2x2
   output logic [1:0]         zero
 );
 
-  localparam int LAST = 50;
+  localparam int LAST = 55;
   localparam logic [23:0]       ONE_MANTISSA = 24'h800000;
   localparam logic signed [9:0] ONE_EXPONENT = -10'sd23;
 
   // timeline: bit k is set k cycles after a user was taken
-  // every unit is used within a window shorter than 24 cycles of the timeline, so users taken 24
-  // cycles apart never meet on a unit
+  // the multiplier runs 23 products of a user over 48 cycles, each in its own slot of 24 cycles,
+  // so a user may follow the previous one by exactly 24 cycles or by 48 or more, never in between
   logic            accept;
   logic [LAST:1]   step;
 
-  assign in_ready = !(|step[23:1]);
+  assign in_ready = !(|step[23:1]) && !(|step[47:25]);
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
@@ -40,40 +40,84 @@ module svd2x2
 
   assign out_valid = step[LAST];
 
-  // input capture
-  logic [30:0] diag0;
-  logic [30:0] diag1;
+  // clocks of the values stored at one step
+  logic capture_clk;
+  logic square_clk;
+  logic step_6_clk;
+  logic step_8_clk;
+  logic step_9_clk;
+  logic step_14_clk;
+  logic step_16_clk;
+  logic step_23_clk;
+  logic step_24_clk;
+  logic step_28_clk;
+  logic step_35_clk;
+  logic step_37_clk;
+  logic step_41_clk;
+  logic step_42_clk;
+  logic early_product_clk;
+  logic late_product_clk;
+  logic early_root_clk;
+
+  clock_gate capture_gate (.clk(clk), .en(accept), .test_en(scan_en), .gclk(capture_clk));
+  clock_gate square_gate (
+    .clk     (clk),
+    .en      (step[4] || step[5] || step[6]),
+    .test_en (scan_en),
+    .gclk    (square_clk)
+  );
+  clock_gate step_6_gate (.clk(clk), .en(step[6]), .test_en(scan_en), .gclk(step_6_clk));
+  clock_gate step_8_gate (.clk(clk), .en(step[8]), .test_en(scan_en), .gclk(step_8_clk));
+  clock_gate step_9_gate (.clk(clk), .en(step[9]), .test_en(scan_en), .gclk(step_9_clk));
+  clock_gate step_14_gate (.clk(clk), .en(step[14]), .test_en(scan_en), .gclk(step_14_clk));
+  clock_gate step_16_gate (.clk(clk), .en(step[16]), .test_en(scan_en), .gclk(step_16_clk));
+  clock_gate step_23_gate (.clk(clk), .en(step[23]), .test_en(scan_en), .gclk(step_23_clk));
+  clock_gate step_24_gate (.clk(clk), .en(step[24]), .test_en(scan_en), .gclk(step_24_clk));
+  clock_gate step_28_gate (.clk(clk), .en(step[28]), .test_en(scan_en), .gclk(step_28_clk));
+  clock_gate step_35_gate (.clk(clk), .en(step[35]), .test_en(scan_en), .gclk(step_35_clk));
+  clock_gate step_37_gate (.clk(clk), .en(step[37]), .test_en(scan_en), .gclk(step_37_clk));
+  clock_gate step_41_gate (.clk(clk), .en(step[41]), .test_en(scan_en), .gclk(step_41_clk));
+  clock_gate step_42_gate (.clk(clk), .en(step[42]), .test_en(scan_en), .gclk(step_42_clk));
+  clock_gate early_product_gate (
+    .clk     (clk),
+    .en      (step[14] || step[19]),
+    .test_en (scan_en),
+    .gclk    (early_product_clk)
+  );
+  clock_gate late_product_gate (
+    .clk     (clk),
+    .en      (step[32] || step[40] || step[45] || step[46]),
+    .test_en (scan_en),
+    .gclk    (late_product_clk)
+  );
+  clock_gate early_root_gate (
+    .clk     (clk),
+    .en      (step[15] || step[17]),
+    .test_en (scan_en),
+    .gclk    (early_root_clk)
+  );
+
+  // input capture, with the difference and the trace in place of the diagonals
+  logic [31:0] h_abs;
+  logic [31:0] trace;
+  logic        swap;
+  logic        zero0;
   logic [31:0] x_abs;
   logic [31:0] y_abs;
   logic        x_negative;
   logic        y_negative;
   logic [15:0] scale_value;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      diag0 <= c00;
-      diag1 <= c11;
-      x_abs <= c01_re[31] ? 32'(-c01_re) : 32'(c01_re);
-      y_abs <= c01_im[31] ? 32'(-c01_im) : 32'(c01_im);
-      x_negative <= c01_re[31];
-      y_negative <= c01_im[31];
-      scale_value <= scale;
-    end
-  end
-
-  // difference and trace
-  logic [31:0] h_abs;
-  logic [31:0] trace;
-  logic        swap;
-  logic        zero0;
-
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      h_abs <= (diag0 >= diag1) ? 32'(diag0 - diag1) : 32'(diag1 - diag0);
-      trace <= 32'(diag0) + 32'(diag1);
-      swap <= diag0 < diag1;
-      zero0 <= (diag0 == 31'd0) && (diag1 == 31'd0);
-    end
+  always_ff @(posedge capture_clk) begin
+    h_abs <= (c00 >= c11) ? 32'(c00 - c11) : 32'(c11 - c00);
+    trace <= 32'(c00) + 32'(c11);
+    swap <= c00 < c11;
+    zero0 <= (c00 == 31'd0) && (c11 == 31'd0);
+    x_abs <= c01_re[31] ? 32'(-c01_re) : 32'(c01_re);
+    y_abs <= c01_im[31] ? 32'(-c01_im) : 32'(c01_im);
+    x_negative <= c01_re[31];
+    y_negative <= c01_im[31];
+    scale_value <= scale;
   end
 
   // unit results
@@ -86,44 +130,74 @@ module svd2x2
   logic signed [9:0] root_e;
   logic [23:0]       add_m;
   logic signed [9:0] add_e;
-  logic [23:0]       narrow_m;
-  logic signed [9:0] narrow_e;
 
   // stored floating values
-  logic [23:0]       x_m;
-  logic signed [9:0] x_e;
-  logic [23:0]       y_m;
-  logic signed [9:0] y_e;
   logic [23:0]       h_m;
   logic signed [9:0] h_e;
-  logic [23:0]       trace_m;
-  logic signed [9:0] trace_e;
   logic [23:0]       scale_m;
   logic signed [9:0] scale_e;
   logic [23:0]       pair_m;
   logic signed [9:0] pair_e;
-  logic [23:0]       square_m;
-  logic signed [9:0] square_e;
   logic [23:0]       w_m;
   logic signed [9:0] w_e;
-  logic [23:0]       t_m;
-  logic signed [9:0] t_e;
-  logic [23:0]       det_root_m;
-  logic signed [9:0] det_root_e;
-  logic [23:0]       q_m;
-  logic signed [9:0] q_e;
-  logic [23:0]       magnitude_m;
-  logic signed [9:0] magnitude_e;
-  logic [23:0]       two_r_m;
-  logic signed [9:0] two_r_e;
-  logic [23:0]       g_m;
-  logic signed [9:0] g_e;
-  logic [23:0]       ratio_m;
-  logic signed [9:0] ratio_e;
   logic [23:0]       z_m;
   logic signed [9:0] z_e;
+  logic [23:0]       late_x_m;
+  logic signed [9:0] late_x_e;
+  logic [23:0]       late_y_m;
+  logic signed [9:0] late_y_e;
 
-  // wide multiplier: exact squares and products first, then floating products
+  // values that share a register, one after the other: t and the root of det, q and 2r, then
+  // ratio, tau, big_z and small_w
+  logic [23:0]       early_root_m;
+  logic signed [9:0] early_root_e;
+  logic [23:0]       early_product_m;
+  logic signed [9:0] early_product_e;
+  logic [23:0]       late_product_m;
+  logic signed [9:0] late_product_e;
+
+  // gains and the rotation
+  logic [23:0]       g0_m;
+  logic signed [9:0] g0_e;
+  logic [23:0]       rho_m;
+  logic signed [9:0] rho_e;
+  logic [23:0]       g1_m;
+  logic signed [9:0] g1_e;
+
+  // flags kept for the second half and for the parts
+  logic              late_x_negative;
+  logic              late_y_negative;
+  logic              late_swap;
+  logic              late_zero0;
+  logic              late_pair_zero;
+  logic              late_zero1;
+  logic              part_x_negative;
+  logic              part_y_negative;
+  logic              part_swap;
+
+  // rho is exactly one for a diagonal input
+  logic [23:0]       rho_next_m;
+  logic signed [9:0] rho_next_e;
+
+  assign rho_next_m = late_pair_zero ? ONE_MANTISSA : wide_m;
+  assign rho_next_e = late_pair_zero ? ONE_EXPONENT : wide_e;
+
+  // the column led by rho takes the gain of the larger diagonal
+  logic [23:0]       big_gain_m;
+  logic signed [9:0] big_gain_e;
+  logic [23:0]       small_gain_m;
+  logic signed [9:0] small_gain_e;
+  logic [23:0]       big_gain_next_m;
+  logic signed [9:0] big_gain_next_e;
+
+  assign big_gain_m = late_swap ? g1_m : g0_m;
+  assign big_gain_e = late_swap ? g1_e : g0_e;
+  assign small_gain_m = late_swap ? g0_m : g1_m;
+  assign small_gain_e = late_swap ? g0_e : g1_e;
+  assign big_gain_next_m = late_swap ? wide_m : g0_m;
+  assign big_gain_next_e = late_swap ? wide_e : g0_e;
+
+  // multiplier: exact squares first, then floating products
   logic [31:0]       wide_a;
   logic [31:0]       wide_b;
   logic signed [9:0] wide_a_e;
@@ -134,33 +208,54 @@ module svd2x2
     wide_a = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[4]}} & 32'(diag0))
-           | ({32{step[5]}} & trace)
-           | ({32{step[10]}} & 32'(normal_m))
-           | ({32{step[14]}} & 32'(pair_m))
-           | ({32{step[15]}} & 32'(square_m))
-           | ({32{step[16]}} & 32'(q_m))
-           | ({32{step[22]}} & 32'(add_m));
+           | ({32{step[5] || step[6]}} & trace)
+           | ({32{step[10] || step[15]}} & 32'(normal_m))
+           | ({32{step[16]}} & 32'(early_product_m))
+           | ({32{step[28] || step[31]}} & 32'(add_m))
+           | ({32{step[32]}} & 32'(pair_m))
+           | ({32{step[33]}} & 32'(scale_m))
+           | ({32{step[36] || step[37] || step[45]}} & 32'(wide_m))
+           | ({32{step[38]}} & 32'(rho_m))
+           | ({32{step[41]}} & 32'(big_gain_next_m))
+           | ({32{step[42] || step[44]}} & 32'(small_gain_m))
+           | ({32{step[43]}} & 32'(big_gain_m))
+           | ({32{step[46] || step[47] || step[48]}} & 32'(late_product_m));
     wide_b = ({32{step[1]}} & x_abs)
            | ({32{step[2]}} & y_abs)
            | ({32{step[3]}} & h_abs)
-           | ({32{step[4]}} & 32'(diag1))
-           | ({32{step[5]}} & trace)
+           | ({32{step[5] || step[6]}} & trace)
            | ({32{step[10]}} & 32'(h_m))
-           | ({32{step[14]}} & 32'(root_m))
-           | ({32{step[15]}} & 32'(root_m))
-           | ({32{step[16]}} & 32'(t_m))
-           | ({32{step[22]}} & 32'(det_root_m));
-    wide_a_e = ({10{step[10]}} & normal_e)
-             | ({10{step[14]}} & pair_e)
-             | ({10{step[15]}} & square_e)
-             | ({10{step[16]}} & q_e)
-             | ({10{step[22]}} & add_e);
+           | ({32{step[15] || step[33]}} & 32'(root_m))
+           | ({32{step[16] || step[28]}} & 32'(early_root_m))
+           | ({32{step[32] || step[38]}} & 32'(w_m))
+           | ({32{step[31] || step[36] || step[41]}} & 32'(z_m))
+           | ({32{step[37] || step[44]}} & 32'(late_product_m))
+           | ({32{step[42]}} & 32'(wide_m))
+           | ({32{step[43]}} & 32'(rho_m))
+           | ({32{step[45] || step[47]}} & 32'(late_x_m))
+           | ({32{step[46] || step[48]}} & 32'(late_y_m));
+    wide_a_e = ({10{step[10] || step[15]}} & normal_e)
+             | ({10{step[16]}} & early_product_e)
+             | ({10{step[28] || step[31]}} & add_e)
+             | ({10{step[32]}} & pair_e)
+             | ({10{step[33]}} & scale_e)
+             | ({10{step[36] || step[37] || step[45]}} & wide_e)
+             | ({10{step[38]}} & rho_e)
+             | ({10{step[41]}} & big_gain_next_e)
+             | ({10{step[42] || step[44]}} & small_gain_e)
+             | ({10{step[43]}} & big_gain_e)
+             | ({10{step[46] || step[47] || step[48]}} & late_product_e);
     wide_b_e = ({10{step[10]}} & h_e)
-             | ({10{step[14] || step[15]}} & root_e)
-             | ({10{step[16]}} & t_e)
-             | ({10{step[22]}} & det_root_e);
-    wide_exponent = wide_a_e + wide_b_e - 10'(step[22]);
+             | ({10{step[15] || step[33]}} & root_e)
+             | ({10{step[16] || step[28]}} & early_root_e)
+             | ({10{step[32] || step[38]}} & w_e)
+             | ({10{step[31] || step[36] || step[41]}} & z_e)
+             | ({10{step[37] || step[44]}} & late_product_e)
+             | ({10{step[42]}} & wide_e)
+             | ({10{step[43]}} & rho_e)
+             | ({10{step[45] || step[47]}} & late_x_e)
+             | ({10{step[46] || step[48]}} & late_y_e);
+    wide_exponent = wide_a_e + wide_b_e - 10'(step[28] || step[31]);
   end
 
   split_multiplier #(.WIDTH(32)) wide_multiplier (
@@ -189,50 +284,62 @@ module svd2x2
   );
 
   // exact sums and the floor test
+  // square_sum gathers 4 x^2 and 4 y^2, cut to 65 bits so that pair is taken modulo 2^63 as in
+  // release 1.0, and then h^2; pair is read off it at step 6 only
+  // (c00 + c11)^2 - (c00 - c11)^2 is 4 c00 c11, so the square of the trace less square_sum is
+  // exactly 4 det, and det needs no product of its own; the trace is squared twice, for det at
+  // step 8 and for the floor test at step 9
+  logic [65:0]        square_sum;
   logic [62:0]        pair;
-  logic [63:0]        square_sum;
   logic signed [63:0] det;
   logic               pair_zero;
   logic               zero1;
+  logic [66:0]        four_det;
   logic signed [96:0] floor_left;
   logic [96:0]        floor_right;
 
+  assign pair = square_sum[64:2];
+  assign four_det = 67'(wide_product) - 67'(square_sum);
   assign floor_left = 97'($signed({det, 32'd0}));
   assign floor_right = 97'({wide_product, 16'd0}) - 97'(wide_product);
 
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      pair <= wide_product[62:0];
-    end
-    if (step[5]) begin
-      pair <= pair + wide_product[62:0];
-    end
+  always_ff @(posedge square_clk) begin
     if (step[6]) begin
-      square_sum <= wide_product + {pair[61:0], 2'b00};
-      pair_zero <= (pair == 63'd0);
+      square_sum <= square_sum + 66'(wide_product);
+    end else begin
+      square_sum <= {1'b0, (step[5] ? square_sum[64:0] : 65'd0) + {wide_product[62:0], 2'b00}};
     end
-    if (step[7]) begin
-      det <= $signed(wide_product) - $signed({1'b0, pair});
-    end
-    if (step[8]) begin
+  end
+
+  always_ff @(posedge step_6_clk) begin
+    pair_zero <= (pair == 63'd0);
+  end
+
+  always_ff @(posedge step_8_clk) begin
+    det <= four_det[65:2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[9]) begin
       zero1 <= (floor_left <= $signed(floor_right));
     end
   end
 
   // normalizer
+  // square_sum is normalized anew for each of its three uses, which is cheaper than holding it
   logic [63:0]       normal_value;
   logic signed [9:0] normal_exponent;
 
   always_comb begin
-    normal_value = ({64{step[1]}} & 64'(x_abs))
-                 | ({64{step[2]}} & 64'(y_abs))
-                 | ({64{step[3]}} & 64'(h_abs))
-                 | ({64{step[4]}} & 64'(trace))
-                 | ({64{step[5]}} & 64'(scale_value))
+    normal_value = ({64{step[3]}} & 64'(h_abs))
                  | ({64{step[6]}} & 64'(pair))
-                 | ({64{step[7]}} & square_sum)
-                 | ({64{step[8] && !det[63]}} & 64'(det));
-    normal_exponent = step[5] ? -10'sd15 : 10'sd0;
+                 | ({64{step[7] || step[12] || step[17]}} & square_sum[63:0])
+                 | ({64{step[9] && !det[63]}} & 64'(det))
+                 | ({64{step[13]}} & 64'(scale_value))
+                 | ({64{step[20]}} & 64'(x_abs))
+                 | ({64{step[21]}} & 64'(y_abs))
+                 | ({64{step[22]}} & 64'(trace));
+    normal_exponent = step[13] ? -10'sd15 : 10'sd0;
   end
 
   float_normalize normalizer (
@@ -248,10 +355,10 @@ module svd2x2
   logic signed [9:0] root_in_e;
 
   always_comb begin
-    root_in_m = ({24{step[9] || step[10] || step[11]}} & normal_m)
-              | ({24{step[22] || step[23]}} & add_m);
-    root_in_e = ({10{step[9] || step[10] || step[11]}} & normal_e)
-              | ({10{step[22] || step[23]}} & (add_e - 10'sd1));
+    root_in_m = ({24{step[9] || step[10] || step[12]}} & normal_m)
+              | ({24{step[23] || step[28]}} & add_m);
+    root_in_e = ({10{step[9] || step[10] || step[12]}} & normal_e)
+              | ({10{step[23] || step[28]}} & (add_e - 10'sd1));
   end
 
   float_rsqrt root (
@@ -270,16 +377,14 @@ module svd2x2
   logic signed [9:0] add_b_e;
 
   always_comb begin
-    add_a_m = ({24{step[19]}} & trace_m)
-            | ({24{step[20]}} & square_m)
-            | ({24{step[21]}} & h_m);
-    add_a_e = ({10{step[19]}} & trace_e)
-            | ({10{step[20]}} & square_e)
-            | ({10{step[21]}} & h_e);
-    add_b_m = ({24{step[19] || step[20]}} & wide_m)
-            | ({24{step[21]}} & two_r_m);
-    add_b_e = ({10{step[19] || step[20]}} & wide_e)
-            | ({10{step[21]}} & two_r_e);
+    add_a_m = ({24{step[20] || step[25]}} & normal_m)
+            | ({24{step[28]}} & h_m);
+    add_a_e = ({10{step[20] || step[25]}} & normal_e)
+            | ({10{step[28]}} & h_e);
+    add_b_m = ({24{step[20]}} & wide_m)
+            | ({24{step[25] || step[28]}} & early_product_m);
+    add_b_e = ({10{step[20]}} & wide_e)
+            | ({10{step[25] || step[28]}} & early_product_e);
   end
 
   float_add adder (
@@ -293,211 +398,61 @@ module svd2x2
   );
 
   // captures of the eigen values
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      x_m <= normal_m;
-      x_e <= normal_e;
-    end
-    if (step[5]) begin
-      y_m <= normal_m;
-      y_e <= normal_e;
-    end
-    if (step[6]) begin
-      h_m <= normal_m;
-      h_e <= normal_e;
-    end
-    if (step[7]) begin
-      trace_m <= normal_m;
-      trace_e <= normal_e;
-    end
-    if (step[8]) begin
-      scale_m <= normal_m;
-      scale_e <= normal_e;
-    end
-    if (step[9]) begin
-      pair_m <= normal_m;
-      pair_e <= normal_e;
-    end
-    if (step[10]) begin
-      square_m <= normal_m;
-      square_e <= normal_e;
-    end
-    if (step[14]) begin
-      w_m <= root_m;
-      w_e <= root_e;
-      q_m <= wide_m;
-      q_e <= wide_e;
-    end
-    if (step[15]) begin
-      t_m <= root_m;
-      t_e <= root_e;
-    end
-    if (step[16]) begin
-      det_root_m <= root_m;
-      det_root_e <= root_e;
-    end
-    if (step[18]) begin
-      magnitude_m <= wide_m;
-      magnitude_e <= wide_e;
-    end
-    if (step[19]) begin
-      two_r_m <= wide_m;
-      two_r_e <= wide_e;
-    end
-    if (step[24]) begin
-      g_m <= add_m;
-      g_e <= add_e;
-    end
-    if (step[26]) begin
-      ratio_m <= wide_m;
-      ratio_e <= wide_e;
-    end
-    if (step[28]) begin
-      z_m <= root_m;
-      z_e <= root_e;
-    end
+  always_ff @(posedge step_6_clk) begin
+    h_m <= normal_m;
+    h_e <= normal_e;
   end
 
-  // copies for the second half, taken before the next user overwrites them
-  logic [23:0]       late_x_m;
-  logic signed [9:0] late_x_e;
-  logic [23:0]       late_y_m;
-  logic signed [9:0] late_y_e;
-  logic              late_x_negative;
-  logic              late_y_negative;
-  logic              late_swap;
-  logic              late_pair_zero;
-  logic              late_zero0;
-  logic              late_zero1;
-
-  always_ff @(posedge clk) begin
-    if (step[24]) begin
-      late_x_m <= x_m;
-      late_x_e <= x_e;
-      late_y_m <= y_m;
-      late_y_e <= y_e;
-      late_x_negative <= x_negative;
-      late_y_negative <= y_negative;
-      late_swap <= swap;
-      late_pair_zero <= pair_zero;
-      late_zero0 <= zero0;
-      late_zero1 <= zero1;
-    end
+  always_ff @(posedge step_9_clk) begin
+    pair_m <= normal_m;
+    pair_e <= normal_e;
   end
 
-  // gains and the rotation on the narrow multiplier
-  logic [23:0]       g0_m;
-  logic signed [9:0] g0_e;
-  logic [23:0]       rho_m;
-  logic signed [9:0] rho_e;
-  logic [23:0]       tau_m;
-  logic signed [9:0] tau_e;
-  logic [23:0]       g1_m;
-  logic signed [9:0] g1_e;
-  logic [23:0]       rho_w_m;
-  logic signed [9:0] rho_w_e;
-  logic [23:0]       big_z_m;
-  logic signed [9:0] big_z_e;
-  logic [23:0]       small_w_m;
-  logic signed [9:0] small_w_e;
-
-  // rho is exactly one for a diagonal input
-  logic [23:0]       rho_next_m;
-  logic signed [9:0] rho_next_e;
-
-  assign rho_next_m = late_pair_zero ? ONE_MANTISSA : narrow_m;
-  assign rho_next_e = late_pair_zero ? ONE_EXPONENT : narrow_e;
-
-  // the column led by rho takes the gain of the larger diagonal
-  logic [23:0]       big_gain_m;
-  logic signed [9:0] big_gain_e;
-  logic [23:0]       small_gain_m;
-  logic signed [9:0] small_gain_e;
-  logic [23:0]       big_gain_next_m;
-  logic signed [9:0] big_gain_next_e;
-
-  assign big_gain_m = late_swap ? g1_m : g0_m;
-  assign big_gain_e = late_swap ? g1_e : g0_e;
-  assign small_gain_m = late_swap ? g0_m : g1_m;
-  assign small_gain_e = late_swap ? g0_e : g1_e;
-  assign big_gain_next_m = late_swap ? narrow_m : g0_m;
-  assign big_gain_next_e = late_swap ? narrow_e : g0_e;
-
-  logic [23:0]       narrow_a;
-  logic [23:0]       narrow_b;
-  logic signed [9:0] narrow_a_e;
-  logic signed [9:0] narrow_b_e;
-  logic signed [9:0] narrow_exponent;
-
-  always_comb begin
-    narrow_a = ({24{step[27]}} & scale_m)
-             | ({24{step[28]}} & g_m)
-             | ({24{step[29]}} & magnitude_m)
-             | ({24{step[31]}} & narrow_m)
-             | ({24{step[32]}} & rho_next_m)
-             | ({24{step[35]}} & big_gain_next_m)
-             | ({24{step[36]}} & big_gain_m)
-             | ({24{step[37] || step[38]}} & small_gain_m)
-             | ({24{step[40] || step[42]}} & narrow_m)
-             | ({24{step[41]}} & big_z_m)
-             | ({24{step[43]}} & small_w_m);
-    narrow_b = ({24{step[27] || step[28]}} & root_m)
-             | ({24{step[29] || step[36]}} & z_m)
-             | ({24{step[31]}} & ratio_m)
-             | ({24{step[32]}} & w_m)
-             | ({24{step[35]}} & rho_m)
-             | ({24{step[37]}} & tau_m)
-             | ({24{step[38]}} & rho_w_m)
-             | ({24{step[40] || step[42]}} & late_x_m)
-             | ({24{step[41] || step[43]}} & late_y_m);
-    narrow_a_e = ({10{step[27]}} & scale_e)
-               | ({10{step[28]}} & g_e)
-               | ({10{step[29]}} & magnitude_e)
-               | ({10{step[31] || step[40] || step[42]}} & narrow_e)
-               | ({10{step[32]}} & rho_next_e)
-               | ({10{step[35]}} & big_gain_next_e)
-               | ({10{step[36]}} & big_gain_e)
-               | ({10{step[37] || step[38]}} & small_gain_e)
-               | ({10{step[41]}} & big_z_e)
-               | ({10{step[43]}} & small_w_e);
-    narrow_b_e = ({10{step[27] || step[28]}} & root_e)
-               | ({10{step[29] || step[36]}} & z_e)
-               | ({10{step[31]}} & ratio_e)
-               | ({10{step[32]}} & w_e)
-               | ({10{step[35]}} & rho_e)
-               | ({10{step[37]}} & tau_e)
-               | ({10{step[38]}} & rho_w_e)
-               | ({10{step[40] || step[42]}} & late_x_e)
-               | ({10{step[41] || step[43]}} & late_y_e);
-    narrow_exponent = narrow_a_e + narrow_b_e - 10'(step[28]);
+  always_ff @(posedge step_14_clk) begin
+    w_m <= root_m;
+    w_e <= root_e;
   end
 
-  logic [47:0] narrow_product;
-
-  split_multiplier #(.WIDTH(24)) narrow_multiplier (
-    .clk     (clk),
-    .a       (narrow_a),
-    .b       (narrow_b),
-    .product (narrow_product)
-  );
-
-  logic signed [9:0] narrow_exponent_1;
-  logic signed [9:0] narrow_exponent_2;
-  logic signed [9:0] narrow_exponent_3;
-
-  always_ff @(posedge clk) begin
-    narrow_exponent_1 <= narrow_exponent;
-    narrow_exponent_2 <= narrow_exponent_1;
-    narrow_exponent_3 <= narrow_exponent_2;
+  always_ff @(posedge step_16_clk) begin
+    scale_m <= normal_m;
+    scale_e <= normal_e;
   end
 
-  float_round narrow_round (
-    .clk          (clk),
-    .product      (narrow_product),
-    .exponent     (narrow_exponent_3),
-    .mantissa_out (narrow_m),
-    .exponent_out (narrow_e)
-  );
+  always_ff @(posedge early_root_clk) begin
+    early_root_m <= root_m;
+    early_root_e <= root_e;
+  end
+
+  always_ff @(posedge early_product_clk) begin
+    early_product_m <= wide_m;
+    early_product_e <= wide_e;
+  end
+
+  always_ff @(posedge step_23_clk) begin
+    late_x_m <= normal_m;
+    late_x_e <= normal_e;
+  end
+
+  always_ff @(posedge step_24_clk) begin
+    late_y_m <= normal_m;
+    late_y_e <= normal_e;
+    late_x_negative <= x_negative;
+    late_y_negative <= y_negative;
+    late_swap <= swap;
+    late_zero0 <= zero0;
+  end
+
+  always_ff @(posedge step_28_clk) begin
+    z_m <= root_m;
+    z_e <= root_e;
+    late_pair_zero <= pair_zero;
+    late_zero1 <= zero1;
+  end
+
+  always_ff @(posedge late_product_clk) begin
+    late_product_m <= wide_m;
+    late_product_e <= wide_e;
+  end
 
   // common exponent from the larger live gain, with g1 taken as it leaves the multiplier
   logic first_greater;
@@ -507,46 +462,35 @@ module svd2x2
   logic live;
 
   always_comb begin
-    if ((g0_m == 24'd0) || (narrow_m == 24'd0)) begin
+    if ((g0_m == 24'd0) || (wide_m == 24'd0)) begin
       first_greater = (g0_m != 24'd0);
     end else begin
-      first_greater = (g0_e > narrow_e) || ((g0_e == narrow_e) && (g0_m > narrow_m));
+      first_greater = (g0_e > wide_e) || ((g0_e == wide_e) && (g0_m > wide_m));
     end
     take_first = late_zero1 || first_greater;
-    top_live = !late_zero0 && ((take_first ? g0_m : narrow_m) != 24'd0);
+    top_live = !late_zero0 && ((take_first ? g0_m : wide_m) != 24'd0);
   end
 
-  always_ff @(posedge clk) begin
-    if (step[31]) begin
-      g0_m <= narrow_m;
-      g0_e <= narrow_e;
-    end
-    if (step[32]) begin
-      rho_m <= rho_next_m;
-      rho_e <= rho_next_e;
-    end
-    if (step[33]) begin
-      tau_m <= narrow_m;
-      tau_e <= narrow_e;
-    end
-    if (step[35]) begin
-      g1_m <= narrow_m;
-      g1_e <= narrow_e;
-      live <= top_live;
-      common_exponent <= top_live ? (take_first ? g0_e : narrow_e) + 10'sd9 : 10'sd0;
-    end
-    if (step[36]) begin
-      rho_w_m <= narrow_m;
-      rho_w_e <= narrow_e;
-    end
-    if (step[40]) begin
-      big_z_m <= narrow_m;
-      big_z_e <= narrow_e;
-    end
-    if (step[42]) begin
-      small_w_m <= narrow_m;
-      small_w_e <= narrow_e;
-    end
+  always_ff @(posedge step_35_clk) begin
+    rho_m <= rho_next_m;
+    rho_e <= rho_next_e;
+  end
+
+  always_ff @(posedge step_37_clk) begin
+    g0_m <= wide_m;
+    g0_e <= wide_e;
+  end
+
+  // the parts are converted after the next user has overwritten the late flags, so they read
+  // copies of their own
+  always_ff @(posedge step_41_clk) begin
+    g1_m <= wide_m;
+    g1_e <= wide_e;
+    live <= top_live;
+    common_exponent <= top_live ? (take_first ? g0_e : wide_e) + 10'sd9 : 10'sd0;
+    part_x_negative <= late_x_negative;
+    part_y_negative <= late_y_negative;
+    part_swap <= late_swap;
   end
 
   // output parts: column 0 carries +c* in its second row, column 1 carries -c*
@@ -559,26 +503,26 @@ module svd2x2
   logic [2:0]         part_place;  // row, column, imaginary
   logic               part_start;
 
-  assign big_column_zero = late_swap ? (late_zero1 || !live) : !live;
-  assign small_column_zero = late_swap ? !live : (late_zero1 || !live);
+  assign big_column_zero = part_swap ? (late_zero1 || !live) : !live;
+  assign small_column_zero = part_swap ? !live : (late_zero1 || !live);
 
   always_comb begin
-    part_m = (late_pair_zero && step[46]) ? small_gain_m : narrow_m;
-    part_e = (late_pair_zero && step[46]) ? small_gain_e : narrow_e;
-    part_negative = (step[44] && (late_x_negative != late_swap))
-                  | (step[45] && (late_y_negative == late_swap))
-                  | (step[46] && (late_x_negative == late_swap) && !late_pair_zero)
-                  | (step[47] && (late_y_negative != late_swap) && !late_pair_zero);
-    part_zero = ((step[39] || step[44] || step[45]) && big_column_zero)
-              | ((step[41] || step[46]) && small_column_zero)
-              | (step[47] && (small_column_zero || late_pair_zero));
-    part_place = ({3{step[39]}} & {1'b0, late_swap, 1'b0})
-               | ({3{step[41]}} & {1'b0, !late_swap, 1'b0})
-               | ({3{step[44]}} & {1'b1, late_swap, 1'b0})
-               | ({3{step[45]}} & {1'b1, late_swap, 1'b1})
-               | ({3{step[46]}} & {1'b1, !late_swap, 1'b0})
-               | ({3{step[47]}} & {1'b1, !late_swap, 1'b1});
-    part_start = step[39] || step[41] || step[44] || step[45] || step[46] || step[47];
+    part_m = (late_pair_zero && step[51]) ? (part_swap ? g0_m : g1_m) : wide_m;
+    part_e = (late_pair_zero && step[51]) ? (part_swap ? g0_e : g1_e) : wide_e;
+    part_negative = (step[49] && (part_x_negative != part_swap))
+                  | (step[50] && (part_y_negative == part_swap))
+                  | (step[51] && (part_x_negative == part_swap) && !late_pair_zero)
+                  | (step[52] && (part_y_negative != part_swap) && !late_pair_zero);
+    part_zero = ((step[47] || step[49] || step[50]) && big_column_zero)
+              | ((step[48] || step[51]) && small_column_zero)
+              | (step[52] && (small_column_zero || late_pair_zero));
+    part_place = ({3{step[47]}} & {1'b0, part_swap, 1'b0})
+               | ({3{step[48]}} & {1'b0, !part_swap, 1'b0})
+               | ({3{step[49]}} & {1'b1, part_swap, 1'b0})
+               | ({3{step[50]}} & {1'b1, part_swap, 1'b1})
+               | ({3{step[51]}} & {1'b1, !part_swap, 1'b0})
+               | ({3{step[52]}} & {1'b1, !part_swap, 1'b1});
+    part_start = |step[52:47];
   end
 
   logic signed [15:0] part;
@@ -613,40 +557,96 @@ module svd2x2
     place_2 <= place_1;
   end
 
-  logic [1:0][15:0] top_re;
-  logic [1:0][15:0] bottom_re;
-  logic [1:0][15:0] bottom_im;
+  logic [15:0] top_re_0;
+  logic [15:0] top_re_1;
+  logic [15:0] bottom_re_0;
+  logic [15:0] bottom_re_1;
+  logic [15:0] bottom_im_0;
+  logic [15:0] bottom_im_1;
 
-  always_ff @(posedge clk) begin
-    if (write_2) begin
-      case (place_2)
-        3'b000: top_re[0] <= part;
-        3'b010: top_re[1] <= part;
-        3'b100: bottom_re[0] <= part;
-        3'b101: bottom_im[0] <= part;
-        3'b110: bottom_re[1] <= part;
-        3'b111: bottom_im[1] <= part;
-        default: begin
-        end
-      endcase
-    end
+  logic        top_re_0_clk;
+  logic        top_re_1_clk;
+  logic        bottom_re_0_clk;
+  logic        bottom_re_1_clk;
+  logic        bottom_im_0_clk;
+  logic        bottom_im_1_clk;
+
+  clock_gate top_re_0_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b0, 1'b0, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (top_re_0_clk)
+  );
+  clock_gate top_re_1_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b0, 1'b1, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (top_re_1_clk)
+  );
+  clock_gate bottom_re_0_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b0, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (bottom_re_0_clk)
+  );
+  clock_gate bottom_re_1_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b1, 1'b0}),
+    .test_en (scan_en),
+    .gclk    (bottom_re_1_clk)
+  );
+  clock_gate bottom_im_0_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b0, 1'b1}),
+    .test_en (scan_en),
+    .gclk    (bottom_im_0_clk)
+  );
+  clock_gate bottom_im_1_gate (
+    .clk     (clk),
+    .en      (write_2 && place_2 == {1'b1, 1'b1, 1'b1}),
+    .test_en (scan_en),
+    .gclk    (bottom_im_1_clk)
+  );
+
+  always_ff @(posedge top_re_0_clk) begin
+    top_re_0 <= part;
+  end
+
+  always_ff @(posedge top_re_1_clk) begin
+    top_re_1 <= part;
+  end
+
+  always_ff @(posedge bottom_re_0_clk) begin
+    bottom_re_0 <= part;
+  end
+
+  always_ff @(posedge bottom_re_1_clk) begin
+    bottom_re_1 <= part;
+  end
+
+  always_ff @(posedge bottom_im_0_clk) begin
+    bottom_im_0 <= part;
+  end
+
+  always_ff @(posedge bottom_im_1_clk) begin
+    bottom_im_1 <= part;
   end
 
   // exponent and flags wait until the previous user has left the outputs
-  always_ff @(posedge clk) begin
-    if (step[36]) begin
-      exponent <= common_exponent[7:0];
-      zero <= {late_zero1 || late_zero0, late_zero0};
-    end
+  always_ff @(posedge step_42_clk) begin
+    exponent <= common_exponent[7:0];
+    zero <= {late_zero1 || late_zero0, late_zero0};
   end
 
   always_comb begin
-    for (int column = 0; column < 2; column++) begin
-      m[0][column].re = top_re[column];
-      m[0][column].im = 16'sd0;
-      m[1][column].re = bottom_re[column];
-      m[1][column].im = bottom_im[column];
-    end
+    m[0][0].re = top_re_0;
+    m[0][0].im = 16'sd0;
+    m[0][1].re = top_re_1;
+    m[0][1].im = 16'sd0;
+    m[1][0].re = bottom_re_0;
+    m[1][0].im = bottom_im_0;
+    m[1][1].re = bottom_re_1;
+    m[1][1].im = bottom_im_1;
   end
 
 endmodule
