@@ -4,6 +4,7 @@ module mbist_collar #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  bist_mode,
   input  logic                  bist_sel,
   input  logic                  bist_write,
@@ -26,6 +27,7 @@ module mbist_collar #(
   logic check;
   logic expect_bit;
   logic mismatch;
+  logic read_clk;
 
   // mode copy at the macro
   // mbist_mode only changes in reset, so this register needs no reset of its own
@@ -62,9 +64,18 @@ module mbist_collar #(
 
   always_ff @(posedge clk) begin
     expect_issued <= test_bit;
-    if (read_issued) begin
-      rdata <= macro_rdata;
-    end
+  end
+
+  // open only at the edge that takes a read's word
+  clock_gate u_read_clock_gate (
+    .clk     (clk),
+    .en      (read_issued),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
   // compare and sticky flag

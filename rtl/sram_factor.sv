@@ -36,6 +36,7 @@ module sram_factor (
   ) u_collar (
     .clk         (clk),
     .rst         (bist_rst),
+    .scan_en     (scan_en),
     .bist_mode   (bist_mode),
     .bist_sel    (bist_sel),
     .bist_write  (bist_write),
