@@ -116,11 +116,19 @@ module ingress
   config_t     received_config;
   config_t     active_config;
 
-  always_ff @(posedge clk) begin
-    if (beat && first && config_packet) begin
-      pending_map <= beat_data;
-      map_ok <= is_permutation(beat_data);
-    end
+  logic map_clk;
+  logic active_clk;
+
+  clock_gate u_map_clock_gate (
+    .clk     (clk),
+    .en      (beat & first & config_packet),
+    .test_en (scan_en),
+    .gclk    (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    pending_map <= beat_data;
+    map_ok <= is_permutation(beat_data);
   end
 
   always_comb begin
@@ -140,9 +148,15 @@ module ingress
       config_valid <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted && config_packet)
-      active_config <= received_config;
+  clock_gate u_active_clock_gate (
+    .clk     (clk),
+    .en      (accepted & config_packet),
+    .test_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active_config <= received_config;
   end
 
   // bank fill and hand-over
@@ -161,16 +175,26 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat && first && !config_packet) begin
-      channel_config[fill_bank] <= active_config;
-      // constant halves, because a netlist written from a variable-offset write here simulated wrongly
-      if (fill_bank) begin
-        channel_exponent[13:7] <= beat_user[7:1];
-      end else begin
-        channel_exponent[6:0] <= beat_user[7:1];
-      end
+  // configuration and exponent of the bank being filled, one gate a bank
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
+    logic       bank_clk;
+    config_t    bank_config;
+    logic [6:0] bank_exponent;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .en      (beat & first & !config_packet & (fill_bank == 1'(bank))),
+      .test_en (scan_en),
+      .gclk    (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_config <= active_config;
+      bank_exponent <= beat_user[7:1];
     end
+
+    assign channel_config[bank] = bank_config;
+    assign channel_exponent[7*bank +: 7] = bank_exponent;
   end
 
   // channel writes, beat 8a+b to macro b/2 at word 2a+b%2
