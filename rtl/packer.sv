@@ -94,24 +94,41 @@ module packer (
   end
 
   // skid buffer, outstanding counts its words and the reads still on their way to it
-  logic [63:0] fifo_data [Depth];
-  logic        fifo_last [Depth];
-  logic        fifo_bank [Depth];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic        pop;
   logic        output_bank;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        head_bank;
+  logic        output_clk;
+  logic [Depth-1:0][65:0] entry_selected;
 
   // m_axis_tready is taken straight from the pin, because the transfer happens at this edge
   // and the output register cannot wait a cycle for a registered copy
   assign pop = (fifo_count != 3'd0) && (!m_axis_tvalid || m_axis_tready);
 
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      fifo_data[write_pointer] <= beam_rdata[64*data_macro +: 64];
-      fifo_last[write_pointer] <= data_last;
-      fifo_bank[write_pointer] <= data_macro[1];
+  // one gate an entry, and the entry's part of the head
+  for (genvar entry = 0; entry < Depth; entry++) begin : entries
+    logic        entry_clk;
+    logic [63:0] fifo_data;
+    logic        fifo_last;
+    logic        fifo_bank;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .en      (data_valid & (write_pointer == 3'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data <= beam_rdata[64*data_macro +: 64];
+      fifo_last <= data_last;
+      fifo_bank <= data_macro[1];
     end
+
+    assign entry_selected[entry] = (read_pointer == 3'(entry)) ? {fifo_last, fifo_bank, fifo_data} : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -130,27 +147,36 @@ module packer (
     end
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      m_axis_tdata <= fifo_data[read_pointer];
-      output_bank <= fifo_bank[read_pointer];
-    end
+  // head entry, of constant indices so that no read passes the last entry
+  always_comb begin
+    {head_last, head_bank, head_data} = '0;
+    for (int entry = 0; entry < Depth; entry++)
+      {head_last, head_bank, head_data} = {head_last, head_bank, head_data} | entry_selected[entry];
+  end
+
+  // output register, open at a pop and in reset
+  // m_axis_tdata may take any word in reset, because m_axis_tvalid is low from the cycle before
+  clock_gate u_output_clock_gate (
+    .clk     (clk),
+    .en      (pop | rst),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= head_data;
+    output_bank <= head_bank;
   end
 
   // the exponent is a sideband the next block may sample at any time, so it is known from reset on
-  always_ff @(posedge clk) begin
-    if (rst)
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
       m_axis_tuser <= 8'd0;
-    else if (pop)
-      m_axis_tuser <= beam_exponent[8*fifo_bank[read_pointer] +: 8];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
       m_axis_tlast <= 1'b0;
-    else if (pop)
-      m_axis_tlast <= fifo_last[read_pointer];
+    end else begin
+      m_axis_tuser <= beam_exponent[8*head_bank +: 8];
+      m_axis_tlast <= head_last;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module packer_proof (
 
   packer u_packer (
     .clk                (clk),
+    .scan_en            (1'b0),
     .rst                (rst_in | rst_last),
     .rst_early          (rst_early),
     .beam_full          (beam_full),
