@@ -125,9 +125,9 @@ equiv-packer-reset:
 	  -e 's/(\n  \/\/ read pipeline tags\n)/$$1  always_ff \@(posedge clk) begin\n    access_valid <= |read_select;\n  end\n\n/s;' \
 	  rtl/packer.sv > $(EQUIV_PACKER_DIR)/packer_mutant.sv
 	$(SYNTH) ref --top packer_proof $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_PACKER_DIR)/in/ref.v \
-	  rtl/packer.sv tb/proofs/packer_reset.sv > $(EQUIV_PACKER_DIR)/ref.log 2>&1
+	  rtl/clock_gate.sv rtl/packer.sv tb/proofs/packer_reset.sv > $(EQUIV_PACKER_DIR)/ref.log 2>&1
 	$(SYNTH) --top packer_proof $(addprefix --lib ,$(SLOW_LIBS)) --threads $(EQUIV_THREADS) --same-polarity \
-	  -o $(EQUIV_PACKER_DIR)/in/net.v $(EQUIV_PACKER_DIR)/packer_mutant.sv tb/proofs/packer_reset.sv \
+	  -o $(EQUIV_PACKER_DIR)/in/net.v rtl/clock_gate.sv $(EQUIV_PACKER_DIR)/packer_mutant.sv tb/proofs/packer_reset.sv \
 	  > $(EQUIV_PACKER_DIR)/synth.log 2>&1
 	@{ echo "input_paths: ['in/ref.v', 'in/net.v']"; \
 	   echo "verilog_design1_top: 'packer_proof'"; \
