@@ -120,15 +120,15 @@ module mbist_group #(
     operation_bit
   };
 
+  // only the select is reset, since the collars use the other fields only with it
   always_ff @(posedge clk) begin
+    stage[0] <= command;
+    for (int i = 1; i <= BUS_STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
     if (rst) begin
       for (int i = 0; i <= BUS_STAGES; i++) begin
-        stage[i] <= '0;
-      end
-    end else begin
-      stage[0] <= command;
-      for (int i = 1; i <= BUS_STAGES; i++) begin
-        stage[i] <= stage[i-1];
+        stage[i][COMMAND_WIDTH-1] <= 1'b0;
       end
     end
   end

@@ -45,6 +45,7 @@ module mbist_top (
   logic        factor_clk;
   logic        solve_clk;
   logic        beam_clk;
+  logic        result_clk;
   logic        channel_done;
   logic        factor_done;
   logic        solve_done;
@@ -129,17 +130,26 @@ module mbist_top (
   end
 
   // results
+  // fail_sample needs no reset, because it is read only at the end of a test, long after its
+  // first load
   always_ff @(posedge clk) begin
+    fail_sample <= {beam_fail, solve_fail, factor_fail, channel_fail};
+  end
+
+  clock_gate u_result_clock_gate (
+    .clk     (clk),
+    .en      (rst | ((state == BEAM) & beam_done)),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (rst) begin
-      fail_sample <= '0;
       mbist_fail <= '0;
       mbist_done <= 1'b0;
     end else begin
-      fail_sample <= {beam_fail, solve_fail, factor_fail, channel_fail};
-      if (state == BEAM && beam_done) begin
-        mbist_fail <= fail_sample;
-        mbist_done <= 1'b1;
-      end
+      mbist_fail <= fail_sample;
+      mbist_done <= 1'b1;
     end
   end
 
