@@ -114,7 +114,7 @@ module ingress
   // configuration decoder
   logic [63:0] pending_map;
   config_t     received_config;
-  config_t     active_config;
+  config_t     active_config_n;
 
   logic map_clk;
   logic active_clk;
@@ -155,8 +155,10 @@ module ingress
     .gclk    (active_clk)
   );
 
+  // held inverted, because the kit's flip-flops have only an inverted output and a plain copy
+  // into the bank registers would take an inverter a bit
   always_ff @(posedge active_clk) begin
-    active_config <= received_config;
+    active_config_n <= ~received_config;
   end
 
   // bank fill and hand-over
@@ -189,7 +191,7 @@ module ingress
     );
 
     always_ff @(posedge bank_clk) begin
-      bank_config <= active_config;
+      bank_config <= ~active_config_n;
       bank_exponent <= beat_user[7:1];
     end
 
