@@ -38,6 +38,7 @@ module mbist_group #(
   logic                     next_descending;
   logic [COMMAND_WIDTH-1:0] command;
   logic [COMMAND_WIDTH-1:0] stage [BUS_STAGES+1];
+  logic [COMMAND_WIDTH-1:0] bus;
 
   // march c- elements
   // 0 any(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 any(r0)
@@ -120,23 +121,26 @@ module mbist_group #(
     operation_bit
   };
 
-  // only the select is reset, since the collars use the other fields only with it
+  // Each stage holds the complement of the one before, because the kit's flip-flops have only an
+  // inverted output and a plain copy would take an inverter a bit. Only the select is reset, since
+  // the collars use the other fields only with it.
   always_ff @(posedge clk) begin
     stage[0] <= command;
     for (int i = 1; i <= BUS_STAGES; i++) begin
-      stage[i] <= stage[i-1];
+      stage[i] <= ~stage[i-1];
     end
     if (rst) begin
       for (int i = 0; i <= BUS_STAGES; i++) begin
-        stage[i][COMMAND_WIDTH-1] <= 1'b0;
+        stage[i][COMMAND_WIDTH-1] <= 1'(i % 2);
       end
     end
   end
 
-  assign bist_sel = stage[BUS_STAGES][COMMAND_WIDTH-1];
-  assign bist_write = stage[BUS_STAGES][COMMAND_WIDTH-2];
-  assign bist_addr = stage[BUS_STAGES][ADDR_WIDTH:1];
-  assign bist_bit = stage[BUS_STAGES][0];
+  assign bus = (BUS_STAGES % 2 == 1) ? ~stage[BUS_STAGES] : stage[BUS_STAGES];
+  assign bist_sel = bus[COMMAND_WIDTH-1];
+  assign bist_write = bus[COMMAND_WIDTH-2];
+  assign bist_addr = bus[ADDR_WIDTH:1];
+  assign bist_bit = bus[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -40,7 +40,8 @@ module mbist_top (
 
   state_t      state;
   logic        start_sample;
-  logic [35:0] fail_sample;
+  logic [35:0] fail_sample_n;
+  logic [35:0] mbist_fail_n;
   logic        channel_clk;
   logic        factor_clk;
   logic        solve_clk;
@@ -130,10 +131,10 @@ module mbist_top (
   end
 
   // results
-  // fail_sample needs no reset, because it is read only at the end of a test, long after its
-  // first load
+  // The sample is held inverted, which saves an inverter a bit behind the collars' flags. It needs
+  // no reset, because it is read only at the end of a test, long after its first load.
   always_ff @(posedge clk) begin
-    fail_sample <= {beam_fail, solve_fail, factor_fail, channel_fail};
+    fail_sample_n <= ~{beam_fail, solve_fail, factor_fail, channel_fail};
   end
 
   clock_gate u_result_clock_gate (
@@ -143,15 +144,18 @@ module mbist_top (
     .gclk    (result_clk)
   );
 
+  // the flags are held inverted too, so that the flip-flops' inverted outputs drive the pins
   always_ff @(posedge result_clk) begin
     if (rst) begin
-      mbist_fail <= '0;
+      mbist_fail_n <= '1;
       mbist_done <= 1'b0;
     end else begin
-      mbist_fail <= fail_sample;
+      mbist_fail_n <= fail_sample_n;
       mbist_done <= 1'b1;
     end
   end
+
+  assign mbist_fail = ~mbist_fail_n;
 
   // controllers, each clocked only in reset and during its own turn
   clock_gate u_channel_clock_gate (
