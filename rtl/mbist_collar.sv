@@ -23,7 +23,7 @@ module mbist_collar #(
 
   logic test_bit;
   logic read_issued;
-  logic expect_issued;
+  logic expect_issued_n;
   logic check;
   logic expect_bit;
   logic mismatch;
@@ -62,8 +62,9 @@ module mbist_collar #(
     end
   end
 
+  // inverted between the two expect registers, so that neither copy takes an inverter
   always_ff @(posedge clk) begin
-    expect_issued <= test_bit;
+    expect_issued_n <= ~test_bit;
   end
 
   // open only at the edge that takes a read's word
@@ -88,7 +89,7 @@ module mbist_collar #(
   end
 
   always_ff @(posedge clk) begin
-    expect_bit <= expect_issued;
+    expect_bit <= ~expect_issued_n;
   end
 
   assign mismatch = expect_bit ? !(&rdata) : |rdata;
