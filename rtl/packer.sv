@@ -41,23 +41,34 @@ module packer (
   logic [1:0] data_macro;
   logic       data_last;
   logic       issue;
+  logic       index_clk;
 
   assign issue = beam_full[bank] && (outstanding != 3'(Depth));
 
   // beat 8a+k from macro (a%8)/4 at word 8*(4*(a/8)+a%4)+k
-  always_ff @(posedge clk) begin
+  clock_gate u_index_clock_gate (
+    .clk     (clk),
+    .en      (issue | rst),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (rst) begin
       bank <= 1'b0;
       index <= 9'd0;
-      read_select <= 4'd0;
-    end else if (issue) begin
+    end else begin
       index <= index + 9'd1;
       if (index == 9'd511)
         bank <= !bank;
-      read_select <= 4'd1 << {bank, index[5]};
-    end else begin
-      read_select <= 4'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !issue)
+      read_select <= 4'd0;
+    else
+      read_select <= 4'd1 << {bank, index[5]};
   end
 
   always_ff @(posedge clk) begin
