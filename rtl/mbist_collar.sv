@@ -4,6 +4,7 @@ module mbist_collar #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  bist_mode,
   input  logic                  bist_sel,
   input  logic                  bist_write,
@@ -22,10 +23,11 @@ module mbist_collar #(
 
   logic test_bit;
   logic read_issued;
-  logic expect_issued;
+  logic expect_issued_n;
   logic check;
   logic expect_bit;
   logic mismatch;
+  logic read_clk;
 
   // mode copy at the macro
   // mbist_mode only changes in reset, so this register needs no reset of its own
@@ -60,11 +62,21 @@ module mbist_collar #(
     end
   end
 
+  // inverted between the two expect registers, so that neither copy takes an inverter
   always_ff @(posedge clk) begin
-    expect_issued <= test_bit;
-    if (read_issued) begin
-      rdata <= macro_rdata;
-    end
+    expect_issued_n <= ~test_bit;
+  end
+
+  // open only at the edge that takes a read's word
+  clock_gate u_read_clock_gate (
+    .clk     (clk),
+    .en      (read_issued),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
   // compare and sticky flag
@@ -77,7 +89,7 @@ module mbist_collar #(
   end
 
   always_ff @(posedge clk) begin
-    expect_bit <= expect_issued;
+    expect_bit <= ~expect_issued_n;
   end
 
   assign mismatch = expect_bit ? !(&rdata) : |rdata;
