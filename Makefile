@@ -66,6 +66,7 @@ ci-function:
 	-$(STEP) signoff-function --timeout 3600 -- signoff run $(SIGNOFF_CONFIG) -j $(CI_SIDE_JOBS) --only lock,design,bench,coverage,mutants
 	-$(STEP) model-tests -- python3 -m pytest model -q
 	-$(STEP) check-tests -- python3 -m pytest scripts -q
+	-$(STEP) unit-benches --timeout 1800 -- $(MAKE) unit
 
 ci-placement:
 	-$(STEP) synthesis --timeout 3600 -- $(MAKE) synth cells
