@@ -27,7 +27,7 @@ module mbist_collar #(
   logic check;
   logic expect_bit;
   logic mismatch;
-  logic read_clk;
+  logic data_clk;
 
   // mode copy at the macro
   // mbist_mode only changes in reset, so this register needs no reset of its own
@@ -68,14 +68,14 @@ module mbist_collar #(
   end
 
   // open only at the edge that takes a read's word
-  clock_gate u_read_clock_gate (
+  clock_gate u_data_clock_gate (
     .clk     (clk),
     .en      (read_issued),
     .test_en (scan_en),
-    .gclk    (read_clk)
+    .gclk    (data_clk)
   );
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge data_clk) begin
     rdata <= macro_rdata;
   end
 
