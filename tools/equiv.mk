@@ -195,7 +195,7 @@ equiv-svd-zero:
 # sram_solve against its copy whose collar loads the read register in every functional cycle. The
 # kit's register file is replaced by a model that changes rdata_out only at a read edge, and a
 # reader on the functional reset takes rdata from two cycles after its first request on. It ends
-# with no answer (exit 2) in about 100 s: no run parts the two, and no relation between the read
+# with no answer (exit 2) in about 180 s: no run parts the two, and no relation between the read
 # registers is found, since they differ until the first read after a reset. With unset_registers
 # coupled, unseen or chosen_after_reset it ends the same. make proof-solve-read proves the pair by
 # model checking instead.
