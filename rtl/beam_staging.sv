@@ -3,6 +3,8 @@ module beam_staging
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  bist_mode,
+  input  logic                                  bist_bit,
   input  logic                                  bank,
   input  logic [LANES-1:0][SLICES_PER_LANE-1:0] lane_we,
   input  logic [LANES-1:0][7:0]                 lane_addr,
@@ -44,7 +46,8 @@ module beam_staging
 
   always_ff @(posedge clk) begin
     write_address <= position_addr;
-    write_data <= position_wdata;
+    // the memory test's data background enters here, so the beam macros' data pins need no test select
+    write_data <= bist_mode ? {128{bist_bit}} : position_wdata;
   end
 
 endmodule

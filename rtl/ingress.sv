@@ -5,6 +5,8 @@ module ingress
   input  logic              scan_en,
   input  logic              rst,
   input  logic              rst_early,
+  input  logic              bist_mode,
+  input  logic              bist_bit,
 
   input  logic [63:0]       s_axis_tdata,
   input  logic              s_axis_tvalid,
@@ -221,7 +223,8 @@ module ingress
 
   always_ff @(posedge clk) begin
     write_address <= {count[8:3], count[0]};
-    write_data <= beat_data;
+    // the memory test's data background enters here, so the channel macros' data pins need no test select
+    write_data <= bist_mode ? {64{bist_bit}} : beat_data;
   end
 
   // wrapper mux, ingress writes only free banks and the sequencer reads only full ones

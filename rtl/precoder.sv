@@ -129,6 +129,8 @@ module precoder
     .scan_en              (scan_en),
     .rst                  (func_rst),
     .rst_early            (func_rst_early),
+    .bist_mode            (bist_mode),
+    .bist_bit             (channel_bist_bit),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tlast         (s_axis_tlast),
@@ -909,6 +911,8 @@ module precoder
   beam_staging u_beam_staging (
     .clk           (core_clk),
     .rst           (func_rst),
+    .bist_mode     (bist_mode),
+    .bist_bit      (beam_bist_bit),
     .bank          (beam_bank),
     .lane_we       (lane_beam_we),
     .lane_addr     (lane_beam_addr),

@@ -19,7 +19,6 @@ module sram_channel (
   logic        test_read;
   logic        test_write;
   logic [6:0]  test_addr;
-  logic [63:0] test_wdata;
   logic        macro_clk;
   logic        macro_ce;
   logic        macro_we;
@@ -45,7 +44,7 @@ module sram_channel (
     .test_read   (test_read),
     .test_write  (test_write),
     .test_addr   (test_addr),
-    .test_wdata  (test_wdata),
+    .test_wdata  (),
     .rdata       (rdata),
     .fail        (bist_fail)
   );
@@ -54,7 +53,7 @@ module sram_channel (
   assign macro_ce = test_active ? (test_read | test_write) : ce;
   assign macro_we = test_active ? test_write : we;
   assign macro_addr = test_active ? test_addr : addr;
-  assign macro_wdata = test_active ? test_wdata : wdata;
+  assign macro_wdata = wdata;
 
   // open for every access, and in reset
   clock_gate u_clock_gate (
