@@ -142,7 +142,11 @@ in turn. A controller issues one operation a cycle on its group's bus, and every
 group performs it at once. The command passes through the controller's output register, one bus
 register and the collar's command register, which drives the macro pins, so the macros see
 back-to-back operations at the full clock rate and the bus has two cycles to cross the floorplan.
-The write data is the background bit ``bist_bit`` repeated over the word. For a read, the collar
+The write data is the background bit ``bist_bit`` repeated over the word. The register files take
+it from the collar. The channel and beam macros take it from the write-data registers that feed them
+in function (in ``ingress`` and ``beam_staging``), which load the repeated bit while ``bist_mode`` is
+set and reach the macros in the same cycle as the collar's command, so their data pins need no test
+select. For a read, the collar
 compares the read-data register in the following cycle with the repeated bit and sets its fail flag
 on any difference. The flag stays set until ``bist_rst``. The register files take the address of an
 operation on both ports, and each cycle carries either a read or a write.
