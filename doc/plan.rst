@@ -335,7 +335,9 @@ Memories
 
 The macros have typical timing views only, so their paths carry a 10% derate, and every figure that
 rests on them is an estimate. Their pins lie on one vertical edge on M4, and every input needs 50 ps
-of hold at every corner. The register files' write masks are tied to all ones. The simulation
+of hold at every corner. The factor register files' write masks are tied to all ones. A solve register file's mask
+writes both halves of a word, or only the half of a normalized sample, so that a normalization
+need not carry the other half of the word from its read to its write. The simulation
 models of the four macros are the project's own, written from the kit's Liberty and LEF.
 
 Matrix schedule

@@ -28,6 +28,7 @@ module mac_lane
   output logic [SLICES_PER_LANE-1:0]              solve_wen,
   output logic [SLICES_PER_LANE-1:0][5:0]         solve_waddr,
   output logic [SLICES_PER_LANE-1:0][63:0]        solve_wdata,
+  output logic [SLICES_PER_LANE-1:0][1:0]         solve_whalf,
 
   output logic [SLICES_PER_LANE-1:0]              beam_we,
   output logic [7:0]                              beam_addr,
@@ -539,9 +540,6 @@ module mac_lane
   logic                     norm_own_0;
   logic                     norm_own_1;
   logic                     norm_own_2;
-  logic [31:0]              norm_other_0;
-  logic [31:0]              norm_other_1;
-  logic [31:0]              norm_other_2;
 
   // the stage that reads an accumulator for the gram store or a normalization
   part_t                    norm_value_re;
@@ -564,7 +562,6 @@ module mac_lane
   logic [2:0]               read_slice;
   logic [5:0]               read_word;
   logic                     read_own;
-  logic [31:0]              read_other;
 
   assign scale_first = r_valid_q;
 
@@ -1370,7 +1367,6 @@ module mac_lane
     read_slice <= index_slice(mac_op.index);
     read_word <= {mac_op.index[2:0], mac_op.write_pair};
     read_own <= mac_op.own_half;
-    read_other <= mac_op.own_half ? work_data[31:0] : work_data[63:32];
   end
 
   always_comb begin
@@ -1402,42 +1398,42 @@ module mac_lane
     norm_slice_0 <= read_slice;
     norm_word_0 <= read_word;
     norm_own_0 <= read_own;
-    norm_other_0 <= read_other;
     norm_slice_1 <= norm_slice_0;
     norm_word_1 <= norm_word_0;
     norm_own_1 <= norm_own_0;
-    norm_other_1 <= norm_other_0;
     norm_slice_2 <= norm_slice_1;
     norm_word_2 <= norm_word_1;
     norm_own_2 <= norm_own_1;
-    norm_other_2 <= norm_other_1;
   end
 
   logic signed [15:0] norm_y_re;
   logic signed [15:0] norm_y_im;
-  logic [63:0]        norm_merged;
 
   always_comb begin
     norm_y_re = saturate_16(49'($signed(scale_product[0][0])) >>> 23);
     norm_y_im = saturate_16(49'($signed(scale_product[0][1])) >>> 23);
-    norm_merged = norm_own_2 ? {norm_y_im, norm_y_re, norm_other_2} : {norm_other_2, norm_y_im, norm_y_re};
   end
 
-  // workspace writes: one slice a cycle, so address and data registers are shared by the slices
+  // workspace writes: one slice a cycle, so address and data registers are shared by the slices. A
+  // normalized sample goes to both halves of the word and the write mask keeps the other half.
   logic [S-1:0] solve_wen_next;
   logic [5:0]   solve_waddr_next;
   logic [63:0]  solve_wdata_next;
+  logic [1:0]   solve_whalf_next;
   logic [5:0]   solve_waddr_q;
   logic [63:0]  solve_wdata_q;
+  logic [1:0]   solve_whalf_q;
 
   always_comb begin
     logic [63:0] pair_data;
     pair_data = channel_half[64 * int'(cmd.pass[2:1]) +: 64];
     solve_waddr_next = {cmd.antenna[5:3], cmd.pass[2:0]};
     solve_wdata_next = {conj_sample(pair_data[63:32]), conj_sample(pair_data[31:0])};
+    solve_whalf_next = 2'b11;
     if (norm_valid_2) begin
       solve_waddr_next = norm_word_2;
-      solve_wdata_next = norm_merged;
+      solve_wdata_next = {2{norm_y_im, norm_y_re}};
+      solve_whalf_next = norm_own_2 ? 2'b10 : 2'b01;
     end
     for (int m = 0; m < S; m++) begin
       solve_wen_next[m] = 1'b0;
@@ -1461,12 +1457,14 @@ module mac_lane
   always_ff @(posedge clk) begin
     solve_waddr_q <= solve_waddr_next;
     solve_wdata_q <= solve_wdata_next;
+    solve_whalf_q <= solve_whalf_next;
   end
 
   always_comb begin
     for (int m = 0; m < S; m++) begin
       solve_waddr[m] = solve_waddr_q;
       solve_wdata[m] = solve_wdata_q;
+      solve_whalf[m] = solve_whalf_q;
     end
   end
 

@@ -377,6 +377,7 @@ module precoder
   logic [LANES-1:0][S-1:0]        solve_wen;
   logic [LANES-1:0][S-1:0][5:0]   solve_waddr;
   logic [LANES-1:0][S-1:0][63:0]  solve_wdata;
+  logic [LANES-1:0][S-1:0][1:0]   solve_whalf;
   logic [LANES-1:0][S-1:0]        lane_beam_we;
   logic [LANES-1:0][7:0]          lane_beam_addr;
   logic [LANES-1:0][63:0]         lane_beam_wdata;
@@ -428,6 +429,7 @@ module precoder
       .solve_wen      (solve_wen[lane]),
       .solve_waddr    (solve_waddr[lane]),
       .solve_wdata    (solve_wdata[lane]),
+      .solve_whalf    (solve_whalf[lane]),
       .beam_we        (lane_beam_we[lane]),
       .beam_addr      (lane_beam_addr[lane]),
       .beam_wdata     (lane_beam_wdata[lane]),
@@ -774,6 +776,7 @@ module precoder
     .wen        (solve_wen[0 % LANES][0 / LANES]),
     .waddr      (solve_waddr[0 % LANES][0 / LANES]),
     .wdata      (solve_wdata[0 % LANES][0 / LANES]),
+    .whalf      (solve_whalf[0 % LANES][0 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -791,6 +794,7 @@ module precoder
     .wen        (solve_wen[1 % LANES][1 / LANES]),
     .waddr      (solve_waddr[1 % LANES][1 / LANES]),
     .wdata      (solve_wdata[1 % LANES][1 / LANES]),
+    .whalf      (solve_whalf[1 % LANES][1 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -808,6 +812,7 @@ module precoder
     .wen        (solve_wen[2 % LANES][2 / LANES]),
     .waddr      (solve_waddr[2 % LANES][2 / LANES]),
     .wdata      (solve_wdata[2 % LANES][2 / LANES]),
+    .whalf      (solve_whalf[2 % LANES][2 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -825,6 +830,7 @@ module precoder
     .wen        (solve_wen[3 % LANES][3 / LANES]),
     .waddr      (solve_waddr[3 % LANES][3 / LANES]),
     .wdata      (solve_wdata[3 % LANES][3 / LANES]),
+    .whalf      (solve_whalf[3 % LANES][3 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -842,6 +848,7 @@ module precoder
     .wen        (solve_wen[4 % LANES][4 / LANES]),
     .waddr      (solve_waddr[4 % LANES][4 / LANES]),
     .wdata      (solve_wdata[4 % LANES][4 / LANES]),
+    .whalf      (solve_whalf[4 % LANES][4 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -859,6 +866,7 @@ module precoder
     .wen        (solve_wen[5 % LANES][5 / LANES]),
     .waddr      (solve_waddr[5 % LANES][5 / LANES]),
     .wdata      (solve_wdata[5 % LANES][5 / LANES]),
+    .whalf      (solve_whalf[5 % LANES][5 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -876,6 +884,7 @@ module precoder
     .wen        (solve_wen[6 % LANES][6 / LANES]),
     .waddr      (solve_waddr[6 % LANES][6 / LANES]),
     .wdata      (solve_wdata[6 % LANES][6 / LANES]),
+    .whalf      (solve_whalf[6 % LANES][6 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -893,6 +902,7 @@ module precoder
     .wen        (solve_wen[7 % LANES][7 / LANES]),
     .waddr      (solve_waddr[7 % LANES][7 / LANES]),
     .wdata      (solve_wdata[7 % LANES][7 / LANES]),
+    .whalf      (solve_whalf[7 % LANES][7 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),

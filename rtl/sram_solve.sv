@@ -9,6 +9,7 @@ module sram_solve (
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
+  input  logic [1:0]  whalf,
   input  logic        bist_sel,
   input  logic        bist_write,
   input  logic [5:0]  bist_addr,
@@ -85,7 +86,7 @@ module sram_solve (
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  ({{32{whalf[1] | test_active}}, {32{whalf[0] | test_active}}})
   );
 
 endmodule

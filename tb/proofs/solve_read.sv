@@ -45,6 +45,7 @@ module solve_read_proof (
     .wen        (wen),
     .waddr      (waddr),
     .wdata      (wdata),
+    .whalf      (2'b11),
     .bist_sel   (bist_sel),
     .bist_write (bist_write),
     .bist_addr  (bist_addr),
