@@ -129,6 +129,8 @@ module precoder
     .scan_en              (scan_en),
     .rst                  (func_rst),
     .rst_early            (func_rst_early),
+    .bist_mode            (bist_mode),
+    .bist_bit             (channel_bist_bit),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tlast         (s_axis_tlast),
@@ -375,6 +377,7 @@ module precoder
   logic [LANES-1:0][S-1:0]        solve_wen;
   logic [LANES-1:0][S-1:0][5:0]   solve_waddr;
   logic [LANES-1:0][S-1:0][63:0]  solve_wdata;
+  logic [LANES-1:0][S-1:0][1:0]   solve_whalf;
   logic [LANES-1:0][S-1:0]        lane_beam_we;
   logic [LANES-1:0][7:0]          lane_beam_addr;
   logic [LANES-1:0][63:0]         lane_beam_wdata;
@@ -426,6 +429,7 @@ module precoder
       .solve_wen      (solve_wen[lane]),
       .solve_waddr    (solve_waddr[lane]),
       .solve_wdata    (solve_wdata[lane]),
+      .solve_whalf    (solve_whalf[lane]),
       .beam_we        (lane_beam_we[lane]),
       .beam_addr      (lane_beam_addr[lane]),
       .beam_wdata     (lane_beam_wdata[lane]),
@@ -772,6 +776,7 @@ module precoder
     .wen        (solve_wen[0 % LANES][0 / LANES]),
     .waddr      (solve_waddr[0 % LANES][0 / LANES]),
     .wdata      (solve_wdata[0 % LANES][0 / LANES]),
+    .whalf      (solve_whalf[0 % LANES][0 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -789,6 +794,7 @@ module precoder
     .wen        (solve_wen[1 % LANES][1 / LANES]),
     .waddr      (solve_waddr[1 % LANES][1 / LANES]),
     .wdata      (solve_wdata[1 % LANES][1 / LANES]),
+    .whalf      (solve_whalf[1 % LANES][1 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -806,6 +812,7 @@ module precoder
     .wen        (solve_wen[2 % LANES][2 / LANES]),
     .waddr      (solve_waddr[2 % LANES][2 / LANES]),
     .wdata      (solve_wdata[2 % LANES][2 / LANES]),
+    .whalf      (solve_whalf[2 % LANES][2 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -823,6 +830,7 @@ module precoder
     .wen        (solve_wen[3 % LANES][3 / LANES]),
     .waddr      (solve_waddr[3 % LANES][3 / LANES]),
     .wdata      (solve_wdata[3 % LANES][3 / LANES]),
+    .whalf      (solve_whalf[3 % LANES][3 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -840,6 +848,7 @@ module precoder
     .wen        (solve_wen[4 % LANES][4 / LANES]),
     .waddr      (solve_waddr[4 % LANES][4 / LANES]),
     .wdata      (solve_wdata[4 % LANES][4 / LANES]),
+    .whalf      (solve_whalf[4 % LANES][4 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -857,6 +866,7 @@ module precoder
     .wen        (solve_wen[5 % LANES][5 / LANES]),
     .waddr      (solve_waddr[5 % LANES][5 / LANES]),
     .wdata      (solve_wdata[5 % LANES][5 / LANES]),
+    .whalf      (solve_whalf[5 % LANES][5 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -874,6 +884,7 @@ module precoder
     .wen        (solve_wen[6 % LANES][6 / LANES]),
     .waddr      (solve_waddr[6 % LANES][6 / LANES]),
     .wdata      (solve_wdata[6 % LANES][6 / LANES]),
+    .whalf      (solve_whalf[6 % LANES][6 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -891,6 +902,7 @@ module precoder
     .wen        (solve_wen[7 % LANES][7 / LANES]),
     .waddr      (solve_waddr[7 % LANES][7 / LANES]),
     .wdata      (solve_wdata[7 % LANES][7 / LANES]),
+    .whalf      (solve_whalf[7 % LANES][7 / LANES]),
     .bist_sel   (solve_bist_sel),
     .bist_write (solve_bist_write),
     .bist_addr  (solve_bist_addr),
@@ -909,6 +921,8 @@ module precoder
   beam_staging u_beam_staging (
     .clk           (core_clk),
     .rst           (func_rst),
+    .bist_mode     (bist_mode),
+    .bist_bit      (beam_bist_bit),
     .bank          (beam_bank),
     .lane_we       (lane_beam_we),
     .lane_addr     (lane_beam_addr),
