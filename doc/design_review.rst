@@ -261,21 +261,23 @@ plan (plan, Cell budget), given only the requirements and the revised plan.
        and the plan states its total of -37,200 with about 9,500 still to find. Fewer than 4 lanes is
        no answer, since the locked goals hold the lane count to 4 to 8
      - Synthesis after each step, with the cells by unit and by function (run records)
-     - Open: the figures reached are in the README
+     - Open: 130,339 cells after the first group (run 15)
    * - A5-4
      - The lane_reduce sums come once in 48 cycles only at 4 lanes. At 8 lanes a user takes 24 cycles,
        and adders sized for 48 would double the user Gram there (192 to 384 cycles)
      - medium
      - The shared adders are sized for the pace at 8 lanes
      - ``make bench-lanes8`` with its cycle figure against 5,000
-     - Runs with the change
+     - Passes: the four sums are added whole in the one cycle that the lanes hold them, with no
+       sharing, and the 8-lane run keeps 4,712 cycles (run 15)
    * - A5-5
      - A shared multiplier in svd2x2 could not be checked against the user period at 8 lanes, 24
        cycles, and each cycle over it costs 8 cycles a matrix
      - medium
      - The change is held to 24 cycles a user at 8 lanes
      - ``make bench-lanes8`` with its cycle figure
-     - Runs with the change
+     - Passes: one multiplier forms the 23 products of a user in 23 of every 24 cycles, and the
+       8-lane run keeps 4,712 cycles (run 15)
    * - A5-6
      - Solves run slice by slice split each back-solve row of W^H over two passes, so either its row
        exponent takes two round trips (224 cycles more at 4 lanes, 9,014) or it is taken over 32
@@ -291,7 +293,8 @@ plan (plan, Cell budget), given only the requirements and the revised plan.
      - low
      - One copy only where the placed timing allows it, judged at placement
      - Placed WNS at SS against -35 ps
-     - Runs with the change
+     - Passes at release 1.0's outline: the paths from the one copy of r to the scaling products are
+       the worst, at -12.5 ps (run 15)
    * - A5-8
      - The plan gives no cycle for the trailing-update reads and writes of the factor macros, so a
        double claim of a port by a change of the second group can be neither shown nor ruled out

@@ -302,6 +302,53 @@ judged again on those figures. Every change keeps 1.45 GHz at SS, the 12-cycle f
 throughput limits at 4 and at 8 lanes and the memories' port rules, and the locked testbench's
 output beats stay exactly the same. The figures reached are in the README and the run records.
 
+The first group, with two changes that it had not listed (the memory test's data background at the
+channel and beam write-data registers, and the solve register files' write mask for a normalized
+half-word), took the design to 130,339 cells and 27,633 registers (run 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Run 15
+     - Saved
+   * - ``mac_lane`` (4)
+     - 110,544
+     - 96,286
+     - 14,258
+   * - ``svd2x2``
+     - 13,986
+     - 10,919
+     - 3,067
+   * - ``sequencer``
+     - 10,173
+     - 7,359
+     - 2,814
+   * - Memory wrappers (36)
+     - 10,692
+     - 5,995
+     - 4,697
+   * - ``lane_reduce``
+     - 3,963
+     - 2,841
+     - 1,122
+   * - The other units and the top
+     - 7,348
+     - 6,939
+     - 409
+   * - Total
+     - 156,706
+     - 130,339
+     - 26,367
+
+The first group saved a little less than its estimate of 29,200, and the goal is still 20,339 cells
+away, more than the second group's estimate. The lane is 24,000 cells, of which the complex multiplier takes
+6,300, the post-scaling multipliers 4,400, the accumulate path 2,700 and the rounder 2,200, so the
+next attempts turn to the multiplier's width and the accumulators' count. The whole design's
+count moves by about 1.5% between runs of synthesis with the same RTL in most units, since its
+effort follows its worst estimated path.
+
 Memories
 --------
 

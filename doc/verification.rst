@@ -238,8 +238,10 @@ Mutants, coverage and netlists
 ------------------------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic
-and runs every bench run on each. The runs catch enough of both draws to pass. Three mutants
-survive. Each was applied by hand to a copy of the RTL, and every bench run passes on each copy.
+and runs every bench run on each. The runs catch enough of both draws to pass. On release 1.0 three
+mutants survive. Each was applied by hand to a copy of the RTL, and every bench run passes on each
+copy. After the first round of release 2.0's area changes four more survive in the check of commit
+26d37ef (run 15), listed after the first three.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +257,12 @@ survive. Each was applied by hand to a copy of the RTL, and every bench run pass
        column from ``svd2x2``'s zero flags. The ``extremes`` case has two floored columns and both
        stay zero with the mutant. The equivalence checker finds no difference behind the
        sequencer's masking but ends with no answer (below)
-   * - ``packer.sv`` line 79, the reset of ``access_valid``
+   * - ``packer.sv`` line 91, the reset of ``access_valid``
      - Proved equivalent at the packer's ports for every reset of two cycles or more, which the
        reset rule of the interface specification gives through the synchronizer (at least 8
        cycles). With resets of one cycle the same check finds a stale beat on ``m_axis_tdata``.
        The reset of ``access_valid`` is logic that no output can see
-   * - ``mbist_collar.sv`` line 59, ``func_read`` stuck at 1 in the read register's enable
+   * - ``mbist_collar.sv`` line 61, ``func_read`` stuck at 1 in the read register's enable
        (``u_solve_0``)
      - Proved equivalent at the readers of ``sram_solve`` under the assumptions below. The read
        register then loads on every cycle in functional mode, but the register file's output
@@ -268,6 +270,17 @@ survive. Each was applied by hand to a copy of the RTL, and every bench run pass
        first read that follows a reset. Before that read the mutant's register may hold a word read
        in the reset where the design keeps the older one, and no reader takes it. The enable is
        logic that no reader sees
+   * - ``split_multiplier.sv``, bit 12 of the sum that forms ``svd2x2``'s wide product stuck at 0
+     - Open, not analysed, no better test yet
+   * - ``clock_gate.sv``, the test pin of a factor collar's read-data gate stuck at 0
+     - Open. It shows only in scan shift, which no bench run drives. The scan-shift simulation of the
+       netlist (``make scan-sim``) shifts through the collar's register and would fail with the gate
+       closed, but it was not run on the mutant
+   * - ``mac_lane.sv``, ``magnitude_clear``: the first-antenna test inverted
+     - Open, not analysed, no better test yet
+   * - ``mac_lane.sv``, the enable of accumulator entry 12's gate (``acc_entry[12].u_gate``) stuck
+       at 1
+     - Open, not analysed, no better test yet
 
 The packer proof compares the packer behind a reset stretched to two cycles
 (``tb/proofs/packer_reset.sv``) with the same around the mutant, from a reset of two cycles and with

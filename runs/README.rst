@@ -184,3 +184,12 @@ whole run with them.
      -
      -
      - 20,570
+   * - 15, ``15-first-area-round.rst``
+     - 4 lanes, 130,339 cells (5646480), 128,528 (26d37ef)
+     - detailed placement at release 1.0's outline
+     - -12.5
+     - -0.18
+     - -0.1 (ideal clocks)
+     -
+     -
+     - 17,548
