@@ -130,6 +130,8 @@ A gate passes the edge that ends a cycle in which its enable is high.
      - ``wen``, or ``bist_rst``, or a BIST write in the collar
    * - Controller clock in ``mbist_top``
      - ``bist_rst``, or the controller's turn in the group sequence
+   * - Collar read-data register (``u_data_clock_gate``)
+     - A read issued in the cycle before, functional or BIST
 
 A macro is therefore clocked only in the cycles in which it is accessed, and during a test only the
 macros of the group under test are clocked.

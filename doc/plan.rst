@@ -561,6 +561,9 @@ the registers that feed it. Insertion delay at the slow corner must stay within 
 within 60 ps over every sink, macros included, because the neighboring blocks balance to that
 figure from the same corner. The project's own script measures both and reports skew by gate.
 Clock gates sit on each lane, in each memory wrapper at the macro, and on the MBIST controllers.
+From release 2.0 every group of 8 or more register bits that shares a load condition is clocked
+through a gate of its own as well (322 gates in all at run 15), so that no register needs a hold
+multiplexer.
 
 Rails are on M1 and M2, straps on M5 and M6 cross the macros' M4 supply pins, and a grid on M8 and
 M9 carries the supply. Signals route on M1 to M7. Static IR drop must stay within 3% per rail at
