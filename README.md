@@ -38,9 +38,27 @@ Release 1.0.1 adds to release 1.0:
   every mode, and `make handoff-check` holds them to flat timing at each hand-off.
 * `.ci/run` is executable.
 
-Later commits change only documents, run records, and the wording of the model check's report for an
-interface that neither side times. The open items below are a placed-timing target and one mutant
-survivor, none of which a sign-off check fails on.
+**Head of main: release 2.0 in progress, not signed off.** The signed-off commit is still 814481e
+(release 1.0.1), and every figure of the table below is release 1.0.1's. The commits after it hold
+the first round of release 2.0, which must bring the block to 110,000 synthesized cells or fewer at
+the same function (plan, Cell budget). The RTL of main passes the locked bench at 4 lanes (8,790
+cycles a matrix) and at 8 (4,712), the unit testbenches, and the sign-off command's coverage and
+mutant checks, and synthesizes to 130,339 cells with 27,633 registers, placed at -12.5 ps at SS
+on release 1.0's outline (run 15). The goal of 110,000 is missed by 20,339 cells and stands in
+`signoff/pending`. No layout of this RTL has been routed or signed off, and the outline of release
+2.0 is derived only at its RTL freeze, so the floorplan check's utilization (56% at the old
+outline) is pending too.
+
+| Release 2.0 so far | Release 1.0 | Head of main | From |
+|---|---|---|---|
+| Synthesized cells (goal 110,000) | 156,706 | 130,339 | synthesis, runs/15 |
+| Registers | 30,554 | 27,633 | synthesis, runs/15 |
+| Standard-cell area | 20,569.8 um2 | 17,547.6 um2 | synthesis, runs/15 |
+| Placed WNS at SS (review's bound -35 ps) | -42.5 ps | -12.5 ps at release 1.0's outline | placement, runs/15 |
+| Throughput at 4 and 8 lanes | 8,790 and 4,712 cycles | 8,790 and 4,712 cycles | bench, `make bench-lanes8` |
+
+Release 1.0.1's own later commits changed only documents, run records, and the wording of the model
+check's report for an interface that neither side times.
 
 ## Targets and results
 
@@ -96,8 +114,15 @@ Each item that a check judges has its row in `signoff/pending`.
   `svd2x2`'s outputs and hidden at the block's ports by the sequencer's zeroing of flagged columns.
   Its equivalence proof ended INCONCLUSIVE in three set-ups and model checking timed out, and no
   test kills it (doc/verification.rst). The sign-off's mutant check passes with it.
-* **Size.** 156,706 cells at 4 lanes, against the planned 85,000 and the machine's 110,000 of the
-  requirements. The whole sign-off peaked at 36.1 GB of 48 with nothing heavy beside it (run 12).
+* **Size.** Release 1.0 is 156,706 cells at 4 lanes, against the planned 85,000 and the machine's
+  110,000 of the requirements; the whole sign-off peaked at 36.1 GB of 48 with nothing heavy beside
+  it (run 12). Release 2.0's first round is at 130,339 synthesized cells on main (run 15), 20,339
+  over its goal, and the plan's next attempts (a 24 x 17 multiplier with two-pass trailing
+  updates, fewer accumulator entries) are under way.
+* **New mutant survivors.** After the first round four more mutants survive the sign-off's check,
+  which still passes: bit 12 of `svd2x2`'s wide product, a collar gate's test pin, the clear of the
+  lanes' magnitude bits, and the gate enable of accumulator entry 12. None has a better test yet
+  (doc/verification.rst).
 * **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
   estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
 * **Thin margins.** Setup +9.4 ps and hold +5.1 ps at sign-off. The flow's own timer is
@@ -120,7 +145,7 @@ Each item that a check judges has its row in `signoff/pending`.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs, each as a recorded step:
 the sign-off command's lock, design, bench, coverage and mutant checks; the model's own tests
-(`python3 -m pytest model -q`) and the tests of the project's check scripts; synthesis, placement,
+(`python3 -m pytest model -q`), the tests of the project's check scripts and the unit testbenches; synthesis, placement,
 the clock tree, routing, the ECO stage and the GDS at full size; the sign-off command's early run on
 the placed DEF in all three modes and its macro and grid checks; the router's markers and the
 flow's own setup slack at SS and hold slack at FF of the routed layout in all three modes, each
@@ -145,6 +170,7 @@ Other targets:
 | `make routed-timing` | the flow's own timer on the final layout in each mode, as CI runs it |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim` | the scan-shift and MBIST simulations of the final netlist, driven by the access description, and the four-state reset simulation |
 | `make bench-lanes8` | the bench on a copy of the RTL at 8 lanes |
+| `make unit` | the unit testbenches of the complex multiplier and `lane_reduce`, each against its release 1.0 form on every output cycle |
 | `make equiv` | the equivalence of a netlist with the RTL (tools/README.rst) |
 | `make readme-picture` | the pictures of this page from the placement and the final layout |
 
