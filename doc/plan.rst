@@ -430,6 +430,109 @@ An assertion in the RTL holds the loop to 12 cycles. The broadcast crosses the b
 cycle of wire and buffers, so its register sits in the middle of the spine and the lanes' capture
 registers sit at the tile edges next to it.
 
+Factor ports
+~~~~~~~~~~~~
+
+Each factor macro has one read and one write port, and only the lane that owns its slice drives
+them. During the Cholesky a column takes L = 19 + STEPS x (15 - j) cycles (11 for column 15), where
+STEPS is the number of update slots of one row k. Release 1.0 gives each (slice, slot) pair of a
+lane one slot, so STEPS = 2S with S = 8 / LANES slices a lane. Release 2.0 takes each update's
+product in two passes (Arithmetic units, Lane multiplier) and gives every pair two slots, so
+STEPS = 4S. That is 4 and 8 at 4 lanes, 2 and 4 at 8 lanes.
+
+The table gives every use of the ports from column j's diagonal read to column j + 1's, in cycles
+after the diagonal read reaches its macro. Step p = 2m + slot stands for slot 0 (row s) or slot 1
+(row 15 - s) of the lane's slice m, s = LANE + m x LANES, and row k's updates start from
+w_k = 15 + STEPS x (k - j - 1), for k from j + 1 to 15. An update of step p in row k reads and
+writes G_ik of that slot's row i, and only where i >= k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Read port
+     - Write port
+   * - 0
+     - Column read, the slot that holds row j (rows 0 to 7 for j < 8, else rows 8 to 15)
+     -
+   * - 1
+     - Column read, the other slot
+     -
+   * - 10
+     -
+     - Scaled L_ij of the first slot
+   * - 11
+     -
+     - Scaled L_ij of the second slot
+   * - w_k + p (release 1.0)
+     - Update read of step p
+     -
+   * - w_k + p + 4 (release 1.0)
+     -
+     - Update write of step p
+   * - w_k + 2p + 1 (two passes)
+     - Update read of step p, with the high pass
+     -
+   * - w_k + 2p + 5 (two passes)
+     -
+     - Update write of step p
+   * - L
+     - Column j + 1's diagonal read
+     -
+
+The present of row k, which puts L_kj on the spine for the updates of row k, is at w_k - 4. It
+takes the lane's own copy of L_kj from registers and uses no port. Gram stores and solve reads
+belong to other phases. Within row k's window the two schedules place the steps as below, with
+lane l holding rows l and 15 - l in slice m = 0 and rows l + 4 and 11 - l in slice m = 1 at 4
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Row
+     - 4 lanes, release 1.0 (read, write)
+     - 4 lanes, two passes
+     - 8 lanes, release 1.0
+     - 8 lanes, two passes
+   * - 0
+     - l
+     - w_k, w_k + 4
+     - w_k + 1, w_k + 5
+     - w_k, w_k + 4
+     - w_k + 1, w_k + 5
+   * - 1
+     - 15 - l
+     - w_k + 1, w_k + 5
+     - w_k + 3, w_k + 7
+     - w_k + 1, w_k + 5
+     - w_k + 3, w_k + 7
+   * - 2
+     - l + 4
+     - w_k + 2, w_k + 6
+     - w_k + 5, w_k + 9
+     -
+     -
+   * - 3
+     - 11 - l
+     - w_k + 3, w_k + 7
+     - w_k + 7, w_k + 11
+     -
+     -
+
+Each step claims one port of one slice in one cycle, and the steps follow each other one cycle
+apart (release 1.0) or two (two passes), so no two updates meet on a port. The update reads start
+at cycle 15 (16 with two passes) and the update writes at 19 (20), after the column reads and the
+scaled writes. The last step of row 15 writes at w_15 + STEPS + 3 = L - 1 in both schedules, one
+cycle before column j + 1's first read, so that read sees every update of the column. With two
+passes the steps take the odd cycles of windows twice as long, and nothing else moves.
+
+``mac_lane`` asserts in every cycle that no more than one request claims a factor read port
+(column read, solve read, update read) or a factor write port (Gram store, scaled entry, updated
+entry) of its slices (``factor_read_port`` and ``factor_write_port``). The figures above were taken
+from a trace of the bench's workload, for every column of its six matrices, at 4 and at 8 lanes
+with both schedules.
+
 Timing budget
 -------------
 

@@ -379,6 +379,7 @@ module mac_lane
   // factor read requests
   logic [S-1:0]       factor_ren_next;
   logic [S-1:0][4:0]  factor_raddr_next;
+  logic [S-1:0][2:0]  factor_read_claim;
   logic [S-1:0]       chol_hit;
   logic [3:0]         fread_row_slice;
   logic               fread_owner;
@@ -395,17 +396,15 @@ module mac_lane
       logic [3:0] row;
       row = row_of(m, c0.chol_slot);
       chol_hit[m] = c0.chol_read && (row >= c0.column);
-      factor_ren_next[m] = 1'b0;
+      factor_read_claim[m][0] = chol_hit[m];
+      factor_read_claim[m][1] = fread_owner && slice_index(fread_slice) == m;
+      factor_read_claim[m][2] = update_valid_1 && slice_index(update_slice_1) == m;
+      factor_ren_next[m] = |factor_read_claim[m];
       factor_raddr_next[m] = word_of(row, c0.column);
-      if (chol_hit[m]) begin
-        factor_ren_next[m] = 1'b1;
-      end
-      if (fread_owner && slice_index(fread_slice) == m) begin
-        factor_ren_next[m] = 1'b1;
+      if (factor_read_claim[m][1]) begin
         factor_raddr_next[m] = word_of(c0.row, c0.column);
       end
-      if (update_valid_1 && slice_index(update_slice_1) == m) begin
-        factor_ren_next[m] = 1'b1;
+      if (factor_read_claim[m][2]) begin
         factor_raddr_next[m] = update_word_1;
       end
     end
@@ -1201,6 +1200,7 @@ module mac_lane
   // factor writes
   logic [S-1:0]            factor_wen_next;
   logic [S-1:0][4:0]       factor_waddr_next;
+  logic [S-1:0][2:0]       factor_write_claim;
   logic [S-1:0][45:0]      factor_wdata_next;
   logic [S-1:0][1:0][22:0] scaled;
   logic [45:0]             updated;
@@ -1222,21 +1222,30 @@ module mac_lane
     for (int m = 0; m < S; m++) begin
       scaled[m][0] = shift_saturate_23($signed(scale_product[m][0]), 5'(5 + scale_k_1));
       scaled[m][1] = shift_saturate_23($signed(scale_product[m][1]), 5'(5 + scale_k_1));
-      factor_wen_next[m] = 1'b0;
+      factor_write_claim[m][0] = store_valid_0 && store_info_0.valid && slice_index(store_info_0.slice) == m;
+      factor_write_claim[m][1] = scale_active_1 && scale_exist_1[m];
+      factor_write_claim[m][2] = tag_5.kind == TAG_CHOL && slice_index(tag_5.slice) == m;
+      factor_wen_next[m] = |factor_write_claim[m];
       factor_waddr_next[m] = tag_5.word;
       factor_wdata_next[m] = updated;
-      if (store_valid_0 && store_info_0.valid && slice_index(store_info_0.slice) == m) begin
-        factor_wen_next[m] = 1'b1;
+      if (factor_write_claim[m][0]) begin
         factor_waddr_next[m] = word_of(store_info_0.row, store_info_0.col);
         factor_wdata_next[m] = {saturate_23(rounder_im), saturate_23(rounder_re)};
       end
-      if (scale_active_1 && scale_exist_1[m]) begin
-        factor_wen_next[m] = 1'b1;
+      if (factor_write_claim[m][1]) begin
         factor_waddr_next[m] = word_of(row_of(m, scale_slot_1), column_q);
         factor_wdata_next[m] = {scaled[m][1], scaled[m][0]};
       end
-      if (tag_5.kind == TAG_CHOL && slice_index(tag_5.slice) == m) begin
-        factor_wen_next[m] = 1'b1;
+    end
+  end
+
+  // one request a factor port and cycle: column reads, solve reads and update reads on the read port,
+  // gram stores, scaled entries and updated entries on the write port
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int m = 0; m < S; m++) begin
+        factor_read_port : assert ($onehot0(factor_read_claim[m]));
+        factor_write_port : assert ($onehot0(factor_write_claim[m]));
       end
     end
   end
