@@ -1,59 +1,64 @@
 module complex_multiplier #(
-  parameter int WIDTH = 24
+  parameter int A_WIDTH = 24,
+  parameter int B_WIDTH = 17
 ) (
-  input  logic                      clk,
-  input  logic signed [WIDTH-1:0]   a_re,
-  input  logic signed [WIDTH-1:0]   a_im,
-  input  logic signed [WIDTH-1:0]   b_re,
-  input  logic signed [WIDTH-1:0]   b_im,
-  output logic signed [2*WIDTH:0]   p_re,
-  output logic signed [2*WIDTH:0]   p_im
+  input  logic                              clk,
+  input  logic signed [A_WIDTH-1:0]         a_re,
+  input  logic signed [A_WIDTH-1:0]         a_im,
+  input  logic signed [B_WIDTH-1:0]         b_re,
+  input  logic signed [B_WIDTH-1:0]         b_im,
+  output logic signed [A_WIDTH+B_WIDTH:0]   p_re,
+  output logic signed [A_WIDTH+B_WIDTH:0]   p_im
 );
 
-  localparam int HALF = WIDTH / 2;
-  localparam int PARTIAL = WIDTH + HALF + 1;
-  localparam int PRODUCT = 2 * WIDTH + 1;
-  localparam int SUMS = PRODUCT - HALF;
+  localparam int LOW = (B_WIDTH + 1) / 2;
+  localparam int HIGH_PARTIAL = A_WIDTH + B_WIDTH - LOW;
+  localparam int LOW_PARTIAL = A_WIDTH + LOW;
+  localparam int DIRECT = A_WIDTH + B_WIDTH;
+  localparam int PRODUCT = A_WIDTH + B_WIDTH + 1;
+  localparam int SUMS_HIGH = PRODUCT - LOW;
+  localparam int SUMS_LOW = A_WIDTH + 1 + LOW;
 
   // Three real products in place of four, with p_re = rr - ii and
   // p_im = (a_re + a_im) * (b_re + b_im) - rr - ii. The operand sums are registered before their
   // product is formed, so that no adder stands in front of a multiplier. The product of the sums is
-  // kept to PRODUCT bits only, which is exact because p_im fits in them.
+  // kept to PRODUCT bits only, which is exact because p_im fits in them. The low part of b takes nine
+  // of its 17 bits and the high part eight, one Booth row fewer than a split at eight.
 
-  // stage 1: direct products, split on b into a signed high and an unsigned low half
-  logic signed [PARTIAL-1:0] rr_high;
-  logic signed [PARTIAL-1:0] rr_low;
-  logic signed [PARTIAL-1:0] ii_high;
-  logic signed [PARTIAL-1:0] ii_low;
-  logic signed [WIDTH:0]     a_sum;
-  logic signed [WIDTH:0]     b_sum;
+  // stage 1: direct products, split on b into a signed high and an unsigned low part
+  logic signed [HIGH_PARTIAL-1:0] rr_high;
+  logic signed [LOW_PARTIAL-1:0]  rr_low;
+  logic signed [HIGH_PARTIAL-1:0] ii_high;
+  logic signed [LOW_PARTIAL-1:0]  ii_low;
+  logic signed [A_WIDTH:0]        a_sum;
+  logic signed [B_WIDTH:0]        b_sum;
 
   always_ff @(posedge clk) begin
-    rr_high <= PARTIAL'(a_re * $signed(b_re[WIDTH-1:HALF]));
-    rr_low <= PARTIAL'(a_re * $signed({1'b0, b_re[HALF-1:0]}));
-    ii_high <= PARTIAL'(a_im * $signed(b_im[WIDTH-1:HALF]));
-    ii_low <= PARTIAL'(a_im * $signed({1'b0, b_im[HALF-1:0]}));
-    a_sum <= (WIDTH+1)'(a_re) + (WIDTH+1)'(a_im);
-    b_sum <= (WIDTH+1)'(b_re) + (WIDTH+1)'(b_im);
+    rr_high <= HIGH_PARTIAL'(a_re * $signed(b_re[B_WIDTH-1:LOW]));
+    rr_low <= LOW_PARTIAL'(a_re * $signed({1'b0, b_re[LOW-1:0]}));
+    ii_high <= HIGH_PARTIAL'(a_im * $signed(b_im[B_WIDTH-1:LOW]));
+    ii_low <= LOW_PARTIAL'(a_im * $signed({1'b0, b_im[LOW-1:0]}));
+    a_sum <= (A_WIDTH+1)'(a_re) + (A_WIDTH+1)'(a_im);
+    b_sum <= (B_WIDTH+1)'(b_re) + (B_WIDTH+1)'(b_im);
   end
 
   // stage 2: direct products joined, product of the sums split on b_sum
-  logic signed [2*WIDTH-1:0] rr;
-  logic signed [2*WIDTH-1:0] ii;
-  logic signed [SUMS-1:0]    sums_high;
-  logic signed [SUMS-1:0]    sums_low;
+  logic signed [DIRECT-1:0]    rr;
+  logic signed [DIRECT-1:0]    ii;
+  logic signed [SUMS_HIGH-1:0] sums_high;
+  logic signed [SUMS_LOW-1:0]  sums_low;
 
   always_ff @(posedge clk) begin
-    rr <= ((2*WIDTH)'(rr_high) <<< HALF) + (2*WIDTH)'(rr_low);
-    ii <= ((2*WIDTH)'(ii_high) <<< HALF) + (2*WIDTH)'(ii_low);
-    sums_high <= SUMS'(a_sum * $signed(b_sum[WIDTH:HALF]));
-    sums_low <= SUMS'(a_sum * $signed({1'b0, b_sum[HALF-1:0]}));
+    rr <= (DIRECT'(rr_high) <<< LOW) + DIRECT'(rr_low);
+    ii <= (DIRECT'(ii_high) <<< LOW) + DIRECT'(ii_low);
+    sums_high <= SUMS_HIGH'(a_sum * $signed(b_sum[B_WIDTH:LOW]));
+    sums_low <= SUMS_LOW'(a_sum * $signed({1'b0, b_sum[LOW-1:0]}));
   end
 
   // stage 3: complex sums
   always_ff @(posedge clk) begin
     p_re <= PRODUCT'(rr) - PRODUCT'(ii);
-    p_im <= (PRODUCT'(sums_high) <<< HALF) + PRODUCT'(sums_low) - PRODUCT'(rr) - PRODUCT'(ii);
+    p_im <= (PRODUCT'(sums_high) <<< LOW) + PRODUCT'(sums_low) - PRODUCT'(rr) - PRODUCT'(ii);
   end
 
 endmodule

@@ -52,8 +52,12 @@ module mac_lane
   localparam int BEAM_SLOT = LANE % 4;
   localparam bit SHARED_READ = S > 1;
 
+  // the multiplier's b operand is 17 bits, which every product but the trailing update's fits
+  localparam int A_WIDTH = MAC_OPERAND;
+  localparam int B_WIDTH = 17;
+
   typedef logic signed [ACC_PART-1:0] part_t;
-  typedef logic signed [MAC_PRODUCT-1:0] product_t;
+  typedef logic signed [A_WIDTH+B_WIDTH:0] product_t;
 
   // slice helpers; S is a power of two, so an index of SLICE_WIDTH bits never passes the last slice
   function automatic logic [2:0] index_slice(input logic [5:0] index);
@@ -79,19 +83,6 @@ module mac_lane
 
   function automatic logic [4:0] word_of(input logic [3:0] row, input logic [3:0] col);
     return (row < 4'd8) ? 5'(col) : 5'(5'd16 - 5'(row) + 5'(col));
-  endfunction
-
-  // round half up
-  function automatic product_t round_product(input product_t value, input logic [5:0] count);
-    product_t shifted;
-    if (count == 6'd0) begin
-      return value;
-    end
-    if (count > 6'(MAC_PRODUCT)) begin
-      return '0;
-    end
-    shifted = value >>> (count - 6'd1);
-    return (shifted + product_t'(1)) >>> 1;
   endfunction
 
   // the rounder's results are all saturated to 24 bits or fewer, so a result is only formed to 26
@@ -693,15 +684,31 @@ module mac_lane
     xq_im <= x_im;
   end
 
-  // trailing update
-  logic       update_hit;
-  logic [2:0] update_slice;
-  logic [3:0] update_row;
+  // trailing update, in two passes on b = high x 2^12 + low
+  localparam int SPLIT = 12;
+
+  logic                      update_hit;
+  logic [2:0]                update_slice;
+  logic [3:0]                update_row;
+  logic                      update_high;
+  logic signed [A_WIDTH-1:0] update_b_re;
+  logic signed [A_WIDTH-1:0] update_b_im;
 
   always_comb begin
     update_slice = 3'(c0.chol_step >> 1);
     update_row = row_of(slice_index(update_slice), c0.chol_step[0]);
     update_hit = c0.chol_update && (int'(c0.chol_step >> 1) < S) && (update_row >= c0.row);
+    update_b_re = A_WIDTH'($signed(l_q.re));
+    update_b_im = -A_WIDTH'($signed(l_q.im));
+  end
+
+  // the sequencer sends each update in two cycles in a row, the low pass first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_high <= 1'b0;
+    end else begin
+      update_high <= c0.chol_update && !update_high;
+    end
   end
 
   typedef enum logic [2:0] {
@@ -726,16 +733,16 @@ module mac_lane
     logic [6:0] pass;
   } tag_t;
 
-  tag_t               tag_in;
-  tag_t               tag_1;
-  tag_t               tag_2;
-  tag_t               tag_3;
-  tag_t               tag_4;
-  tag_t               tag_5;
-  logic signed [23:0] mac_a_re;
-  logic signed [23:0] mac_a_im;
-  logic signed [23:0] mac_b_re;
-  logic signed [23:0] mac_b_im;
+  tag_t                      tag_in;
+  tag_t                      tag_1;
+  tag_t                      tag_2;
+  tag_t                      tag_3;
+  tag_t                      tag_4;
+  tag_t                      tag_5;
+  logic signed [A_WIDTH-1:0] mac_a_re;
+  logic signed [A_WIDTH-1:0] mac_a_im;
+  logic signed [B_WIDTH-1:0] mac_b_re;
+  logic signed [B_WIDTH-1:0] mac_b_im;
 
   always_comb begin
     logic [31:0] a;
@@ -753,8 +760,8 @@ module mac_lane
       info = gram_entry(operand_pass, issue_entry1);
       mac_a_re = 24'($signed(a[15:0]));
       mac_a_im = -24'($signed(a[31:16]));
-      mac_b_re = 24'($signed(b[15:0]));
-      mac_b_im = 24'($signed(b[31:16]));
+      mac_b_re = B_WIDTH'($signed(b[15:0]));
+      mac_b_im = B_WIDTH'($signed(b[31:16]));
       tag_in.kind = TAG_GRAM;
       tag_in.index = gram_index(operand_pass, issue_entry1);
       tag_in.first = operand_antenna == 6'd0;
@@ -764,21 +771,27 @@ module mac_lane
     end else if (update_hit) begin
       mac_a_re = 24'($signed(l_own[c0.chol_step[0]][slice_index(update_slice)][22:0]));
       mac_a_im = 24'($signed(l_own[c0.chol_step[0]][slice_index(update_slice)][45:23]));
-      mac_b_re = 24'($signed(l_q.re));
-      mac_b_im = -24'($signed(l_q.im));
+      if (update_high) begin
+        mac_b_re = B_WIDTH'(update_b_re >>> SPLIT);
+        mac_b_im = B_WIDTH'(update_b_im >>> SPLIT);
+      end else begin
+        mac_b_re = B_WIDTH'({1'b0, update_b_re[SPLIT-1:0]});
+        mac_b_im = B_WIDTH'({1'b0, update_b_im[SPLIT-1:0]});
+      end
       tag_in.kind = TAG_CHOL;
+      tag_in.last = update_high;
       tag_in.slice = update_slice;
       tag_in.word = word_of(update_row, c0.row);
     end else if (mac_op.valid && mac_op.kind == WORK_BLOCK) begin
       if (mac_op.own) begin
         mac_a_re = 24'(x_re);
         mac_a_im = 24'(x_im);
-        mac_b_re = 24'sd1;
+        mac_b_re = B_WIDTH'(1);
       end else begin
         mac_a_re = 24'($signed(l_q.re));
         mac_a_im = mac_op.back ? -24'($signed(l_q.im)) : 24'($signed(l_q.im));
-        mac_b_re = 24'(x_re);
-        mac_b_im = 24'(x_im);
+        mac_b_re = B_WIDTH'(x_re);
+        mac_b_im = B_WIDTH'(x_im);
       end
       tag_in.kind = TAG_BLOCK;
       tag_in.index = mac_op.index;
@@ -790,14 +803,14 @@ module mac_lane
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
           mac_a_im = -24'(x_im);
-          mac_b_re = 24'(x_re);
-          mac_b_im = 24'(x_im);
+          mac_b_re = B_WIDTH'(x_re);
+          mac_b_im = B_WIDTH'(x_im);
         end
         default: begin
           mac_a_re = 24'(xp_re);
           mac_a_im = 24'(xp_im);
-          mac_b_re = 24'(xq_re);
-          mac_b_im = -24'(xq_im);
+          mac_b_re = B_WIDTH'(xq_re);
+          mac_b_im = -B_WIDTH'(xq_im);
         end
       endcase
       tag_in.kind = TAG_USER_GRAM;
@@ -820,8 +833,8 @@ module mac_lane
           mac_a_im = -24'(xq_im);
         end
       endcase
-      mac_b_re = 24'(mac_op.coef.re);
-      mac_b_im = 24'(mac_op.coef.im);
+      mac_b_re = B_WIDTH'(mac_op.coef.re);
+      mac_b_im = B_WIDTH'(mac_op.coef.im);
       tag_in.kind = TAG_BEAM;
       tag_in.index = {5'd0, mac_op.step[1]};
       tag_in.first = !mac_op.step[0];
@@ -832,12 +845,12 @@ module mac_lane
   end
 
   // complex multiply, three stages
-  logic signed [23:0]    mac_in_a_re;
-  logic signed [23:0]    mac_in_a_im;
-  logic signed [23:0]    mac_in_b_re;
-  logic signed [23:0]    mac_in_b_im;
-  product_t              product_re;
-  product_t              product_im;
+  logic signed [A_WIDTH-1:0] mac_in_a_re;
+  logic signed [A_WIDTH-1:0] mac_in_a_im;
+  logic signed [B_WIDTH-1:0] mac_in_b_re;
+  logic signed [B_WIDTH-1:0] mac_in_b_im;
+  product_t                  product_re;
+  product_t                  product_im;
 
   always_ff @(posedge clk) begin
     mac_in_a_re <= mac_a_re;
@@ -863,7 +876,8 @@ module mac_lane
   end
 
   complex_multiplier #(
-    .WIDTH (24)
+    .A_WIDTH (A_WIDTH),
+    .B_WIDTH (B_WIDTH)
   ) u_multiplier (
     .clk  (clk),
     .a_re (mac_in_a_re),
@@ -904,8 +918,8 @@ module mac_lane
     return part_t'(((MOVE_PRODUCT + 1)'(shifted) + (MOVE_PRODUCT + 1)'(1)) >>> 1);
   endfunction
 
-  function automatic logic fits(input product_t value, input int width);
-    product_t high;
+  function automatic logic fits(input part_t value, input int width);
+    part_t high;
     high = value >>> (width - 1);
     return high == '0 || high == '1;
   endfunction
@@ -915,15 +929,33 @@ module mac_lane
       move_product_width : assert (fits(product_re, MOVE_PRODUCT) && fits(product_im, MOVE_PRODUCT));
     end
     if (!rst && tag_5.kind == TAG_CHOL) begin
-      update_term_width : assert (fits(product_t'(term_re), UPDATE_TERM) && fits(product_t'(term_im), UPDATE_TERM));
+      update_term_width : assert (fits(term_re, UPDATE_TERM) && fits(term_im, UPDATE_TERM));
+    end
+    if (!rst && tag_4.kind == TAG_CHOL) begin
+      update_passes : assert (tag_4.last ? (tag_5.kind == TAG_CHOL && !tag_5.last && tag_5.slice == tag_4.slice && tag_5.word == tag_4.word)
+                                         : (tag_3.kind == TAG_CHOL && tag_3.last && tag_3.slice == tag_4.slice && tag_3.word == tag_4.word));
     end
   end
+
+  // The low pass leaves its product in the term register, shifted right by SPLIT. The bits it drops lie
+  // below the rounding bit and cannot carry into it, so the high pass rounds the sum of its product and
+  // that value by 22 - SPLIT bits, which gives exactly the 22-bit rounding of the whole product.
+  function automatic part_t update_term(input product_t high, input part_t low);
+    product_t sum;
+    sum = high + product_t'(low) + (product_t'(1) <<< (21 - SPLIT));
+    return part_t'(sum >>> (22 - SPLIT));
+  endfunction
 
   always_ff @(posedge clk) begin
     unique case (tag_4.kind)
       TAG_CHOL: begin
-        term_re <= round_product(product_re, 6'd22);
-        term_im <= round_product(product_im, 6'd22);
+        if (tag_4.last) begin
+          term_re <= update_term(product_re, term_re);
+          term_im <= update_term(product_im, term_im);
+        end else begin
+          term_re <= part_t'(product_re >>> SPLIT);
+          term_im <= part_t'(product_im >>> SPLIT);
+        end
       end
       TAG_GRAM: begin
         term_re <= product_re;
@@ -1206,7 +1238,7 @@ module mac_lane
   logic [45:0]             updated;
   logic [45:0]             update_entry;
 
-  // one trailing update a cycle: its entry is read a cycle early and picked into a register
+  // the trailing update's entry is read a cycle early and picked into a register
   always_ff @(posedge clk) begin
     update_entry <= factor_rdata[slice_index(tag_4.slice)];
   end
@@ -1224,7 +1256,7 @@ module mac_lane
       scaled[m][1] = shift_saturate_23($signed(scale_product[m][1]), 5'(5 + scale_k_1));
       factor_write_claim[m][0] = store_valid_0 && store_info_0.valid && slice_index(store_info_0.slice) == m;
       factor_write_claim[m][1] = scale_active_1 && scale_exist_1[m];
-      factor_write_claim[m][2] = tag_5.kind == TAG_CHOL && slice_index(tag_5.slice) == m;
+      factor_write_claim[m][2] = tag_5.kind == TAG_CHOL && tag_5.last && slice_index(tag_5.slice) == m;
       factor_wen_next[m] = |factor_write_claim[m];
       factor_waddr_next[m] = tag_5.word;
       factor_wdata_next[m] = updated;
@@ -1291,7 +1323,7 @@ module mac_lane
     if (rst) begin
       update_valid_1 <= 1'b0;
     end else begin
-      update_valid_1 <= update_hit;
+      update_valid_1 <= update_hit && update_high;
     end
   end
 

@@ -50,8 +50,8 @@ module sequencer
   localparam int S = SLICES_PER_LANE;
   localparam int OPS = 8 * S;
   localparam int PASSES = S + (15 * S + 1) / 2;
-  localparam int STEPS = 2 * S;
-  localparam int STEP_BITS = (S == 8) ? 4 : (S == 4) ? 3 : (S == 2) ? 2 : 1;
+  localparam int STEPS = 4 * S;
+  localparam int STEP_BITS = $clog2(STEPS);
   localparam int GRAM_DRAIN_LAST = 19 + 2 * S;
   localparam int NORMALIZE_GAP = (S > 1) ? 4 : 0;
 
@@ -252,10 +252,11 @@ module sequencer
           next_cmd.present = 1'b1;
           next_cmd.present_row = 4'(present_k);
         end
+        // each step goes out twice, for the two passes of the update's product
         if (column != 4'd15 && tick >= 9'd14 && update_k <= 9'd15) begin
           next_cmd.chol_update = 1'b1;
           next_cmd.row = 4'(update_k);
-          next_cmd.chol_step = 4'(update_offset[STEP_BITS-1:0]);
+          next_cmd.chol_step = 4'(update_offset[STEP_BITS-1:1]);
         end
       end
       FORWARD_BLOCK, BACK_BLOCK: begin
