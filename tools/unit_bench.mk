@@ -1,6 +1,7 @@
 UNIT_DIR = $(BUILD)/unit
 UNIT_SEED ?= 1
 UNIT_CYCLES ?= 4000000
+UNIT_UPDATES ?= 1000000
 UNIT_USERS ?= 200000
 UNIT_MULTIPLIER ?= rtl/complex_multiplier.sv
 UNIT_REDUCE ?= rtl/lane_reduce.sv
@@ -21,7 +22,7 @@ endef
 unit-multiplier:
 	@mkdir -p $(UNIT_DIR)
 	$(UNIT_RUN) $(UNIT_MULTIPLIER) tb/complex_multiplier_tb.sv --top complex_multiplier_tb \
-	  +cycles=$(UNIT_CYCLES) > $(UNIT_DIR)/complex_multiplier.log 2>&1; \
+	  +cycles=$(UNIT_CYCLES) +updates=$(UNIT_UPDATES) > $(UNIT_DIR)/complex_multiplier.log 2>&1; \
 	  $(call unit_judge,$(UNIT_DIR)/complex_multiplier.log)
 
 unit-reduce:
