@@ -7,6 +7,9 @@ the beams. Both are pipelined for ``core_clk`` and reset synchronously, and thei
 have no reset. The Python functions ``rsqrt`` in ``model/rsqrt.py`` and ``svd2x2`` in
 ``model/svd2x2.py`` define the results bit for bit, and the RTL must match them on every input.
 
+Each lane also has a complex multiplier for its multiply-accumulate. Its products are exact, so
+the number formats alone define its results (Numbers).
+
 Reciprocal square root
 ----------------------
 
@@ -96,6 +99,84 @@ given in units of the last place, 2^-(16 + k).
      - 1.83e-5 (2^-15.7)
    * - Correctly rounded results
      - 94.8%
+
+Lane multiplier
+---------------
+
+``complex_multiplier`` forms p = a x b exactly from three real products, with
+p_re = a_re b_re - a_im b_im and p_im = (a_re + a_im)(b_re + b_im) - a_re b_re - a_im b_im. The a
+parts are 24 bits and the b parts 17 bits, both signed (parameters ``A_WIDTH`` and ``B_WIDTH``), and
+each part of p is 42 bits. Operands registered in cycle t give p from the output registers in
+cycle t + 3. The first stage forms a_re b_re and a_im b_im, each from a product on the high 8 bits
+of b (signed) and one on its low 9 bits (unsigned), and registers the operand sums. The second
+stage joins those halves and forms the product of the sums, split in the same way, and the third
+forms p_re and p_im.
+
+``mac_lane`` puts the wider operand of every product on a. Only the trailing update needs more
+than 17 bits on b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - a
+     - b
+     - Range of the b parts
+   * - Gram, conj(h_i) x h_j
+     - (re, -im) of sample h_i, 16-bit parts
+     - Sample h_j
+     - -2^15 to 2^15 - 1
+   * - Trailing update, L_ij x conj(L_kj)
+     - L_ij of the lane (``l_own``), 23-bit parts
+     - (re, -im) of L_kj (``l_q``), 23-bit parts
+     - -2^22 to 2^22, taken in two passes
+   * - Block solve, L entry x workspace sample
+     - L entry (``l_q``), im negated in the back solve
+     - Workspace sample x
+     - -2^15 to 2^15 - 1
+   * - Block solve, own term
+     - Workspace sample x
+     - 1
+     - 1
+   * - User Gram, steps 0 and 1
+     - (re, -im) of sample x
+     - Sample x
+     - -2^15 to 2^15 - 1
+   * - User Gram, step 2
+     - Sample x_p
+     - (re, -im) of sample x_q
+     - -2^15 to 2^15
+   * - Beams
+     - (re, -im) of sample x, x_p or x_q
+     - Coefficient of M_k, 16-bit parts
+     - -2^15 to 2^15 - 1
+
+The samples and the coefficients have 16-bit parts, so a negated part reaches 2^15 and needs 17
+bits, and a negated 23-bit part reaches 2^22 and needs 24 bits. The widest a is therefore 24 bits
+and every b but the update's fits 17 bits.
+
+The update takes b = (l_q.re, -l_q.im) at 24 bits and splits it as b = b_high x 2^12 + b_low,
+with b_low = b[11:0] unsigned (0 to 4,095) and b_high = b >> 12 signed (-1,024 to 1,024). The
+sequencer sends each update in two cycles in a row, and the lane issues the low pass first and the
+high pass second, with the same a. Since the product is linear in b,
+P = P_high x 2^12 + P_low is the 23 x 23 product, exact and bit for bit equal to that of a
+24 x 24 multiplier. The term subtracted from G_ik is rnd(P, 22), and it is formed without P
+itself:
+
+* the low pass's product leaves the multiplier first and is kept in the term register as
+  q = floor(P_low / 2^12),
+* the high pass's product arrives a cycle later and the term is floor((P_high + q + 2^9) / 2^10).
+
+With P_low = q x 2^12 + r and 0 <= r < 2^12, P + 2^21 = (P_high + q + 2^9) x 2^12 + r, and r cannot
+change the quotient by 2^22, so the term equals floor((P + 2^21) / 2^22) = rnd(P, 22). P_low fits
+36 bits and q 24 bits, well inside the 44-bit term register. Only the high pass reads G_ik from the
+factor macro and writes it back, at the cycles of the factor-port table (Plan, Factor ports).
+
+``make unit-multiplier`` compares the multiplier with the integer products and with release 1.0's
+24 x 24 four-product form on every output cycle, for every combination of the corner values of a
+and b and 4 million random inputs. It also runs one million updates in two passes, with every
+combination of the 23-bit corner values, and checks that the joined product equals the 24 x 24
+form's and that the term equals rnd(P, 22).
 
 2 x 2 eigen-decomposition
 -------------------------

@@ -282,7 +282,7 @@ The 12-cycle loop needs both cycles, so the multipliers stay one a slice.
      -
      - -29,200
    * - A 24 x 17 complex multiplier, with the trailing update's 23 x 23 product taken in two
-       passes, one cycle more on the update of the next diagonal (about 15 cycles a matrix)
+       passes in two update slots each (480 cycles a matrix more at 4 lanes, 240 at 8)
      - ``mac_lane``
      - -6,000
    * - Solves run slice by slice, so a lane needs 8 accumulator entries instead of 16. Each back-solve
@@ -386,12 +386,14 @@ divided by the lanes, one CMAC a lane a cycle.
      - about 7,700
 
 The throughput limit is 600 + 35,200 / LANES cycles a matrix, which is 5,000 at 8 lanes and 9,400
-at 4. The RTL measures 4,712 cycles at 8 lanes (Gram 1,174, Cholesky 536, forward solve 1,088, back
+at 4. The RTL measures 4,952 cycles at 8 lanes (Gram 1,174, Cholesky 776, forward solve 1,088, back
 solve 1,440 of which 224 are the 16 round trips of the row exponents, user Gram 192, beams 282) and
-8,790 at 4 lanes, in the testbench's sustained workload. The Gram of matrix n + 1 could be issued into the
-lanes' free slots during the column-serial part of the Cholesky of matrix n, which the factor
-ping-pong allows. It is held in reserve and is built only if the measured figure exceeds 4,750
-cycles. Ingress and output take 512 beats each, far less than a matrix's compute, and each runs
+9,270 at 4 lanes, in the testbench's sustained workload. The Cholesky takes the sum of the column
+lengths of the factorization loop, 776 cycles at 8 lanes and 1,256 at 4. The Gram of matrix n + 1
+could be issued into the lanes' free slots during the column-serial part of the Cholesky of
+matrix n, which the factor ping-pong allows. It was held in reserve, to be built if the measured
+figure at 8 lanes exceeded 4,750 cycles. The two-pass trailing update of release 2.0 takes it there
+(4,712 before), and the overlap has not been built. Ingress and output take 512 beats each, far less than a matrix's compute, and each runs
 one matrix ahead of or behind the lanes.
 
 Factorization loop
