@@ -303,4 +303,8 @@ plan (plan, Cell budget), given only the requirements and the revised plan.
        cycle from column j's diagonal read to column j + 1's at 4 and 8 lanes
      - An RTL assertion that no two requests claim one factor port in a cycle, in the bench at 4 and
        at 8 lanes
-     - Open with the second group
+     - Done: the table is in the plan (Factorization loop), checked against a trace of the bench at 4
+       and 8 lanes in both schedules, and the assertions ``factor_read_port`` and
+       ``factor_write_port`` pass in every bench run of the two-pass schedule (run 16).
+       ``factor_write_port`` was seen to fire on a sequencer that starts the updates at tick 4;
+       ``factor_read_port`` has not been seen to fire

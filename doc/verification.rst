@@ -340,9 +340,12 @@ the synthesized and on the final netlist, from three random starts and from all 
 of runs/05).
 
 Two units have testbenches of their own, which compare them with their release 1.0 forms on every
-output cycle. ``make unit-multiplier`` runs ``complex_multiplier`` (three real products) beside the
-four-product form and the integer products, for every combination of the corner operands (-2^23,
--2^23 + 1, -1, 0, 1 and 2^23 - 1) and 4 million random inputs. ``make unit-reduce`` runs
+output cycle. ``make unit-multiplier`` runs ``complex_multiplier`` (24 x 17, three real products)
+beside release 1.0's 24 x 24 four-product form and the integer products, for every combination of
+the corner operands of each width and 4 million random inputs, and 1 million trailing updates of
+23-bit parts taken in two passes, whose joined product must equal the 24 x 24 product bit for bit
+and whose term must equal its rounding at 22 bits. The testbench joins the passes with a copy of
+the lane's combine, so the lane's own combine is covered by the bench alone. ``make unit-reduce`` runs
 ``lane_reduce`` beside the two-stage adder tree for 200,000 users, half of them at the closest pace
 of the lanes (24 cycles), with lane sums, magnitude bits and lags that change every cycle. ``make
 unit`` runs both, and ``UNIT_MULTIPLIER`` or ``UNIT_REDUCE`` takes another copy of the unit, so that a

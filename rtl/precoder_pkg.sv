@@ -12,7 +12,6 @@ package precoder_pkg;
   localparam int SAMPLE = 16;
   localparam int GRAM_PART = 23;
   localparam int MAC_OPERAND = 24;
-  localparam int MAC_PRODUCT = 2 * MAC_OPERAND + 1;
   localparam int ACC_PART = 44;
 
   // cycles from the diagonal read at the macro to the last scaled write
