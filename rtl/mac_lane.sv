@@ -1085,9 +1085,12 @@ module mac_lane
 
   logic pair_clk;
 
+  // The pair is read only after a load outside reset, so its gate leaves the reset out. With it,
+  // the memory test, which holds the reset, would close the gate for good and leave these
+  // registers untimed in that mode.
   clock_gate u_pair_gate (
     .clk     (clk),
-    .en      (!rst && !c0.gram_store && pass_done && !tag_5.diagonal),
+    .en      (!c0.gram_store && pass_done && !tag_5.diagonal),
     .test_en (scan_en),
     .gclk    (pair_clk)
   );
