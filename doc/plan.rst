@@ -349,6 +349,12 @@ next attempts turn to the multiplier's width and the accumulators' count. The wh
 count moves by about 1.5% between runs of synthesis with the same RTL in most units, since its
 effort follows its worst estimated path.
 
+The 24 x 17 multiplier with two-pass trailing updates, the first change of the second group, took
+the design to 120,066 cells (run 16), about 1,000 cells a lane by the multiplier and the lane
+synthesized alone, and 9,270 and 4,952 cycles a matrix at 4 and 8 lanes. Solves run slice by slice
+would add 224 cycles at 4 lanes, 9,494 in all, beyond the limit of 9,400, so they cannot join it.
+The goal is 10,066 cells away.
+
 Memories
 --------
 

@@ -193,3 +193,12 @@ whole run with them.
      -
      -
      - 17,548
+   * - 16, ``16-narrow-multiplier.rst``
+     - 4 lanes, 120,066 cells (ef7310f)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 16,654

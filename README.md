@@ -41,21 +41,22 @@ Release 1.0.1 adds to release 1.0:
 **Head of main: release 2.0 in progress, not signed off.** The signed-off commit is still 814481e
 (release 1.0.1), and every figure of the table below is release 1.0.1's. The commits after it hold
 the first round of release 2.0, which must bring the block to 110,000 synthesized cells or fewer at
-the same function (plan, Cell budget). The RTL of main passes the locked bench at 4 lanes (8,790
-cycles a matrix) and at 8 (4,712), the unit testbenches, and the sign-off command's coverage and
-mutant checks, and synthesizes to 130,339 cells with 27,633 registers, placed at -12.5 ps at SS
-on release 1.0's outline (run 15). The goal of 110,000 is missed by 20,339 cells and stands in
+the same function (plan, Cell budget). The RTL of main passes the locked bench at 4 lanes (9,270
+cycles a matrix) and at 8 (4,952), and the unit testbenches. Its first round of changes (run 15)
+synthesized to 130,339 cells, placed at -12.5 ps at SS on release 1.0's outline, and passed the
+sign-off command's coverage and mutant checks; the 24 x 17 lane multiplier that followed (run 16)
+brings it to 120,066 cells. The goal of 110,000 is missed by 10,066 cells and stands in
 `signoff/pending`. No layout of this RTL has been routed or signed off, and the outline of release
 2.0 is derived only at its RTL freeze, so the floorplan check's utilization (56% at the old
 outline) is pending too.
 
 | Release 2.0 so far | Release 1.0 | Head of main | From |
 |---|---|---|---|
-| Synthesized cells (goal 110,000) | 156,706 | 130,339 | synthesis, runs/15 |
-| Registers | 30,554 | 27,633 | synthesis, runs/15 |
-| Standard-cell area | 20,569.8 um2 | 17,547.6 um2 | synthesis, runs/15 |
-| Placed WNS at SS (review's bound -35 ps) | -42.5 ps | -12.5 ps at release 1.0's outline | placement, runs/15 |
-| Throughput at 4 and 8 lanes | 8,790 and 4,712 cycles | 8,790 and 4,712 cycles | bench, `make bench-lanes8` |
+| Synthesized cells (goal 110,000) | 156,706 | 120,066 | synthesis, runs/16 |
+| Registers | 30,554 | 27,338 | synthesis, runs/16 |
+| Standard-cell area | 20,569.8 um2 | 16,654.0 um2 | synthesis, runs/16 |
+| Placed WNS at SS (review's bound -35 ps) | -42.5 ps | -12.5 ps at release 1.0's outline, first round | placement, runs/15 |
+| Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
 
 Release 1.0.1's own later commits changed only documents, run records, and the wording of the model
 check's report for an interface that neither side times.
@@ -116,9 +117,13 @@ Each item that a check judges has its row in `signoff/pending`.
   test kills it (doc/verification.rst). The sign-off's mutant check passes with it.
 * **Size.** Release 1.0 is 156,706 cells at 4 lanes, against the planned 85,000 and the machine's
   110,000 of the requirements; the whole sign-off peaked at 36.1 GB of 48 with nothing heavy beside
-  it (run 12). Release 2.0's first round is at 130,339 synthesized cells on main (run 15), 20,339
-  over its goal, and the plan's next attempts (a 24 x 17 multiplier with two-pass trailing
-  updates, fewer accumulator entries) are under way.
+  it (run 12). Release 2.0 is at 120,066 synthesized cells on main after two attempts (the first
+  round, run 15, and a 24 x 17 lane multiplier with two-pass trailing updates, run 16), 10,066
+  over its goal. The plan's other change of the second group (fewer accumulator entries) would
+  take the 4-lane throughput past its limit beside the second attempt, so a third attempt is still
+  to be found.
+* **Throughput margins.** The two-pass trailing updates leave 130 cycles under the limit at 4 lanes
+  and 48 at 8 (run 16).
 * **New mutant survivors.** After the first round four more mutants survive the sign-off's check,
   which still passes: bit 12 of `svd2x2`'s wide product, a collar gate's test pin, the clear of the
   lanes' magnitude bits, and the gate enable of accumulator entry 12. None has a better test yet
