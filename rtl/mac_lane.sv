@@ -508,8 +508,8 @@ module mac_lane
   logic                     scale_slot_1;
   logic [3:0]               scale_k_1;
   logic [S-1:0]             scale_exist_1;
-  logic [S-1:0][1:0][32:0]  scale_high;
-  logic [S-1:0][1:0][32:0]  scale_low;
+  logic [S-1:0][1:0][31:0]  scale_high;
+  logic [S-1:0][1:0][31:0]  scale_low;
   logic [S-1:0][1:0][40:0]  scale_product;
 
   logic signed [ROUNDED-1:0] rounder_re;
@@ -556,8 +556,10 @@ module mac_lane
   assign scale_first = r_valid_q;
 
   // r stays for both slots of a column, and the normalization puts its mantissa here too, so the
-  // multipliers take it straight from a register
-  logic [32:0] scale_round;
+  // multipliers take it straight from a register. The rounding half is kept as one bit a position, at
+  // 4 + shift for r (bits 4 to 19) and at 22 for a normalization, and widened where it is added.
+  logic [16:0] scale_round;
+  logic [31:0] scale_half;
   logic        scale_clk;
 
   // the shift is loaded with r alone and keeps its hold arm
@@ -571,12 +573,14 @@ module mac_lane
   always_ff @(posedge scale_clk) begin
     if (r_valid) begin
       r_q <= r_value;
-      scale_round <= 33'd1 << (4 + int'(r_value.shift));
+      scale_round <= 17'd1 << r_value.shift;
     end else begin
       r_q.mant <= norm_mant_0;
-      scale_round <= 33'd1 << 22;
+      scale_round <= 17'd1 << 16;
     end
   end
+
+  assign scale_half = {9'd0, scale_round[16], 2'd0, scale_round[15:0], 4'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -615,9 +619,9 @@ module mac_lane
     for (int m = 0; m < S; m++) begin
       scale_exist_1[m] <= chol_read_exist[slot][m];
       for (int part = 0; part < 2; part++) begin
-        scale_high[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[15:8]}));
-        scale_low[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[7:0]}))
-                            + scale_round;
+        scale_high[m][part] <= 32'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[15:8]}));
+        scale_low[m][part] <= 32'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[7:0]}))
+                            + scale_half;
       end
     end
   end
