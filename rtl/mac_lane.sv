@@ -518,7 +518,7 @@ module mac_lane
   logic                     norm_valid_1;
   logic                     norm_valid_2;
   logic signed [48:0]       round_in_re;
-  logic signed [48:0]       round_in_im;
+  part_t                    round_in_im;
   logic [5:0]               round_count;
   logic [15:0]              norm_mant_0;
   logic [2:0]               norm_slice_0;
@@ -1057,7 +1057,6 @@ module mac_lane
   part_t [1:0]        pair_re;
   part_t [1:0]        pair_im;
   logic [5:0]         store_index;
-  logic [5:0]         store_last;
   logic [6:0]         store_pass;
   entry_info_t        store_info;
 
@@ -1068,22 +1067,19 @@ module mac_lane
       store_active <= 1'b0;
       store_diagonal <= 1'b0;
       store_index <= '0;
-      store_last <= '0;
       store_pass <= '0;
     end else if (c0.gram_store) begin
       store_active <= 1'b1;
       store_diagonal <= 1'b1;
       store_index <= 6'd2;
-      store_last <= 6'(1 + 2 * S);
     end else if (pass_done && !tag_5.diagonal) begin
       store_active <= 1'b1;
       store_diagonal <= 1'b0;
       store_index <= 6'd0;
-      store_last <= 6'd1;
       store_pass <= tag_5.pass;
     end else if (store_active) begin
       store_index <= store_index + 6'd1;
-      store_active <= store_index != store_last;
+      store_active <= store_index != (store_diagonal ? 6'(1 + 2 * S) : 6'd1);
     end
   end
 
@@ -1205,21 +1201,21 @@ module mac_lane
   always_ff @(posedge round_clk) begin
     if (read_store) begin
       round_in_re <= 49'(fetch_re) + (read_diagonal ? 49'(loading_q) : 49'd0);
-      round_in_im <= 49'(fetch_im);
+      round_in_im <= fetch_im;
       round_count <= 6'(gram_shift_q);
     end else if (read_norm) begin
       round_in_re <= 49'(norm_value_re);
-      round_in_im <= 49'(norm_value_im);
+      round_in_im <= norm_value_im;
       round_count <= read_shift;
     end else begin
       round_in_re <= 49'(sum_re);
-      round_in_im <= 49'(sum_im);
+      round_in_im <= sum_im;
       round_count <= c0.format.out_right;
     end
   end
 
   assign rounder_re = round_right(round_in_re, round_count);
-  assign rounder_im = round_right(round_in_im, round_count);
+  assign rounder_im = round_right(49'(round_in_im), round_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1539,7 +1535,7 @@ module mac_lane
   logic [2:0]  stage_slice;
 
   assign beam_formatted = (beam_left != 5'd0)
-                        ? {shift_saturate_16(part_t'(round_in_im), beam_left), shift_saturate_16(part_t'(round_in_re), beam_left)}
+                        ? {shift_saturate_16(round_in_im, beam_left), shift_saturate_16(part_t'(round_in_re), beam_left)}
                         : {saturate_16(rounder_im), saturate_16(rounder_re)};
   assign beam_word_done = beam_raw_valid && beam_raw_second;
 
