@@ -694,13 +694,15 @@ module mac_lane
   logic                      update_high;
   logic signed [A_WIDTH-1:0] update_b_re;
   logic signed [A_WIDTH-1:0] update_b_im;
+  logic signed [A_WIDTH-1:0] l_im_negated;
 
   always_comb begin
     update_slice = 3'(c0.chol_step >> 1);
     update_row = row_of(slice_index(update_slice), c0.chol_step[0]);
     update_hit = c0.chol_update && (int'(c0.chol_step >> 1) < S) && (update_row >= c0.row);
     update_b_re = A_WIDTH'($signed(l_q.re));
-    update_b_im = -A_WIDTH'($signed(l_q.im));
+    l_im_negated = -A_WIDTH'($signed(l_q.im));
+    update_b_im = l_im_negated;
   end
 
   // the sequencer sends each update in two cycles in a row, the low pass first
@@ -745,6 +747,25 @@ module mac_lane
   logic signed [B_WIDTH-1:0] mac_b_re;
   logic signed [B_WIDTH-1:0] mac_b_im;
 
+  // shared negations of the imaginary parts
+  logic signed [15:0]        held_im;
+  logic signed [16:0]        held_im_negated;
+  logic signed [16:0]        x_im_negated;
+
+  // The held samples take their own negation through a select, since they come from registers. The
+  // sample read this cycle keeps a negation of its own, to keep the memory's read path as short as it was.
+  always_comb begin
+    if (issue_entry0 || issue_entry1) begin
+      held_im = issue_entry1 ? operand[2][31:16] : operand[0][31:16];
+    end else if (mac_op.kind == WORK_BEAM && mac_op.step == 2'd2) begin
+      held_im = xp_im;
+    end else begin
+      held_im = xq_im;
+    end
+    held_im_negated = -17'(held_im);
+    x_im_negated = -17'(x_im);
+  end
+
   always_comb begin
     logic [31:0] a;
     logic [31:0] b;
@@ -760,7 +781,7 @@ module mac_lane
     if (issue_entry0 || issue_entry1) begin
       info = gram_entry(operand_pass, issue_entry1);
       mac_a_re = 24'($signed(a[15:0]));
-      mac_a_im = -24'($signed(a[31:16]));
+      mac_a_im = 24'(held_im_negated);
       mac_b_re = B_WIDTH'($signed(b[15:0]));
       mac_b_im = B_WIDTH'($signed(b[31:16]));
       tag_in.kind = TAG_GRAM;
@@ -790,7 +811,7 @@ module mac_lane
         mac_b_re = B_WIDTH'(1);
       end else begin
         mac_a_re = 24'($signed(l_q.re));
-        mac_a_im = mac_op.back ? -24'($signed(l_q.im)) : 24'($signed(l_q.im));
+        mac_a_im = mac_op.back ? l_im_negated : 24'($signed(l_q.im));
         mac_b_re = B_WIDTH'(x_re);
         mac_b_im = B_WIDTH'(x_im);
       end
@@ -803,7 +824,7 @@ module mac_lane
       unique case (mac_op.step)
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
-          mac_a_im = -24'(x_im);
+          mac_a_im = 24'(x_im_negated);
           mac_b_re = B_WIDTH'(x_re);
           mac_b_im = B_WIDTH'(x_im);
         end
@@ -811,7 +832,7 @@ module mac_lane
           mac_a_re = 24'(xp_re);
           mac_a_im = 24'(xp_im);
           mac_b_re = B_WIDTH'(xq_re);
-          mac_b_im = -B_WIDTH'(xq_im);
+          mac_b_im = B_WIDTH'(held_im_negated);
         end
       endcase
       tag_in.kind = TAG_USER_GRAM;
@@ -823,15 +844,15 @@ module mac_lane
       unique case (mac_op.step)
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
-          mac_a_im = -24'(x_im);
+          mac_a_im = 24'(x_im_negated);
         end
         2'd2: begin
           mac_a_re = 24'(xp_re);
-          mac_a_im = -24'(xp_im);
+          mac_a_im = 24'(held_im_negated);
         end
         default: begin
           mac_a_re = 24'(xq_re);
-          mac_a_im = -24'(xq_im);
+          mac_a_im = 24'(held_im_negated);
         end
       endcase
       mac_b_re = B_WIDTH'(mac_op.coef.re);
