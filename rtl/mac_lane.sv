@@ -866,19 +866,26 @@ module mac_lane
     end
   end
 
-  // complex multiply, three stages
-  logic signed [A_WIDTH-1:0] mac_in_a_re;
+  // complex multiply, three stages; the real operands are never negated, so they keep a bit less
+  logic signed [A_WIDTH-2:0] mac_in_a_re;
   logic signed [A_WIDTH-1:0] mac_in_a_im;
-  logic signed [B_WIDTH-1:0] mac_in_b_re;
+  logic signed [B_WIDTH-2:0] mac_in_b_re;
   logic signed [B_WIDTH-1:0] mac_in_b_im;
   product_t                  product_re;
   product_t                  product_im;
 
   always_ff @(posedge clk) begin
-    mac_in_a_re <= mac_a_re;
+    mac_in_a_re <= (A_WIDTH - 1)'(mac_a_re);
     mac_in_a_im <= mac_a_im;
-    mac_in_b_re <= mac_b_re;
+    mac_in_b_re <= (B_WIDTH - 1)'(mac_b_re);
     mac_in_b_im <= mac_b_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      real_operand_width : assert (mac_a_re == A_WIDTH'($signed(mac_a_re[A_WIDTH-2:0]))
+                                   && mac_b_re == B_WIDTH'($signed(mac_b_re[B_WIDTH-2:0])));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -902,9 +909,9 @@ module mac_lane
     .B_WIDTH (B_WIDTH)
   ) u_multiplier (
     .clk  (clk),
-    .a_re (mac_in_a_re),
+    .a_re (A_WIDTH'(mac_in_a_re)),
     .a_im (mac_in_a_im),
-    .b_re (mac_in_b_re),
+    .b_re (B_WIDTH'(mac_in_b_re)),
     .b_im (mac_in_b_im),
     .p_re (product_re),
     .p_im (product_im)
