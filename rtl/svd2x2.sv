@@ -98,7 +98,7 @@ module svd2x2
   );
 
   // input capture, with the difference and the trace in place of the diagonals
-  logic [31:0] h_abs;
+  logic [30:0] h_abs;
   logic [31:0] trace;
   logic        swap;
   logic        zero0;
@@ -109,7 +109,7 @@ module svd2x2
   logic [15:0] scale_value;
 
   always_ff @(posedge capture_clk) begin
-    h_abs <= (c00 >= c11) ? 32'(c00 - c11) : 32'(c11 - c00);
+    h_abs <= (c00 >= c11) ? c00 - c11 : c11 - c00;
     trace <= 32'(c00) + 32'(c11);
     swap <= c00 < c11;
     zero0 <= (c00 == 31'd0) && (c11 == 31'd0);
@@ -138,9 +138,9 @@ module svd2x2
   logic signed [9:0] scale_e;
   logic [23:0]       pair_m;
   logic signed [9:0] pair_e;
-  logic [23:0]       w_m;
+  logic [15:0]       w_m;
   logic signed [9:0] w_e;
-  logic [23:0]       z_m;
+  logic [15:0]       z_m;
   logic signed [9:0] z_e;
   logic [23:0]       late_x_m;
   logic signed [9:0] late_x_e;
@@ -149,7 +149,7 @@ module svd2x2
 
   // values that share a register, one after the other: t and the root of det, q and 2r, then
   // ratio, tau, big_z and small_w
-  logic [23:0]       early_root_m;
+  logic [15:0]       early_root_m;
   logic signed [9:0] early_root_e;
   logic [23:0]       early_product_m;
   logic signed [9:0] early_product_e;
@@ -226,9 +226,9 @@ module svd2x2
            | ({32{step[5] || step[6]}} & trace)
            | ({32{step[10]}} & 32'(h_m))
            | ({32{step[15] || step[33]}} & 32'(root_m))
-           | ({32{step[16] || step[28]}} & 32'(early_root_m))
-           | ({32{step[32] || step[38]}} & 32'(w_m))
-           | ({32{step[31] || step[36] || step[41]}} & 32'(z_m))
+           | ({32{step[16] || step[28]}} & 32'({early_root_m, 8'd0}))
+           | ({32{step[32] || step[38]}} & 32'({w_m, 8'd0}))
+           | ({32{step[31] || step[36] || step[41]}} & 32'({z_m, 8'd0}))
            | ({32{step[37] || step[44]}} & 32'(late_product_m))
            | ({32{step[42]}} & 32'(wide_m))
            | ({32{step[43]}} & 32'(rho_m))
@@ -408,8 +408,9 @@ module svd2x2
     pair_e <= normal_e;
   end
 
+  // a root's mantissa has 16 bits, so its captures leave out the low byte
   always_ff @(posedge step_14_clk) begin
-    w_m <= root_m;
+    w_m <= root_m[23:8];
     w_e <= root_e;
   end
 
@@ -419,7 +420,7 @@ module svd2x2
   end
 
   always_ff @(posedge early_root_clk) begin
-    early_root_m <= root_m;
+    early_root_m <= root_m[23:8];
     early_root_e <= root_e;
   end
 
@@ -443,7 +444,7 @@ module svd2x2
   end
 
   always_ff @(posedge step_28_clk) begin
-    z_m <= root_m;
+    z_m <= root_m[23:8];
     z_e <= root_e;
     late_pair_zero <= pair_zero;
     late_zero1 <= zero1;
