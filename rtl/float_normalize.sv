@@ -1,17 +1,20 @@
-module float_normalize (
+module float_normalize #(
+  parameter int SCALED_EXPONENT = -15
+) (
   input  logic               clk,
   input  logic [63:0]        value,
-  input  logic signed [9:0]  exponent,
+  input  logic               scaled,
   output logic [23:0]        mantissa_out,
   output logic signed [9:0]  exponent_out
 );
 
+  // the input's exponent is 0 or SCALED_EXPONENT, so it rides along as one bit
   logic [63:0]       value_1;
-  logic signed [9:0] exponent_1;
+  logic              scaled_1;
 
   always_ff @(posedge clk) begin
     value_1 <= value;
-    exponent_1 <= exponent;
+    scaled_1 <= scaled;
   end
 
   // leading byte to the top
@@ -34,13 +37,13 @@ module float_normalize (
   logic [63:0]       coarse_2;
   logic [2:0]        byte_index_2;
   logic              nonzero_2;
-  logic signed [9:0] exponent_2;
+  logic              scaled_2;
 
   always_ff @(posedge clk) begin
     coarse_2 <= coarse;
     byte_index_2 <= byte_index;
     nonzero_2 <= nonzero;
-    exponent_2 <= exponent_1;
+    scaled_2 <= scaled_1;
   end
 
   // leading bit to the top, then round half up
@@ -58,7 +61,7 @@ module float_normalize (
     end
     aligned = coarse_2 << (3'd7 - bit_index);
     rounded = {1'b0, aligned[63:40]} + 25'(aligned[39]);
-    base_exponent = exponent_2 + 10'({byte_index_2, bit_index}) + 10'sd1 - 10'sd24;
+    base_exponent = (scaled_2 ? 10'(SCALED_EXPONENT) : 10'sd0) + 10'({byte_index_2, bit_index}) + 10'sd1 - 10'sd24;
   end
 
   always_ff @(posedge clk) begin

@@ -328,7 +328,6 @@ module svd2x2
   // normalizer
   // square_sum is normalized anew for each of its three uses, which is cheaper than holding it
   logic [63:0]       normal_value;
-  logic signed [9:0] normal_exponent;
 
   always_comb begin
     normal_value = ({64{step[3]}} & 64'(h_abs))
@@ -339,13 +338,12 @@ module svd2x2
                  | ({64{step[20]}} & 64'(x_abs))
                  | ({64{step[21]}} & 64'(y_abs))
                  | ({64{step[22]}} & 64'(trace));
-    normal_exponent = step[13] ? -10'sd15 : 10'sd0;
   end
 
   float_normalize normalizer (
     .clk          (clk),
     .value        (normal_value),
-    .exponent     (normal_exponent),
+    .scaled       (step[13]),
     .mantissa_out (normal_m),
     .exponent_out (normal_e)
   );
