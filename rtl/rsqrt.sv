@@ -53,6 +53,7 @@ module rsqrt (
   assign step = fraction_1[13:0];
   assign square_full = step[13:4] * step[13:4];
 
+  // every offset lies in [2^19, 2^20), so its top bit is left out of the registers and put back in the sum
   always_comb begin
     unique case (index)
       5'd0: coefficient = {20'd1048574, 15'd32726, 11'd1423};
@@ -93,7 +94,7 @@ module rsqrt (
 
   logic        valid_2;
   logic [3:0]  k_2;
-  logic [19:0] offset_2;
+  logic [18:0] offset_2;
   logic [14:0] slope_2;
   logic [10:0] curve_2;
   logic [13:0] step_2;
@@ -109,7 +110,7 @@ module rsqrt (
 
   always_ff @(posedge clk) begin
     k_2 <= k_1;
-    offset_2 <= coefficient[45:26];
+    offset_2 <= coefficient[44:26];
     slope_2 <= coefficient[25:11];
     curve_2 <= coefficient[10:0];
     step_2 <= step;
@@ -127,7 +128,7 @@ module rsqrt (
 
   logic        valid_3;
   logic [3:0]  k_3;
-  logic [19:0] offset_3;
+  logic [18:0] offset_3;
   logic [21:0] high_product_3;
   logic [21:0] low_product_3;
   logic [10:0] curve_term_3;
@@ -157,7 +158,7 @@ module rsqrt (
   logic [16:0] rounded;
   logic [15:0] mant_next;
 
-  assign sum = {1'b0, offset_3, 14'd0}
+  assign sum = {2'b01, offset_3, 14'd0}
              + {10'd0, curve_term_3, 14'd0}
              - {6'd0, high_product_3, 7'd0}
              - {13'd0, low_product_3}
