@@ -44,16 +44,16 @@ module float_rsqrt (
   );
 
   // exponent beside the four table stages
-  logic signed [9:0] half_exponent [4];
+  logic signed [8:0] half_exponent [4];
 
   always_ff @(posedge clk) begin
-    half_exponent[0] <= even_exponent >>> 1;
+    half_exponent[0] <= 9'(even_exponent >>> 1);
     for (int stage = 1; stage < 4; stage++) begin
       half_exponent[stage] <= half_exponent[stage-1];
     end
   end
 
   assign mantissa_out = {mant, 8'd0};
-  assign exponent_out = -10'sd24 - 10'(k) - half_exponent[3];
+  assign exponent_out = -10'sd24 - 10'(k) - 10'(half_exponent[3]);
 
 endmodule
