@@ -12,7 +12,7 @@ module mac_lane
   input  entry_t                                  l_value,
   input  logic                                    r_valid,
   input  rsqrt_t                                  r_value,
-  input  logic [4:0]                              gram_shift,
+  input  logic [4:1]                              gram_shift,
   input  logic [47:0]                             gram_loading,
 
   output logic [SLICES_PER_LANE-1:0]              factor_ren,
@@ -198,7 +198,7 @@ module mac_lane
   entry_t       l_q;
   logic         r_valid_q;
   rsqrt_t       r_q;
-  logic [4:0]   gram_shift_q;
+  logic [4:1]   gram_shift_q;
   logic [47:0]  loading_q;
 
   always_ff @(posedge clk) begin
@@ -1230,7 +1230,7 @@ module mac_lane
     if (read_store) begin
       round_in_re <= 49'(fetch_re) + (read_diagonal ? 49'(loading_q) : 49'd0);
       round_in_im <= fetch_im;
-      round_count <= 6'(gram_shift_q);
+      round_count <= 6'({gram_shift_q, 1'b0});
     end else if (read_norm) begin
       round_in_re <= 49'(norm_value_re);
       round_in_im <= norm_value_im;

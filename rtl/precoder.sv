@@ -282,7 +282,7 @@ module precoder
   entry_t                   l_value;
   logic                     r_valid;
   rsqrt_t                   r_value;
-  logic [4:0]               gram_shift;
+  logic [4:1]               gram_shift;
   logic [47:0]              gram_loading;
   logic                     factor_bank;
   logic                     lanes_active;

@@ -18,7 +18,7 @@ module sequencer
   output entry_t                  l_value,
   output logic                    r_valid,
   output rsqrt_t                  r_value,
-  output logic [4:0]              gram_shift,
+  output logic [4:1]              gram_shift,
   output logic [47:0]             gram_loading,
   output logic                    factor_bank,
   output logic                    lanes_active,
@@ -138,7 +138,7 @@ module sequencer
   m_column_t [1:0]      m_table [USERS];
   logic signed [7:0]    m_exponent [USERS];
   logic [1:0]           m_zero [USERS];
-  logic [3:0]           normal [USERS];
+  logic [3:1]           normal [USERS];
   logic [3:0]           svd_in_count;
   logic [3:0]           svd_out_count;
   logic [2:0]           reduce_user;
@@ -467,7 +467,7 @@ module sequencer
   always_comb begin
     format_late = late_line[FORMAT_DELAY - 1];
     format_user = format_late.item[2:0];
-    beam_count = 12'(normal[format_user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[format_user]);
+    beam_count = 12'(normal[format_user][3:1]) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[format_user]);
     format_next = '0;
     if (format_late.kind == LATE_BEAM) begin
       format_next.user = format_user;
@@ -768,7 +768,7 @@ module sequencer
         if (diagonal_timer == 5'd16) begin
           logic [5:0] length;
           length = bit_length(magnitude_bits);
-          gram_shift <= (length <= 6'd21) ? 5'd0 : 5'((int'(length) - 21 + 1) & ~1);
+          gram_shift <= (length <= 6'd21) ? 4'd0 : 4'((int'(length) - 21 + 1) >> 1);
         end
         if (diagonal_timer == 5'd17) begin
           diagonal_timer_run <= 1'b0;
@@ -969,7 +969,7 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (svd_in_valid) begin
-      normal[svd_in_count[2:0]] <= svd_in_normal;
+      normal[svd_in_count[2:0]] <= svd_in_normal[3:1];
     end
   end
 
