@@ -17,6 +17,9 @@ package precoder_pkg;
   // cycles from the diagonal read at the macro to the last scaled write
   localparam int FACTOR_LOOP = 12;
 
+  // trailing update step of a lane: slice and slot, two for each of its slices
+  localparam int CHOL_STEP_BITS = $clog2(2 * SLICES_PER_LANE);
+
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_GRAM,
@@ -102,7 +105,7 @@ package precoder_pkg;
     logic        chol_read;
     logic        chol_slot;
     logic        chol_update;
-    logic [3:0]  chol_step;
+    logic [CHOL_STEP_BITS-1:0] chol_step;
     logic [3:0]  column;
     logic [3:0]  row;
     logic        present;

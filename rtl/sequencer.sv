@@ -256,7 +256,7 @@ module sequencer
         if (column != 4'd15 && tick >= 9'd14 && update_k <= 9'd15) begin
           next_cmd.chol_update = 1'b1;
           next_cmd.row = 4'(update_k);
-          next_cmd.chol_step = 4'(update_offset[STEP_BITS-1:1]);
+          next_cmd.chol_step = update_offset[STEP_BITS-1:1];
         end
       end
       FORWARD_BLOCK, BACK_BLOCK: begin
