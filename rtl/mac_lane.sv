@@ -547,7 +547,7 @@ module mac_lane
   logic                     read_back;
   logic signed [15:0]       read_x_re;
   logic signed [15:0]       read_x_im;
-  logic [5:0]               read_shift;
+  logic [4:0]               read_shift;
   logic [15:0]              read_mant;
   logic [2:0]               read_slice;
   logic [5:0]               read_word;
@@ -1234,7 +1234,7 @@ module mac_lane
     end else if (read_norm) begin
       round_in_re <= 49'(norm_value_re);
       round_in_im <= norm_value_im;
-      round_count <= read_shift;
+      round_count <= 6'(read_shift);
     end else begin
       round_in_re <= 49'(sum_re);
       round_in_im <= sum_im;

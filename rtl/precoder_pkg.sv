@@ -76,7 +76,7 @@ package precoder_pkg;
     logic        last;
     logic [1:0]  step;
     logic [2:0]  write_pair;
-    logic [5:0]  norm_shift;
+    logic [4:0]  norm_shift;
     logic [15:0] mant;
     sample_t     coef;
   } mac_cmd_t;

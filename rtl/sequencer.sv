@@ -134,7 +134,7 @@ module sequencer
   logic signed [9:0]    f_file [STREAMS];
   logic signed [11:0]   accumulator_scale;
   logic signed [11:0]   largest_exponent;
-  logic [5:0]           row_shift;
+  logic [4:0]           row_shift;
   m_column_t [1:0]      m_table [USERS];
   logic signed [7:0]    m_exponent [USERS];
   logic [1:0]           m_zero [USERS];
@@ -401,7 +401,7 @@ module sequencer
     mac_next.write_pair = mac_early.write_pair;
     if (mac_early.kind == WORK_NORMALIZE) begin
       mac_next.own_half = mac_early.operand_half;
-      mac_next.norm_shift = mac_early.back ? row_shift : 6'(r_file[normal_row].shift) + 6'd4;
+      mac_next.norm_shift = mac_early.back ? row_shift : 5'(r_file[normal_row].shift) + 5'd4;
       mac_next.mant = r_file[normal_row].mant;
     end
     if (mac_early.kind == WORK_BEAM && !m_zero[coef_user][mac_early.step[1]]) begin
@@ -866,7 +866,14 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (state == BACK_WAIT && wait_count == 6'd12) begin
-      row_shift <= (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
+      row_shift <= (row_length > 6'd22) ? 5'(row_length - 6'd22) : 5'd0;
+    end
+  end
+
+  // a row length of at most 49 bits keeps the shift below 32
+  always_ff @(posedge clk) begin
+    if (!rst && state == BACK_WAIT && wait_count == 6'd12) begin
+      row_shift_width : assert (row_length <= 6'd53);
     end
   end
 
