@@ -13,7 +13,7 @@ module mac_lane
   input  logic                                    r_valid,
   input  rsqrt_t                                  r_value,
   input  logic [4:1]                              gram_shift,
-  input  logic [47:0]                             gram_loading,
+  input  logic [46:0]                             gram_loading,
 
   output logic [SLICES_PER_LANE-1:0]              factor_ren,
   output logic [SLICES_PER_LANE-1:0][4:0]         factor_raddr,
@@ -199,7 +199,7 @@ module mac_lane
   logic         r_valid_q;
   rsqrt_t       r_q;
   logic [4:1]   gram_shift_q;
-  logic [47:0]  loading_q;
+  logic [46:0]  loading_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

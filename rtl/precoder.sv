@@ -283,7 +283,7 @@ module precoder
   logic                     r_valid;
   rsqrt_t                   r_value;
   logic [4:1]               gram_shift;
-  logic [47:0]              gram_loading;
+  logic [46:0]              gram_loading;
   logic                     factor_bank;
   logic                     lanes_active;
   entry_t [LANES-1:0]       spine_data;

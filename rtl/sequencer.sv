@@ -19,7 +19,7 @@ module sequencer
   output logic                    r_valid,
   output rsqrt_t                  r_value,
   output logic [4:1]              gram_shift,
-  output logic [47:0]             gram_loading,
+  output logic [46:0]             gram_loading,
   output logic                    factor_bank,
   output logic                    lanes_active,
   input  entry_t [LANES-1:0]      spine_data,
@@ -149,20 +149,20 @@ module sequencer
   logic [8:0]           column_length;
 
   // Loading aligned to the matrix exponent. The mantissa is placed at bit position of a wide field, whose
-  // bits from 17 up give the loading, rounded half up at bit 16 and saturated at bit 64.
-  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [9:0] position);
+  // bits from 17 up give the loading, rounded half up at bit 16 and saturated at bit 64, so it fits 47 bits.
+  function automatic logic [46:0] align_loading(input logic [15:0] mant, input logic signed [9:0] position);
     logic [80:0] field;
     if (position > 10'sd64) begin
-      return (mant == 16'd0) ? 48'd0 : 48'h7FFF_FFFF_FFFF;
+      return (mant == 16'd0) ? 47'd0 : 47'h7FFF_FFFF_FFFF;
     end
     if (position < 10'sd0) begin
       return '0;
     end
     field = 81'(mant) << position[6:0];
     if (field[80:64] != '0) begin
-      return 48'h7FFF_FFFF_FFFF;
+      return 47'h7FFF_FFFF_FFFF;
     end
-    return {1'b0, field[63:34], field[33:17] + 17'(field[16])};
+    return {field[63:34], field[33:17] + 17'(field[16])};
   endfunction
 
   function automatic logic signed [7:0] scale_exponent(input logic [15:0] value);
