@@ -5,7 +5,7 @@ module packer (
   input  logic         rst_early,
 
   input  logic [1:0]   beam_full,
-  input  logic [15:0]  beam_exponent,
+  input  logic [9:0]   beam_exponent,
   output logic [1:0]   beam_release,
 
   input  logic [3:0]   beam_write_enable,
@@ -179,16 +179,21 @@ module packer (
     output_bank <= head_bank;
   end
 
-  // the exponent is a sideband the next block may sample at any time, so it is known from reset on
+  // The exponent is a sideband the next block may sample at any time, so it is known from reset on.
+  // It lies from -15 to 1, so five bits are kept and the port takes their sign.
+  logic signed [4:0] tuser_exponent;
+
   always_ff @(posedge output_clk) begin
     if (rst) begin
-      m_axis_tuser <= 8'd0;
+      tuser_exponent <= 5'd0;
       m_axis_tlast <= 1'b0;
     end else begin
-      m_axis_tuser <= beam_exponent[8*head_bank +: 8];
+      tuser_exponent <= beam_exponent[5*head_bank +: 5];
       m_axis_tlast <= head_last;
     end
   end
+
+  assign m_axis_tuser = 8'(tuser_exponent);
 
   always_ff @(posedge clk) begin
     if (rst_early)

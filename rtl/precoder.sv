@@ -309,7 +309,7 @@ module precoder
   logic [1:0]               svd_zero;
   logic                     beam_bank;
   logic [1:0]               beam_full;
-  logic [15:0]              beam_exponent;
+  logic [9:0]               beam_exponent;
   logic [1:0]               beam_release;
 
   sequencer u_sequencer (

@@ -43,7 +43,7 @@ module sequencer
 
   output logic                    beam_bank,
   output logic [1:0]              beam_full,
-  output logic [15:0]             beam_exponent,
+  output logic [9:0]              beam_exponent,
   input  logic [1:0]              beam_release
 );
 
@@ -115,7 +115,7 @@ module sequencer
   logic                 channel_bank;
   config_t              matrix_config;
   logic signed [9:0]    loading_position;
-  logic signed [7:0]    output_exponent;
+  logic signed [4:0]    output_exponent;
 
   // counters
   logic [6:0]           pass;
@@ -165,10 +165,11 @@ module sequencer
     return {field[63:34], field[33:17] + 17'(field[16])};
   endfunction
 
-  function automatic logic signed [7:0] scale_exponent(input logic [15:0] value);
+  // a 16-bit scale gives an exponent from -15 to 1
+  function automatic logic signed [4:0] scale_exponent(input logic [15:0] value);
     logic [15:0] below;
     below = (value < 16'd2) ? 16'd0 : value - 16'd1;
-    return 8'(bit_length(49'(below))) - 8'sd15;
+    return 5'(bit_length(49'(below))) - 5'sd15;
   endfunction
 
   // cholesky column schedule
@@ -1034,7 +1035,7 @@ module sequencer
     );
 
     always_ff @(posedge beam_clk) begin
-      beam_exponent[8 * b +: 8] <= rst ? '0 : output_exponent;
+      beam_exponent[5 * b +: 5] <= rst ? '0 : output_exponent;
     end
   end
 
