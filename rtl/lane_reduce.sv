@@ -81,7 +81,7 @@ module lane_reduce
   wide_t      total [4];
   logic       valid_1;
   logic [3:0] step;
-  logic [3:1] shift;
+  logic [3:0] shift;
   logic       rotate;
   logic       total_clk;
 
@@ -116,7 +116,7 @@ module lane_reduce
       4'd1: count = {lag_first, 1'b0};
       4'd2: count = {lag_second, 1'b0};
       4'd3, 4'd4: count = 7'(lag_first) + 7'(lag_second);
-      default: count = 7'({shift, 1'b0});
+      default: count = 7'(shift);
     endcase
     if (sum_valid) begin
       total[0] <= lane_sum(sum_c00);
@@ -136,7 +136,7 @@ module lane_reduce
     if (step == 4'd5) begin
       excess = excess_length(magnitude_high(total[0]) | magnitude_high(total[1])
                              | magnitude_high(total[2]) | magnitude_high(total[3]));
-      shift <= 3'((excess + {5'd0, excess[0]}) >> 1);
+      shift <= 4'(excess + {5'd0, excess[0]});
     end
   end
 
@@ -144,7 +144,7 @@ module lane_reduce
   assign c11 = 31'(total[1]);
   assign c01_re = 32'(total[2]);
   assign c01_im = 32'(total[3]);
-  assign normal = {shift, 1'b0};
+  assign normal = shift;
 
   // a user comes only after the one before has left
   always_ff @(posedge clk) begin
