@@ -905,13 +905,15 @@ module mac_lane
   end
 
   complex_multiplier #(
-    .A_WIDTH (A_WIDTH),
-    .B_WIDTH (B_WIDTH)
+    .A_WIDTH    (A_WIDTH),
+    .B_WIDTH    (B_WIDTH),
+    .A_RE_WIDTH (A_WIDTH - 1),
+    .B_RE_WIDTH (B_WIDTH - 1)
   ) u_multiplier (
     .clk  (clk),
-    .a_re (A_WIDTH'(mac_in_a_re)),
+    .a_re (mac_in_a_re),
     .a_im (mac_in_a_im),
-    .b_re (B_WIDTH'(mac_in_b_re)),
+    .b_re (mac_in_b_re),
     .b_im (mac_in_b_im),
     .p_re (product_re),
     .p_im (product_im)
