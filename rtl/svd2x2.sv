@@ -133,19 +133,19 @@ module svd2x2
 
   // stored floating values
   logic [23:0]       h_m;
-  logic signed [9:0] h_e;
+  logic signed [6:0] h_e;
   logic [23:0]       scale_m;
-  logic signed [9:0] scale_e;
+  logic signed [6:0] scale_e;
   logic [23:0]       pair_m;
-  logic signed [9:0] pair_e;
+  logic signed [6:0] pair_e;
   logic [15:0]       w_m;
   logic signed [9:0] w_e;
   logic [15:0]       z_m;
   logic signed [9:0] z_e;
   logic [23:0]       late_x_m;
-  logic signed [9:0] late_x_e;
+  logic signed [6:0] late_x_e;
   logic [23:0]       late_y_m;
-  logic signed [9:0] late_y_e;
+  logic signed [6:0] late_y_e;
 
   // values that share a register, one after the other: t and the root of det, q and 2r, then
   // ratio, tau, big_z and small_w
@@ -237,15 +237,15 @@ module svd2x2
     wide_a_e = ({10{step[10] || step[15]}} & normal_e)
              | ({10{step[16]}} & early_product_e)
              | ({10{step[28] || step[31]}} & add_e)
-             | ({10{step[32]}} & pair_e)
-             | ({10{step[33]}} & scale_e)
+             | ({10{step[32]}} & 10'(pair_e))
+             | ({10{step[33]}} & 10'(scale_e))
              | ({10{step[36] || step[37] || step[45]}} & wide_e)
              | ({10{step[38]}} & rho_e)
              | ({10{step[41]}} & big_gain_next_e)
              | ({10{step[42] || step[44]}} & small_gain_e)
              | ({10{step[43]}} & big_gain_e)
              | ({10{step[46] || step[47] || step[48]}} & late_product_e);
-    wide_b_e = ({10{step[10]}} & h_e)
+    wide_b_e = ({10{step[10]}} & 10'(h_e))
              | ({10{step[15] || step[33]}} & root_e)
              | ({10{step[16] || step[28]}} & early_root_e)
              | ({10{step[32] || step[38]}} & w_e)
@@ -253,8 +253,8 @@ module svd2x2
              | ({10{step[37] || step[44]}} & late_product_e)
              | ({10{step[42]}} & wide_e)
              | ({10{step[43]}} & rho_e)
-             | ({10{step[45] || step[47]}} & late_x_e)
-             | ({10{step[46] || step[48]}} & late_y_e);
+             | ({10{step[45] || step[47]}} & 10'(late_x_e))
+             | ({10{step[46] || step[48]}} & 10'(late_y_e));
     wide_exponent = wide_a_e + wide_b_e - 10'(step[28] || step[31]);
   end
 
@@ -378,7 +378,7 @@ module svd2x2
     add_a_m = ({24{step[20] || step[25]}} & normal_m)
             | ({24{step[28]}} & h_m);
     add_a_e = ({10{step[20] || step[25]}} & normal_e)
-            | ({10{step[28]}} & h_e);
+            | ({10{step[28]}} & 10'(h_e));
     add_b_m = ({24{step[20]}} & wide_m)
             | ({24{step[25] || step[28]}} & early_product_m);
     add_b_e = ({10{step[20]}} & wide_e)
@@ -396,14 +396,22 @@ module svd2x2
   );
 
   // captures of the eigen values
+  // A normalized exponent lies from -38 to 41 (a leading-one position of 0 to 63, less 23, less 15
+  // for the scale, and one more on a rounding carry), so the captures of normal_e keep 7 bits.
+  always_ff @(posedge clk) begin
+    if (!rst && (step[6] || step[9] || step[16] || step[23] || step[24])) begin
+      normal_exponent_width : assert (normal_e == 10'($signed(normal_e[6:0])));
+    end
+  end
+
   always_ff @(posedge step_6_clk) begin
     h_m <= normal_m;
-    h_e <= normal_e;
+    h_e <= 7'(normal_e);
   end
 
   always_ff @(posedge step_9_clk) begin
     pair_m <= normal_m;
-    pair_e <= normal_e;
+    pair_e <= 7'(normal_e);
   end
 
   // a root's mantissa has 16 bits, so its captures leave out the low byte
@@ -414,7 +422,7 @@ module svd2x2
 
   always_ff @(posedge step_16_clk) begin
     scale_m <= normal_m;
-    scale_e <= normal_e;
+    scale_e <= 7'(normal_e);
   end
 
   always_ff @(posedge early_root_clk) begin
@@ -429,12 +437,12 @@ module svd2x2
 
   always_ff @(posedge step_23_clk) begin
     late_x_m <= normal_m;
-    late_x_e <= normal_e;
+    late_x_e <= 7'(normal_e);
   end
 
   always_ff @(posedge step_24_clk) begin
     late_y_m <= normal_m;
-    late_y_e <= normal_e;
+    late_y_e <= 7'(normal_e);
     late_x_negative <= x_negative;
     late_y_negative <= y_negative;
     late_swap <= swap;
