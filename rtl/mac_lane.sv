@@ -12,8 +12,8 @@ module mac_lane
   input  entry_t                                  l_value,
   input  logic                                    r_valid,
   input  rsqrt_t                                  r_value,
-  input  logic [4:0]                              gram_shift,
-  input  logic [47:0]                             gram_loading,
+  input  logic [4:1]                              gram_shift,
+  input  logic [46:0]                             gram_loading,
 
   output logic [SLICES_PER_LANE-1:0]              factor_ren,
   output logic [SLICES_PER_LANE-1:0][4:0]         factor_raddr,
@@ -198,8 +198,8 @@ module mac_lane
   entry_t       l_q;
   logic         r_valid_q;
   rsqrt_t       r_q;
-  logic [4:0]   gram_shift_q;
-  logic [47:0]  loading_q;
+  logic [4:1]   gram_shift_q;
+  logic [46:0]  loading_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -508,8 +508,8 @@ module mac_lane
   logic                     scale_slot_1;
   logic [3:0]               scale_k_1;
   logic [S-1:0]             scale_exist_1;
-  logic [S-1:0][1:0][32:0]  scale_high;
-  logic [S-1:0][1:0][32:0]  scale_low;
+  logic [S-1:0][1:0][31:0]  scale_high;
+  logic [S-1:0][1:0][31:0]  scale_low;
   logic [S-1:0][1:0][40:0]  scale_product;
 
   logic signed [ROUNDED-1:0] rounder_re;
@@ -518,7 +518,7 @@ module mac_lane
   logic                     norm_valid_1;
   logic                     norm_valid_2;
   logic signed [48:0]       round_in_re;
-  logic signed [48:0]       round_in_im;
+  part_t                    round_in_im;
   logic [5:0]               round_count;
   logic [15:0]              norm_mant_0;
   logic [2:0]               norm_slice_0;
@@ -547,7 +547,7 @@ module mac_lane
   logic                     read_back;
   logic signed [15:0]       read_x_re;
   logic signed [15:0]       read_x_im;
-  logic [5:0]               read_shift;
+  logic [4:0]               read_shift;
   logic [15:0]              read_mant;
   logic [2:0]               read_slice;
   logic [5:0]               read_word;
@@ -556,8 +556,10 @@ module mac_lane
   assign scale_first = r_valid_q;
 
   // r stays for both slots of a column, and the normalization puts its mantissa here too, so the
-  // multipliers take it straight from a register
-  logic [32:0] scale_round;
+  // multipliers take it straight from a register. The rounding half is kept as one bit a position, at
+  // 4 + shift for r (bits 4 to 19) and at 22 for a normalization, and widened where it is added.
+  logic [16:0] scale_round;
+  logic [31:0] scale_half;
   logic        scale_clk;
 
   // the shift is loaded with r alone and keeps its hold arm
@@ -571,12 +573,14 @@ module mac_lane
   always_ff @(posedge scale_clk) begin
     if (r_valid) begin
       r_q <= r_value;
-      scale_round <= 33'd1 << (4 + int'(r_value.shift));
+      scale_round <= 17'd1 << r_value.shift;
     end else begin
       r_q.mant <= norm_mant_0;
-      scale_round <= 33'd1 << 22;
+      scale_round <= 17'd1 << 16;
     end
   end
+
+  assign scale_half = {9'd0, scale_round[16], 2'd0, scale_round[15:0], 4'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -615,9 +619,9 @@ module mac_lane
     for (int m = 0; m < S; m++) begin
       scale_exist_1[m] <= chol_read_exist[slot][m];
       for (int part = 0; part < 2; part++) begin
-        scale_high[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[15:8]}));
-        scale_low[m][part] <= 33'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[7:0]}))
-                            + scale_round;
+        scale_high[m][part] <= 32'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[15:8]}));
+        scale_low[m][part] <= 32'($signed(scale_operand[m][part]) * $signed({1'b0, r_q.mant[7:0]}))
+                            + scale_half;
       end
     end
   end
@@ -690,13 +694,15 @@ module mac_lane
   logic                      update_high;
   logic signed [A_WIDTH-1:0] update_b_re;
   logic signed [A_WIDTH-1:0] update_b_im;
+  logic signed [A_WIDTH-1:0] l_im_negated;
 
   always_comb begin
     update_slice = 3'(c0.chol_step >> 1);
     update_row = row_of(slice_index(update_slice), c0.chol_step[0]);
     update_hit = c0.chol_update && (int'(c0.chol_step >> 1) < S) && (update_row >= c0.row);
     update_b_re = A_WIDTH'($signed(l_q.re));
-    update_b_im = -A_WIDTH'($signed(l_q.im));
+    l_im_negated = -A_WIDTH'($signed(l_q.im));
+    update_b_im = l_im_negated;
   end
 
   // the sequencer sends each update in two cycles in a row, the low pass first
@@ -741,6 +747,25 @@ module mac_lane
   logic signed [B_WIDTH-1:0] mac_b_re;
   logic signed [B_WIDTH-1:0] mac_b_im;
 
+  // shared negations of the imaginary parts
+  logic signed [15:0]        held_im;
+  logic signed [16:0]        held_im_negated;
+  logic signed [16:0]        x_im_negated;
+
+  // The held samples take their own negation through a select, since they come from registers. The
+  // sample read this cycle keeps a negation of its own, to keep the memory's read path as short as it was.
+  always_comb begin
+    if (issue_entry0 || issue_entry1) begin
+      held_im = issue_entry1 ? operand[2][31:16] : operand[0][31:16];
+    end else if (mac_op.kind == WORK_BEAM && mac_op.step == 2'd2) begin
+      held_im = xp_im;
+    end else begin
+      held_im = xq_im;
+    end
+    held_im_negated = -17'(held_im);
+    x_im_negated = -17'(x_im);
+  end
+
   always_comb begin
     logic [31:0] a;
     logic [31:0] b;
@@ -756,7 +781,7 @@ module mac_lane
     if (issue_entry0 || issue_entry1) begin
       info = gram_entry(operand_pass, issue_entry1);
       mac_a_re = 24'($signed(a[15:0]));
-      mac_a_im = -24'($signed(a[31:16]));
+      mac_a_im = 24'(held_im_negated);
       mac_b_re = B_WIDTH'($signed(b[15:0]));
       mac_b_im = B_WIDTH'($signed(b[31:16]));
       tag_in.kind = TAG_GRAM;
@@ -786,7 +811,7 @@ module mac_lane
         mac_b_re = B_WIDTH'(1);
       end else begin
         mac_a_re = 24'($signed(l_q.re));
-        mac_a_im = mac_op.back ? -24'($signed(l_q.im)) : 24'($signed(l_q.im));
+        mac_a_im = mac_op.back ? l_im_negated : 24'($signed(l_q.im));
         mac_b_re = B_WIDTH'(x_re);
         mac_b_im = B_WIDTH'(x_im);
       end
@@ -799,7 +824,7 @@ module mac_lane
       unique case (mac_op.step)
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
-          mac_a_im = -24'(x_im);
+          mac_a_im = 24'(x_im_negated);
           mac_b_re = B_WIDTH'(x_re);
           mac_b_im = B_WIDTH'(x_im);
         end
@@ -807,7 +832,7 @@ module mac_lane
           mac_a_re = 24'(xp_re);
           mac_a_im = 24'(xp_im);
           mac_b_re = B_WIDTH'(xq_re);
-          mac_b_im = -B_WIDTH'(xq_im);
+          mac_b_im = B_WIDTH'(held_im_negated);
         end
       endcase
       tag_in.kind = TAG_USER_GRAM;
@@ -819,15 +844,15 @@ module mac_lane
       unique case (mac_op.step)
         2'd0, 2'd1: begin
           mac_a_re = 24'(x_re);
-          mac_a_im = -24'(x_im);
+          mac_a_im = 24'(x_im_negated);
         end
         2'd2: begin
           mac_a_re = 24'(xp_re);
-          mac_a_im = -24'(xp_im);
+          mac_a_im = 24'(held_im_negated);
         end
         default: begin
           mac_a_re = 24'(xq_re);
-          mac_a_im = -24'(xq_im);
+          mac_a_im = 24'(held_im_negated);
         end
       endcase
       mac_b_re = B_WIDTH'(mac_op.coef.re);
@@ -841,19 +866,26 @@ module mac_lane
     end
   end
 
-  // complex multiply, three stages
-  logic signed [A_WIDTH-1:0] mac_in_a_re;
+  // complex multiply, three stages; the real operands are never negated, so they keep a bit less
+  logic signed [A_WIDTH-2:0] mac_in_a_re;
   logic signed [A_WIDTH-1:0] mac_in_a_im;
-  logic signed [B_WIDTH-1:0] mac_in_b_re;
+  logic signed [B_WIDTH-2:0] mac_in_b_re;
   logic signed [B_WIDTH-1:0] mac_in_b_im;
   product_t                  product_re;
   product_t                  product_im;
 
   always_ff @(posedge clk) begin
-    mac_in_a_re <= mac_a_re;
+    mac_in_a_re <= (A_WIDTH - 1)'(mac_a_re);
     mac_in_a_im <= mac_a_im;
-    mac_in_b_re <= mac_b_re;
+    mac_in_b_re <= (B_WIDTH - 1)'(mac_b_re);
     mac_in_b_im <= mac_b_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      real_operand_width : assert (mac_a_re == A_WIDTH'($signed(mac_a_re[A_WIDTH-2:0]))
+                                   && mac_b_re == B_WIDTH'($signed(mac_b_re[B_WIDTH-2:0])));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -873,8 +905,10 @@ module mac_lane
   end
 
   complex_multiplier #(
-    .A_WIDTH (A_WIDTH),
-    .B_WIDTH (B_WIDTH)
+    .A_WIDTH    (A_WIDTH),
+    .B_WIDTH    (B_WIDTH),
+    .A_RE_WIDTH (A_WIDTH - 1),
+    .B_RE_WIDTH (B_WIDTH - 1)
   ) u_multiplier (
     .clk  (clk),
     .a_re (mac_in_a_re),
@@ -1053,7 +1087,6 @@ module mac_lane
   part_t [1:0]        pair_re;
   part_t [1:0]        pair_im;
   logic [5:0]         store_index;
-  logic [5:0]         store_last;
   logic [6:0]         store_pass;
   entry_info_t        store_info;
 
@@ -1064,22 +1097,19 @@ module mac_lane
       store_active <= 1'b0;
       store_diagonal <= 1'b0;
       store_index <= '0;
-      store_last <= '0;
       store_pass <= '0;
     end else if (c0.gram_store) begin
       store_active <= 1'b1;
       store_diagonal <= 1'b1;
       store_index <= 6'd2;
-      store_last <= 6'(1 + 2 * S);
     end else if (pass_done && !tag_5.diagonal) begin
       store_active <= 1'b1;
       store_diagonal <= 1'b0;
       store_index <= 6'd0;
-      store_last <= 6'd1;
       store_pass <= tag_5.pass;
     end else if (store_active) begin
       store_index <= store_index + 6'd1;
-      store_active <= store_index != store_last;
+      store_active <= store_index != (store_diagonal ? 6'(1 + 2 * S) : 6'd1);
     end
   end
 
@@ -1201,21 +1231,21 @@ module mac_lane
   always_ff @(posedge round_clk) begin
     if (read_store) begin
       round_in_re <= 49'(fetch_re) + (read_diagonal ? 49'(loading_q) : 49'd0);
-      round_in_im <= 49'(fetch_im);
-      round_count <= 6'(gram_shift_q);
+      round_in_im <= fetch_im;
+      round_count <= 6'({gram_shift_q, 1'b0});
     end else if (read_norm) begin
       round_in_re <= 49'(norm_value_re);
-      round_in_im <= 49'(norm_value_im);
-      round_count <= read_shift;
+      round_in_im <= norm_value_im;
+      round_count <= 6'(read_shift);
     end else begin
       round_in_re <= 49'(sum_re);
-      round_in_im <= 49'(sum_im);
+      round_in_im <= sum_im;
       round_count <= c0.format.out_right;
     end
   end
 
   assign rounder_re = round_right(round_in_re, round_count);
-  assign rounder_im = round_right(round_in_im, round_count);
+  assign rounder_im = round_right(49'(round_in_im), round_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1535,7 +1565,7 @@ module mac_lane
   logic [2:0]  stage_slice;
 
   assign beam_formatted = (beam_left != 5'd0)
-                        ? {shift_saturate_16(part_t'(round_in_im), beam_left), shift_saturate_16(part_t'(round_in_re), beam_left)}
+                        ? {shift_saturate_16(round_in_im, beam_left), shift_saturate_16(part_t'(round_in_re), beam_left)}
                         : {saturate_16(rounder_im), saturate_16(rounder_re)};
   assign beam_word_done = beam_raw_valid && beam_raw_second;
 

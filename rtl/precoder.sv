@@ -282,8 +282,8 @@ module precoder
   entry_t                   l_value;
   logic                     r_valid;
   rsqrt_t                   r_value;
-  logic [4:0]               gram_shift;
-  logic [47:0]              gram_loading;
+  logic [4:1]               gram_shift;
+  logic [46:0]              gram_loading;
   logic                     factor_bank;
   logic                     lanes_active;
   entry_t [LANES-1:0]       spine_data;
@@ -309,7 +309,7 @@ module precoder
   logic [1:0]               svd_zero;
   logic                     beam_bank;
   logic [1:0]               beam_full;
-  logic [15:0]              beam_exponent;
+  logic [9:0]               beam_exponent;
   logic [1:0]               beam_release;
 
   sequencer u_sequencer (

@@ -18,8 +18,8 @@ module sequencer
   output entry_t                  l_value,
   output logic                    r_valid,
   output rsqrt_t                  r_value,
-  output logic [4:0]              gram_shift,
-  output logic [47:0]             gram_loading,
+  output logic [4:1]              gram_shift,
+  output logic [46:0]             gram_loading,
   output logic                    factor_bank,
   output logic                    lanes_active,
   input  entry_t [LANES-1:0]      spine_data,
@@ -43,7 +43,7 @@ module sequencer
 
   output logic                    beam_bank,
   output logic [1:0]              beam_full,
-  output logic [15:0]             beam_exponent,
+  output logic [9:0]              beam_exponent,
   input  logic [1:0]              beam_release
 );
 
@@ -115,7 +115,7 @@ module sequencer
   logic                 channel_bank;
   config_t              matrix_config;
   logic signed [9:0]    loading_position;
-  logic signed [7:0]    output_exponent;
+  logic signed [4:0]    output_exponent;
 
   // counters
   logic [6:0]           pass;
@@ -134,11 +134,11 @@ module sequencer
   logic signed [9:0]    f_file [STREAMS];
   logic signed [11:0]   accumulator_scale;
   logic signed [11:0]   largest_exponent;
-  logic [5:0]           row_shift;
+  logic [4:0]           row_shift;
   m_column_t [1:0]      m_table [USERS];
   logic signed [7:0]    m_exponent [USERS];
   logic [1:0]           m_zero [USERS];
-  logic [3:0]           normal [USERS];
+  logic [3:1]           normal [USERS];
   logic [3:0]           svd_in_count;
   logic [3:0]           svd_out_count;
   logic [2:0]           reduce_user;
@@ -149,26 +149,27 @@ module sequencer
   logic [8:0]           column_length;
 
   // Loading aligned to the matrix exponent. The mantissa is placed at bit position of a wide field, whose
-  // bits from 17 up give the loading, rounded half up at bit 16 and saturated at bit 64.
-  function automatic logic [47:0] align_loading(input logic [15:0] mant, input logic signed [9:0] position);
+  // bits from 17 up give the loading, rounded half up at bit 16 and saturated at bit 64, so it fits 47 bits.
+  function automatic logic [46:0] align_loading(input logic [15:0] mant, input logic signed [9:0] position);
     logic [80:0] field;
     if (position > 10'sd64) begin
-      return (mant == 16'd0) ? 48'd0 : 48'h7FFF_FFFF_FFFF;
+      return (mant == 16'd0) ? 47'd0 : 47'h7FFF_FFFF_FFFF;
     end
     if (position < 10'sd0) begin
       return '0;
     end
     field = 81'(mant) << position[6:0];
     if (field[80:64] != '0) begin
-      return 48'h7FFF_FFFF_FFFF;
+      return 47'h7FFF_FFFF_FFFF;
     end
-    return {1'b0, field[63:34], field[33:17] + 17'(field[16])};
+    return {field[63:34], field[33:17] + 17'(field[16])};
   endfunction
 
-  function automatic logic signed [7:0] scale_exponent(input logic [15:0] value);
+  // a 16-bit scale gives an exponent from -15 to 1
+  function automatic logic signed [4:0] scale_exponent(input logic [15:0] value);
     logic [15:0] below;
     below = (value < 16'd2) ? 16'd0 : value - 16'd1;
-    return 8'(bit_length(49'(below))) - 8'sd15;
+    return 5'(bit_length(49'(below))) - 5'sd15;
   endfunction
 
   // cholesky column schedule
@@ -256,7 +257,7 @@ module sequencer
         if (column != 4'd15 && tick >= 9'd14 && update_k <= 9'd15) begin
           next_cmd.chol_update = 1'b1;
           next_cmd.row = 4'(update_k);
-          next_cmd.chol_step = 4'(update_offset[STEP_BITS-1:1]);
+          next_cmd.chol_step = update_offset[STEP_BITS-1:1];
         end
       end
       FORWARD_BLOCK, BACK_BLOCK: begin
@@ -401,7 +402,7 @@ module sequencer
     mac_next.write_pair = mac_early.write_pair;
     if (mac_early.kind == WORK_NORMALIZE) begin
       mac_next.own_half = mac_early.operand_half;
-      mac_next.norm_shift = mac_early.back ? row_shift : 6'(r_file[normal_row].shift) + 6'd4;
+      mac_next.norm_shift = mac_early.back ? row_shift : 5'(r_file[normal_row].shift) + 5'd4;
       mac_next.mant = r_file[normal_row].mant;
     end
     if (mac_early.kind == WORK_BEAM && !m_zero[coef_user][mac_early.step[1]]) begin
@@ -467,7 +468,7 @@ module sequencer
   always_comb begin
     format_late = late_line[FORMAT_DELAY - 1];
     format_user = format_late.item[2:0];
-    beam_count = 12'(normal[format_user] >> 1) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[format_user]);
+    beam_count = 12'(normal[format_user][3:1]) + 12'(output_exponent) - 12'sd15 - 12'(m_exponent[format_user]);
     format_next = '0;
     if (format_late.kind == LATE_BEAM) begin
       format_next.user = format_user;
@@ -768,7 +769,7 @@ module sequencer
         if (diagonal_timer == 5'd16) begin
           logic [5:0] length;
           length = bit_length(magnitude_bits);
-          gram_shift <= (length <= 6'd21) ? 5'd0 : 5'((int'(length) - 21 + 1) & ~1);
+          gram_shift <= (length <= 6'd21) ? 4'd0 : 4'((int'(length) - 21 + 1) >> 1);
         end
         if (diagonal_timer == 5'd17) begin
           diagonal_timer_run <= 1'b0;
@@ -866,7 +867,14 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (state == BACK_WAIT && wait_count == 6'd12) begin
-      row_shift <= (row_length > 6'd22) ? row_length - 6'd22 : 6'd0;
+      row_shift <= (row_length > 6'd22) ? 5'(row_length - 6'd22) : 5'd0;
+    end
+  end
+
+  // a row length of at most 49 bits keeps the shift below 32
+  always_ff @(posedge clk) begin
+    if (!rst && state == BACK_WAIT && wait_count == 6'd12) begin
+      row_shift_width : assert (row_length <= 6'd53);
     end
   end
 
@@ -969,7 +977,7 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (svd_in_valid) begin
-      normal[svd_in_count[2:0]] <= svd_in_normal;
+      normal[svd_in_count[2:0]] <= svd_in_normal[3:1];
     end
   end
 
@@ -1027,7 +1035,7 @@ module sequencer
     );
 
     always_ff @(posedge beam_clk) begin
-      beam_exponent[8 * b +: 8] <= rst ? '0 : output_exponent;
+      beam_exponent[5 * b +: 5] <= rst ? '0 : output_exponent;
     end
   end
 
