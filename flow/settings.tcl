@@ -47,11 +47,11 @@ proc stage_hooks {stage} {
 }
 
 # floorplan
-# Core outline, fixed at RTL freeze from the frozen netlist with its scan flops: 22,866.0 um2 of cells
-# and 9,205.1 um2 of macros at 62% give 51,728 um2, which at 1.6 : 1 and snapped to 5,328 sites and
-# 666 rows is 287.712 x 179.820 um (plan, Floorplan)
-set core_width 287.712
-set core_height 179.820
+# Core outline, fixed at release 2.0's RTL freeze from the frozen netlist with its scan flops: 18,480.9
+# um2 of cells and 9,205.1 um2 of macros at 62% give 44,655 um2, which at 1.6 : 1 and snapped to 4,950
+# sites and 619 rows is 267.300 x 167.130 um (plan, Floorplan)
+set core_width 267.300
+set core_height 167.130
 set core_margin 1.08
 set region_density 0.60
 set spine_least 10.0

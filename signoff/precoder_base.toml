@@ -42,6 +42,12 @@ model = ["tb/macros/fakeram_256x64.sv"]
 figure = "synth_cells"
 max = 110000.0
 
+# release 2.0's outline, derived at its RTL freeze, within the locked 52,751 um2:
+# die 269.460 x 169.290 um
+[[goal]]
+figure = "die_area_um2"
+max = 45617.0
+
 # scan chains are stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
