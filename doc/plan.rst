@@ -353,7 +353,13 @@ The 24 x 17 multiplier with two-pass trailing updates, the first change of the s
 the design to 120,066 cells (run 16), about 1,000 cells a lane by the multiplier and the lane
 synthesized alone, and 9,270 and 4,952 cycles a matrix at 4 and 8 lanes. Solves run slice by slice
 would add 224 cycles at 4 lanes, 9,494 in all, beyond the limit of 9,400, so they cannot join it.
-The goal is 10,066 cells away.
+
+The third attempt removed registers and widths that serve nothing (run 17) and ended at 119,448
+cells, 9,448 over the goal. The three attempts are limited by the lane: the complex multiplier,
+the post-scaling multipliers that the 12-cycle loop needs one a slice, the accumulate path and
+rounder, and the 16 accumulator entries that the 4-lane throughput needs once the trailing updates
+take two passes. Release 2.0 goes out at that figure, which stands in the pending list, and the RTL
+was frozen at commit 869e065.
 
 Memories
 --------
@@ -612,13 +618,15 @@ with the scan-inserted netlist. The macros take 9,205 um2 (8 x 361, 16 x 102, 8 
 um2). With C um2 of standard cells the core area is (9,205 + C) / 0.62, its height
 sqrt(area / 1.6) and its width 1.6 times that.
 
-The outline was fixed at RTL freeze from the frozen netlist at 4 lanes, whose standard cells take
-22,866.0 um2 with the scan flops in place of the plain ones. With the macros that is 32,071.1 um2,
-and at 62% a core area of 51,727.6 um2, so a width of 287.69 um and a height of 179.81 um. The width
-is rounded to whole placement sites (5,328 of 0.054 um) and the height to whole rows (666 of 0.27
-um), which gives the core below at 62.0%. The die adds a margin of 1.08 um (four rows) on each side,
-which holds the pins. The outline is set in the flow's settings, and the planned size would
-have given about 230 x 144 um.
+The outline of release 2.0 was fixed at its RTL freeze (commit 869e065) from the frozen netlist at
+4 lanes, whose standard cells take 18,480.9 um2 with the scan flops in place of the plain ones.
+With the macros that is 27,686.0 um2, and at 62% a core area of 44,654.8 um2, so a width of 267.30
+um and a height of 167.06 um. The width is rounded to whole placement sites (4,950 of 0.054 um) and
+the height to whole rows (619 of 0.27 um), which gives the core below at 62.0%. The die adds a
+margin of 1.08 um (four rows) on each side, which holds the pins. The outline is set in the flow's
+settings, and the die's area is a goal of the sign-off configuration. Release 1.0's outline, from
+its netlist of 22,866.0 um2, was a core of 287.712 x 179.820 um in a die of 289.872 x 181.980 um
+(52,751 um2, which stays the upper bound of the limits).
 
 .. list-table::
    :header-rows: 1
@@ -628,13 +636,23 @@ have given about 230 x 144 um.
      - Height um
      - Area um2
    * - Core
-     - 287.712
-     - 179.820
-     - 51,736
+     - 267.300
+     - 167.130
+     - 44,674
    * - Die
-     - 289.872
-     - 181.980
-     - 52,751
+     - 269.460
+     - 169.290
+     - 45,617
+
+The floorplan script derives the rest from the outline, the macros' sizes and the cells of each
+unit, so none of it is scaled: the west and east bands keep their least width of two macros and a
+15 um channel (48.44 um), the four lane tiles take what is left (42.93 um against 47.74 um), the
+spine is sized by its cells, the macro stacks stand at the pin gap at mid-height, and the pins keep
+their edges (streams at mid-height on the west and east, test, reset and clock on the south edge
+beside the south-west corner). The clock trunk follows the same landmarks (the clock pin, the
+channel between the west stacks, the middle of the spine) and is 219 um long with two buffers
+where release 1.0's was longer. The supply bumps follow the die at the same 50 um pitch, so the
+smaller die holds fewer bumps of each rail, and the grid keeps its pitches.
 
 .. list-table::
    :header-rows: 1

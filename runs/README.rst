@@ -202,3 +202,12 @@ whole run with them.
      -
      -
      - 16,654
+   * - 17, ``17-freeze-and-outline.rst``
+     - 4 lanes, 119,448 cells (869e065, RTL freeze of release 2.0)
+     - GDS at release 2.0's outline (45,617 um2)
+     - -2.1 placed; +7.0 final in the flow's timer
+     - -0.003 placed
+     - +5.1 final
+     -
+     - 0
+     - 16,508

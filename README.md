@@ -39,23 +39,27 @@ Release 1.0.1 adds to release 1.0:
 * `.ci/run` is executable.
 
 **Head of main: release 2.0 in progress, not signed off.** The signed-off commit is still 814481e
-(release 1.0.1), and every figure of the table below is release 1.0.1's. The commits after it hold
-the first round of release 2.0, which must bring the block to 110,000 synthesized cells or fewer at
-the same function (plan, Cell budget). The RTL of main passes the locked bench at 4 lanes (9,270
-cycles a matrix) and at 8 (4,952), and the unit testbenches. Its first round of changes (run 15)
-synthesized to 130,339 cells, placed at -12.5 ps at SS on release 1.0's outline, and passed the
-sign-off command's coverage and mutant checks; the 24 x 17 lane multiplier that followed (run 16)
-brings it to 120,066 cells. The goal of 110,000 is missed by 10,066 cells and stands in
-`signoff/pending`. No layout of this RTL has been routed or signed off, and the outline of release
-2.0 is derived only at its RTL freeze, so the floorplan check's utilization (56% at the old
-outline) is pending too.
+(release 1.0.1), and every figure of the targets table below is release 1.0.1's. The commits after
+it hold release 2.0, which was to bring the block to 110,000 synthesized cells or fewer at the same
+function (plan, Cell budget). Three attempts (runs 15 to 17) brought it to 119,448 cells, 9,448
+over the goal, which stands in `signoff/pending`; release 2.0 goes out at that figure if everything
+else signs off. Its RTL was frozen at commit 869e065, where it passes the locked bench at 4 lanes
+(9,270 cycles a matrix) and at 8 (4,952), the unit testbenches, and the sign-off command's coverage
+and mutant checks. The outline was derived from the frozen netlist: a die of 269.460 x 169.290 um
+(45,617 um2, against 52,751). The first layout at that outline (run 17) placed at -2.1 ps and
+routed with no marker and positive setup and hold in the flow's timer, and missed only the clock
+skew at SS by 1.1 ps (61.1 against 60 ps), which is pending. No whole sign-off, MBIST turn or
+hand-off of release 2.0 has run yet.
 
 | Release 2.0 so far | Release 1.0 | Head of main | From |
 |---|---|---|---|
-| Synthesized cells (goal 110,000) | 156,706 | 120,066 | synthesis, runs/16 |
-| Registers | 30,554 | 27,338 | synthesis, runs/16 |
-| Standard-cell area | 20,569.8 um2 | 16,654.0 um2 | synthesis, runs/16 |
-| Placed WNS at SS (review's bound -35 ps) | -42.5 ps | -12.5 ps at release 1.0's outline, first round | placement, runs/15 |
+| Synthesized cells (goal 110,000) | 156,706 | 119,448 | synthesis, runs/17 |
+| Registers | 30,554 | 27,065 | synthesis, runs/17 |
+| Standard-cell area | 20,569.8 um2 | 16,507.9 um2 | synthesis, runs/17 |
+| Die | 52,750.9 um2 | 45,616.9 um2 | floorplan, runs/17 |
+| Placed WNS at SS (review's bound -35 ps) | -42.5 ps | -2.1 ps | placement, runs/17 |
+| Routed setup SS and hold FF, flow's timer | +9.4 and +5.1 ps (sign-off) | +7.0 and +5.1 ps | routed timing, runs/17 |
+| Clock insertion and skew at SS | 313.3 and 46.2 ps | 321.9 and **61.1 ps** | clock script, runs/17 |
 | Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
 
 Release 1.0.1's own later commits changed only documents, run records, and the wording of the model
@@ -96,6 +100,11 @@ names another run.
 
 ## RTL freeze
 
+Release 2.0's RTL was frozen at commit 869e065 with LANES = 4, after its three attempts at the size
+goal, and its outline was derived from the frozen netlist: core 267.300 x 167.130 um and die
+269.460 x 169.290 um, 62.0% at 1.6 : 1 (plan, Floorplan). Later RTL changes need a reason from a
+report, a review or a failing test. For release 1.0:
+
 The RTL was frozen with LANES = 4 at commit e22f4bc, and the outline was fixed from the frozen
 netlist: core 287.712 x 179.820 um and die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan,
 Floorplan). One change came after the freeze, for a reason from a report: the MBIST factor group
@@ -117,11 +126,11 @@ Each item that a check judges has its row in `signoff/pending`.
   test kills it (doc/verification.rst). The sign-off's mutant check passes with it.
 * **Size.** Release 1.0 is 156,706 cells at 4 lanes, against the planned 85,000 and the machine's
   110,000 of the requirements; the whole sign-off peaked at 36.1 GB of 48 with nothing heavy beside
-  it (run 12). Release 2.0 is at 120,066 synthesized cells on main after two attempts (the first
-  round, run 15, and a 24 x 17 lane multiplier with two-pass trailing updates, run 16), 10,066
-  over its goal. The plan's other change of the second group (fewer accumulator entries) would
-  take the 4-lane throughput past its limit beside the second attempt, so a third attempt is still
-  to be found.
+  it (run 12). Release 2.0 is frozen at 119,448 synthesized cells after three attempts (runs 15 to
+  17), 9,448 over its goal. The lane's multipliers, accumulate path and accumulator entries limit
+  it (plan, Cell budget).
+* **Clock skew of release 2.0's first layout.** 61.1 ps at SS against 60, with the factor register
+  files' write-clock pins the latest sinks (run 17).
 * **Throughput margins.** The two-pass trailing updates leave 130 cycles under the limit at 4 lanes
   and 48 at 8 (run 16).
 * **New mutant survivors.** After the first round four more mutants survive the sign-off's check,
