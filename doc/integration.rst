@@ -14,6 +14,16 @@ commit 814481e), which rebuilt the layout from the same files in a clean checkou
 figures, each given in one table only. The views of release 1.0.1 replace those of release 1.0, whose timing models
 were wrong (Hand-off views).
 
+Release 2.0, whose RTL is frozen but not yet signed off, changes the following for the chip team.
+The die shrinks to 269.460 x 169.290 um (45,617 um2 against 52,751), derived from the frozen
+netlist at 62% and 1.6 : 1. The pins keep their edges and windows relative to the die: the
+streams at mid-height on the west and east edges, test, reset and clock on the south edge beside
+the south-west corner. The supply bumps keep their 50 um pitch and their count (24 VDD and 15 VSS
+over the die's width), at new places. The first layout's clock insertion is 321.9 ps at SS and
+228.4 ps at FF. The throughput at 4 lanes becomes 9,270 cycles a matrix (was 8,790), the limit
+being 9,400. Its power, budgets and views will be given here from its whole sign-off and hand-off,
+until which the tables below remain those of release 1.0.1.
+
 Outline
 -------
 
