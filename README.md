@@ -61,6 +61,7 @@ hand-off of release 2.0 has run yet.
 | Routed setup SS and hold FF, flow's timer | +9.4 and +5.1 ps (sign-off) | +7.0 and +5.1 ps | routed timing, runs/17 |
 | Clock insertion and skew at SS | 313.3 and 46.2 ps | 321.9 and **61.1 ps** | clock script, runs/17 |
 | Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
+| CI | green | 23 passed, 0 failed, about 13 minutes in an empty clone | .ci/run at 12d8d59 |
 
 Release 1.0.1's own later commits changed only documents, run records, and the wording of the model
 check's report for an interface that neither side times.
