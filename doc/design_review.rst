@@ -261,7 +261,8 @@ plan (plan, Cell budget), given only the requirements and the revised plan.
        and the plan states its total of -37,200 with about 9,500 still to find. Fewer than 4 lanes is
        no answer, since the locked goals hold the lane count to 4 to 8
      - Synthesis after each step, with the cells by unit and by function (run records)
-     - Open: 130,339 cells after the first group (run 15)
+     - Open: 130,339 cells after the first group (run 15), 119,448 after three attempts (run 17),
+       listed as pending
    * - A5-4
      - The lane_reduce sums come once in 48 cycles only at 4 lanes. At 8 lanes a user takes 24 cycles,
        and adders sized for 48 would double the user Gram there (192 to 384 cycles)
