@@ -80,7 +80,10 @@ set channel_x [expr {([lindex $west_edges 1] + [lindex $west_edges 2]) / 2}]
 
 # A wrapper gate drives one macro clock pin and nothing else. Placed where the placer left it, up
 # to 40 um away, it needed a buffer of its own, and the macros were the latest sinks of the tree.
-# Each such gate moves next to its pin, just outside the macro's halo.
+# Each such gate moves next to its pin, just outside the macro's halo. A one-drive gate could not
+# drive the pin's 25 fF itself, so a buffer of 26 ps followed its 43 ps, and the write clocks of the
+# factor and solve macros were the latest sinks at SS, 61 ps after the earliest lane registers. The
+# strongest gate of the same flavor drives the pin alone.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
@@ -90,6 +93,9 @@ foreach inst [$block getInsts] {
   set side [expr {abs($pin_x - [microns [$macro xMin]]) < abs($pin_x - [microns [$macro xMax]]) ? -1 : 1}]
   set gate_x [expr {$pin_x + $side * ($macro_halo + 1.0)}]
   $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  set strong [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$inst getMaster] getName] ICGx5]]
+  if {$strong eq "NULL"} { error "no five-drive clock gate for [$inst getName]" }
+  $inst swapMaster $strong
 }
 
 # halves of a list of {x y item}, split across its longer side, down to count parts
