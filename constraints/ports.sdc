@@ -12,10 +12,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# stream interfaces
-set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $stream_inputs
+# Stream interfaces. The layout stages add a margin (port_margin, in ps) to the setup budgets: the
+# register nearest the mean arrival, which the budgets count from, is picked anew in each session, and
+# two picks on one layout stood 8 ps apart in late arrival at SS. Sign-off reads no margin.
+if {![info exists ::port_margin]} { set ::port_margin 0 }
+set_input_delay {*}$outside -max [expr {0.45 * $core_period + $::port_margin}] $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $core_period}] $stream_outputs
+set_output_delay {*}$outside -max [expr {0.40 * $core_period + $::port_margin}] $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # test controller

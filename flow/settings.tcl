@@ -33,9 +33,14 @@ proc load_timing {} {
   }
 }
 
+# setup margin on the stream ports' budgets in the layout stages (constraints, ports)
+set port_margin_ps 15
+
 proc load_constraints {} {
-  global platform_dir sdc_file
+  global platform_dir sdc_file port_margin_ps
+  set ::port_margin $port_margin_ps
   read_sdc $sdc_file
+  set ::port_margin 0
   source $platform_dir/setRC.tcl
 }
 
