@@ -3,11 +3,15 @@ source flow/settings.tcl
 read_db $result_dir/8_detail_route.odb
 load_timing
 set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef -corner SS $result_dir/routed.spef
 read_spef -corner FF $result_dir/routed.spef
+# The port budgets count from the register nearest the mean clock arrival, picked when the
+# constraints are read. Read before the parasitics, they made the stage time the packer's port paths
+# from a register 8 ps earlier than the finishing stage's, which left those paths 8 ps short. They
+# are read on the routed parasitics, as the routed timing and sign-off read them.
+load_constraints
+set_propagated_clock [all_clocks]
 stage_hooks eco
 set_keep_outs hard
 remove_fillers

@@ -3,8 +3,6 @@ source flow/settings.tcl
 read_db $result_dir/9_eco.odb
 load_timing
 set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
 stage_hooks finish
 
 # Plain fill only, since decap cells placed after routing can break spacing to the wires. Each
@@ -26,6 +24,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/final.spef
 read_spef -corner SS $result_dir/final.spef
 read_spef -corner FF $result_dir/final.spef
+# the constraints come after the parasitics, for the port budgets' reference register (ECO stage)
+load_constraints
+set_propagated_clock [all_clocks]
 
 report_wns -max > $report_dir/final_timing.txt
 report_tns -max >> $report_dir/final_timing.txt
