@@ -81,7 +81,11 @@ clusters of up to 48 sinks and a 40 ps edge at SS, and a skew bound of 40 ps.
 Every macro clock pin hangs behind its own wrapper gate, and the gates are sinks of the register
 tree, so the macros are balanced with the registers and no separate macro tree forms. A wrapper
 gate is moved next to its pin before the tree is built. Where placement left it, up to 40 um away,
-it needed a buffer of its own, and the macros were the latest sinks. A lane gate is copied,
+it needed a buffer of its own, and the macros were the latest sinks. Next to its pin, a one-drive
+gate still could not drive the pin's 25 fF, and the buffer that the tree builder put behind it
+made the factor and solve macros the latest sinks at release 2.0's outline (61.1 ps of skew at
+SS, run 17). Each wrapper gate that drives a macro pin is therefore the five-drive gate of its
+flavor, which drives the pin alone (48.9 ps, run 18). A lane gate is copied,
 with the same enable and test inputs, so that each copy clocks one quarter of the lane's registers,
 split by position. The copies are logically the same gate, and each tree then spans a quarter of
 the area.
@@ -110,6 +114,13 @@ that the port budgets count from the mean clock arrival, and it repairs setup an
 corners loaded. The macro inputs need 50 ps of hold from a view that is typical only, so their
 clock pins take a hold uncertainty of 25 ps during the layout's repairs, 15 ps above the clock's
 own. The sign-off constraints are not changed by this.
+
+The register that the port budgets count from is picked anew each time the constraints are read,
+and two picks on one layout stood 8 ps apart in late arrival at SS, which left port paths that the
+ECO stage had closed short at the finishing stage (run 18). The layout stages therefore time the
+stream ports' setup budgets with 15 ps in hand (``port_margin_ps`` in the flow's settings), and the
+ECO and finishing stages read the constraints after the parasitics, as the routed timing and
+sign-off do. No sign-off mode reads the margin.
 
 Routing
 -------

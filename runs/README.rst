@@ -211,3 +211,12 @@ whole run with them.
      -
      - 0
      - 16,508
+   * - 18, ``18-clock-skew-closure.rst``
+     - 4 lanes, 119,448 cells (869e065)
+     - GDS; sign-off slack and electrical
+     - 0.00 placed; +6.2 final in the flow's timer
+     - 0 placed
+     - +5.9 final
+     -
+     - 0
+     - 16,508
