@@ -5,11 +5,13 @@ UNIT_UPDATES ?= 1000000
 UNIT_USERS ?= 200000
 UNIT_MULTIPLIER ?= rtl/complex_multiplier.sv
 UNIT_REDUCE ?= rtl/lane_reduce.sv
+UNIT_COLLAR ?= rtl/mbist_collar.sv
+UNIT_COLLAR_CYCLES ?= 200000
 UNIT_RUN = $(SIM) sim --timescale 1ns/1ps --seed $(UNIT_SEED) --threads 1 --build-threads 2
 
-.PHONY: unit unit-multiplier unit-reduce
+.PHONY: unit unit-multiplier unit-reduce unit-collar
 
-unit: unit-multiplier unit-reduce
+unit: unit-multiplier unit-reduce unit-collar
 
 # Each unit runs against its release 1.0 form, which its testbench holds, on every output cycle. The
 # variables UNIT_MULTIPLIER and UNIT_REDUCE take another copy of the unit, to see the testbench fail.
@@ -30,3 +32,9 @@ unit-reduce:
 	$(UNIT_RUN) rtl/precoder_pkg.sv rtl/clock_gate.sv $(SEQ_CELL_MODEL) $(UNIT_REDUCE) tb/lane_reduce_tb.sv \
 	  --top lane_reduce_tb +users=$(UNIT_USERS) > $(UNIT_DIR)/lane_reduce.log 2>&1; \
 	  $(call unit_judge,$(UNIT_DIR)/lane_reduce.log)
+
+unit-collar:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_RUN) rtl/clock_gate.sv $(SEQ_CELL_MODEL) $(UNIT_COLLAR) tb/mbist_collar_tb.sv \
+	  --top mbist_collar_tb +cycles=$(UNIT_COLLAR_CYCLES) > $(UNIT_DIR)/mbist_collar.log 2>&1; \
+	  $(call unit_judge,$(UNIT_DIR)/mbist_collar.log)
