@@ -254,6 +254,46 @@ proof-solve-read:
 	  echo "model check exit $$status"; \
 	  test $$status -eq 0
 
+# mac_lane: a tag that reaches the accumulators with a kind that does not accumulate (none, or a
+# trailing update) has index 0, from the first edge in reset on and for any inputs, so no gate of
+# entries 1 and up needs the accumulating term of its enable. The reader stops on the names of
+# mac_lane's own assertions, so they are left out and the checker's output is made the assertion
+# after flattening. PROOF_LANE takes another copy of the lane.
+PROOF_TAG_DIR = $(BUILD)/proofs/accumulator_tag
+PROOF_LANE ?= rtl/mac_lane.sv
+PROOF_TAG_FILES = rtl/precoder_pkg.sv tb/proofs/ICGx4_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/complex_multiplier.sv \
+  $(PROOF_LANE) tb/proofs/accumulator_tag.sv
+
+.PHONY: proof-accumulator-tag
+
+proof-accumulator-tag:
+	rm -rf $(PROOF_TAG_DIR)
+	mkdir -p $(PROOF_TAG_DIR)
+	@{ echo "[options]"; \
+	   echo "mode prove"; \
+	   echo "multiclock on"; \
+	   echo; \
+	   echo "[engines]"; \
+	   echo "abc pdr"; \
+	   echo; \
+	   echo "[script]"; \
+	   echo "read_slang --top mac_lane --single-unit --ignore-assertions $(notdir $(PROOF_TAG_FILES))"; \
+	   echo "hierarchy -top mac_lane"; \
+	   echo "proc"; \
+	   echo "flatten"; \
+	   echo "add -assert u_tag_check.holds"; \
+	   echo "prep -top mac_lane"; \
+	   echo; \
+	   echo "[files]"; \
+	   for file in $(abspath $(PROOF_TAG_FILES)); do \
+	     echo "$$file"; \
+	   done; } > $(PROOF_TAG_DIR)/accumulator_tag.sby
+	cd $(PROOF_TAG_DIR) && TMPDIR=/tmp sby -f -d run accumulator_tag.sby > sby.log 2>&1; \
+	  status=$$?; \
+	  grep -h "Assert failed\|summary: engine\|DONE" sby.log | sed 's/^SBY [0-9:]* //'; \
+	  echo "model check exit $$status"; \
+	  test $$status -eq 0
+
 $(BUILD)/layout_picture.sum: FORCE $(BUILD)/10_finish.sum
 	$(call digest,flow/layout_picture.tcl flow/settings.tcl $(BUILD)/10_finish.sum,)
 
