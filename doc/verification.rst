@@ -273,14 +273,24 @@ copy. After the first round of release 2.0's area changes four more survive in t
    * - ``split_multiplier.sv``, bit 12 of the sum that forms ``svd2x2``'s wide product stuck at 0
      - Open, not analysed, no better test yet
    * - ``clock_gate.sv``, the test pin of a factor collar's read-data gate stuck at 0
-     - Open. It shows only in scan shift, which no bench run drives. The scan-shift simulation of the
-       netlist (``make scan-sim``) shifts through the collar's register and would fail with the gate
-       closed, but it was not run on the mutant
+       (``u_factor_0_1``)
+     - Killed by ``make unit-collar``. The test pin acts only while ``scan_en`` is high, which no
+       bench run drives, and with it stuck the read-data register keeps its word in scan shift
+       unless a read was issued in the cycle before. The collar's testbench (below) requires the
+       register to take the macro output at every edge with ``scan_en`` high and fails on a copy of
+       the collar whose gate has its test enable tied low
    * - ``mac_lane.sv``, ``magnitude_clear``: the first-antenna test inverted
      - Open, not analysed, no better test yet
-   * - ``mac_lane.sv``, the enable of accumulator entry 12's gate (``acc_entry[12].u_gate``) stuck
-       at 1
-     - Open, not analysed, no better test yet
+   * - ``mac_lane.sv`` line 1053, the ``accumulating`` term in the enable of accumulator entry 12's
+       gate stuck at 1 (``lanes[0]``, ``acc_entry[12].u_gate``)
+     - Proved equivalent at the lane's ports from the first edge in reset on, for any inputs (below).
+       The gate then opens for every tag with index 12, whatever its kind. Only the accumulating
+       kinds set a tag's index, and the tag pipeline is reset as a whole, so a tag of no operation
+       or of a trailing update always has index 0 and the enable never changes. The proof passes
+       at 2 and 8 lanes as well, and at 8 lanes a lane has only 8 entries, so ``make bench-lanes8``
+       has no entry 12 to show. Every bench run passes on a copy of the RTL with the mutant in lane
+       0, while the workload case fails at its first matrix when entry 12's enable is held high
+       instead
 
 The packer proof compares the packer behind a reset stretched to two cycles
 (``tb/proofs/packer_reset.sv``) with the same around the mutant, from a reset of two cycles and with
@@ -324,6 +334,20 @@ edge, where the two read registers still hold their power-up words::
 It fails the same way with a register file model that loads at every edge of ``rclk`` whatever
 ``ren_in`` holds, because the gate also opens in reset and for a BIST read.
 
+The lane proof, ``make proof-accumulator-tag``, shows by model checking (SymbiYosys, with ABC's
+property-directed reachability) that every tag at the accumulators whose kind does not accumulate
+has index 0, from the first edge in reset on, with every input and every register free
+(``tb/proofs/accumulator_tag.sv``, bound into ``mac_lane``). In every state where this holds the
+mutant's enable equals the design's, so the two designs pass through the same states from a common
+state at the first reset edge, where the registers without reset are free in both. The check
+passes in 3 s. ``PROOF_LANE`` takes another copy of the lane, and a copy whose trailing update tags
+carry index 12 fails within 2 s::
+
+   Assert failed in mac_lane: _witness_.assert_auto_add_cc_44_add_formal_2994
+
+The fault is still testable in the stitched netlist, where a scan load can set such a tag before a
+capture edge.
+
 The proof for ``part_convert.sv`` line 16, ``make equiv-svd-zero``, compares ``svd2x2`` with its
 copy around the mutant converter behind the sequencer's use of the results
 (``tb/proofs/svd_zero.sv``): a user's matrix is taken at ``out_valid``, and a column whose zero
@@ -339,17 +363,24 @@ Coverage over all runs is above 90% of lines and branches. The bench passes in g
 the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
 of runs/05).
 
-Two units have testbenches of their own, which compare them with their release 1.0 forms on every
-output cycle. ``make unit-multiplier`` runs ``complex_multiplier`` (24 x 17, three real products)
-beside release 1.0's 24 x 24 four-product form and the integer products, for every combination of
-the corner operands of each width and 4 million random inputs, and 1 million trailing updates of
-23-bit parts taken in two passes, whose joined product must equal the 24 x 24 product bit for bit
-and whose term must equal its rounding at 22 bits. The testbench joins the passes with a copy of
+Three units have testbenches of their own. The multiplier and the reduction are compared with
+their release 1.0 forms on every output cycle. ``make unit-multiplier`` runs ``complex_multiplier``
+(24 x 17, three real products) beside release 1.0's 24 x 24 four-product form and the integer
+products, for every combination of the corner operands of each width and 4 million random
+inputs, and 1 million trailing updates of 23-bit parts taken in two passes, whose joined product
+must equal the 24 x 24 product bit for bit and whose term must equal its rounding at 22 bits. The testbench joins the passes with a copy of
 the lane's combine, so the lane's own combine is covered by the bench alone. ``make unit-reduce`` runs
 ``lane_reduce`` beside the two-stage adder tree for 200,000 users, half of them at the closest pace
 of the lanes (24 cycles), with lane sums, magnitude bits and lags that change every cycle. ``make
-unit`` runs both, and ``UNIT_MULTIPLIER`` or ``UNIT_REDUCE`` takes another copy of the unit, so that a
-faulty copy can be seen to fail.
+unit-collar`` runs ``mbist_collar`` in the four wrapper shapes (5, 6, 7 and 8 address bits, 46 or 64
+data bits) against a cycle reference written from the Memories chapter, 200,000 cycles each. The
+stimulus mixes functional reads, from rare to back to back, against a macro output that changes in
+every cycle, March C- runs on a macro model with and without a stuck bit, some cut short by a
+reset, and scan shift with every other input free, in which the read-data register must take its
+input at every edge. Every output bit that the reference knows is compared in every cycle from
+power-up on, and after each complete March C- run the fail flag must equal the planted fault.
+``make unit`` runs all three, and ``UNIT_MULTIPLIER``, ``UNIT_REDUCE`` or ``UNIT_COLLAR`` takes another
+copy of the unit, so that a faulty copy can be seen to fail.
 
 The project's own netlist simulations are ``make scan-sim``, which flushes all 16 chains of the
 final netlist at 200 MHz against the scan access description, and ``make reset-sim``, which checks
