@@ -7,14 +7,17 @@ UNIT_MULTIPLIER ?= rtl/complex_multiplier.sv
 UNIT_REDUCE ?= rtl/lane_reduce.sv
 UNIT_COLLAR ?= rtl/mbist_collar.sv
 UNIT_COLLAR_CYCLES ?= 200000
+UNIT_SPLIT ?= rtl/split_multiplier.sv
 UNIT_RUN = $(SIM) sim --timescale 1ns/1ps --seed $(UNIT_SEED) --threads 1 --build-threads 2
 
-.PHONY: unit unit-multiplier unit-reduce unit-collar
+.PHONY: unit unit-multiplier unit-reduce unit-collar unit-split
 
-unit: unit-multiplier unit-reduce unit-collar
+unit: unit-multiplier unit-reduce unit-collar unit-split
 
-# Each unit runs against its release 1.0 form, which its testbench holds, on every output cycle. The
-# variables UNIT_MULTIPLIER and UNIT_REDUCE take another copy of the unit, to see the testbench fail.
+# The multiplier and lane_reduce run against their release 1.0 forms, which their testbenches hold,
+# and the other units against references in their testbenches, on every output cycle. The variables
+# UNIT_MULTIPLIER, UNIT_REDUCE, UNIT_COLLAR and UNIT_SPLIT take another copy of a unit, to see its
+# testbench fail.
 # A run passes only on exit 0 and the testbench's pass line.
 define unit_judge
 status=$$?; grep -E "^ERROR|^UNIT" $(1) | head -12; \
@@ -38,3 +41,9 @@ unit-collar:
 	$(UNIT_RUN) rtl/clock_gate.sv $(SEQ_CELL_MODEL) $(UNIT_COLLAR) tb/mbist_collar_tb.sv \
 	  --top mbist_collar_tb +cycles=$(UNIT_COLLAR_CYCLES) > $(UNIT_DIR)/mbist_collar.log 2>&1; \
 	  $(call unit_judge,$(UNIT_DIR)/mbist_collar.log)
+
+unit-split:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_RUN) $(UNIT_SPLIT) tb/split_multiplier_tb.sv --top split_multiplier_tb +cycles=$(UNIT_CYCLES) \
+	  > $(UNIT_DIR)/split_multiplier.log 2>&1; \
+	  $(call unit_judge,$(UNIT_DIR)/split_multiplier.log)
