@@ -271,7 +271,8 @@ copy. After the first round of release 2.0's area changes four more survive in t
        in the reset where the design keeps the older one, and no reader takes it. The enable is
        logic that no reader sees
    * - ``split_multiplier.sv``, bit 12 of the sum that forms ``svd2x2``'s wide product stuck at 0
-     - Open, not analysed, no better test yet
+     - Seen at the outputs of ``svd2x2`` and of the block for small exact values, which no bench
+       run gives (below). Killed by ``make unit-split``
    * - ``clock_gate.sv``, the test pin of a factor collar's read-data gate stuck at 0
        (``u_factor_0_1``)
      - Killed by ``make unit-collar``. The test pin acts only while ``scan_en`` is high, which no
@@ -280,7 +281,9 @@ copy. After the first round of release 2.0's area changes four more survive in t
        register to take the macro output at every edge with ``scan_en`` high and fails on a copy of
        the collar whose gate has its test enable tied low
    * - ``mac_lane.sv``, ``magnitude_clear``: the first-antenna test inverted
-     - Open, not analysed, no better test yet
+     - Seen at the lane's ``magnitude_bits`` for two cycles at the start of a Gram, and equivalent
+       at the block's ports by the sequencer's schedule (below, not proved). Killed by ``make
+       unit-lane``
    * - ``mac_lane.sv`` line 1053, the ``accumulating`` term in the enable of accumulator entry 12's
        gate stuck at 1 (``lanes[0]``, ``acc_entry[12].u_gate``)
      - Proved equivalent at the lane's ports from the first edge in reset on, for any inputs (below).
@@ -359,28 +362,79 @@ with zero gains, which the search does not find. Without the mask (a harness tha
 ``out_valid`` as it is) the same job finds the mutant in two minutes, on a bottom part of column 1,
 so the mutant is seen at ``svd2x2``'s own outputs and only the sequencer's zeroing hides it.
 
+The wide multiplier's mutant clears bit 12 of the registered product, because the partial sum
+that it changes has no further addend below bit 24. ``svd2x2`` rounds its floating products at
+bit 22 or 23 of the 48-bit product (``float_round.sv``), so bit 12 reaches its outputs only through
+the exact squares (``svd2x2.sv`` lines 301 to 326). x^2 and y^2 form P, h^2 joins them in T2, and
+t^2 gives det and the floor test. Each of these values is converted to 24 bits, and bit 12 changes
+the conversion only where the value has about 37 bits or fewer, or where a borrow from bit 12
+reaches the rounding bit. With c01 = 64 (P = 4096) the mutant reads P as 0 and takes the user as
+diagonal, which changes the sign of m[1][1] in a simulation of ``svd2x2`` alone. At the block's
+ports such a user has two streams that are almost orthogonal and of almost equal power. An identity
+channel with one small shared sample in streams 0 and 1 gives C = (727866522, 727866457, 36, 0),
+where h^2 = 4225 has bit 12 set, and the Python model with the mutant changes six beam parts of
+user 0. The bench cases hold no such user. Where they are not zero, P is at least 2^42, T2 at least
+2^47 and det at least 2^45 over their 240 users, and the model with the mutant gives the same M,
+e_m and zero flags for every one of them. The cases are locked, so the unit testbench of
+``split_multiplier`` kills the mutant.
+
+``magnitude_clear`` (``mac_lane.sv`` line 1168) clears a lane's magnitude bits in the cycle after
+the lane takes the first command of a Gram (pass 0, antenna 0, first half). With the antenna test
+inverted the bits are cleared at the first half of antennas 1 to 63 of pass 0 instead. The bits
+left by the previous matrix's back solve then stay two cycles longer, and both designs hold zero
+from the third cycle. Nothing adds to the bits during pass 0, because the diagonals of a pass
+arrive 8 cycles after its last command and the row bits come only in the back solve. The sequencer
+reads the bits through the register of ``lane_reduce`` only for the Gram shift, 11 cycles after the
+last command of the last diagonal pass, and for the row exponents in the back solve
+(``sequencer.sv`` lines 771 and 865). A Gram always starts from IDLE and sends all 128 words of
+every pass. No input of the block therefore changes an output, in function or in MBIST mode, which
+holds the lanes in reset. A proof would need the sequencer and the lanes together, with the lanes'
+bits compared only where the sequencer reads them, or an invariant that the two registers agree
+outside the first three cycles of a Gram. Neither has been made. ``make unit-lane`` kills the
+mutant because it holds the lane to the clear in the cycle after the first Gram command, which is
+stricter than the block needs.
+
 Coverage over all runs is above 90% of lines and branches. The bench passes in gate simulation on
 the synthesized and on the final netlist, from three random starts and from all ones (sign-off run
 of runs/05).
 
-Three units have testbenches of their own. The multiplier and the reduction are compared with
-their release 1.0 forms on every output cycle. ``make unit-multiplier`` runs ``complex_multiplier``
+Five units have testbenches of their own. ``make unit-multiplier`` runs ``complex_multiplier``
 (24 x 17, three real products) beside release 1.0's 24 x 24 four-product form and the integer
-products, for every combination of the corner operands of each width and 4 million random
-inputs, and 1 million trailing updates of 23-bit parts taken in two passes, whose joined product
-must equal the 24 x 24 product bit for bit and whose term must equal its rounding at 22 bits. The testbench joins the passes with a copy of
-the lane's combine, so the lane's own combine is covered by the bench alone. ``make unit-reduce`` runs
-``lane_reduce`` beside the two-stage adder tree for 200,000 users, half of them at the closest pace
-of the lanes (24 cycles), with lane sums, magnitude bits and lags that change every cycle. ``make
-unit-collar`` runs ``mbist_collar`` in the four wrapper shapes (5, 6, 7 and 8 address bits, 46 or 64
-data bits) against a cycle reference written from the Memories chapter, 200,000 cycles each. The
+products, for every combination of the corner operands of each width and 4 million random inputs,
+and 1 million trailing updates of 23-bit parts taken in two passes, whose joined product must equal
+the 24 x 24 product bit for bit and whose term must equal its rounding at 22 bits. The testbench
+joins the passes with a copy of the lane's combine, so the lane's own combine is covered by the
+bench alone. ``make unit-reduce`` runs ``lane_reduce`` beside the two-stage adder tree for 200,000
+users, half of them at the closest pace of the lanes (24 cycles), with lane sums, magnitude bits
+and lags that change every cycle. Both are compared with their release 1.0 forms on every output
+cycle.
+
+``make unit-collar`` runs ``mbist_collar`` in the four wrapper shapes (5, 6, 7 and 8 address bits,
+46 or 64 data bits) against a cycle reference written from the Memories chapter, 200,000 cycles each. The
 stimulus mixes functional reads, from rare to back to back, against a macro output that changes in
 every cycle, March C- runs on a macro model with and without a stuck bit, some cut short by a
 reset, and scan shift with every other input free, in which the read-data register must take its
 input at every edge. Every output bit that the reference knows is compared in every cycle from
 power-up on, and after each complete March C- run the fail flag must equal the planted fault.
-``make unit`` runs all three, and ``UNIT_MULTIPLIER``, ``UNIT_REDUCE`` or ``UNIT_COLLAR`` takes another
-copy of the unit, so that a faulty copy can be seen to fail.
+
+``make unit-split`` compares ``split_multiplier`` with the integer product on every output cycle,
+for a lone one at each product bit, every pair of 16 corner operands, every operand pair of an
+8-bit form of the unit and 4 million random operands. A quarter of the random operands are squares
+and some are mantissas, as ``svd2x2`` gives them. Every product bit must have been both 0 and 1.
+
+``make unit-lane`` runs the Gram phase of all four lanes on the sequencer's schedule, for 200
+random channels and loadings, with zero, full-scale and single-antenna channels among them, and a
+reset at a random point of one Gram in eight. The testbench computes the Gram itself and checks
+every factor word that a Gram stores against rnd(G, g) with the loading on the diagonals, every word
+of the workspace copy of conj(H), the request ports that a Gram leaves idle, and the magnitude bits
+in every cycle. The bits must read 0 from the cycle after a lane takes a Gram's first command, reach
+the OR of the lane's diagonals with their loading by the cycle in which the sequencer reads them,
+and then hold until the next Gram. The factorization, the solves with their row bits, the user
+Grams and the beams are left to the bench.
+
+``make unit`` runs all five in about 30 s. ``UNIT_MULTIPLIER``, ``UNIT_REDUCE``, ``UNIT_COLLAR``,
+``UNIT_SPLIT`` and ``UNIT_LANE`` each take another copy of the unit, so that a faulty copy can be
+seen to fail.
 
 The project's own netlist simulations are ``make scan-sim``, which flushes all 16 chains of the
 final netlist at 200 MHz against the scan access description, and ``make reset-sim``, which checks
