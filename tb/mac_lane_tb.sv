@@ -244,7 +244,8 @@ module mac_lane_tb;
       end
     end
 
-    unique case ($urandom_range(5))
+    kind = $urandom_range(5);
+    unique case (kind)
       0: loading = 0;
       1: loading = LOADING_LIMIT;
       2: loading = longint'($urandom_range(65535));
