@@ -8,21 +8,21 @@ block on its east edge, and is tested by the chip's test controller through its 
 the clock also enters at the south-west corner. What is seen at the ports is specified in the
 interface specification (Interface), and the scan and memory test access in Test access.
 
-The figures of this manual come from the run records named in each table. The current figures are
-from the whole sign-off of release 1.0 (run 12, commit 6e0f33d) and that of release 1.0.1 (run 13,
-commit 814481e), which rebuilt the layout from the same files in a clean checkout with equal
-figures, each given in one table only. The views of release 1.0.1 replace those of release 1.0, whose timing models
-were wrong (Hand-off views).
+The figures of this manual are those of release 2.0 (run 19, commit 4bd7066), whose whole sign-off
+ran from a clean checkout, unless a table names another run. Where release 2.0 changed a figure,
+release 1.0.1's (run 13, commit 814481e, equal to release 1.0's of run 12) is given beside it. The
+views of release 2.0 replace those of release 1.0.1, and those of release 1.0, whose timing models
+were wrong, must not be used (Hand-off views).
 
-Release 2.0, whose RTL is frozen but not yet signed off, changes the following for the chip team.
-The die shrinks to 269.460 x 169.290 um (45,617 um2 against 52,751), derived from the frozen
-netlist at 62% and 1.6 : 1. The pins keep their edges and windows relative to the die: the
-streams at mid-height on the west and east edges, test, reset and clock on the south edge beside
-the south-west corner. The supply bumps keep their 50 um pitch and their count (24 VDD and 15 VSS
-over the die's width), at new places. The first layout's clock insertion is 321.9 ps at SS and
-228.4 ps at FF. The throughput at 4 lanes becomes 9,270 cycles a matrix (was 8,790), the limit
-being 9,400. Its power, budgets and views will be given here from its whole sign-off and hand-off,
-until which the tables below remain those of release 1.0.1.
+Release 2.0 has the same function, ports, modes and constraints as release 1.0.1, at 119,448
+synthesized cells instead of 156,706. For the chip team it changes the following.
+
+* The die shrinks to 269.460 x 169.290 um (45,617 um2 against 52,751). The pins keep their edges
+  and their windows relative to the die's mid-height and its south-west corner.
+* The supply bumps keep their 50 um pitch and their count (24 VDD and 15 VSS), at new places.
+* The clock insertion delay is 326.6 ps at SS and 217.8 ps at FF, against 313.3 and 205.9 ps.
+* The functional power is lower, and the IR drop figures are those of the new grid (Supply).
+* A matrix takes 9,270 cycles at 4 lanes (was 8,790), against the limit of 9,400.
 
 Outline
 -------
@@ -38,13 +38,15 @@ adds a margin of 1.08 um (four rows) to the core on each side, which holds the p
      - Height um
      - Area um2
    * - Die
-     - 289.872
-     - 181.980
-     - 52,751
+     - 269.460
+     - 169.290
+     - 45,617
    * - Core
-     - 287.712
-     - 179.820
-     - 51,736
+     - 267.300
+     - 167.130
+     - 44,674
+
+Release 1.0.1's die was 289.872 x 181.980 um (52,751 um2).
 
 Signals are routed on M1 to M7 inside the block, and M8 and M9 carry its supply grid. The LEF
 abstract gives the obstructions that the chip's wires must keep clear of over the block.
@@ -64,19 +66,19 @@ window move by a few um from one layout to the next. Exact positions are those o
      - Ports
      - Layer
      - Window (floorplan)
-     - Span in run 12
+     - Span in run 19
    * - West
      - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[7:0]``,
        ``s_axis_tready``, ``frame_error``
      - M4
-     - y = 86.0 to 96.0 um, at the die's mid-height
-     - y = 86.028 to 94.476 um
+     - y = 79.645 to 89.645 um, at the die's mid-height
+     - y = 81.900 to 89.580 um
    * - East
      - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[7:0]``,
        ``m_axis_tready``
      - M4
-     - y = 86.0 to 96.0 um, at the die's mid-height
-     - y = 86.028 to 93.132 um
+     - y = 79.645 to 89.645 um, at the die's mid-height
+     - y = 79.692 to 86.796 um
    * - South, clock
      - ``core_clk``
      - M5
@@ -93,6 +95,8 @@ window move by a few um from one layout to the next. Exact positions are those o
      - M9
      - the M9 straps over the whole die
      -
+
+In release 1.0.1 the stream windows were y = 86.0 to 96.0 um, on its taller die.
 
 Clock
 -----
@@ -117,15 +121,17 @@ project's clock script. The limits are requirements of the block.
      - Limit
      - Run
    * - SS
-     - 313.3 ps
-     - 46.2 ps
+     - 326.6 ps
+     - 48.9 ps
      - 380 ps insertion, 60 ps skew
-     - 12
+     - 19
    * - FF
-     - 205.9 ps
-     - 29.0 ps
+     - 217.8 ps
+     - 31.6 ps
      -
-     - 12
+     - 19
+
+Release 1.0.1 had 313.3 ps and 46.2 ps at SS, 205.9 ps and 29.0 ps at FF (run 12).
 
 Port budgets
 ------------
@@ -185,7 +191,7 @@ output with a load of 5 fF.
 stage of the reset synchronizer, its bound is two periods from the pin, and no hold is checked on
 it. In scan shift and capture (``test_mode`` high) it acts at the next edge and is timed like the
 other test inputs. The constraints of each mode are in the hand-off views, and the sign-off's check
-of the port delays passed in run 12.
+of the port delays passed in run 19.
 
 Reset
 -----
@@ -289,11 +295,11 @@ grid.
    * - VDD
      - 24
      - 380
-     - 12, the sign-off's power sources
+     - 19, the sign-off's power sources
    * - VSS
      - 15
      - 240
-     - 12, the sign-off's power sources
+     - 19, the sign-off's power sources
 
 The IR drop limit is 3% per rail at the typical corner (21 mV of 0.7 V), for the block and the
 chip's grid together. The table gives the block's own static drop from its bumps, and the chip's
@@ -308,54 +314,56 @@ grid, package and bumps must hold their drop to the bumps within what the block 
      - Drop VSS
      - Left for the chip, VDD and VSS
      - Run
-   * - Functional workload, TT, with 72 mW of macro figures
-     - 199.6 mW
+   * - Functional workload, TT, with the macro figures
+     - 154.9 mW
      - 1.18%
-     - 1.45%
-     - 1.82% (12.7 mV), 1.55% (10.8 mV)
-     - 12
+     - 1.35%
+     - 1.82% (12.7 mV), 1.65% (11.6 mV)
+     - 19
    * - Memory test, channel turn
-     - 89.1 mW
-     - 1.34%
-     - 2.50%
-     - 1.66%, 0.50%
-     - 12, MBIST turns
-   * - Memory test, factor sub-turn 0 turn
-     - 73.8 mW
-     - 1.97%
+     - 73.29 mW
+     - 1.33%
+     - 1.90%
+     - 1.67%, 1.10%
+     - 19, MBIST turns
+   * - Memory test, factor sub-turn 0
+     - 57.44 mW
+     - 1.89%
+     - 1.94%
+     - 1.11%, 1.06%
+     - 19, MBIST turns
+   * - Memory test, factor sub-turn 1
+     - 57.42 mW
+     - 1.66%
+     - 1.57%
+     - 1.34%, 1.43%
+     - 19, MBIST turns
+   * - Memory test, factor sub-turn 2
+     - 57.44 mW
+     - 1.92%
      - 1.88%
-     - 1.03%, 1.12%
-     - 12, MBIST turns
-   * - Memory test, factor sub-turn 1 turn
-     - 73.8 mW
-     - 2.07%
-     - 1.99%
-     - 0.93%, 1.01%
-     - 12, MBIST turns
-   * - Memory test, factor sub-turn 2 turn
-     - 73.8 mW
-     - 1.96%
-     - 2.00%
-     - 1.04%, 1.00%
-     - 12, MBIST turns
-   * - Memory test, factor sub-turn 3 turn
-     - 73.8 mW
-     - 2.09%
-     - 1.84%
-     - 0.91%, 1.16%
-     - 12, MBIST turns
+     - 1.08%, 1.12%
+     - 19, MBIST turns
+   * - Memory test, factor sub-turn 3
+     - 57.43 mW
+     - 1.72%
+     - 1.49%
+     - 1.28%, 1.51%
+     - 19, MBIST turns
    * - Memory test, solve turn
-     - 79.5 mW
-     - 1.18%
-     - 1.27%
-     - 1.82%, 1.73%
-     - 12, MBIST turns
+     - 63.11 mW
+     - 1.22%
+     - 1.51%
+     - 1.78%, 1.49%
+     - 19, MBIST turns
    * - Memory test, beam turn
-     - 60.8 mW
-     - 1.14%
-     - 1.52%
-     - 1.86%, 1.48%
-     - 12, MBIST turns
+     - 45.09 mW
+     - 0.94%
+     - 0.93%
+     - 2.06%, 2.07%
+     - 19, MBIST turns
+
+Release 1.0.1 drew 199.6 mW in the functional workload, with drops of 1.18% and 1.45% (run 12).
 
 Every memory test turn is analysed with the figure of its own macro kind added (plan, Clock and
 power), and the worst of them sets the chip's share in the memory test.
@@ -409,6 +417,14 @@ corner's mean and an output budget shrinks by it. ``make handoff-check`` reads e
 the timer with the final netlist and SPEF beside the flow's own constraints and fails on a
 difference of more than 1 ps in the worst setup slack at SS, the worst hold slack at FF, or any
 port's slack.
+
+In release 2.0 that read-back fails at SS. The register that the hand-off SDCs count from is the
+one nearest the mean at both corners (``lanes[0].u_lane.operand[81]``), and it arrives 1.43 ps
+later at SS than the register that a session with the slow corner alone picks, as sign-off does.
+Timed with the hand-off SDCs, every input of the block therefore has 1.43 ps less slack at SS
+than in sign-off and every output 1.43 ps more, and the worst setup slack of shift mode reads 1.43
+ps lower. At FF the ports agree within 0.45 ps. A chip team that times the block with these SDCs
+should keep 1.43 ps of the block's output slack at SS in reserve (run 19).
 
 Each timing model is written at one corner with its mode's SDC, in a session of its own. The
 timer's own model gives the pins, their capacitances, the arcs and the output tables over loads
@@ -467,48 +483,48 @@ independent extraction.
    * - func
      - setup, SS
      - 0.00
-     - +0.48
+     - +0.98
      - 0.00
-     - +1.04
+     - +0.99
      - 0.00
    * - func
      - hold, FF
      - 0.00
-     - -0.43
+     - -0.74
      - 0.00
-     - -0.79
+     - -0.84
      - not timed
    * - mbist
      - setup, SS
      - 0.00
-     - +0.48
+     - +0.98
      - 0.00
-     - +1.04
+     - +0.99
      - 0.00
    * - mbist
      - hold, FF
      - 0.00
-     - -0.43
+     - -0.74
      - 0.00
-     - -0.79
+     - -0.84
      - not timed
    * - shift
      - setup, SS
      - 0.00
-     - +0.48
+     - +0.98
      - 0.00
-     - +1.04
+     - +0.99
      - 0.00
    * - shift
      - hold, FF
      - 0.00
-     - -0.43
+     - -0.74
      - 0.00
-     - -0.79
+     - -0.84
      - 0.00
 
 The table gives the worst difference of model slack minus flat slack in ps over each interface's
-ports, from run 13. Every model has its arcs as required. The models of release 1.0 were off by up
+ports, from run 19. Every model has its arcs as required. The models of release 1.0 were off by up
 to +284 ps at ``rst_n``, -48 ps at the outputs and +26 ps at the inputs at SS, and by up to +28 ps
 at FF (run 13), and must not be used.
 
@@ -522,28 +538,32 @@ What was run
      - Result
      - Run
    * - Whole sign-off, three modes (slack at SS, TT and FF, routing, DRC, LVS, power, static IR,
-       electrical, equivalence, gate-level and RTL checks among 29)
-     - SIGNOFF PASS, worst setup +9.4 ps at SS, worst hold +5.1 ps at FF
-     - 12; 13 from a clean checkout with equal figures
+       electrical, equivalence, gate-level checks among 29)
+     - SIGNOFF OPEN: all passed but ``rtl``, whose reader could not read the RTL (a ``tool:`` row), and
+       the size goal; worst setup +13.2 ps at SS, worst hold +5.5 ps at FF
+     - 19
+   * - Equivalence of the RTL with the placed netlist and of the placed with the routed netlist
+     - Equivalent
+     - 19
    * - Static IR drop in each memory test turn, with its macro figure
      - Every turn within the limit (table above)
-     - 12 and 13, MBIST turns
+     - 19, MBIST turns
    * - Scan shift and memory test simulations of the final netlist, driven by its access
        description
      - Passed: every scan cell in its described place, 5,818 cycles, a fault planted in each of the
        36 macros found in its own bit
-     - 12 and 13
+     - 19
    * - Four-state reset simulation of the RTL and the netlist
      - Every output known after reset
-     - 12 and 13
+     - 19
    * - Hand-off SDCs read back beside the flow's constraints
-     - Equal within 1 ps in every mode
-     - 13
+     - **Failed** at SS: inputs and outputs 1.43 ps apart (above); equal within 0.45 ps at FF
+     - 19
    * - Timing models against flat timing at a chip top, every port, every mode
-     - Within 1.04 ps, every arc present and none on a held port
-     - 13
+     - Within 0.99 ps, every arc present and none on a held port
+     - 19
 
-These were not run. The DRC deck ran on 111 of the die's 551 windows, as the sign-off draws them.
+These were not run. The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them.
 The timing models were checked at a chip top of one instance with the SDC's drivers, not at the
 chip's own top, and setup at FF and hold at SS were not compared. The netlist
 simulations run without delays, so they check the description and the logic, not timing. No test
