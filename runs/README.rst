@@ -220,3 +220,12 @@ whole run with them.
      -
      - 0
      - 16,508
+   * - 19, ``19-release-2.0.rst``
+     - 4 lanes, 119,448 cells (1a46e1d, release 2.0)
+     - whole sign-off from a clean checkout (SIGNOFF OPEN: size goal, ``tool:`` row for rtl); hand-off
+     - +13.2 sign-off
+     -
+     - +5.5 sign-off
+     -
+     - 0
+     - 21,189 final

@@ -1,6 +1,6 @@
 name,figure,value
 precoder,bench_lanes,4
-precoder,bench_matrix_cycles,8790
+precoder,bench_matrix_cycles,9270
 precoder,bench_mbist_beam_from_ns,2259.41
 precoder,bench_mbist_beam_to_ns,4031.32
 precoder,bench_mbist_channel_from_ns,18.285
@@ -18,17 +18,17 @@ precoder,bench_mbist_from_ns,17.595
 precoder,bench_mbist_solve_from_ns,1812.29
 precoder,bench_mbist_solve_to_ns,2259.41
 precoder,bench_mbist_to_ns,4032.01
-precoder,cell_area_um2,25652.4
-precoder,core_area_um2,51736.4
-precoder,die_area_um2,52750.9
+precoder,cell_area_um2,21189
+precoder,core_area_um2,44673.8
+precoder,die_area_um2,45616.9
 precoder,excepted_endpoints,8
 precoder,exceptions,9
-precoder,hold_slack_ns,0.005085
-precoder,matrix_cycles_over_budget,-610
+precoder,hold_slack_ns,0.005496
+precoder,matrix_cycles_over_budget,-130
 precoder,max_delays_ns,1.3794
 precoder,period_ns,0.6897
-precoder,power_mw,199.589
-precoder,setup_slack_ns,0.009417
-precoder,synth_cells,156706
-precoder,timed_endpoints,189032
-precoder,wire_length_um,1.37556e+06
+precoder,power_mw,154.858
+precoder,setup_slack_ns,0.01324
+precoder,synth_cells,119448
+precoder,timed_endpoints,170590
+precoder,wire_length_um,1.21459e+06
