@@ -10,93 +10,82 @@ wrappers with memory BIST, and full scan in 16 chains.
 
 ![final layout](doc/layout.png)
 
-The picture is the final routed layout of release 1.0, which release 1.0.1 rebuilt from the same files with equal sign-off figures (die 289.872 x 181.980 um), written by
+The picture is the final routed layout of release 2.0 (die 269.460 x 169.290 um), written by
 `make readme-picture` from the final DEF, with the supply straps of M8 and M9 left out: the
 channel banks on the west edge, the four lanes in two rows around the spine with their factor
 register files beside it and their solve macros on the outer edges, and the beam banks on the east
 edge below the SVD unit. [doc/placement.png](doc/placement.png) shows the placed cells.
 
-**Status.** Release 1.0.1 is commit 814481e (tag `v1.0.1`): the design of release 1.0 (commit
-6e0f33d, tag `v1.0`) with no RTL, constraint or layout script change. From a clean clone of it with
-an empty `build/` and nothing run before it, one whole `make signoff SIGNOFF_FLAGS=--record`
-rebuilt synthesis and the layout and gave **SIGNOFF PASS** in the functional configuration (28
-checks in func, mbist and shift, with the requirements' macro figures in the IR analysis; the lock
-check, which found no lock beside that clone, passed 3 of 3 in a run of its own on it), with the
-project's own scripts and the scan-shift, MBIST and reset simulations of the final netlist passing
-after it, and every MBIST turn passed the sign-off's power and IR checks in a configuration of its
-own. `make handoff` then built the views for the chip's integration, and `make handoff-check`
-passed, the model check included (runs/13). Every figure that the sign-off records equals release
-1.0's.
+**Status.** Release 2.0 is commit 1a46e1d (tag `v2.0`): the same function, ports, modes and
+constraints as release 1.0.1, at 119,448 synthesized cells instead of 156,706, on a die of 45,617
+um2 instead of 52,751. From a clean clone of it with an empty `build/` and nothing run before it,
+one whole `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis and the layout and gave
+**SIGNOFF OPEN**: every check passed in func, mbist and shift except two, which stand in
+`signoff/pending`:
 
-Release 1.0.1 adds to release 1.0:
+* `goals`: 119,448 synthesized cells against release 2.0's goal of 110,000, after three attempts
+  (runs 15 to 17). The issue of release 2.0 lets it go out at that figure.
+* `rtl`: the sign-off's comparison of the final netlist with the RTL could not read release 2.0's
+  RTL. Its reader leaves five sequencer arrays, whose words are written behind clock gates of their
+  own, as memories that it cannot map. The row starts with `tool:`. The project's equivalence of
+  the RTL with the routed netlist (`make equiv`) passes in its place, and the sign-off's comparison
+  of the final netlist with the synthesized one (`equiv`) passed.
 
-* `make signoff` builds the bump feed points that the configurations compare, so it passes from a
-  clean checkout; release 1.0's own target failed there on `rebuilt`.
-* Timing models that agree with flat timing at a chip top. Release 1.0's Liberty models were off by
-  up to +284 ps (the reset's setup), +26 ps at the inputs and -48 ps at the outputs at SS, and +28
-  ps at FF (runs/13): they must not be used. The new ones agree within 1.04 ps at every port in
-  every mode, and `make handoff-check` holds them to flat timing at each hand-off.
-* `.ci/run` is executable.
+The project's own scripts and the scan-shift, MBIST and reset simulations of the final netlist
+passed after it, and every MBIST turn passed the sign-off's power and IR checks (runs/19). The
+hand-off views were built in a clean clone of 4bd7066, whose layout is byte for byte that of
+1a46e1d (the GDS apart from its dates), and the model check passed. `make handoff-check`
+**failed** on its read-back of the hand-off SDCs: at SS they time the ports 1.43 ps apart from the
+flow's own constraints, against the check's 1 ps (Open items, runs/19). Release 1.0.1 (commit
+814481e, tag `v1.0.1`) and release 1.0 (commit 6e0f33d, tag `v1.0`) stay as they were signed off,
+with **SIGNOFF PASS** (runs/12 and 13).
 
-**Head of main: release 2.0 in progress, not signed off.** The signed-off commit is still 814481e
-(release 1.0.1), and every figure of the targets table below is release 1.0.1's. The commits after
-it hold release 2.0, which was to bring the block to 110,000 synthesized cells or fewer at the same
-function (plan, Cell budget). Three attempts (runs 15 to 17) brought it to 119,448 cells, 9,448
-over the goal, which stands in `signoff/pending`; release 2.0 goes out at that figure if everything
-else signs off. Its RTL was frozen at commit 869e065, where it passes the locked bench at 4 lanes
-(9,270 cycles a matrix) and at 8 (4,952), the unit testbenches, and the sign-off command's coverage
-and mutant checks. The outline was derived from the frozen netlist: a die of 269.460 x 169.290 um
-(45,617 um2, against 52,751). The first layout at that outline (run 17) placed at -2.1 ps and
-routed with no marker and positive setup and hold in the flow's timer, and missed only the clock
-skew at SS by 1.1 ps (61.1 against 60 ps), which is pending. No whole sign-off, MBIST turn or
-hand-off of release 2.0 has run yet.
-
-| Release 2.0 so far | Release 1.0 | Head of main | From |
+| Release 2.0 against release 1.0 | Release 1.0 (1.0.1) | Release 2.0 | From |
 |---|---|---|---|
-| Synthesized cells (goal 110,000) | 156,706 | 119,448 | synthesis, runs/17 |
-| Registers | 30,554 | 27,065 | synthesis, runs/17 |
-| Standard-cell area | 20,569.8 um2 | 16,507.9 um2 | synthesis, runs/17 |
-| Die | 52,750.9 um2 | 45,616.9 um2 | floorplan, runs/17 |
-| Placed WNS at SS (review's bound -35 ps) | -42.5 ps | -2.1 ps | placement, runs/17 |
-| Routed setup SS and hold FF, flow's timer | +9.4 and +5.1 ps (sign-off) | +7.0 and +5.1 ps | routed timing, runs/17 |
-| Clock insertion and skew at SS | 313.3 and 46.2 ps | 321.9 and **61.1 ps** | clock script, runs/17 |
+| Synthesized cells (goal 110,000) | 156,706 | 119,448 | sign-off size, runs/19 |
+| Registers | 30,554 | 27,065 | synthesis, runs/19 |
+| Die | 52,750.9 um2 | 45,616.9 um2 | sign-off goals, runs/19 |
+| Standard-cell area, final | 25,652.4 um2 | 21,189.0 um2 | sign-off, runs/19 |
+| Setup at SS, hold at FF (sign-off) | +9.4 and +5.1 ps | +13.2 and +5.5 ps | sign-off slack, runs/19 |
+| Clock insertion and skew at SS | 313.3 and 46.2 ps | 326.6 and 48.9 ps | clock script, runs/19 |
+| Power, functional workload at TT | 199.6 mW | 154.9 mW | sign-off power, runs/19 |
 | Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
-| CI | green | 23 passed, 0 failed, about 13 minutes in an empty clone | .ci/run at 12d8d59 |
 
-Release 1.0.1's own later commits changed only documents, run records, and the wording of the model
-check's report for an interface that neither side times.
+The head of main is release 2.0 with the documents and run record of its sign-off after it. Nothing
+that CI runs or that the layout is built from has changed since 1a46e1d, and `runs/signoff.csv`
+holds the figures that its sign-off recorded.
 
 ## Targets and results
 
-Figures come from run 13 (the whole sign-off of release 1.0.1 from a clean checkout, commit
-814481e), whose sign-off figures equal those of run 12 (release 1.0, commit 6e0f33d), unless a row
-names another run.
+Figures come from run 19 (the whole sign-off of release 2.0 from a clean checkout, commit 1a46e1d)
+unless a row names another run.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +9.4 ps at SS (`round_count` to `beam_wdata`) | sign-off slack, runs/13 |
-| Hold at FF | 0 ps | +5.1 ps worst, all modes | sign-off slack, runs/13 |
-| Placed WNS at SS | -35 ps at most | **-42.5 ps** (missed; closed after routing) | placement, runs/11 |
-| Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 8,790 cycles a matrix, lane count from the design's own parameter | bench workload |
-| Throughput at 8 lanes | 5,000 cycles | 4,712 cycles a matrix | `make bench-lanes8` |
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +13.2 ps at SS (`svd2x2`'s wide multiplier) | sign-off slack, runs/19 |
+| Hold at FF | 0 ps | +5.5 ps worst, all modes | sign-off slack, runs/19 |
+| Placed WNS at SS | -35 ps at most | 0.0 ps with the layout stages' port margin | placement, runs/18 |
+| Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 9,270 cycles a matrix, lane count from the design's own parameter | bench workload |
+| Throughput at 8 lanes | 5,000 cycles | 4,952 cycles a matrix | `make bench-lanes8`, runs/16 |
 | Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
-| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/13 |
-| Cells | 85,000 planned, 170,000 ceiling | 156,706 at LANES = 4 (the sign-off's count) | sign-off size, runs/13 |
+| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/19 |
+| Cells | 85,000 planned, 170,000 ceiling, 110,000 goal of release 2.0 | **119,448** at LANES = 4 (the sign-off's count), goal missed and pending | sign-off size and goals, runs/19 |
 | LANES | 4 to 8 | 4 | plan, Cell budget |
-| Core and die | 1.6 : 1 at 62%, die at most 52,751 um2 | core 287.712 x 179.820 um, 62.3%; die 52,750.9 um2 | floorplan check, sign-off goals |
-| Clock insertion at SS and FF | 380 ps | 313.3 ps and 205.9 ps | clock script, runs/13 |
-| Clock skew at SS and FF | 60 ps | 46.2 ps and 29.0 ps | clock script, runs/13 |
-| SLVT share | 25% | 18.3% placed, 23.9% final | SLVT check, runs/11 and 13 |
-| Scan | 16 chains within 5% | 16 chains of 1,909 to 1,910 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/13 |
-| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/13 |
-| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.18% VDD, 1.45% VSS at 199.6 mW | sign-off power and ir, runs/13 |
-| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 2.09% VDD (factor sub-turn 3) and 2.50% VSS (channel turn), table in runs/13 | `make mbist-power`, runs/13 |
-| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/13 |
-| Router violations | 0 | 0 | sign-off routing, runs/13 |
-| Coverage | 90% of lines and branches | 99.1% and 97.8% | sign-off coverage, runs/13 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 (1 proved), 18 of 20; of 3 survivors 2 proved equal at the outputs, 1 open | sign-off mutants, doc/verification.rst |
-| CI time | about 35 minutes | 19.9 minutes, 22 passed, 0 failed, in an empty clone | .ci/run, runs/12 |
-| Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 1.04 ps at every port in func, mbist and shift (36 of 36 items); release 1.0's models were off by up to 284 ps | model check, runs/13 |
+| Core and die | 1.6 : 1 at 62%, die at most 52,751 um2 and 45,617 um2 for release 2.0 | core 267.300 x 167.130 um, 62.0%; die 45,616.9 um2 | floorplan check, sign-off goals |
+| Clock insertion at SS and FF | 380 ps | 326.6 ps and 217.8 ps | clock script, runs/19 |
+| Clock skew at SS and FF | 60 ps | 48.9 ps and 31.6 ps | clock script, runs/19 |
+| SLVT share | 25% | 23.2% final | SLVT check, runs/18 and 19 |
+| Scan | 16 chains within 5% | 16 chains of 1,691 to 1,692 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/19 |
+| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/19 |
+| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.18% VDD, 1.35% VSS at 154.9 mW | sign-off power and ir, runs/19 |
+| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 1.92% VDD (factor sub-turn 2) and 1.94% VSS (factor sub-turn 0), table in runs/19 | `make mbist-power`, runs/19 |
+| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/19 |
+| Router violations | 0 | 0 | sign-off routing, runs/19 |
+| Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/19 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20; of 7 survivors 3 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, doc/verification.rst |
+| RTL against the final netlist | proved | the sign-off's `rtl` check could not read the RTL (`tool:` row); the project's equivalence of the RTL with the routed netlist passed | `make equiv`, runs/19 |
+| CI time | about 35 minutes | 12.9 minutes, 23 passed, 0 failed, in an empty clone of 1a46e1d | .ci/run, runs/19 |
+| Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 0.99 ps at every port in func, mbist and shift (36 of 36 items); the read-back of the hand-off SDCs **fails** at SS by 1.43 ps against its 1 ps | model check, runs/19 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
 ## RTL freeze
@@ -117,40 +106,51 @@ ends the ECO stage with a routed repair (run 11).
 
 Each item that a check judges has its row in `signoff/pending`.
 
-* **Placed WNS.** -42.5 ps at SS against the review's -35 ps (DR-09). The netlist of the MBIST
-  change is slower than the frozen one by synthesis's own estimate (328 ps of miss against 301 ps),
-  and the clock tree, the ECO stage and its routed repair close the layout (run 11). Not a sign-off
-  check.
+* **Size.** Release 2.0 is 119,448 synthesized cells after three attempts (runs 15 to 17), 9,448
+  over its goal of 110,000 and above the planned 85,000. The lane's multipliers, accumulate path
+  and accumulator entries limit it (plan, Cell budget). The whole sign-off of release 2.0 peaked
+  at 26.6 GB of the machine's 48 GB, against 36.1 GB for release 1.0 (runs/12 and 19).
+* **RTL check.** The sign-off's `rtl` check could not read release 2.0's RTL (its `tool:` row).
+  The words of the sequencer's `m_zero`, `m_table`, `m_exponent`, `r_file` and `f_file` are
+  written behind clock gates of their own, and the check's reader takes each array as one memory
+  with several write clocks, which it cannot map. Its second reader stops on a function of the
+  package. The check never ran on release 2.0's RTL before its whole sign-off, since CI does not
+  run it. The project's equivalence of the RTL with the placed netlist, and of the placed with the
+  routed netlist, passes in its place (`make equiv`).
 * **Mutant survivor.** part_convert's zero flag (`force_zero_1` stuck at 0) is visible at
   `svd2x2`'s outputs and hidden at the block's ports by the sequencer's zeroing of flagged columns.
   Its equivalence proof ended INCONCLUSIVE in three set-ups and model checking timed out, and no
-  test kills it (doc/verification.rst). The sign-off's mutant check passes with it.
-* **Size.** Release 1.0 is 156,706 cells at 4 lanes, against the planned 85,000 and the machine's
-  110,000 of the requirements; the whole sign-off peaked at 36.1 GB of 48 with nothing heavy beside
-  it (run 12). Release 2.0 is frozen at 119,448 synthesized cells after three attempts (runs 15 to
-  17), 9,448 over its goal. The lane's multipliers, accumulate path and accumulator entries limit
-  it (plan, Cell budget).
-* **Clock skew of release 2.0's first layout.** 61.1 ps at SS against 60, with the factor register
-  files' write-clock pins the latest sinks (run 17).
+  test kills it (doc/verification.rst). The sign-off's mutant check passes with it, at 26 of 30,
+  its bar.
+* **Mutants seen only below the block.** Three survivors of the sign-off's check are now killed by
+  unit testbenches (`make unit`): bit 12 of `svd2x2`'s wide product, which reaches the block's
+  outputs only for small exact squares that no bench case holds; the test pin of a collar's data
+  gate, which acts only in scan shift; and the clear of a lane's magnitude bits, which the
+  sequencer's schedule hides at the block's ports (argued, not proved). The gate enable of
+  accumulator entry 12 is proved not to change at the lane's ports (doc/verification.rst).
+* **Hand-off SDCs at SS.** The hand-off SDCs count the port budgets from one register, the one
+  nearest the mean clock arrival at both corners. In release 2.0 it arrives 1.43 ps later at SS
+  than the register that sign-off, timing the slow corner alone, counts from, so with the hand-off
+  SDCs every input reads 1.43 ps less slack at SS and every output 1.43 ps more. `make
+  handoff-check` fails on it (1 ps allowed), and the integration notes give the chip team the gap.
+  Per-corner SDCs, or budgets stated against the clock port at each corner, would close it; neither
+  was built.
 * **Throughput margins.** The two-pass trailing updates leave 130 cycles under the limit at 4 lanes
-  and 48 at 8 (run 16).
-* **New mutant survivors.** After the first round four more mutants survive the sign-off's check,
-  which still passes: bit 12 of `svd2x2`'s wide product, a collar gate's test pin, the clear of the
-  lanes' magnitude bits, and the gate enable of accumulator entry 12. None has a better test yet
-  (doc/verification.rst).
+  and 48 at 8 (run 16). The plan's trigger for building the Gram overlap was passed, and it was not
+  built.
 * **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
   estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
-* **Thin margins.** Setup +9.4 ps and hold +5.1 ps at sign-off. The flow's own timer is
-  pessimistic against sign-off in the lane multipliers unless joint input switching is turned off
-  (tools/README.rst).
+* **Thin margins.** Setup +13.2 ps and hold +5.5 ps at sign-off. The layout stages time the stream
+  ports with 15 ps in hand, since the register that the port budgets count from is picked anew in
+  each session (run 18).
 
 ## Not run
 
 * The timing models were held to flat timing at a chip top of one instance, behind the hand-off
   SDC's driving cell and load, not at the chip's own top and not behind other drivers. Setup at FF
   and hold at SS were not compared, and the models' input checks are measured on the same netlist
-  and SPEF that the flat side reads, so their agreement is not an independent extraction (runs/13).
-* The DRC deck ran on 111 of the die's 551 windows, as the sign-off draws them.
+  and SPEF that the flat side reads, so their agreement is not an independent extraction (runs/13 and 19).
+* The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them (runs/19).
 * The netlist simulations run without delays, so they check the description and the logic, not
   timing.
 * No test patterns beyond the chain flush were generated or simulated, and capture at speed was not
@@ -185,7 +185,8 @@ Other targets:
 | `make routed-timing` | the flow's own timer on the final layout in each mode, as CI runs it |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim` | the scan-shift and MBIST simulations of the final netlist, driven by the access description, and the four-state reset simulation |
 | `make bench-lanes8` | the bench on a copy of the RTL at 8 lanes |
-| `make unit` | the unit testbenches of the complex multiplier and `lane_reduce`, each against its release 1.0 form on every output cycle |
+| `make unit` | the unit testbenches of `complex_multiplier`, `lane_reduce`, `mbist_collar`, `split_multiplier` and the lanes' Gram phase, each against a reference on every output cycle (doc/verification.rst) |
+| `make proof-accumulator-tag`, `make proof-solve-read` | the model-checking proofs that stand for two surviving mutants (doc/verification.rst); not part of CI |
 | `make equiv` | the equivalence of a netlist with the RTL (tools/README.rst) |
 | `make readme-picture` | the pictures of this page from the placement and the final layout |
 
