@@ -24,7 +24,7 @@ one whole `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis and the layout
 `signoff/pending`:
 
 * `goals`: 119,448 synthesized cells against release 2.0's goal of 110,000, after three attempts
-  (runs 15 to 17). The issue of release 2.0 lets it go out at that figure.
+  (runs 15 to 17). Release 2.0 goes out at that figure (plan, Cell budget).
 * `rtl`: the sign-off's comparison of the final netlist with the RTL could not read release 2.0's
   RTL. Its reader leaves five sequencer arrays, whose words are written behind clock gates of their
   own, as memories that it cannot map. The row starts with `tool:`. The project's equivalence of
