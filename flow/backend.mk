@@ -76,8 +76,8 @@ routed-timing:
 	  cat $(BUILD)/reports/routed_timing_$$mode.txt; \
 	done
 
-# views for the chip's integration: GDS, the scan- and BIST-inserted netlist, parasitics, one
-# self-contained SDC and a timing model at SS and FF for each mode, a LEF abstract, and the scan and
+# views for the chip's integration: GDS, the scan- and BIST-inserted netlist, parasitics, a
+# self-contained SDC and a timing model at SS and at FF for each mode, a LEF abstract, and the scan and
 # BIST access description
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func mbist shift
@@ -115,10 +115,10 @@ handoff:
 	@mkdir -p $(HANDOFF)/constraints $(LOGS)
 	rm -f $(HANDOFF)/constraints/*.sdc $(HANDOFF)/*.lib
 	$(PNR_RUN) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode $(TIMER_RUN) -log $(LOGS)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
-	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMER_RUN) -log $(LOGS)/handoff_sdc_$${mode}_$$corner.log \
+	    flow/handoff_sdc.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	$(MAKE) handoff-models
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
 	$(MAKE) handoff-check
@@ -139,7 +139,7 @@ handoff-models: handoff-liberty
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$(DESIGN)_$${mode}_$$corner; \
 	  delay=$$(case " $(HANDOFF_EARLY_CORNERS) " in *" $$corner "*) echo min;; *) echo max;; esac); \
-	  python3 scripts/model_top.py $(BUILD)/final.v --sdc $(HANDOFF)/constraints/$$mode.sdc --corner $$corner \
+	  python3 scripts/model_top.py $(BUILD)/final.v --sdc $(HANDOFF)/constraints/$${mode}_$$corner.sdc --corner $$corner \
 	    --out-verilog $(HANDOFF_WORK)/chip_top.v --out-sdc $(HANDOFF_WORK)/$${mode}_$$corner.sdc || exit 1; \
 	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DELAY=$$delay HANDOFF_WORK=$(HANDOFF_WORK) \
 	    $(TIMER_RUN) -log $(LOGS)/timing_model_$$name.log flow/timing_model.tcl \
@@ -158,7 +158,7 @@ handoff-check: handoff-liberty
 	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef --def $(BUILD)/final.def
 	@mkdir -p $(HANDOFF_CHECK) $(BUILD)/reports
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for kind in flow handoff; do \
-	  sdc=$$(test $$kind = flow && echo constraints || echo $(HANDOFF)/constraints)/$$mode.sdc; \
+	  sdc=$$(test $$kind = flow && echo constraints/$$mode.sdc || echo $(HANDOFF)/constraints/$${mode}_$$corner.sdc); \
 	  READBACK_SDC=$$sdc READBACK_CORNER=$$corner READBACK_FIGURES=$(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.tsv \
 	    $(TIMER_RUN) -log $(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.log flow/sdc_readback.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK)/$${mode}_$${corner}_$$kind.log; exit 1; }; \
@@ -178,7 +178,7 @@ model-check: handoff-liberty
 	@mkdir -p $(MODEL_CHECK) $(BUILD)/reports
 	python3 scripts/model_top.py $(BUILD)/final.v --out-verilog $(MODEL_CHECK)/chip_top.v
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  python3 scripts/model_top.py $(BUILD)/final.v --sdc $(HANDOFF)/constraints/$$mode.sdc --corner $$corner \
+	  python3 scripts/model_top.py $(BUILD)/final.v --sdc $(HANDOFF)/constraints/$${mode}_$$corner.sdc --corner $$corner \
 	    --out-verilog $(MODEL_CHECK)/chip_top.v --out-sdc $(MODEL_CHECK)/$${mode}_$$corner.sdc || exit 1; \
 	  for kind in model flat; do \
 	    test $$kind = flat -a -f $(MODEL_CHECK)/$${mode}_$${corner}_flat.tsv -a "$(MODEL_CHECK_FLAT)" = keep && continue; \

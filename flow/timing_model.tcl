@@ -32,7 +32,7 @@ proc set_timing_derate {args} {
   lappend ::derates $args
   sdc_set_timing_derate {*}$args
 }
-read_sdc $handoff_dir/constraints/$mode.sdc
+read_sdc $handoff_dir/constraints/${mode}_$corner.sdc
 rename set_driving_cell {}
 rename set_load {}
 rename set_timing_derate {}

@@ -15,8 +15,8 @@ def parse_arguments(argv):
     parser.add_argument("work", nargs="?", default=os.path.join("build", "precoder", "handoff_check"),
                         help="folder of MODE_CORNER_flow.tsv and MODE_CORNER_handoff.tsv (default: %(default)s)")
     parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift"])
-    parser.add_argument("--setup-corner", default="SS")
-    parser.add_argument("--hold-corner", default="FF")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"],
+                        help="corners of the read-back; setup and hold are judged at each")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--report", help="write the table and verdict here too")
     return parser.parse_args(argv)
@@ -83,10 +83,11 @@ def main(argv=None):
     rows = []
     try:
         for mode in options.modes:
-            for side, corner in (("setup", options.setup_corner), ("hold", options.hold_corner)):
+            for corner in options.corners:
                 flow = read_figures(os.path.join(options.work, f"{mode}_{corner}_flow.tsv"))
                 handoff = read_figures(os.path.join(options.work, f"{mode}_{corner}_handoff.tsv"))
-                rows.append((mode, side, corner, flow[side], handoff[side], port_gaps(flow, handoff, side)))
+                for side in ("setup", "hold"):
+                    rows.append((mode, side, corner, flow[side], handoff[side], port_gaps(flow, handoff, side)))
     except (layout.CheckError, OSError, ValueError) as error:
         return layout.cannot_run(TITLE, error)
 

@@ -69,10 +69,11 @@ REFERENCE = re.compile(r"^(set_(input|output)_delay .*?)-reference_pin\s+\[get_p
 
 
 def mean_arrival(text, corner):
-    match = re.search(r"mean arrival of (\S+) .*?: ([\d.]+) ps at (\w+) and ([\d.]+) ps at (\w+)", text, re.S)
+    match = re.search(r"mean arrival of \S+ over\s+#?\s*the registers of this layout: ((?:[\d.]+ ps at \w+(?: and )?)+)\.",
+                      text)
     if not match:
         raise layout.CheckError("the hand-off SDC names no mean clock arrival for its budgets")
-    means = {match.group(3): float(match.group(2)), match.group(5): float(match.group(4))}
+    means = {corner: float(value) for value, corner in re.findall(r"([\d.]+) ps at (\w+)", match.group(1))}
     if corner not in means:
         raise layout.CheckError(f"the hand-off SDC gives no mean clock arrival at {corner}")
     return means[corner]
