@@ -130,12 +130,12 @@ package precoder_pkg;
 
   // slice of factor row i (rows s and 15-s share slice s)
   function automatic int row_slice(input int row);
-    return (row < 8) ? row : 15 - row;
+    row_slice = (row < 8) ? row : 15 - row;
   endfunction
 
   // word of entry (i, j) inside its slice's factor macro
   function automatic int entry_word(input int row, input int col);
-    return (row < 8) ? col : 16 - row + col;
+    entry_word = (row < 8) ? col : 16 - row + col;
   endfunction
 
 endpackage

@@ -795,8 +795,12 @@ module sequencer
     rsqrt_data <= 24'($signed(spine_data[diagonal_owner].re));
   end
 
+  // Each word of r_file, f_file and the m_ tables is a register of its own behind its own clock
+  // gate, declared in its generate block: written into one array, the words would read as a memory
+  // with a write clock a word, which an RTL reader cannot map to registers.
   for (genvar w = 0; w < STREAMS; w++) begin : r_word
-    logic r_clk;
+    logic   r_clk;
+    rsqrt_t value;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -806,8 +810,10 @@ module sequencer
     );
 
     always_ff @(posedge r_clk) begin
-      r_file[w] <= '{mant: rsqrt_mant, shift: rsqrt_k};
+      value <= '{mant: rsqrt_mant, shift: rsqrt_k};
     end
+
+    assign r_file[w] = value;
   end
 
   assign r_valid = rsqrt_out_valid;
@@ -926,7 +932,8 @@ module sequencer
   end
 
   for (genvar w = 0; w < STREAMS; w++) begin : f_word
-    logic f_clk;
+    logic              f_clk;
+    logic signed [9:0] value;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -936,8 +943,10 @@ module sequencer
     );
 
     always_ff @(posedge f_clk) begin
-      f_file[w] <= 10'(row_exponent);
+      value <= 10'(row_exponent);
     end
+
+    assign f_file[w] = value;
   end
 
   // user gram reductions and the svd results, in user order
@@ -982,7 +991,10 @@ module sequencer
   end
 
   for (genvar u = 0; u < USERS; u++) begin : m_word
-    logic m_clk;
+    logic                 m_clk;
+    m_column_t [1:0]      table_value;
+    logic signed [7:0]    exponent_value;
+    logic [1:0]           zero_value;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -993,11 +1005,15 @@ module sequencer
 
     always_ff @(posedge m_clk) begin
       for (int column = 0; column < 2; column++) begin
-        m_table[u][column] <= '{top_re: svd_m[0][column].re, bottom: svd_m[1][column]};
+        table_value[column] <= '{top_re: svd_m[0][column].re, bottom: svd_m[1][column]};
       end
-      m_exponent[u] <= svd_exponent;
-      m_zero[u] <= svd_zero;
+      exponent_value <= svd_exponent;
+      zero_value <= svd_zero;
     end
+
+    assign m_table[u] = table_value;
+    assign m_exponent[u] = exponent_value;
+    assign m_zero[u] = zero_value;
   end
 
   always_ff @(posedge clk) begin
