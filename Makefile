@@ -67,6 +67,7 @@ ci-function:
 	-$(STEP) model-tests -- python3 -m pytest model -q
 	-$(STEP) check-tests -- python3 -m pytest scripts -q
 	-$(STEP) unit-benches --timeout 1800 -- $(MAKE) unit
+	-$(STEP) mutant-proofs --timeout 900 -- $(MAKE) proof-solve-read proof-accumulator-tag equiv-packer-reset
 
 ci-placement:
 	-$(STEP) synthesis --timeout 3600 -- $(MAKE) synth cells

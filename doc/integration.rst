@@ -398,8 +398,9 @@ takes them together, since the scan order and the macro positions belong to that
      - ``final.v``
    * - Parasitics
      - ``final.spef``
-   * - Constraints by mode
-     - ``constraints/func.sdc``, ``constraints/mbist.sdc``, ``constraints/shift.sdc``
+   * - Constraints by mode and corner
+     - ``constraints/func_SS.sdc``, ``constraints/func_FF.sdc``, and the same for ``mbist`` and
+       ``shift``
    * - Abstract
      - ``precoder.lef``
    * - Timing models by mode and corner
@@ -410,21 +411,18 @@ takes them together, since the scan order and the macro positions belong to that
 Each SDC sets the clock and its uncertainty, the derates (10% on the macros, which have a typical
 view only), the mode's case analysis, the driving cell and load, the port budgets as numbers, and
 the exceptions with their reasons. Times are in ps and capacitances in fF, and the clock is
-propagated. The budgets count from the clock pin of one register (``-reference_pin``) that lies
-nearest the block's mean clock arrival at both corners, and each SDC states that register and the
-means of its own layout. Against the edge at the ``core_clk`` port, an input budget grows by the
-corner's mean and an output budget shrinks by it. ``make handoff-check`` reads each SDC back into
-the timer with the final netlist and SPEF beside the flow's own constraints and fails on a
-difference of more than 1 ps in the worst setup slack at SS, the worst hold slack at FF, or any
-port's slack.
+propagated. An SDC holds at its own corner only: use the SS file for setup and the FF file for
+hold. The budgets count from the clock pin of one register (``-reference_pin``) that lies nearest
+the block's mean clock arrival at that corner, and each SDC states that register and the mean of
+its own layout. The register differs between the corners. Against the edge at the ``core_clk``
+port, an input budget grows by the corner's mean and an output budget shrinks by it.
 
-In release 2.0 that read-back fails at SS. The register that the hand-off SDCs count from is the
-one nearest the mean at both corners (``lanes[0].u_lane.operand[81]``), and it arrives 1.43 ps
-later at SS than the register that a session with the slow corner alone picks, as sign-off does.
-Timed with the hand-off SDCs, every input of the block therefore has 1.43 ps less slack at SS
-than in sign-off and every output 1.43 ps more, and the worst setup slack of shift mode reads 1.43
-ps lower. At FF the ports agree within 0.45 ps. A chip team that times the block with these SDCs
-should keep 1.43 ps of the block's output slack at SS in reserve (run 19).
+``make handoff-check`` reads each SDC back into the timer at its corner, with the final netlist and
+SPEF, beside the flow's own constraints. It fails on a difference of more than 1 ps in the worst
+setup or hold slack, or in any port's slack, at either corner. In release 2.0 every mode and corner
+agreed to 0.000 ps (run 20). The earlier hand-off of release 2.0 wrote one SDC a mode with both
+corners loaded, whose register arrived 1.43 ps later at SS than the one that sign-off counts from,
+and failed this read-back (run 19). That SDC is no longer handed off.
 
 Each timing model is written at one corner with its mode's SDC, in a session of its own. The
 timer's own model gives the pins, their capacitances, the arcs and the output tables over loads
@@ -556,9 +554,9 @@ What was run
    * - Four-state reset simulation of the RTL and the netlist
      - Every output known after reset
      - 19
-   * - Hand-off SDCs read back beside the flow's constraints
-     - **Failed** at SS: inputs and outputs 1.43 ps apart (above); equal within 0.45 ps at FF
-     - 19
+   * - Hand-off SDCs read back beside the flow's constraints, setup and hold at SS and FF
+     - Equal to 0.000 ps in every mode (24 of 24 items)
+     - 20
    * - Timing models against flat timing at a chip top, every port, every mode
      - Within 0.99 ps, every arc present and none on a held port
      - 19
