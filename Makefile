@@ -100,18 +100,24 @@ ci-clock:
 
 # the whole sign-off on the final layout, then the project's own scripts, then power and IR drop
 # in each MBIST turn. The configurations read the bump feed points of the final layout as well as
-# the layout itself, so a clean checkout builds both first.
+# the layout itself, so a clean checkout builds both first. The project's steps run as CI runs them:
+# a miss that signoff/pending lists passes, and every step runs whatever an earlier one gave.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_STEP = CI_STEP_DIR=$(BUILD)/signoff/steps python3 scripts/ci_step.py
 
 signoff: finish gds power_sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/signoff/clock
-	python3 scripts/check_floorplan.py $(BUILD)/final.def --stage routed --floorplan-def $(BUILD)/3_scan_swap.def
-	python3 scripts/check_scan.py $(BUILD)/final.def
-	python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
-	$(MAKE) scan-access scan-sim mbist-sim reset-sim
-	$(MAKE) -j $(MBIST_POWER_RUNS) mbist-power
+	@$(SIGNOFF_STEP) --reset
+	-$(SIGNOFF_STEP) clock --pending check_clock -- \
+	  python3 scripts/check_clock.py $(BUILD)/final.def --spef $(BUILD)/final.spef --work $(BUILD)/signoff/clock
+	-$(SIGNOFF_STEP) floorplan --pending check_floorplan -- \
+	  python3 scripts/check_floorplan.py $(BUILD)/final.def --stage routed --floorplan-def $(BUILD)/3_scan_swap.def
+	-$(SIGNOFF_STEP) scan -- python3 scripts/check_scan.py $(BUILD)/final.def
+	-$(SIGNOFF_STEP) slvt --pending check_vt_final -- python3 scripts/check_vt.py $(BUILD)/final.def --by-unit
+	-$(SIGNOFF_STEP) simulations -- $(MAKE) scan-access scan-sim mbist-sim reset-sim
+	-$(SIGNOFF_STEP) mbist-power -- $(MAKE) -j $(MBIST_POWER_RUNS) mbist-power
+	@$(SIGNOFF_STEP) --summary
 
 # Each MBIST turn is a configuration of its own, since the macro kind under test decides which
 # figure is added to the Liberty power, and the Gram and factor group has four sub-turns. The runs
