@@ -8,7 +8,7 @@ block on its east edge, and is tested by the chip's test controller through its 
 the clock also enters at the south-west corner. What is seen at the ports is specified in the
 interface specification (Interface), and the scan and memory test access in Test access.
 
-The figures of this manual are those of release 2.0 (run 19, commit 4bd7066), whose whole sign-off
+The figures of this manual are those of release 2.0 (run 20, commit 0d0b87c), whose whole sign-off
 ran from a clean checkout, unless a table names another run. Where release 2.0 changed a figure,
 release 1.0.1's (run 13, commit 814481e, equal to release 1.0's of run 12) is given beside it. The
 views of release 2.0 replace those of release 1.0.1, and those of release 1.0, whose timing models
@@ -20,7 +20,7 @@ synthesized cells instead of 156,706. For the chip team it changes the following
 * The die shrinks to 269.460 x 169.290 um (45,617 um2 against 52,751). The pins keep their edges
   and their windows relative to the die's mid-height and its south-west corner.
 * The supply bumps keep their 50 um pitch and their count (24 VDD and 15 VSS), at new places.
-* The clock insertion delay is 326.6 ps at SS and 217.8 ps at FF, against 313.3 and 205.9 ps.
+* The clock insertion delay is 312.3 ps at SS and 207.1 ps at FF, against 313.3 and 205.9 ps.
 * The functional power is lower, and the IR drop figures are those of the new grid (Supply).
 * A matrix takes 9,270 cycles at 4 lanes (was 8,790), against the limit of 9,400.
 
@@ -66,13 +66,13 @@ window move by a few um from one layout to the next. Exact positions are those o
      - Ports
      - Layer
      - Window (floorplan)
-     - Span in run 19
+     - Span in run 20
    * - West
      - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[7:0]``,
        ``s_axis_tready``, ``frame_error``
      - M4
      - y = 79.645 to 89.645 um, at the die's mid-height
-     - y = 81.900 to 89.580 um
+     - y = 81.804 to 89.580 um
    * - East
      - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[7:0]``,
        ``m_axis_tready``
@@ -121,15 +121,15 @@ project's clock script. The limits are requirements of the block.
      - Limit
      - Run
    * - SS
-     - 326.6 ps
-     - 48.9 ps
+     - 312.3 ps
+     - 42.1 ps
      - 380 ps insertion, 60 ps skew
-     - 19
+     - 20
    * - FF
-     - 217.8 ps
-     - 31.6 ps
+     - 207.1 ps
+     - 26.5 ps
      -
-     - 19
+     - 20
 
 Release 1.0.1 had 313.3 ps and 46.2 ps at SS, 205.9 ps and 29.0 ps at FF (run 12).
 
@@ -191,7 +191,7 @@ output with a load of 5 fF.
 stage of the reset synchronizer, its bound is two periods from the pin, and no hold is checked on
 it. In scan shift and capture (``test_mode`` high) it acts at the next edge and is timed like the
 other test inputs. The constraints of each mode are in the hand-off views, and the sign-off's check
-of the port delays passed in run 19.
+of the port delays passed in run 20.
 
 Reset
 -----
@@ -295,11 +295,11 @@ grid.
    * - VDD
      - 24
      - 380
-     - 19, the sign-off's power sources
+     - 20, the sign-off's power sources
    * - VSS
      - 15
      - 240
-     - 19, the sign-off's power sources
+     - 20, the sign-off's power sources
 
 The IR drop limit is 3% per rail at the typical corner (21 mV of 0.7 V), for the block and the
 chip's grid together. The table gives the block's own static drop from its bumps, and the chip's
@@ -315,53 +315,53 @@ grid, package and bumps must hold their drop to the bumps within what the block 
      - Left for the chip, VDD and VSS
      - Run
    * - Functional workload, TT, with the macro figures
-     - 154.9 mW
-     - 1.18%
-     - 1.35%
-     - 1.82% (12.7 mV), 1.65% (11.6 mV)
-     - 19
+     - 154.2 mW
+     - 1.22%
+     - 1.25%
+     - 1.78% (12.5 mV), 1.75% (12.2 mV)
+     - 20
    * - Memory test, channel turn
-     - 73.29 mW
-     - 1.33%
+     - 73.06 mW
+     - 1.59%
      - 1.90%
-     - 1.67%, 1.10%
-     - 19, MBIST turns
+     - 1.41%, 1.10%
+     - 20, MBIST turns
    * - Memory test, factor sub-turn 0
-     - 57.44 mW
+     - 57.37 mW
      - 1.89%
      - 1.94%
      - 1.11%, 1.06%
-     - 19, MBIST turns
+     - 20, MBIST turns
    * - Memory test, factor sub-turn 1
-     - 57.42 mW
-     - 1.66%
+     - 57.36 mW
+     - 1.67%
      - 1.57%
-     - 1.34%, 1.43%
-     - 19, MBIST turns
+     - 1.33%, 1.43%
+     - 20, MBIST turns
    * - Memory test, factor sub-turn 2
-     - 57.44 mW
-     - 1.92%
+     - 57.37 mW
+     - 1.93%
      - 1.88%
-     - 1.08%, 1.12%
-     - 19, MBIST turns
+     - 1.07%, 1.12%
+     - 20, MBIST turns
    * - Memory test, factor sub-turn 3
-     - 57.43 mW
+     - 57.35 mW
      - 1.72%
      - 1.49%
      - 1.28%, 1.51%
-     - 19, MBIST turns
+     - 20, MBIST turns
    * - Memory test, solve turn
-     - 63.11 mW
-     - 1.22%
-     - 1.51%
-     - 1.78%, 1.49%
-     - 19, MBIST turns
+     - 63.17 mW
+     - 1.04%
+     - 1.09%
+     - 1.96%, 1.91%
+     - 20, MBIST turns
    * - Memory test, beam turn
-     - 45.09 mW
-     - 0.94%
-     - 0.93%
-     - 2.06%, 2.07%
-     - 19, MBIST turns
+     - 44.98 mW
+     - 0.71%
+     - 0.90%
+     - 2.29%, 2.10%
+     - 20, MBIST turns
 
 Release 1.0.1 drew 199.6 mW in the functional workload, with drops of 1.18% and 1.45% (run 12).
 
@@ -481,48 +481,48 @@ independent extraction.
    * - func
      - setup, SS
      - 0.00
-     - +0.98
-     - 0.00
      - +0.99
+     - 0.00
+     - +1.59
      - 0.00
    * - func
      - hold, FF
      - 0.00
-     - -0.74
+     - -0.78
      - 0.00
-     - -0.84
+     - -1.25
      - not timed
    * - mbist
      - setup, SS
      - 0.00
-     - +0.98
-     - 0.00
      - +0.99
+     - 0.00
+     - +1.59
      - 0.00
    * - mbist
      - hold, FF
      - 0.00
-     - -0.74
+     - -0.78
      - 0.00
-     - -0.84
+     - -1.25
      - not timed
    * - shift
      - setup, SS
      - 0.00
-     - +0.98
-     - 0.00
      - +0.99
+     - 0.00
+     - +1.59
      - 0.00
    * - shift
      - hold, FF
      - 0.00
-     - -0.74
+     - -0.78
      - 0.00
-     - -0.84
+     - -1.25
      - 0.00
 
 The table gives the worst difference of model slack minus flat slack in ps over each interface's
-ports, from run 19. Every model has its arcs as required. The models of release 1.0 were off by up
+ports, from run 20. Every model has its arcs as required. The models of release 1.0 were off by up
 to +284 ps at ``rst_n``, -48 ps at the outputs and +26 ps at the inputs at SS, and by up to +28 ps
 at FF (run 13), and must not be used.
 
@@ -536,30 +536,35 @@ What was run
      - Result
      - Run
    * - Whole sign-off, three modes (slack at SS, TT and FF, routing, DRC, LVS, power, static IR,
-       electrical, equivalence, gate-level checks among 29)
-     - SIGNOFF OPEN: all passed but ``rtl``, whose reader could not read the RTL (a ``tool:`` row), and
-       the size goal; worst setup +13.2 ps at SS, worst hold +5.5 ps at FF
-     - 19
+       electrical, equivalence with the synthesized netlist and with the RTL, gate-level checks,
+       among 33)
+     - SIGNOFF OPEN: every check passed but the size goal; worst setup +13.6 ps at SS, worst hold
+       +6.5 ps at FF
+     - 20
+   * - The project's clock, floorplan, scan and SLVT scripts
+     - Passed, but the floorplan script's macro orientation item (``u_solve_7``), which is listed
+       (Open items of the README)
+     - 20
    * - Equivalence of the RTL with the placed netlist and of the placed with the routed netlist
-     - Equivalent
-     - 19
+     - Equivalent (the same layout built in a work tree, and in CI)
+     - 20
    * - Static IR drop in each memory test turn, with its macro figure
      - Every turn within the limit (table above)
-     - 19, MBIST turns
+     - 20, MBIST turns
    * - Scan shift and memory test simulations of the final netlist, driven by its access
        description
      - Passed: every scan cell in its described place, 5,818 cycles, a fault planted in each of the
        36 macros found in its own bit
-     - 19
+     - 20
    * - Four-state reset simulation of the RTL and the netlist
      - Every output known after reset
-     - 19
+     - 20
    * - Hand-off SDCs read back beside the flow's constraints, setup and hold at SS and FF
      - Equal to 0.000 ps in every mode (24 of 24 items)
      - 20
    * - Timing models against flat timing at a chip top, every port, every mode
-     - Within 0.99 ps, every arc present and none on a held port
-     - 19
+     - Within 1.59 ps, every arc present and none on a held port
+     - 20
 
 These were not run. The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them.
 The timing models were checked at a chip top of one instance with the SDC's drivers, not at the
