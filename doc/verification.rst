@@ -241,7 +241,9 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
 and runs every bench run on each. The runs catch enough of both draws to pass. On release 1.0 three
 mutants survive. Each was applied by hand to a copy of the RTL, and every bench run passes on each
 copy. After the first round of release 2.0's area changes four more survive in the check of commit
-26d37ef (run 15), listed after the first three.
+26d37ef (run 15), listed after the first three. The whole sign-off of release 2.0 at 0d0b87c
+(run 20) caught 27 of 30 and 17 of 20, and its six survivors are those of the table except the
+test pin of the collar's read-data gate.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +299,8 @@ copy. After the first round of release 2.0's area changes four more survive in t
 
 The packer proof compares the packer behind a reset stretched to two cycles
 (``tb/proofs/packer_reset.sv``) with the same around the mutant, from a reset of two cycles and with
-every register free. ``make equiv-packer-reset`` repeats it.
+every register free. ``make equiv-packer-reset`` repeats it. CI runs this proof, the collar proof
+and the lane proof below as one step (``mutant-proofs``), in about 20 s.
 
 The collar proof, ``make proof-solve-read``, compares ``sram_solve`` with its copy around the mutant
 collar by model checking (SymbiYosys, with ABC's property-directed reachability), because the
