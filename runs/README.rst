@@ -221,7 +221,7 @@ whole run with them.
      - 0
      - 16,508
    * - 19, ``19-release-2.0.rst``
-     - 4 lanes, 119,448 cells (1a46e1d, release 2.0)
+     - 4 lanes, 119,448 cells (1a46e1d, a release 2.0 candidate)
      - whole sign-off from a clean checkout (SIGNOFF OPEN: size goal, ``tool:`` row for rtl); hand-off
      - +13.2 sign-off
      -
@@ -229,3 +229,13 @@ whole run with them.
      -
      - 0
      - 21,189 final
+   * - 20, ``20-release-2.0-signoff.rst``
+     - 4 lanes, 119,448 cells (0d0b87c, release 2.0)
+     - whole sign-off from a clean checkout (SIGNOFF OPEN: size goal; floorplan check's macro
+       orientation listed); hand-off with per-corner SDCs
+     - +13.6 sign-off
+     -
+     - +6.5 sign-off
+     -
+     - 0
+     - 21,397 final
