@@ -16,76 +16,73 @@ channel banks on the west edge, the four lanes in two rows around the spine with
 register files beside it and their solve macros on the outer edges, and the beam banks on the east
 edge below the SVD unit. [doc/placement.png](doc/placement.png) shows the placed cells.
 
-**Status.** Release 2.0 is commit 1a46e1d (tag `v2.0`): the same function, ports, modes and
+**Status.** Release 2.0 is commit 0d0b87c (tag `v2.0`): the same function, ports, modes and
 constraints as release 1.0.1, at 119,448 synthesized cells instead of 156,706, on a die of 45,617
 um2 instead of 52,751. From a clean clone of it with an empty `build/` and nothing run before it,
 one whole `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis and the layout and gave
-**SIGNOFF OPEN**: every check passed in func, mbist and shift except two, which stand in
-`signoff/pending`:
+**SIGNOFF OPEN**: every check passed in func, mbist and shift, the RTL-to-netlist check `rtl`
+among them, except the size goal, which stands in `signoff/pending` after three attempts (runs 15
+to 17). Release 2.0 goes out at that figure (plan, Cell budget).
 
-* `goals`: 119,448 synthesized cells against release 2.0's goal of 110,000, after three attempts
-  (runs 15 to 17). Release 2.0 goes out at that figure (plan, Cell budget).
-* `rtl`: the sign-off's comparison of the final netlist with the RTL could not read release 2.0's
-  RTL. Its reader leaves five sequencer arrays, whose words are written behind clock gates of their
-  own, as memories that it cannot map. The row starts with `tool:`. The project's equivalence of
-  the RTL with the routed netlist (`make equiv`) passes in its place, and the sign-off's comparison
-  of the final netlist with the synthesized one (`equiv`) passed.
-
-The project's own scripts and the scan-shift, MBIST and reset simulations of the final netlist
-passed after it, and every MBIST turn passed the sign-off's power and IR checks (runs/19). The
-hand-off views were built in a clean clone of 4bd7066, whose layout is byte for byte that of
-1a46e1d (the GDS apart from its dates), and the model check passed. `make handoff-check`
-**failed** on its read-back of the hand-off SDCs: at SS they time the ports 1.43 ps apart from the
-flow's own constraints, against the check's 1 ps (Open items, runs/19). Release 1.0.1 (commit
-814481e, tag `v1.0.1`) and release 1.0 (commit 6e0f33d, tag `v1.0`) stay as they were signed off,
-with **SIGNOFF PASS** (runs/12 and 13).
+**Release 2.0 is not closed.** The project's floorplan check failed on one of its 18 items: the
+solve macro `u_solve_7` faces west while a little more than half of its collar is placed east of
+it. The item is listed in `signoff/pending`, and it stopped that `make signoff` before the rest of
+its recipe, which was then run by hand in the same clone and passed: the scan and SLVT checks, the
+scan-shift, MBIST and reset simulations, and every MBIST turn's power and IR checks (runs/20). The
+clock script passed before it. The hand-off views were built in the same clone, now with an SDC
+for each mode and corner, and `make handoff-check` passed: the abstract, the SDC read-back (24 of 24
+items equal to 0.000 ps) and the model check (36 of 36 within 1.59 ps). Release 1.0.1 (commit 814481e, tag `v1.0.1`)
+and release 1.0 (commit 6e0f33d, tag `v1.0`) stay as they were signed off, with **SIGNOFF PASS**
+(runs/12 and 13). The earlier release 2.0 candidate, commit 1a46e1d (run 19), is replaced.
 
 | Release 2.0 against release 1.0 | Release 1.0 (1.0.1) | Release 2.0 | From |
 |---|---|---|---|
-| Synthesized cells (goal 110,000) | 156,706 | 119,448 | sign-off size, runs/19 |
-| Registers | 30,554 | 27,065 | synthesis, runs/19 |
-| Die | 52,750.9 um2 | 45,616.9 um2 | sign-off goals, runs/19 |
-| Standard-cell area, final | 25,652.4 um2 | 21,189.0 um2 | sign-off, runs/19 |
-| Setup at SS, hold at FF (sign-off) | +9.4 and +5.1 ps | +13.2 and +5.5 ps | sign-off slack, runs/19 |
-| Clock insertion and skew at SS | 313.3 and 46.2 ps | 326.6 and 48.9 ps | clock script, runs/19 |
-| Power, functional workload at TT | 199.6 mW | 154.9 mW | sign-off power, runs/19 |
+| Synthesized cells (goal 110,000) | 156,706 | 119,448 | sign-off size, runs/20 |
+| Registers | 30,554 | 27,065 | sign-off, runs/20 |
+| Die | 52,750.9 um2 | 45,616.9 um2 | sign-off goals, runs/20 |
+| Standard-cell area, final | 25,652.4 um2 | 21,397.0 um2 | sign-off, runs/20 |
+| Setup at SS, hold at FF (sign-off) | +9.4 and +5.1 ps | +13.6 and +6.5 ps | sign-off slack, runs/20 |
+| Clock insertion and skew at SS | 313.3 and 46.2 ps | 312.3 and 42.1 ps | clock script, runs/20 |
+| Power, functional workload at TT | 199.6 mW | 154.2 mW | sign-off power, runs/20 |
 | Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
 
-The head of main is release 2.0 with the documents and run record of its sign-off after it. Nothing
-that CI runs or that the layout is built from has changed since 1a46e1d, and `runs/signoff.csv`
-holds the figures that its sign-off recorded.
+The head of main is release 2.0 with these changes after it, none of which touches the RTL, the
+constraints or the layout flow: `make signoff` runs the project's scripts, simulations and MBIST
+turns as CI steps, so that a listed miss no longer stops the rest; the floorplan check's row in
+`signoff/pending`; and the documents and run record of the sign-off. `runs/signoff.csv` holds the
+figures that the sign-off of 0d0b87c recorded.
 
 ## Targets and results
 
-Figures come from run 19 (the whole sign-off of release 2.0 from a clean checkout, commit 1a46e1d)
+Figures come from run 20 (the whole sign-off of release 2.0 from a clean checkout, commit 0d0b87c)
 unless a row names another run.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +13.2 ps at SS (`svd2x2`'s wide multiplier) | sign-off slack, runs/19 |
-| Hold at FF | 0 ps | +5.5 ps worst, all modes | sign-off slack, runs/19 |
-| Placed WNS at SS | -35 ps at most | 0.0 ps with the layout stages' port margin | placement, runs/18 |
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +13.6 ps at SS (a lane's complex multiplier) | sign-off slack, runs/20 |
+| Hold at FF | 0 ps | +6.5 ps worst, all modes | sign-off slack, runs/20 |
+| Placed WNS at SS | -35 ps at most | -24.7 ps with the layout stages' port margin | placement, runs/20 |
 | Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 9,270 cycles a matrix, lane count from the design's own parameter | bench workload |
 | Throughput at 8 lanes | 5,000 cycles | 4,952 cycles a matrix | `make bench-lanes8`, runs/16 |
 | Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
-| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/19 |
-| Cells | 85,000 planned, 170,000 ceiling, 110,000 goal of release 2.0 | **119,448** at LANES = 4 (the sign-off's count), goal missed and pending | sign-off size and goals, runs/19 |
+| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/20 |
+| Cells | 85,000 planned, 170,000 ceiling, 110,000 goal of release 2.0 | **119,448** at LANES = 4 (the sign-off's count), goal missed and pending | sign-off size and goals, runs/20 |
 | LANES | 4 to 8 | 4 | plan, Cell budget |
 | Core and die | 1.6 : 1 at 62%, die at most 52,751 um2 and 45,617 um2 for release 2.0 | core 267.300 x 167.130 um, 62.0%; die 45,616.9 um2 | floorplan check, sign-off goals |
-| Clock insertion at SS and FF | 380 ps | 326.6 ps and 217.8 ps | clock script, runs/19 |
-| Clock skew at SS and FF | 60 ps | 48.9 ps and 31.6 ps | clock script, runs/19 |
-| SLVT share | 25% | 23.2% final | SLVT check, runs/18 and 19 |
-| Scan | 16 chains within 5% | 16 chains of 1,691 to 1,692 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/19 |
-| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/19 |
-| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.18% VDD, 1.35% VSS at 154.9 mW | sign-off power and ir, runs/19 |
-| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 1.92% VDD (factor sub-turn 2) and 1.94% VSS (factor sub-turn 0), table in runs/19 | `make mbist-power`, runs/19 |
-| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/19 |
-| Router violations | 0 | 0 | sign-off routing, runs/19 |
-| Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/19 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20; of 7 survivors 3 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, doc/verification.rst |
-| RTL against the final netlist | proved | the sign-off's `rtl` check could not read the RTL (`tool:` row); the project's equivalence of the RTL with the routed netlist passed | `make equiv`, runs/19 |
-| CI time | about 35 minutes | 12.9 minutes, 23 passed, 0 failed, in an empty clone of 1a46e1d | .ci/run, runs/19 |
-| Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 0.99 ps at every port in func, mbist and shift (36 of 36 items); the read-back of the hand-off SDCs **fails** at SS by 1.43 ps against its 1 ps | model check, runs/19 |
+| Clock insertion at SS and FF | 380 ps | 312.3 ps and 207.1 ps | clock script, runs/20 |
+| Clock skew at SS and FF | 60 ps | 42.1 ps and 26.5 ps | clock script, runs/20 |
+| SLVT share | 25% | 20.0% of 157,609 cells, final | SLVT check, runs/20 |
+| Scan | 16 chains within 5% | 16 chains of 1,691 to 1,692 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/20 |
+| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/20 |
+| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.22% VDD, 1.25% VSS at 154.2 mW | sign-off power and ir, runs/20 |
+| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 1.93% VDD (factor sub-turn 2) and 1.94% VSS (factor sub-turn 0), table in runs/20 | `make mbist-power`, runs/20 |
+| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/20 |
+| Router violations | 0 | 0 | sign-off routing, runs/20 |
+| Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/20 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20; of 6 survivors 2 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, runs/20, doc/verification.rst |
+| RTL against the final netlist | proved | proved by the sign-off's `rtl` check, 2,213 of 85,126 points on 64 random runs of 20,000 cycles; the project's equivalence of the RTL with the routed netlist passed too | sign-off rtl, `make equiv`, runs/20 |
+| CI time | about 35 minutes | 15.1 minutes, 24 passed, 0 failed, in an empty clone of 03b9925 | .ci/run, runs/20 |
+| Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 1.59 ps at every port in func, mbist and shift (36 of 36 items); the hand-off SDCs of each mode and corner read back equal to the flow's constraints (24 of 24 items, 0.000 ps) | `make handoff-check`, runs/20 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
 ## RTL freeze
@@ -93,7 +90,10 @@ unless a row names another run.
 Release 2.0's RTL was frozen at commit 869e065 with LANES = 4, after its three attempts at the size
 goal, and its outline was derived from the frozen netlist: core 267.300 x 167.130 um and die
 269.460 x 169.290 um, 62.0% at 1.6 : 1 (plan, Floorplan). Later RTL changes need a reason from a
-report, a review or a failing test. For release 1.0:
+report, a review or a failing test. One came after it, for a reason from a report: the sign-off's
+`rtl` check could not map the sequencer's word arrays, whose words sit behind clock gates of their
+own, so each word became a register of its own generate block (commit 1cc3d07, runs/19 and 20).
+The function, the cell count and the register count are unchanged. For release 1.0:
 
 The RTL was frozen with LANES = 4 at commit e22f4bc, and the outline was fixed from the frozen
 netlist: core 287.712 x 179.820 um and die 289.872 x 181.980 um, 62.0% at 1.6 : 1 (plan,
@@ -109,48 +109,53 @@ Each item that a check judges has its row in `signoff/pending`.
 * **Size.** Release 2.0 is 119,448 synthesized cells after three attempts (runs 15 to 17), 9,448
   over its goal of 110,000 and above the planned 85,000. The lane's multipliers, accumulate path
   and accumulator entries limit it (plan, Cell budget). The whole sign-off of release 2.0 peaked
-  at 26.6 GB of the machine's 48 GB, against 36.1 GB for release 1.0 (runs/12 and 19).
-* **RTL check.** The sign-off's `rtl` check could not read release 2.0's RTL (its `tool:` row).
-  The words of the sequencer's `m_zero`, `m_table`, `m_exponent`, `r_file` and `f_file` are
-  written behind clock gates of their own, and the check's reader takes each array as one memory
-  with several write clocks, which it cannot map. Its second reader stops on a function of the
-  package. The check never ran on release 2.0's RTL before its whole sign-off, since CI does not
-  run it. The project's equivalence of the RTL with the placed netlist, and of the placed with the
-  routed netlist, passes in its place (`make equiv`).
+  at 29.2 GB of the machine's 48 GB, against 36.1 GB for release 1.0 (runs/12 and 20).
+* **Floorplan check.** The macro orientation item of the project's floorplan check fails on the
+  layout of 0d0b87c, placed and routed: `u_solve_7` closes the east end of the last southern lane
+  tile with its pins facing west, its pin edge is kept free of logic, and the corner behind it is
+  left to the lanes, so about half of its collar is placed behind the macro (the median 1.7 um
+  east of the macro's centre). A trial that fenced every solve collar to a strip beyond its pin
+  edge cleared the solve macros but moved the miss to the beam macro `u_beam_0_0`, whose collar
+  drives logic behind it (runs/20). Holding every collar at its pins needs a floorplan change and
+  a new sign-off, which were not made.
 * **Mutant survivor.** part_convert's zero flag (`force_zero_1` stuck at 0) is visible at
   `svd2x2`'s outputs and hidden at the block's ports by the sequencer's zeroing of flagged columns.
   Its equivalence proof ended INCONCLUSIVE in three set-ups and model checking timed out, and no
-  test kills it (doc/verification.rst). The sign-off's mutant check passes with it, at 26 of 30,
-  its bar.
-* **Mutants seen only below the block.** Three survivors of the sign-off's check are now killed by
+  test kills it (doc/verification.rst). The sign-off's mutant check passes with it, at 27 of 30
+  against its bar of 26.
+* **Mutants seen only below the block.** Three survivors of the sign-off's checks are killed by
   unit testbenches (`make unit`): bit 12 of `svd2x2`'s wide product, which reaches the block's
   outputs only for small exact squares that no bench case holds; the test pin of a collar's data
   gate, which acts only in scan shift; and the clear of a lane's magnitude bits, which the
   sequencer's schedule hides at the block's ports (argued, not proved). The gate enable of
-  accumulator entry 12 is proved not to change at the lane's ports (doc/verification.rst).
-* **Hand-off SDCs at SS.** The hand-off SDCs count the port budgets from one register, the one
-  nearest the mean clock arrival at both corners. In release 2.0 it arrives 1.43 ps later at SS
-  than the register that sign-off, timing the slow corner alone, counts from, so with the hand-off
-  SDCs every input reads 1.43 ps less slack at SS and every output 1.43 ps more. `make
-  handoff-check` fails on it (1 ps allowed), and the integration notes give the chip team the gap.
-  Per-corner SDCs, or budgets stated against the clock port at each corner, would close it; neither
-  was built.
+  accumulator entry 12 is proved not to change at the lane's ports (doc/verification.rst). The
+  proofs now run in CI.
 * **Throughput margins.** The two-pass trailing updates leave 130 cycles under the limit at 4 lanes
   and 48 at 8 (run 16). The plan's trigger for building the Gram overlap was passed, and it was not
   built.
 * **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
   estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
-* **Thin margins.** Setup +13.2 ps and hold +5.5 ps at sign-off. The layout stages time the stream
+* **Thin margins.** Setup +13.6 ps and hold +6.5 ps at sign-off. The layout stages time the stream
   ports with 15 ps in hand, since the register that the port budgets count from is picked anew in
-  each session (run 18).
+  each session (run 18). Seven hold cells sit on the `m_axis_tready` input: the port's least input
+  delay counts from a register clocked 25 to 28 ps before the packer's at FF, so its short paths
+  needed about 40 ps of delay. Without them the port's worst hold slack would read +4.3 ps, and
+  they cost its setup path 50 ps of its 82 (runs/20).
+* **Reset input.** `u_reset_sync.meta`, the synchronizer's first stage, has no hold check in func
+  and mbist, because the constraints declare a hold false path from `rst_n` there (an asynchronous
+  reset into a two-stage synchronizer). The same wire is hold-checked in shift (+33.8 ps at FF),
+  where three hold cells on it are needed.
 
 ## Not run
 
 * The timing models were held to flat timing at a chip top of one instance, behind the hand-off
   SDC's driving cell and load, not at the chip's own top and not behind other drivers. Setup at FF
-  and hold at SS were not compared, and the models' input checks are measured on the same netlist
-  and SPEF that the flat side reads, so their agreement is not an independent extraction (runs/13 and 19).
-* The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them (runs/19).
+  and hold at SS were not compared there (the SDC read-back compares both at both corners), and
+  the models' input checks are measured on the same netlist and SPEF that the flat side reads, so
+  their agreement is not an independent extraction (runs/13 and 20).
+* The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them (runs/20).
+* `make signoff` of 0d0b87c stopped at the floorplan check, and the rest of its recipe was run by
+  hand in the same clone (runs/20).
 * The netlist simulations run without delays, so they check the description and the logic, not
   timing.
 * No test patterns beyond the chain flush were generated or simulated, and capture at speed was not
@@ -160,7 +165,8 @@ Each item that a check judges has its row in `signoff/pending`.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs, each as a recorded step:
 the sign-off command's lock, design, bench, coverage and mutant checks; the model's own tests
-(`python3 -m pytest model -q`), the tests of the project's check scripts and the unit testbenches; synthesis, placement,
+(`python3 -m pytest model -q`), the tests of the project's check scripts, the unit testbenches and
+the proofs that stand for surviving mutants; synthesis, placement,
 the clock tree, routing, the ECO stage and the GDS at full size; the sign-off command's early run on
 the placed DEF in all three modes and its macro and grid checks; the router's markers and the
 flow's own setup slack at SS and hold slack at FF of the routed layout in all three modes, each
@@ -175,10 +181,10 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make route finish gds` | the layout through the clock tree, routing, the ECO stage and the GDS |
-| `make signoff` | rebuilds the layout where its inputs changed, then the whole sign-off of the functional configuration, the project's own scripts (clock, floorplan, scan, SLVT, scan-shift, MBIST and reset simulations) and the sign-off's power and IR checks of each MBIST turn, four at a time (`MBIST_POWER_RUNS`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the sign-off command writes |
+| `make signoff` | rebuilds the layout where its inputs changed, then the whole sign-off of the functional configuration, the project's own scripts (clock, floorplan, scan, SLVT, scan-shift, MBIST and reset simulations) and the sign-off's power and IR checks of each MBIST turn, four at a time (`MBIST_POWER_RUNS`), the last two groups as steps that pass on a miss that `signoff/pending` lists and end with a summary; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the sign-off command writes |
 | `make mbist-power-TURN` | the power and IR checks of one MBIST turn (`channel`, `factor_0` to `factor_3`, `solve`, `beam`), each a configuration of its own in `signoff/` |
-| `make handoff` | the views for the chip's integration in `build/precoder/handoff/` from the final layout as it stands: GDS, the scan- and BIST-inserted netlist, its SPEF, a self-contained SDC for each mode, a LEF abstract, a Liberty model of each mode at SS and FF, and the scan and BIST access description, then `make handoff-check` |
-| `make handoff-check` | holds the LEF abstract to the final DEF, reads each hand-off SDC back beside the flow's own, and runs `make model-check` |
+| `make handoff` | the views for the chip's integration in `build/precoder/handoff/` from the final layout as it stands: GDS, the scan- and BIST-inserted netlist, its SPEF, a self-contained SDC for each mode and corner, a LEF abstract, a Liberty model of each mode at SS and FF, and the scan and BIST access description, then `make handoff-check` |
+| `make handoff-check` | holds the LEF abstract to the final DEF, reads each hand-off SDC back at its corner beside the flow's own (setup and hold), and runs `make model-check` |
 | `make handoff-models` | the Liberty models alone, from the hand-off SDCs, with their arcs measured behind the SDC's driving cell |
 | `make model-check` | times a chip top of one instance in each mode, setup at SS and hold at FF, with the block as its model and flat, and fails on a port whose slack differs by more than 3 ps or a model arc that is missing or on a held port |
 | `make model-check-bad` | the model check on a copy of the models with one input's setup moved by 10 ps, which must fail |
@@ -186,7 +192,7 @@ Other targets:
 | `make scan-sim`, `make mbist-sim`, `make reset-sim` | the scan-shift and MBIST simulations of the final netlist, driven by the access description, and the four-state reset simulation |
 | `make bench-lanes8` | the bench on a copy of the RTL at 8 lanes |
 | `make unit` | the unit testbenches of `complex_multiplier`, `lane_reduce`, `mbist_collar`, `split_multiplier` and the lanes' Gram phase, each against a reference on every output cycle (doc/verification.rst) |
-| `make proof-accumulator-tag`, `make proof-solve-read` | the model-checking proofs that stand for two surviving mutants (doc/verification.rst); not part of CI |
+| `make proof-accumulator-tag`, `make proof-solve-read`, `make equiv-packer-reset` | the proofs that stand for three surviving mutants (doc/verification.rst), one CI step |
 | `make equiv` | the equivalence of a netlist with the RTL (tools/README.rst) |
 | `make readme-picture` | the pictures of this page from the placement and the final layout |
 
