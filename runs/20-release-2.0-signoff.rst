@@ -92,19 +92,41 @@ The floorplan check's macro orientation
 The check takes the median x of the cells on each macro's pins and wants it on the macro's pin side.
 ``u_solve_7`` closes the east end of the last southern lane tile with its pins facing west. Its pin
 edge is kept free of logic for hold buffers, and the corner east of the last tile is left to the
-lanes, so about half of its collar is placed behind the macro. The median stood 4.1 um west of the
-macro's centre in release 2.0's first layout and 1.7 um east of it in this one. CI's floorplan step
-failed on the placed layout for the same macro. The item is listed under ``check_floorplan`` in
-``signoff/pending``.
+lanes. Counted by kind, the cells on its pins are:
 
-One trial layout fenced each solve collar to a strip 2.43 um wide beyond its pin-edge keep-out,
-sized by its cells at the regions' density. A fence over the whole tile was refused at global
-placement (GPL-0301), because a fence closes its area to the lanes. With the strips, every solve
-collar's median lay 9.7 to 9.9 um west of its macro's centre, and the flow's routed setup slack was
-+5.4 ps, but the check then failed on ``u_beam_0_0``, whose collar moved behind its macro to the
-north-east fence's west edge. The check thus flips on collars that drive logic on the far side of
-their macro. A fix that holds every collar at its pins needs a floorplan change and a new sign-off,
-and was not committed.
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - West of the macro (pin side)
+     - East of the macro (behind it)
+     - Median against the centre
+   * - Run 19 (1a46e1d)
+     - 75 repair buffers, 18 hold buffers, 2 clock buffers
+     - 64 collar cells, 2 repair buffers
+     - 4.1 um west
+   * - This run (0d0b87c)
+     - 34 repair buffers, 35 hold buffers, 4 collar cells, 2 clock buffers
+     - 61 collar cells, 13 repair buffers
+     - 1.7 um east
+   * - Trial with the solve collars fenced (not committed)
+     - 64 collar cells, 36 remapped cells, 47 repair buffers, 3 others
+     - none
+     - 9.7 um west
+
+The collar itself stood behind the macro in run 19 as well, and the item passed there only because
+the repair buffers on its pins lay west of it. CI's floorplan step failed on the placed layout of
+0d0b87c for the same macro. The item is listed under ``check_floorplan`` in ``signoff/pending``.
+
+The trial fenced each solve collar to a strip 2.43 um wide beyond its pin-edge keep-out, sized by
+its cells at the regions' density. A fence over the whole tile was refused at global placement
+(GPL-0301), because a fence closes its area to the lanes. With the strips every solve collar lay on
+its pin side, with medians 9.7 to 9.9 um west of the macros' centres, and the flow's routed setup
+slack was +5.4 ps. The check then failed on ``u_beam_0_0``, whose 64 collar cells stay on its pin
+side while 71 hold buffers on its pin nets lie behind it (59 in this run). The check counts hold and
+repair buffers with the collar, so it can pass a misplaced collar and fail a well-placed one. The
+fence was not committed, since it needs a new sign-off, and a check that counts the wrapper's own
+cells was not written.
 
 MBIST turns
 -----------

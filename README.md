@@ -25,8 +25,7 @@ among them, except the size goal, which stands in `signoff/pending` after three 
 to 17). Release 2.0 goes out at that figure (plan, Cell budget).
 
 **Release 2.0 is not closed.** The project's floorplan check failed on one of its 18 items: the
-solve macro `u_solve_7` faces west while a little more than half of its collar is placed east of
-it. The item is listed in `signoff/pending`, and it stopped that `make signoff` before the rest of
+solve macro `u_solve_7` faces west while its collar is placed east of it, behind the macro. The item is listed in `signoff/pending`, and it stopped that `make signoff` before the rest of
 its recipe, which was then run by hand in the same clone and passed: the scan and SLVT checks, the
 scan-shift, MBIST and reset simulations, and every MBIST turn's power and IR checks (runs/20). The
 clock script passed before it. The hand-off views were built in the same clone, now with an SDC
@@ -111,13 +110,14 @@ Each item that a check judges has its row in `signoff/pending`.
   and accumulator entries limit it (plan, Cell budget). The whole sign-off of release 2.0 peaked
   at 29.2 GB of the machine's 48 GB, against 36.1 GB for release 1.0 (runs/12 and 20).
 * **Floorplan check.** The macro orientation item of the project's floorplan check fails on the
-  layout of 0d0b87c, placed and routed: `u_solve_7` closes the east end of the last southern lane
+  layout of 0d0b87c, placed and routed. `u_solve_7` closes the east end of the last southern lane
   tile with its pins facing west, its pin edge is kept free of logic, and the corner behind it is
-  left to the lanes, so about half of its collar is placed behind the macro (the median 1.7 um
-  east of the macro's centre). A trial that fenced every solve collar to a strip beyond its pin
-  edge cleared the solve macros but moved the miss to the beam macro `u_beam_0_0`, whose collar
-  drives logic behind it (runs/20). Holding every collar at its pins needs a floorplan change and
-  a new sign-off, which were not made.
+  left to the lanes, so 61 of its 65 collar cells are placed behind the macro. The collar stood
+  there in release 2.0's first layout too, where repair buffers on its pins carried the check's
+  median to the pin side. A trial that fenced every solve collar to a strip beyond its pin edge put
+  them all on their pin side, and the check then failed on the beam macro `u_beam_0_0`, whose
+  collar is on its pin side but whose hold buffers lie behind it, since the check counts buffers
+  with the collar (runs/20). The fence needs a new sign-off and was not committed.
 * **Mutant survivor.** part_convert's zero flag (`force_zero_1` stuck at 0) is visible at
   `svd2x2`'s outputs and hidden at the block's ports by the sequencer's zeroing of flagged columns.
   Its equivalence proof ended INCONCLUSIVE in three set-ups and model checking timed out, and no
