@@ -25,14 +25,16 @@ among them, except the size goal, which stands in `signoff/pending` after three 
 to 17). Release 2.0 goes out at that figure (plan, Cell budget).
 
 **Release 2.0 is not closed.** The project's floorplan check failed on one of its 18 items: the
-solve macro `u_solve_7` faces west while its collar is placed east of it, behind the macro. The item is listed in `signoff/pending`, and it stopped that `make signoff` before the rest of
-its recipe, which was then run by hand in the same clone and passed: the scan and SLVT checks, the
+solve macro `u_solve_7` faces west while its collar is placed east of it, behind the macro. The
+item is listed in `signoff/pending`, and it stopped that `make signoff` before the rest of its
+recipe, which was then run by hand in the same clone and passed: the scan and SLVT checks, the
 scan-shift, MBIST and reset simulations, and every MBIST turn's power and IR checks (runs/20). The
-clock script passed before it. The hand-off views were built in the same clone, now with an SDC
-for each mode and corner, and `make handoff-check` passed: the abstract, the SDC read-back (24 of 24
-items equal to 0.000 ps) and the model check (36 of 36 within 1.59 ps). Release 1.0.1 (commit 814481e, tag `v1.0.1`)
-and release 1.0 (commit 6e0f33d, tag `v1.0`) stay as they were signed off, with **SIGNOFF PASS**
-(runs/12 and 13). The earlier release 2.0 candidate, commit 1a46e1d (run 19), is replaced.
+clock script passed before it. The hand-off views were built in the same clone, now with an SDC for
+each mode and corner, and `make handoff-check` passed: the abstract, the SDC read-back (24 of 24
+items equal to 0.000 ps) and the model check (36 of 36 within 1.59 ps). Release 1.0.1 (commit
+814481e, tag `v1.0.1`) and release 1.0 (commit 6e0f33d, tag `v1.0`) stay as they were signed off,
+with **SIGNOFF PASS** (runs/12 and 13). The earlier release 2.0 candidate, commit 1a46e1d (run 19),
+is replaced.
 
 | Release 2.0 against release 1.0 | Release 1.0 (1.0.1) | Release 2.0 | From |
 |---|---|---|---|
