@@ -326,7 +326,7 @@ def main(argv=None):
                    f"{prefix}* pins centred at {100 * middle:.0f}% of the height")
 
     # macro orientation
-    by_inst = collections.defaultdict(list)
+    by_inst = collections.defaultdict(dict)
     if options.stage != "floorplan":
         fanout = {name: len(net.connections) for name, net in design.nets.items()}
         for net in design.nets.values():
@@ -335,10 +335,16 @@ def main(argv=None):
             blocks_here = [inst for inst, _ in net.connections if inst in blocks]
             if not blocks_here:
                 continue
-            others = [cells[inst] for inst, _ in net.connections if inst in cells]
+            others = [(inst, cells[inst]) for inst, _ in net.connections if inst in cells]
             for inst in blocks_here:
-                by_inst[inst].extend(component for component in others
-                                     if component.status in ("PLACED", "FIXED", "COVER"))
+                # A macro inside a wrapper is judged by the wrapper's own cells on its pins. Buffers
+                # that the flow inserts or remaps are named outside every wrapper and may lie on
+                # either side of the macro, so they would let a median pass a misplaced collar or
+                # fail a well-placed one. A macro at the top is judged by every cell on its pins.
+                scope = inst.rpartition(".")[0]
+                by_inst[inst].update((other, component) for other, component in others
+                                     if component.status in ("PLACED", "FIXED", "COVER")
+                                     and (not scope or other.startswith(scope + ".")))
     clearance = options.pin_clearance
     if clearance is None:
         depth = flow.variable("pin_edge_halo")
@@ -391,12 +397,20 @@ def main(argv=None):
         if intended is not None and intended != pin_edge:
             orientation_faults.append(f"{name} faces {pin_edge}, the flow intends {intended}")
             continue
-        logic = by_inst.get(name, [])
-        if logic:
-            xs = [component.x for component in logic]
-            logic_side = "east" if statistics.median(xs) > center[0] else "west"
-            if logic_side != pin_edge:
-                orientation_faults.append(f"{name} faces {pin_edge}, its logic lies {logic_side}")
+        if options.stage == "floorplan":
+            continue
+        logic = list(by_inst.get(name, {}).values())
+        scope = name.rpartition(".")[0]
+        if not logic:
+            orientation_faults.append(f"{name} has no placed cell " + (f"of {scope} " if scope else "")
+                                      + "on its pins")
+            continue
+        east = sum(1 for component in logic if component.x > center[0])
+        logic_side = "east" if statistics.median(component.x for component in logic) > center[0] else "west"
+        if logic_side != pin_edge:
+            counted = f"{east if logic_side == 'east' else len(logic) - east} of its {len(logic)} " \
+                      + (f"{scope} cells" if scope else "cells") + " on its pins"
+            orientation_faults.append(f"{name} faces {pin_edge}, {counted} lie {logic_side}")
     unused = [text for text, _, matches in sides_table
               if not any(matches(name, component.master) for name, component in blocks.items())]
     uncovered = [name for name, component in blocks.items()
@@ -417,6 +431,8 @@ def main(argv=None):
     report.add("macro orientation", not orientation_faults and bool(blocks),
                f"{len(blocks) - len(orientation_faults)} of {len(blocks)} macros face their logic ({judged})"
                + (f", first {orientation_faults[0]}" if orientation_faults else ""))
+    for fault in orientation_faults[1:]:
+        print(f"        also {fault}")
 
     # routing layers in the settings
     top = library.layer_index(options.top_signal_layer)

@@ -76,7 +76,48 @@ def test_floorplan_orientation_from_placement(tmp_path):
                   ("( 27560 2160 ) N +", "( 25000 2160 ) FN +"))
     code, output = floorplan(path, sides=False)
     assert code == 1, output
-    assert "u_channel_1 faces east, its logic lies west" in output
+    assert "u_channel_1 faces east, 5 of its 5 cells on its pins lie west" in output
+
+
+def wrapped(tmp_path, name, buffer_x, collar_x=None):
+    """u_channel_1 as the macro of a wrapper u_channel_1 that holds the packer's two flops, with ten
+    hold buffers on its pin net at buffer_x north of it; collar_x moves the two flops there too."""
+    buffers = "".join(f"    - hold_{k} HB1xp67_ASAP7_75t_L + PLACED ( {buffer_x + 540 * k} 25380 ) N ;\n"
+                      for k in range(10))
+    loads = " ".join(f"( hold_{k} A )" for k in range(10))
+    replacements = [("u_channel_1 fakeram7_128x64", "u_channel_1.u_macro fakeram7_128x64"),
+                    ("( u_channel_1 ", "( u_channel_1.u_macro "),
+                    ("u_packer.", "u_channel_1."),
+                    ("COMPONENTS 12 ;", "COMPONENTS 22 ;"),
+                    ("END COMPONENTS", buffers + "END COMPONENTS"),
+                    ("( hold_buffer A ) + USE SIGNAL", f"( hold_buffer A ) {loads} + USE SIGNAL")]
+    if collar_x is not None:
+        replacements += [("SDFHx1_ASAP7_75t_L + PLACED ( 23760 12150 ) N", f"SDFHx1_ASAP7_75t_L + PLACED ( {collar_x} 25650 ) N"),
+                         ("SDFHx1_ASAP7_75t_L + PLACED ( 23760 12420 ) FS", f"SDFHx1_ASAP7_75t_L + PLACED ( {collar_x} 25920 ) FS")]
+    return mutate(tmp_path, case("floorplan_good.def"), name, *replacements)
+
+
+def test_floorplan_orientation_by_the_wrapper_cells(tmp_path):
+    # hold buffers behind the macro outnumber its wrapper's cells, which lie on its pin side
+    code, output = floorplan(wrapped(tmp_path, "wrapped.def", 38934), sides=False)
+    assert code == 0, output
+    assert "2 of 2 macros face their logic" in output
+
+
+def test_floorplan_orientation_collar_behind_the_macro(tmp_path):
+    # the wrapper's cells lie behind the macro, and hold buffers on its pin side outnumber them
+    code, output = floorplan(wrapped(tmp_path, "behind.def", 20034, collar_x=40014), sides=False)
+    assert code == 1, output
+    assert "u_channel_1.u_macro faces west, 2 of its 2 u_channel_1 cells on its pins lie east" in output
+
+
+def test_floorplan_orientation_without_wrapper_cells(tmp_path):
+    path = mutate(tmp_path, case("floorplan_good.def"), "bare.def",
+                  ("u_channel_1 fakeram7_128x64", "u_channel_1.u_macro fakeram7_128x64"),
+                  ("( u_channel_1 ", "( u_channel_1.u_macro "))
+    code, output = floorplan(path, sides=False)
+    assert code == 1, output
+    assert "u_channel_1.u_macro has no placed cell of u_channel_1 on its pins" in output
 
 
 def test_floorplan_orientation_from_side_table(tmp_path):
