@@ -678,7 +678,12 @@ smaller die holds fewer bumps of each rail, and the grid keeps its pitches.
 
 Each macro is turned so that its pin edge faces its logic, and keeps a halo for the hold buffers on
 its inputs. Regions are sized by the cell area that they hold, and the floorplan script reports
-each region's density, which stays near 60% of its free area before the clock tree.
+each region's density, which stays near 60% of its free area before the clock tree. The collars of
+the solve and beam macros are fenced to a strip beyond their pin-edge keep-out, as tall as the macro
+and wide enough for their cells at that density and for two of their widest cells side by side:
+without it the placer took the last southern tile's solve collar into the corner behind its macro,
+and the output pins in the pin gap drew a northern beam collar under its macro, behind bank 1's pin
+edge (run 21).
 
 Clock and power
 ---------------

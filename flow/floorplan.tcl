@@ -14,14 +14,21 @@ set core_site [[$db findMaster $tap_cell] getSite]
 set site_width [expr {[$core_site getWidth] / double($dbu)}]
 set row_height [expr {[$core_site getHeight] / double($dbu)}]
 
-# area of a cell as it will stand after the scan swap
-proc area_of {master} {
+# a cell's master as it will stand after the scan swap, and its area and width there
+proc swapped {master} {
   global scan_twin
   if {[regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} [$master getName] -> base flavor]} {
     set master [[ord::get_db] findMaster [dict get $scan_twin $base]$flavor]
   }
+  return $master
+}
+proc area_of {master} {
+  set master [swapped $master]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+proc width_of {master} {
+  expr {[[swapped $master] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
 proc snap {value step} {
@@ -270,6 +277,41 @@ dict for {region insts} $planned {
   }
   set group [odb::dbGroup_create $fence $region]
   foreach inst $insts { $group addInst $inst }
+}
+
+# A solve macro closes the outer end of its tile, and its pin edge is kept free for hold buffers.
+# Its collar is fenced to a strip beyond that keep-out, or the placer takes about half of it into
+# the corner behind the last tile's macros, away from the pins. A beam macro's collar is fenced the
+# same way into the channel between the banks, or the output stream's pins in the pin gap draw the
+# northern collars under their macros, behind bank 1's pin edge. A fence is closed to other cells,
+# so the strip is sized by the collar's cells at the regions' density. A strip one flop wide was
+# seen to fail legalization after hold repair, with a tap or an upsized flop taking a row, so the
+# strip holds at least two of the collar's widest cells side by side.
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ni {fakeregfile_64x64 fakeram_256x64}} continue
+  set wrapper [join [lrange [split [string map {\\ {}} [$inst getName]] .] 0 end-1] .]
+  set collar {}
+  foreach cell [dict get $planned [dict get $wrapper_region $wrapper]] {
+    if {[string match "$wrapper.*" [string map {\\ {}} [$cell getName]]]} { lappend collar $cell }
+  }
+  set box [$inst getBBox]
+  set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+  set widest 0.0
+  foreach cell $collar { set widest [expr {max($widest, [width_of [$cell getMaster]])}] }
+  set width [snap [expr {max([cell_area_of $collar] / $region_density / $height, 2 * $widest) + $site_width}] $site_width]
+  set depth [expr {round(($macro_halo + $pin_edge_halo) * $dbu)}]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x2 [expr {[$box xMin] - $depth}]
+    set x1 [expr {$x2 - round($width * $dbu)}]
+  } else {
+    set x1 [expr {[$box xMax] + $depth}]
+    set x2 [expr {$x1 + round($width * $dbu)}]
+  }
+  set fence [odb::dbRegion_create $block $wrapper]
+  odb::dbBox_create $fence $x1 [$box yMin] $x2 [$box yMax]
+  set group [odb::dbGroup_create $fence $wrapper]
+  foreach cell $collar { $group addInst $cell }
+  puts [format "%s fenced to %.3f um beside its pin edge, %d cells" $wrapper $width [llength $collar]]
 }
 
 # pins: streams at mid-height on their edges, test and reset on the south edge beside the clock corner
