@@ -261,24 +261,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   dict set lane_tiles lane_$lane $tiles
 }
 
-# fences for the units whose place the data flow fixes; the rest follow their macros and pins
-dict for {region insts} $planned {
-  if {$region eq "top"} continue
-  set fenced 0
-  foreach pattern $fenced_regions { if {[string match $pattern $region]} { set fenced 1 } }
-  if {!$fenced} continue
-  set fence [odb::dbRegion_create $block $region]
-  set boxes [expr {[dict exists $lane_tiles $region] ? [dict get $lane_tiles $region] : [list $region]}]
-  foreach box $boxes {
-    lassign [dict get $region_box $box] x1 y1 x2 y2
-    odb::dbBox_create $fence \
-      [expr {round(($core_margin + $x1) * $dbu)}] [expr {round(($core_margin + $y1) * $dbu)}] \
-      [expr {round(($core_margin + $x2) * $dbu)}] [expr {round(($core_margin + $y2) * $dbu)}]
-  }
-  set group [odb::dbGroup_create $fence $region]
-  foreach inst $insts { $group addInst $inst }
-}
-
 # A solve macro closes the outer end of its tile, and its pin edge is kept free for hold buffers.
 # Its collar is fenced to a strip beyond that keep-out, or the placer takes about half of it into
 # the corner behind the last tile's macros, away from the pins. A beam macro's collar is fenced the
@@ -287,12 +269,17 @@ dict for {region insts} $planned {
 # so the strip is sized by the collar's cells at the regions' density. A strip one flop wide was
 # seen to fail legalization after hold repair, with a tap or an upsized flop taking a row, so the
 # strip holds at least two of the collar's widest cells side by side.
+set strips {}
+set in_strip {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ni {fakeregfile_64x64 fakeram_256x64}} continue
   set wrapper [join [lrange [split [string map {\\ {}} [$inst getName]] .] 0 end-1] .]
   set collar {}
   foreach cell [dict get $planned [dict get $wrapper_region $wrapper]] {
-    if {[string match "$wrapper.*" [string map {\\ {}} [$cell getName]]]} { lappend collar $cell }
+    if {[string match "$wrapper.*" [string map {\\ {}} [$cell getName]]]} {
+      lappend collar $cell
+      dict set in_strip [$cell getName] 1
+    }
   }
   set box [$inst getBBox]
   set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
@@ -307,11 +294,52 @@ foreach inst $macros {
     set x1 [expr {[$box xMax] + $depth}]
     set x2 [expr {$x1 + round($width * $dbu)}]
   }
-  set fence [odb::dbRegion_create $block $wrapper]
-  odb::dbBox_create $fence $x1 [$box yMin] $x2 [$box yMax]
-  set group [odb::dbGroup_create $fence $wrapper]
-  foreach cell $collar { $group addInst $cell }
+  dict set strips $wrapper [list [list $x1 [$box yMin] $x2 [$box yMax]] $collar]
   puts [format "%s fenced to %.3f um beside its pin edge, %d cells" $wrapper $width [llength $collar]]
+}
+
+# the pieces of a box {x1 y1 x2 y2} that lie outside a cut
+proc cut_box {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut c1 d1 c2 d2
+  if {$c1 >= $x2 || $c2 <= $x1 || $d1 >= $y2 || $d2 <= $y1} { return [list $box] }
+  set pieces {}
+  if {$c1 > $x1} { lappend pieces [list $x1 $y1 $c1 $y2] }
+  if {$c2 < $x2} { lappend pieces [list $c2 $y1 $x2 $y2] }
+  set left [expr {max($x1, $c1)}]
+  set right [expr {min($x2, $c2)}]
+  if {$d1 > $y1} { lappend pieces [list $left $y1 $right $d1] }
+  if {$d2 < $y2} { lappend pieces [list $left $d2 $right $y2] }
+  return $pieces
+}
+
+# fences for the units whose place the data flow fixes; the rest follow their macros and pins. A
+# collar's strip is cut out of the unit's fence around it (the northern beam strips lie in the
+# north-east fence), since a cell in two fences' area stands in one that it is not a member of.
+dict for {region insts} $planned {
+  if {$region eq "top"} continue
+  set fenced 0
+  foreach pattern $fenced_regions { if {[string match $pattern $region]} { set fenced 1 } }
+  if {!$fenced} continue
+  set fence [odb::dbRegion_create $block $region]
+  set boxes {}
+  foreach name [expr {[dict exists $lane_tiles $region] ? [dict get $lane_tiles $region] : [list $region]}] {
+    lappend boxes [lmap value [dict get $region_box $name] { expr {round(($core_margin + $value) * $dbu)} }]
+  }
+  dict for {wrapper strip} $strips {
+    set boxes [concat {*}[lmap box $boxes { cut_box $box [lindex $strip 0] }]]
+  }
+  foreach box $boxes { odb::dbBox_create $fence {*}$box }
+  set group [odb::dbGroup_create $fence $region]
+  foreach inst $insts {
+    if {![dict exists $in_strip [$inst getName]]} { $group addInst $inst }
+  }
+}
+dict for {wrapper strip} $strips {
+  set fence [odb::dbRegion_create $block $wrapper]
+  odb::dbBox_create $fence {*}[lindex $strip 0]
+  set group [odb::dbGroup_create $fence $wrapper]
+  foreach cell [lindex $strip 1] { $group addInst $cell }
 }
 
 # pins: streams at mid-height on their edges, test and reset on the south edge beside the clock corner
