@@ -8,7 +8,7 @@ block on its east edge, and is tested by the chip's test controller through its 
 the clock also enters at the south-west corner. What is seen at the ports is specified in the
 interface specification (Interface), and the scan and memory test access in Test access.
 
-The figures of this manual are those of release 2.0 (run 20, commit 0d0b87c), whose whole sign-off
+The figures of this manual are those of release 2.0 (run 21, commit 884aa0f), whose whole sign-off
 ran from a clean checkout, unless a table names another run. Where release 2.0 changed a figure,
 release 1.0.1's (run 13, commit 814481e, equal to release 1.0's of run 12) is given beside it. The
 views of release 2.0 replace those of release 1.0.1, and those of release 1.0, whose timing models
@@ -20,7 +20,7 @@ synthesized cells instead of 156,706. For the chip team it changes the following
 * The die shrinks to 269.460 x 169.290 um (45,617 um2 against 52,751). The pins keep their edges
   and their windows relative to the die's mid-height and its south-west corner.
 * The supply bumps keep their 50 um pitch and their count (24 VDD and 15 VSS), at new places.
-* The clock insertion delay is 312.3 ps at SS and 207.1 ps at FF, against 313.3 and 205.9 ps.
+* The clock insertion delay is 322.4 ps at SS and 208.3 ps at FF, against 313.3 and 205.9 ps.
 * The functional power is lower, and the IR drop figures are those of the new grid (Supply).
 * A matrix takes 9,270 cycles at 4 lanes (was 8,790), against the limit of 9,400.
 
@@ -66,13 +66,13 @@ window move by a few um from one layout to the next. Exact positions are those o
      - Ports
      - Layer
      - Window (floorplan)
-     - Span in run 20
+     - Span in run 21
    * - West
      - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[7:0]``,
        ``s_axis_tready``, ``frame_error``
      - M4
      - y = 79.645 to 89.645 um, at the die's mid-height
-     - y = 81.804 to 89.580 um
+     - y = 81.036 to 89.580 um
    * - East
      - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[7:0]``,
        ``m_axis_tready``
@@ -121,15 +121,15 @@ project's clock script. The limits are requirements of the block.
      - Limit
      - Run
    * - SS
-     - 312.3 ps
-     - 42.1 ps
+     - 322.4 ps
+     - 57.0 ps
      - 380 ps insertion, 60 ps skew
-     - 20
+     - 21
    * - FF
-     - 207.1 ps
-     - 26.5 ps
+     - 208.3 ps
+     - 34.1 ps
      -
-     - 20
+     - 21
 
 Release 1.0.1 had 313.3 ps and 46.2 ps at SS, 205.9 ps and 29.0 ps at FF (run 12).
 
@@ -191,7 +191,7 @@ output with a load of 5 fF.
 stage of the reset synchronizer, its bound is two periods from the pin, and no hold is checked on
 it. In scan shift and capture (``test_mode`` high) it acts at the next edge and is timed like the
 other test inputs. The constraints of each mode are in the hand-off views, and the sign-off's check
-of the port delays passed in run 20.
+of the port delays passed in runs 20 and 21.
 
 Reset
 -----
@@ -295,11 +295,11 @@ grid.
    * - VDD
      - 24
      - 380
-     - 20, the sign-off's power sources
+     - 21, the sign-off's power sources
    * - VSS
      - 15
      - 240
-     - 20, the sign-off's power sources
+     - 21, the sign-off's power sources
 
 The IR drop limit is 3% per rail at the typical corner (21 mV of 0.7 V), for the block and the
 chip's grid together. The table gives the block's own static drop from its bumps, and the chip's
@@ -315,53 +315,53 @@ grid, package and bumps must hold their drop to the bumps within what the block 
      - Left for the chip, VDD and VSS
      - Run
    * - Functional workload, TT, with the macro figures
-     - 154.2 mW
-     - 1.22%
-     - 1.25%
-     - 1.78% (12.5 mV), 1.75% (12.2 mV)
-     - 20
+     - 155.3 mW
+     - 1.28%
+     - 1.33%
+     - 1.72% (12.0 mV), 1.67% (11.7 mV)
+     - 21
    * - Memory test, channel turn
-     - 73.06 mW
-     - 1.59%
+     - 73.22 mW
+     - 1.70%
      - 1.90%
-     - 1.41%, 1.10%
-     - 20, MBIST turns
+     - 1.30%, 1.10%
+     - 21, MBIST turns
    * - Memory test, factor sub-turn 0
-     - 57.37 mW
+     - 57.44 mW
      - 1.89%
      - 1.94%
      - 1.11%, 1.06%
-     - 20, MBIST turns
+     - 21, MBIST turns
    * - Memory test, factor sub-turn 1
-     - 57.36 mW
-     - 1.67%
+     - 57.44 mW
+     - 1.66%
      - 1.57%
-     - 1.33%, 1.43%
-     - 20, MBIST turns
+     - 1.34%, 1.43%
+     - 21, MBIST turns
    * - Memory test, factor sub-turn 2
-     - 57.37 mW
-     - 1.93%
+     - 57.45 mW
+     - 1.92%
      - 1.88%
-     - 1.07%, 1.12%
-     - 20, MBIST turns
+     - 1.08%, 1.12%
+     - 21, MBIST turns
    * - Memory test, factor sub-turn 3
-     - 57.35 mW
+     - 57.44 mW
      - 1.72%
      - 1.49%
      - 1.28%, 1.51%
-     - 20, MBIST turns
+     - 21, MBIST turns
    * - Memory test, solve turn
-     - 63.17 mW
-     - 1.04%
-     - 1.09%
-     - 1.96%, 1.91%
-     - 20, MBIST turns
+     - 61.14 mW
+     - 1.06%
+     - 1.11%
+     - 1.94%, 1.89%
+     - 21, MBIST turns
    * - Memory test, beam turn
-     - 44.98 mW
-     - 0.71%
-     - 0.90%
-     - 2.29%, 2.10%
-     - 20, MBIST turns
+     - 45.00 mW
+     - 1.04%
+     - 1.01%
+     - 1.96%, 1.99%
+     - 21, MBIST turns
 
 Release 1.0.1 drew 199.6 mW in the functional workload, with drops of 1.18% and 1.45% (run 12).
 
@@ -420,7 +420,7 @@ port, an input budget grows by the corner's mean and an output budget shrinks by
 ``make handoff-check`` reads each SDC back into the timer at its corner, with the final netlist and
 SPEF, beside the flow's own constraints. It fails on a difference of more than 1 ps in the worst
 setup or hold slack, or in any port's slack, at either corner. In release 2.0 every mode and corner
-agreed to 0.000 ps (run 20). The earlier hand-off of release 2.0 wrote one SDC a mode with both
+agreed to 0.000 ps (runs 20 and 21). The earlier hand-off of release 2.0 wrote one SDC a mode with both
 corners loaded, whose register arrived 1.43 ps later at SS than the one that sign-off counts from,
 and failed this read-back (run 19). That SDC is no longer handed off.
 
@@ -481,48 +481,48 @@ independent extraction.
    * - func
      - setup, SS
      - 0.00
-     - +0.99
+     - +0.54
      - 0.00
-     - +1.59
+     - +0.44
      - 0.00
    * - func
      - hold, FF
      - 0.00
-     - -0.78
+     - -0.44
      - 0.00
-     - -1.25
+     - -0.36
      - not timed
    * - mbist
      - setup, SS
      - 0.00
-     - +0.99
+     - +0.54
      - 0.00
-     - +1.59
+     - +0.44
      - 0.00
    * - mbist
      - hold, FF
      - 0.00
-     - -0.78
+     - -0.44
      - 0.00
-     - -1.25
+     - -0.36
      - not timed
    * - shift
      - setup, SS
      - 0.00
-     - +0.99
+     - +0.54
      - 0.00
-     - +1.59
+     - +0.44
      - 0.00
    * - shift
      - hold, FF
      - 0.00
-     - -0.78
+     - -0.44
      - 0.00
-     - -1.25
+     - -0.36
      - 0.00
 
 The table gives the worst difference of model slack minus flat slack in ps over each interface's
-ports, from run 20. Every model has its arcs as required. The models of release 1.0 were off by up
+ports, from run 21. Every model has its arcs as required. The models of release 1.0 were off by up
 to +284 ps at ``rst_n``, -48 ps at the outputs and +26 ps at the inputs at SS, and by up to +28 ps
 at FF (run 13), and must not be used.
 
@@ -538,33 +538,33 @@ What was run
    * - Whole sign-off, three modes (slack at SS, TT and FF, routing, DRC, LVS, power, static IR,
        electrical, equivalence with the synthesized netlist and with the RTL, gate-level checks,
        among 33)
-     - SIGNOFF OPEN: every check passed but the size goal; worst setup +13.6 ps at SS, worst hold
-       +6.5 ps at FF
-     - 20
+     - SIGNOFF OPEN: every check passed but the size goal; worst setup +11.0 ps at SS, worst hold
+       +5.2 ps at FF
+     - 21
    * - The project's clock, floorplan, scan and SLVT scripts
-     - Passed, but the floorplan script's macro orientation item (``u_solve_7``), which is listed
-       (Open items of the README)
-     - 20
+     - Passed, every item
+     - 21
    * - Equivalence of the RTL with the placed netlist and of the placed with the routed netlist
-     - Equivalent (the same layout built in a work tree, and in CI)
-     - 20
+     - Equivalent, in the CI rehearsal of 884aa0f, whose final DEF is the signed-off one byte for
+       byte
+     - 21
    * - Static IR drop in each memory test turn, with its macro figure
      - Every turn within the limit (table above)
-     - 20, MBIST turns
+     - 21, MBIST turns
    * - Scan shift and memory test simulations of the final netlist, driven by its access
        description
      - Passed: every scan cell in its described place, 5,818 cycles, a fault planted in each of the
        36 macros found in its own bit
-     - 20
+     - 21
    * - Four-state reset simulation of the RTL and the netlist
      - Every output known after reset
-     - 20
+     - 21
    * - Hand-off SDCs read back beside the flow's constraints, setup and hold at SS and FF
      - Equal to 0.000 ps in every mode (24 of 24 items)
-     - 20
+     - 21
    * - Timing models against flat timing at a chip top, every port, every mode
-     - Within 1.59 ps, every arc present and none on a held port
-     - 20
+     - Within 0.54 ps, every arc present and none on a held port
+     - 21
 
 These were not run. The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them.
 The timing models were checked at a chip top of one instance with the SDC's drivers, not at the

@@ -682,8 +682,10 @@ each region's density, which stays near 60% of its free area before the clock tr
 the solve and beam macros are fenced to a strip beyond their pin-edge keep-out, as tall as the macro
 and wide enough for their cells at that density and for two of their widest cells side by side:
 without it the placer took the last southern tile's solve collar into the corner behind its macro,
-and the output pins in the pin gap drew a northern beam collar under its macro, behind bank 1's pin
-edge (run 21).
+and a northern beam collar sat under its macro in the pin gap, near the output pins and behind
+bank 1's pin edge (run 21). A strip that lies inside a unit's fence, as the northern beam strips
+lie in the north-east fence, is cut out of that fence, so that no cell stands in a fence that it is
+not a member of.
 
 Clock and power
 ---------------

@@ -243,7 +243,8 @@ mutants survive. Each was applied by hand to a copy of the RTL, and every bench 
 copy. After the first round of release 2.0's area changes four more survive in the check of commit
 26d37ef (run 15), listed after the first three. The whole sign-off of release 2.0 at 0d0b87c
 (run 20) caught 27 of 30 and 17 of 20, and its six survivors are those of the table except the
-test pin of the collar's read-data gate.
+test pin of the collar's read-data gate. The whole sign-off of 884aa0f (run 21), on the same RTL,
+caught the same counts with the same six survivors.
 
 .. list-table::
    :header-rows: 1

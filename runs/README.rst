@@ -230,7 +230,7 @@ whole run with them.
      - 0
      - 21,189 final
    * - 20, ``20-release-2.0-signoff.rst``
-     - 4 lanes, 119,448 cells (0d0b87c, release 2.0)
+     - 4 lanes, 119,448 cells (0d0b87c, a release 2.0 candidate)
      - whole sign-off from a clean checkout (SIGNOFF OPEN: size goal; floorplan check's macro
        orientation listed); hand-off with per-corner SDCs
      - +13.6 sign-off
@@ -239,3 +239,13 @@ whole run with them.
      -
      - 0
      - 21,397 final
+   * - 21, ``21-collar-fences.rst``
+     - 4 lanes, 119,448 cells (884aa0f, release 2.0)
+     - whole sign-off from a clean checkout (SIGNOFF OPEN: size goal only); the project's steps and
+       every MBIST turn passing; hand-off
+     - +11.0 sign-off; 0.0 placed
+     -
+     - +5.2 sign-off
+     -
+     - 0
+     - 21,509 final

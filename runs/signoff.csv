@@ -18,17 +18,17 @@ precoder,bench_mbist_from_ns,17.595
 precoder,bench_mbist_solve_from_ns,1812.29
 precoder,bench_mbist_solve_to_ns,2259.41
 precoder,bench_mbist_to_ns,4032.01
-precoder,cell_area_um2,21397
+precoder,cell_area_um2,21508.9
 precoder,core_area_um2,44673.8
 precoder,die_area_um2,45616.9
 precoder,excepted_endpoints,8
 precoder,exceptions,9
-precoder,hold_slack_ns,0.006534
+precoder,hold_slack_ns,0.005219
 precoder,matrix_cycles_over_budget,-130
 precoder,max_delays_ns,1.3794
 precoder,period_ns,0.6897
-precoder,power_mw,154.201
-precoder,setup_slack_ns,0.013645
+precoder,power_mw,155.284
+precoder,setup_slack_ns,0.010953
 precoder,synth_cells,119448
 precoder,timed_endpoints,170590
-precoder,wire_length_um,1.20349e+06
+precoder,wire_length_um,1.23382e+06

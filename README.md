@@ -16,74 +16,67 @@ channel banks on the west edge, the four lanes in two rows around the spine with
 register files beside it and their solve macros on the outer edges, and the beam banks on the east
 edge below the SVD unit. [doc/placement.png](doc/placement.png) shows the placed cells.
 
-**Status.** Release 2.0 is commit 0d0b87c (tag `v2.0`): the same function, ports, modes and
+**Status.** Release 2.0 is commit 884aa0f (tag `v2.0`): the same function, ports, modes and
 constraints as release 1.0.1, at 119,448 synthesized cells instead of 156,706, on a die of 45,617
 um2 instead of 52,751. From a clean clone of it with an empty `build/` and nothing run before it,
 one whole `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis and the layout and gave
 **SIGNOFF OPEN**: every check passed in func, mbist and shift, the RTL-to-netlist check `rtl`
 among them, except the size goal, which stands in `signoff/pending` after three attempts (runs 15
-to 17). Release 2.0 goes out at that figure (plan, Cell budget).
-
-**Release 2.0 is not closed.** The project's floorplan check failed on one of its 18 items: the
-solve macro `u_solve_7` faces west while its collar is placed east of it, behind the macro. The
-item is listed in `signoff/pending`, and it stopped that `make signoff` before the rest of its
-recipe, which was then run by hand in the same clone and passed: the scan and SLVT checks, the
-scan-shift, MBIST and reset simulations, and every MBIST turn's power and IR checks (runs/20). The
-clock script passed before it. The hand-off views were built in the same clone, now with an SDC for
-each mode and corner, and `make handoff-check` passed: the abstract, the SDC read-back (24 of 24
-items equal to 0.000 ps) and the model check (36 of 36 within 1.59 ps). Release 1.0.1 (commit
+to 17). Release 2.0 goes out at that figure (plan, Cell budget). The same `make signoff` then ran
+the project's scripts (clock, floorplan, scan, SLVT), the scan-shift, MBIST and reset simulations
+and the power and IR checks of every MBIST turn, and all passed (6 of 6 steps). The hand-off views
+were built in the same clone and `make handoff-check` passed (runs/21). Release 1.0.1 (commit
 814481e, tag `v1.0.1`) and release 1.0 (commit 6e0f33d, tag `v1.0`) stay as they were signed off,
-with **SIGNOFF PASS** (runs/12 and 13). The earlier release 2.0 candidate, commit 1a46e1d (run 19),
-is replaced.
+with **SIGNOFF PASS** (runs/12 and 13). The earlier release 2.0 candidates, commits 1a46e1d (run
+19) and 0d0b87c (run 20), are replaced: on 0d0b87c's layout the project's floorplan check fails two
+collars placed behind their macros.
 
 | Release 2.0 against release 1.0 | Release 1.0 (1.0.1) | Release 2.0 | From |
 |---|---|---|---|
-| Synthesized cells (goal 110,000) | 156,706 | 119,448 | sign-off size, runs/20 |
-| Registers | 30,554 | 27,065 | sign-off, runs/20 |
-| Die | 52,750.9 um2 | 45,616.9 um2 | sign-off goals, runs/20 |
-| Standard-cell area, final | 25,652.4 um2 | 21,397.0 um2 | sign-off, runs/20 |
-| Setup at SS, hold at FF (sign-off) | +9.4 and +5.1 ps | +13.6 and +6.5 ps | sign-off slack, runs/20 |
-| Clock insertion and skew at SS | 313.3 and 46.2 ps | 312.3 and 42.1 ps | clock script, runs/20 |
-| Power, functional workload at TT | 199.6 mW | 154.2 mW | sign-off power, runs/20 |
+| Synthesized cells (goal 110,000) | 156,706 | 119,448 | sign-off size, runs/21 |
+| Registers | 30,554 | 27,065 | sign-off, runs/21 |
+| Die | 52,750.9 um2 | 45,616.9 um2 | sign-off goals, runs/21 |
+| Standard-cell area, final | 25,652.4 um2 | 21,508.9 um2 | sign-off, runs/21 |
+| Setup at SS, hold at FF (sign-off) | +9.4 and +5.1 ps | +11.0 and +5.2 ps | sign-off slack, runs/21 |
+| Clock insertion and skew at SS | 313.3 and 46.2 ps | 322.4 and 57.0 ps | clock script, runs/21 |
+| Power, functional workload at TT | 199.6 mW | 155.3 mW | sign-off power, runs/21 |
 | Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
 
-The head of main is release 2.0 with these changes after it, none of which touches the RTL, the
-constraints or the layout flow: `make signoff` runs the project's scripts, simulations and MBIST
-turns as CI steps, so that a listed miss no longer stops the rest; the floorplan check's row in
-`signoff/pending`; and the documents and run record of the sign-off. `runs/signoff.csv` holds the
-figures that the sign-off of 0d0b87c recorded.
+The head of main is release 2.0 with the documents and run record of its sign-off after it, none
+of which touches the RTL, the constraints or the layout flow. `runs/signoff.csv` holds the figures
+that the sign-off of 884aa0f recorded.
 
 ## Targets and results
 
-Figures come from run 20 (the whole sign-off of release 2.0 from a clean checkout, commit 0d0b87c)
+Figures come from run 21 (the whole sign-off of release 2.0 from a clean checkout, commit 884aa0f)
 unless a row names another run.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +13.6 ps at SS (a lane's complex multiplier) | sign-off slack, runs/20 |
-| Hold at FF | 0 ps | +6.5 ps worst, all modes | sign-off slack, runs/20 |
-| Placed WNS at SS | -35 ps at most | -24.7 ps with the layout stages' port margin | placement, runs/20 |
+| Clock, SS 0.63 V 100 C | 1.45 GHz (689.7 ps) | setup met in func, mbist and shift at SS, TT and FF (54 of 54 items), worst +11.0 ps at SS (the 2 x 2 SVD's wide multiplier) | sign-off slack, runs/21 |
+| Hold at FF | 0 ps | +5.2 ps worst, all modes | sign-off slack, runs/21 |
+| Placed WNS at SS | -35 ps at most | 0.0 ps, no failing endpoint, with the layout stages' port margin | placement, runs/21 |
 | Throughput at 4 lanes | 600 + 35,200 / LANES = 9,400 cycles | 9,270 cycles a matrix, lane count from the design's own parameter | bench workload |
 | Throughput at 8 lanes | 5,000 cycles | 4,952 cycles a matrix | `make bench-lanes8`, runs/16 |
 | Factor-bank diagonal read to last scaled write | 12 cycles | 12 cycles, held by the RTL assertion `loop_budget` | bench, all runs |
-| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/20 |
-| Cells | 85,000 planned, 170,000 ceiling, 110,000 goal of release 2.0 | **119,448** at LANES = 4 (the sign-off's count), goal missed and pending | sign-off size and goals, runs/20 |
+| MBIST, full simulation | under 20,000 cycles | 5,818 cycles in 7 turns (4 factor sub-turns), every macro reported; netlist simulation from the access description finds a fault in each of the 36 macros | bench mbist, `make mbist-sim`, runs/21 |
+| Cells | 85,000 planned, 170,000 ceiling, 110,000 goal of release 2.0 | **119,448** at LANES = 4 (the sign-off's count), goal missed and pending | sign-off size and goals, runs/21 |
 | LANES | 4 to 8 | 4 | plan, Cell budget |
-| Core and die | 1.6 : 1 at 62%, die at most 52,751 um2 and 45,617 um2 for release 2.0 | core 267.300 x 167.130 um, 62.0%; die 45,616.9 um2 | floorplan check, sign-off goals |
-| Clock insertion at SS and FF | 380 ps | 312.3 ps and 207.1 ps | clock script, runs/20 |
-| Clock skew at SS and FF | 60 ps | 42.1 ps and 26.5 ps | clock script, runs/20 |
-| SLVT share | 25% | 20.0% of 157,609 cells, final | SLVT check, runs/20 |
-| Scan | 16 chains within 5% | 16 chains of 1,691 to 1,692 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/20 |
-| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/20 |
-| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.22% VDD, 1.25% VSS at 154.2 mW | sign-off power and ir, runs/20 |
-| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 1.93% VDD (factor sub-turn 2) and 1.94% VSS (factor sub-turn 0), table in runs/20 | `make mbist-power`, runs/20 |
-| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/20 |
-| Router violations | 0 | 0 | sign-off routing, runs/20 |
-| Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/20 |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20; of 6 survivors 2 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, runs/20, doc/verification.rst |
-| RTL against the final netlist | proved | proved by the sign-off's `rtl` check, 2,213 of 85,126 points on 64 random runs of 20,000 cycles; the project's equivalence of the RTL with the routed netlist passed too | sign-off rtl, `make equiv`, runs/20 |
-| CI time | about 35 minutes | 15.1 minutes, 24 passed, 0 failed, in an empty clone of 03b9925 | .ci/run, runs/20 |
-| Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 1.59 ps at every port in func, mbist and shift (36 of 36 items); the hand-off SDCs of each mode and corner read back equal to the flow's constraints (24 of 24 items, 0.000 ps) | `make handoff-check`, runs/20 |
+| Core and die | 1.6 : 1 at 62%, die at most 52,751 um2 and 45,617 um2 for release 2.0 | core 267.300 x 167.130 um, 62.0% by the plan's derivation and 62.4% by the floorplan check after the scan swap; die 45,616.9 um2 | floorplan check, sign-off goals |
+| Clock insertion at SS and FF | 380 ps | 322.4 ps and 208.3 ps | clock script, runs/21 |
+| Clock skew at SS and FF | 60 ps | 57.0 ps and 34.1 ps | clock script, runs/21 |
+| SLVT share | 25% | 23.2% of 158,715 cells, final | SLVT check, runs/21 |
+| Scan | 16 chains within 5% | 16 chains of 1,691 to 1,692 flops (0.1%), every cell checked in the shift simulation | scan check, `make scan-sim`, runs/21 |
+| Stream in, stream out, test control delays | 310.4, 275.9, 344.8 ps | computed as 45%, 40% and 50% of the period; sdc check passed | sign-off, runs/21 |
+| Static IR drop, function | 3% per rail, with 3 mW and 1.5 mW per active macro added | 1.28% VDD, 1.33% VSS at 155.3 mW | sign-off power and ir, runs/21 |
+| Static IR drop, each MBIST turn | 3% per rail, with the turn's macro figure added | every turn passes; worst 1.92% VDD (factor sub-turn 2) and 1.94% VSS (factor sub-turn 0), table in runs/21 | `make mbist-power`, runs/21 |
+| DRC, LVS | clean | passed (black-box macros) | sign-off, runs/21 |
+| Router violations | 0 | 0 | sign-off routing, runs/21 |
+| Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/21 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20; of 6 survivors 2 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, runs/21, doc/verification.rst |
+| RTL against the final netlist | proved | proved by the sign-off's `rtl` check, 2,213 of 85,126 points on 64 random runs of 20,000 cycles; the project's equivalence of the RTL with the routed netlist passed too | sign-off rtl, `make equiv`, runs/21 |
+| CI time | about 35 minutes | 27.4 minutes, 24 passed, 0 failed, in an empty clone of 884aa0f beside the whole sign-off, with the side lane at 3 jobs (an upper figure); 15.1 minutes alone in an empty clone of 03b9925 (run 20) | .ci/run, runs/21 |
+| Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 0.54 ps at every port in func, mbist and shift (36 of 36 items); the hand-off SDCs of each mode and corner read back equal to the flow's constraints (24 of 24 items, 0.000 ps) | `make handoff-check`, runs/21 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
 ## RTL freeze
@@ -109,17 +102,10 @@ Each item that a check judges has its row in `signoff/pending`.
 
 * **Size.** Release 2.0 is 119,448 synthesized cells after three attempts (runs 15 to 17), 9,448
   over its goal of 110,000 and above the planned 85,000. The lane's multipliers, accumulate path
-  and accumulator entries limit it (plan, Cell budget). The whole sign-off of release 2.0 peaked
-  at 29.2 GB of the machine's 48 GB, against 36.1 GB for release 1.0 (runs/12 and 20).
-* **Floorplan check.** The macro orientation item of the project's floorplan check fails on the
-  layout of 0d0b87c, placed and routed. `u_solve_7` closes the east end of the last southern lane
-  tile with its pins facing west, its pin edge is kept free of logic, and the corner behind it is
-  left to the lanes, so 61 of its 65 collar cells are placed behind the macro. The collar stood
-  there in release 2.0's first layout too, where repair buffers on its pins carried the check's
-  median to the pin side. A trial that fenced every solve collar to a strip beyond its pin edge put
-  them all on their pin side, and the check then failed on the beam macro `u_beam_0_0`, whose
-  collar is on its pin side but whose hold buffers lie behind it, since the check counts buffers
-  with the collar (runs/20). The fence needs a new sign-off and was not committed.
+  and accumulator entries limit it (plan, Cell budget). The sign-off command of release 2.0 peaked
+  at 28.9 GB of the machine's 48 GB with a CI rehearsal beside it (29.2 GB alone in run 20),
+  against 36.1 GB for release 1.0; the MBIST turns and the hand-off side by side peaked at 36.5 GB
+  (runs/12, 20 and 21).
 * **Mutant survivor.** part_convert's zero flag (`force_zero_1` stuck at 0) is visible at
   `svd2x2`'s outputs and hidden at the block's ports by the sequencer's zeroing of flagged columns.
   Its equivalence proof ended INCONCLUSIVE in three set-ups and model checking timed out, and no
@@ -137,16 +123,22 @@ Each item that a check judges has its row in `signoff/pending`.
   built.
 * **Macros.** Timing and power through the 36 macros rest on their typical-only views and are
   estimates, and the DRC and LVS decks take them as black boxes with their LEF pins.
-* **Thin margins.** Setup +13.6 ps and hold +6.5 ps at sign-off. The layout stages time the stream
+* **Thin margins.** Setup +11.0 ps and hold +5.2 ps at sign-off, clock skew 57.0 ps at SS against
+  its limit of 60, and an SLVT share of 23.2% against 25%. Each moved with the collar strips of run
+  21 (from +13.6 ps, +6.5 ps, 42.1 ps and 20.0% in run 20). The layout stages time the stream
   ports with 15 ps in hand, since the register that the port budgets count from is picked anew in
-  each session (run 18). Seven hold cells sit on the `m_axis_tready` input: the port's least input
-  delay counts from a register clocked 25 to 28 ps before the packer's at FF, so its short paths
-  needed about 40 ps of delay. Without them the port's worst hold slack would read +4.3 ps, and
-  they cost its setup path 50 ps of its 82 (runs/20).
+  each session (run 18). In run 20's layout seven hold cells sat on the `m_axis_tready` input: the
+  port's least input delay counts from a register clocked 25 to 28 ps before the packer's at FF, so
+  its short paths needed about 40 ps of delay. Without them the port's worst hold slack would have
+  read +4.3 ps, and they cost its setup path 50 ps of its 82 (runs/20); this was not traced again
+  on run 21's layout.
 * **Reset input.** `u_reset_sync.meta`, the synchronizer's first stage, has no hold check in func
   and mbist, because the constraints declare a hold false path from `rst_n` there (an asynchronous
-  reset into a two-stage synchronizer). The same wire is hold-checked in shift (+33.8 ps at FF),
-  where three hold cells on it are needed.
+  reset into a two-stage synchronizer). The same wire is hold-checked in shift (+33.8 ps at FF in
+  run 20's layout), where three hold cells on it are needed.
+* **Floorplan check's count.** The macro orientation item counts the cells of each macro's wrapper
+  on its pins by their names. Cells that the timing repair rebuilds are named anew outside every
+  wrapper, like its buffers, and are left out of the count with them (runs/21).
 
 ## Not run
 
@@ -154,10 +146,8 @@ Each item that a check judges has its row in `signoff/pending`.
   SDC's driving cell and load, not at the chip's own top and not behind other drivers. Setup at FF
   and hold at SS were not compared there (the SDC read-back compares both at both corners), and
   the models' input checks are measured on the same netlist and SPEF that the flat side reads, so
-  their agreement is not an independent extraction (runs/13 and 20).
-* The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them (runs/20).
-* `make signoff` of 0d0b87c stopped at the floorplan check, and the rest of its recipe was run by
-  hand in the same clone (runs/20).
+  their agreement is not an independent extraction (runs/13, 20 and 21).
+* The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them (runs/21).
 * The netlist simulations run without delays, so they check the description and the logic, not
   timing.
 * No test patterns beyond the chain flush were generated or simulated, and capture at speed was not
