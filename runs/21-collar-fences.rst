@@ -292,7 +292,7 @@ same netlist as in run 20, byte for byte, so run 19's table of cells and registe
      - 9,270 and 4,952 cycles
    * - CI
      - 22 passed, 19.9 minutes (run 12)
-     - 24 passed, 15.1 minutes alone (03b9925, run 20); 27.4 minutes beside the sign-off (884aa0f)
+     - 24 passed, 19.9 minutes alone (95a15fd); 27.4 minutes beside the sign-off (884aa0f)
    * - Whole ``make signoff``, clean checkout
      - 2 h 16 min, machine peak 36.7 GB with side runs (run 13)
      - 1 h 59 min with every step of its recipe (8 min synthesis and layout, 72 min the sign-off
@@ -307,7 +307,9 @@ Not run or not met
   27.4 minutes, its floorplan step passing with no pending row. It ran beside the sign-off command
   with ``CI_SIDE_JOBS=3`` instead of 7, to keep the two within the machine's 15 cores, so its step
   times are upper figures. The side lane's job count sets only how many sign-off checks run at once.
-  Its final DEF equals the signed-off one byte for byte.
+  Its final DEF equals the signed-off one byte for byte. A second rehearsal, of 95a15fd (this
+  record and the documents on top of 884aa0f), ran alone from 06:21 to 06:41: 24 passed, 0 failed
+  in 19.9 minutes.
 * The floorplan check counts a wrapper's cells by their names. Cells that the timing repair
   rebuilds (``remap*``) are named outside every wrapper, like its buffers, and are left out of the
   count.

@@ -75,7 +75,7 @@ unless a row names another run.
 | Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/21 |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20; of 6 survivors 2 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, runs/21, doc/verification.rst |
 | RTL against the final netlist | proved | proved by the sign-off's `rtl` check, 2,213 of 85,126 points on 64 random runs of 20,000 cycles; the project's equivalence of the RTL with the routed netlist passed too | sign-off rtl, `make equiv`, runs/21 |
-| CI time | about 35 minutes | 27.4 minutes, 24 passed, 0 failed, in an empty clone of 884aa0f beside the whole sign-off, with the side lane at 3 jobs (an upper figure); 15.1 minutes alone in an empty clone of 03b9925 (run 20) | .ci/run, runs/21 |
+| CI time | about 35 minutes | 19.9 minutes, 24 passed, 0 failed, alone in an empty clone of 95a15fd; 27.4 minutes in an empty clone of 884aa0f beside the whole sign-off, with the side lane at 3 jobs | .ci/run, runs/21 |
 | Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 0.54 ps at every port in func, mbist and shift (36 of 36 items); the hand-off SDCs of each mode and corner read back equal to the flow's constraints (24 of 24 items, 0.000 ps) | `make handoff-check`, runs/21 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
