@@ -18,11 +18,12 @@ is written as d = 4^k u with u in [1, 4) and k from 0 to 11. The unit returns a 
 [2^15, 2^16 - 1] and k, with 1 / sqrt(d) close to mant x 2^-(16 + k).
 
 The function 2^16 / sqrt(u) is evaluated by a table and second-order interpolation, as in the
-reference on floating-point and LNS arithmetic units (section IV, algorithm 1, step 6). The input
-is first shifted left by an even count so that its leading one lies at bit 22 (k even) or bit 23
-(k odd). The table holds 32 segments, 16 for u in [1, 2) and 16 for u in [2, 4), each 1/16 of the
-octave wide, and is indexed by the parity of the exponent and the top four fraction bits. The
-next 14 fraction bits are the step t within the segment, and the lowest four bits are dropped.
+reference on floating-point and LNS arithmetic units (section IV, algorithm 1, step 6). The input is
+first shifted left by an even count so that its leading one lies at bit 22 (even exponent) or bit 23
+(odd exponent), where the exponent is the bit length of d less one. The table holds 32 segments, 16
+for u in [1, 2) and 16 for u in [2, 4), each 1/16 of the octave wide, and is indexed by the parity
+of the exponent and the top four fraction bits. The next 14 fraction bits are the step t within the
+segment, and the lowest four bits are dropped.
 
 .. list-table::
    :header-rows: 1

@@ -96,18 +96,16 @@ it, so a new buffer joins the group of the cells that its output drives, and a l
 centre of its loads before legalization. Without this, a leaf of the 2 x 2 SVD stood 45 um from its
 registers with a 190 ps edge.
 
-The limits are an insertion delay of at most 380 ps and a skew of at most 60 ps at SS, late
-arrivals with the 5% derate, over every register and macro clock pin. The clock stage writes the
-latency of every sink by gate to ``reports/clock_latency.txt``, and ``scripts/check_clock.py``
-measures the routed design from its SPEF at SS and FF.
+The limits are an insertion delay of at most 380 ps and a skew of at most 60 ps at SS, late arrivals
+without the on-chip variation derate, over every register and macro clock pin. The clock stage
+writes the latency of every sink by gate to ``reports/clock_latency.txt``, and
+``scripts/check_clock.py`` measures the routed design from its SPEF at SS and FF.
 
-The insertion delay follows from the die. On a die of 339 x 213 um the trunk's two buffers bring
-the clock to the spine in about 70 ps, and the farthest registers lie 550 um of wire from the pin.
-The deepest paths then have 10 stages below the trunk at 35 to 50 ps each with extracted wires.
-The routed layout gave 344 ps at SS and 252 ps at FF, with skews of 47 and 50 ps, and the latest
-sink at both corners behind the beam controller's gate at the south-east corner. One stage more or
-less moves the insertion delay across its limit, so a change to the floorplan or the trunk is to be
-checked against it after routing.
+The insertion delay follows from the die. On the die of 269.460 x 169.290 um the tree has at most
+9 buffer stages between the pin and a sink, besides the sink's clock gate. Run 21's layout gave
+322.4 ps at SS and 208.3 ps at FF, with skews of 57.0 and 34.1 ps, and the latest sink at both
+corners behind the operand gate of lane 2. A change to the floorplan or the trunk is to be checked
+against the limits after routing.
 
 After the tree is built the stage sets ``clock_tree_built`` and reads the constraints again, so
 that the port budgets count from the mean clock arrival, and it repairs setup and hold with both
@@ -136,7 +134,7 @@ part of each layer's capacity for the detailed router.
      - Adjustment
    * - M2
      - horizontal
-     - 0.50
+     - 0.30
    * - M3
      - vertical
      - 0.30
@@ -156,7 +154,7 @@ part of each layer's capacity for the detailed router.
 With 0.2 on M4 to M7 the first global route left 837 tracks of overflow, all on the horizontal
 layers, at the mouth of the west channel where the input stream and the channel reads turn east,
 and at the middle of the spine where the reduction tree meets both lane rows. The vertical layers
-M5 and M7 were under a third used. M2 and M3 keep their margin for pin access, and M4 and M6 give
+M5 and M7 were under a third used. M2 and M3 keep a margin for pin access, and M4 and M6 give
 up theirs, which leaves no overflow. After global routing the stage repairs setup and hold on the
 routed estimates inside an incremental route, so that the routes follow every change.
 

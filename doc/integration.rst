@@ -109,8 +109,8 @@ uncertainty, and 5% on-chip variation on cells and wires.
 
 The chip's clock tree must balance the block's pin against the neighbours' sinks with the
 insertion delay below. The figures are the latest arrival over every register and macro clock pin
-of the routed block, with the late derate, measured from the extracted parasitics by the
-project's clock script. The limits are requirements of the block.
+of the routed block, without the on-chip variation derate, measured from the extracted
+parasitics by the project's clock script. The limits are requirements of the block.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,9 @@ Reset
 -----
 
 ``rst_n`` is active low and is synchronized inside the block for both its assertion and its
-release. ``core_clk`` must run while it is low, for at least 8 cycles. The cycles below are counted
-in rising edges of ``core_clk`` after the change of ``rst_n``.
+release. ``core_clk`` must run while it is low, for at least 8 cycles. Each row gives the rising
+edges of ``core_clk``, counted from the change of ``rst_n``, at which a signal is sampled at the
+value given.
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +211,12 @@ in rising edges of ``core_clk`` after the change of ``rst_n``.
    * - ``frame_error``, ``mbist_done`` and ``mbist_fail`` low
      - From the sixth rising edge at which ``rst_n`` is low
    * - Reset released inside the block
-     - At the fourth rising edge after ``rst_n`` rises
+     - From the fifth rising edge after ``rst_n`` rises
    * - ``s_axis_tready``
-     - Low in the first cycle after the release, high from the second
+     - Low up to the fifth rising edge after ``rst_n`` rises, high from the sixth
    * - First input beat
-     - Can transfer in the first cycle in which ``s_axis_tready`` is high, and is taken as the
-       first beat of a packet
+     - Can transfer from the sixth rising edge after ``rst_n`` rises, and is taken as the first
+       beat of a packet
 
 A reset empties every bank, drops any matrix in flight (an output packet ends without
 ``m_axis_tlast``, and the beam-application block must discard it), and clears the configuration
@@ -423,6 +424,13 @@ setup or hold slack, or in any port's slack, at either corner. In release 2.0 ev
 agreed to 0.000 ps (runs 20 and 21). The earlier hand-off of release 2.0 wrote one SDC a mode with both
 corners loaded, whose register arrived 1.43 ps later at SS than the one that sign-off counts from,
 and failed this read-back (run 19). That SDC is no longer handed off.
+
+Flat timing in shift needs the kit's sequential Liberty with the condition
+``when : "(ENA) + (!ENA * SE)"`` taken off the clock gate's arcs. The clock gate has its clock arc
+only under that condition, which the timer takes as false with ``SE`` held at 1 in shift, so with
+the kit's own files no register behind a clock gate, most of the block, and no path from
+``scan_in`` is timed. The SDCs, their read-back and the timing models are made with such copies,
+which are not among the views.
 
 Each timing model is written at one corner with its mode's SDC, in a session of its own. The
 timer's own model gives the pins, their capacitances, the arcs and the output tables over loads

@@ -153,7 +153,8 @@ A channel packet has ``s_axis_tuser[0]`` low and exactly 512 beats, with ``s_axi
 last. It holds the 64 x 16 channel H in antenna-major order: beat 8a + b (antenna a from 0 to 63, b
 from 0 to 7) carries stream 2b in its first sample and stream 2b + 1 in its second. Bits 7:1 of
 ``s_axis_tuser`` on the first beat give the signed block exponent e_h of the matrix, in 7-bit two's
-complement, so that the value of a sample is its mantissa times 2^e_h.
+complement, so that the value of a sample is its mantissa times 2^e_h. H is oriented so that the
+16 streams receive H^H x from the 64 antenna signals x.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -231,9 +232,12 @@ Output packets
 --------------
 
 Each accepted channel packet produces one output packet of exactly 512 beats, in the order in which
-the channel packets were accepted. Beat 8a + k (antenna a from 0 to 63, user k from 0 to 7)
-carries user k's two beam samples for antenna a. The first sample belongs to the user's larger
-singular value and the second to the smaller. ``m_axis_tlast`` is high on beat 511 only.
+the channel packets were accepted. Beat 8a + k (antenna a from 0 to 63, user k from 0 to 7) carries
+user k's two beam samples for antenna a. The first sample belongs to the larger singular value of
+the user's nulling columns W_k (Plan) and the second to the smaller. Of two singular values that lie
+apart, the larger gives the weaker stream through the user's own channel when lambda lies well below
+the eigenvalues of H^H H, and the stronger when lambda lies well above them. ``m_axis_tlast`` is
+high on beat 511 only.
 
 ``m_axis_tuser`` carries the signed output exponent e_out of the matrix, constant on every beat of
 the packet. A beam part with mantissa x has the value x x 2^(e_out - 15). The exponent is set by
@@ -255,8 +259,10 @@ while both banks are full, so a new configuration can't overtake the matrices bu
 ``m_axis_tvalid`` stays high from the first to the last beat of an output packet as long as
 ``m_axis_tready`` is high, so a matrix leaves in 512 consecutive cycles without backpressure.
 Backpressure on the output stalls the packer, and once both beam banks are full it stalls the
-lanes, then the channel banks, then ``s_axis_tready``. No beat is lost or repeated under any
-pattern of ``s_axis_tvalid`` and ``m_axis_tready``.
+lanes, then the channel banks, then ``s_axis_tready``. With the output stalled the block takes in
+five matrices, two in the beam banks, one in the lanes and two in the channel banks, before
+``s_axis_tready`` stays low. No beat is lost or repeated under any pattern of ``s_axis_tvalid`` and
+``m_axis_tready``.
 
 Throughput is at most 600 + 35,200 / LANES cycles a matrix in steady state without backpressure,
 which is 5,000 cycles at the planned 8 lanes. LANES is not visible at the ports, and the outputs
@@ -283,7 +289,7 @@ The table gives the outcome wherever two requests can meet on one resource.
      - Buffered and running matrices keep the configuration captured at their first beat. The new
        configuration applies from the next channel packet that starts after its last beat
    * - Configuration
-     - A channel packet starts in the cycle after a configuration's last beat
+     - A channel packet starts two cycles after a configuration's last beat, the earliest it can
      - The channel packet takes the new configuration
    * - Gram and factor bank
      - The Gram of matrix n + 1 and the factorization of matrix n
@@ -305,17 +311,19 @@ Reset
 
 ``rst_n`` is asynchronous. It is synchronized inside the block for both assertion and release, so
 it acts within 4 cycles after it changes, and ``core_clk`` must run while it is low (at least 8
-cycles). The block is in reset from the cycle in which the synchronized reset asserts until the
-cycle after it releases. A reset empties every bank, drops any matrix being received, computed or
-sent, clears the configuration in force and clears the MBIST results.
+cycles). In functional mode ``core_clk`` may stop, high or low, between any two edges. The block
+is in reset from the cycle in which the synchronized reset asserts until the cycle after it
+releases. A reset empties every bank, drops any matrix being received, computed or sent, clears the
+configuration in force and clears the MBIST results.
 
 No port accepts or presents a transfer while the logic behind it is in reset. ``s_axis_tready``
 and ``m_axis_tvalid`` go low one cycle before the rest of the block enters reset, so that no beat is
 accepted or presented at the edge at which the block resets. A beat that the upstream source offers
 during reset stays offered, because ``s_axis_tready`` is low. An output packet in flight is cut
-short without ``m_axis_tlast``, and the downstream block must discard a packet that ends so. The
-first input beat can transfer in the first cycle in which ``s_axis_tready`` is high after reset, and
-it is accepted exactly like any later beat.
+short without ``m_axis_tlast``. ``m_axis_tvalid`` falls before ``m_axis_tlast`` only when a reset
+cuts a packet, and the downstream block discards the beats received since the last
+``m_axis_tlast``. The first input beat can transfer in the first cycle in which ``s_axis_tready``
+is high after reset, and it is accepted exactly like any later beat.
 
 The block has one clock domain and one reset, so no part of the block is reset alone.
 
@@ -371,10 +379,11 @@ reset. ``mbist_fail`` then holds one sticky flag per macro, set when any read of
 from the expected data. A second edge of ``mbist_start`` before the next reset has no effect.
 
 The groups follow a fixed schedule, counted in rising edges of ``core_clk`` from the first edge at
-which ``mbist_start`` is high (edge 0). A group's turn takes 10 cycles for each word of its macros,
-which are March C-'s 10 operations, and 8 more to start its controller and drain the last
-compares. Each factor sub-turn is such a turn of its own. The first turn begins at edge 1 and each
-of the others at the edge at which the one before it ends.
+which ``mbist_start`` is high (edge 0). For a ``mbist_start`` already high when the reset releases,
+edge 0 is the fifth rising edge after ``rst_n`` rises. A group's turn takes 10 cycles for each word
+of its macros, which are March C-'s 10 operations, and 8 more to start its controller and drain the
+last compares. Each factor sub-turn is such a turn of its own. The first turn begins at edge 1 and
+each of the others at the edge at which the one before it ends.
 
 .. list-table::
    :header-rows: 1

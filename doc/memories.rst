@@ -248,8 +248,9 @@ Start, done and results
 
 ``mbist_mode`` and ``mbist_start`` are registered at the pins. The test starts on a rising edge of
 ``mbist_start`` while ``mbist_mode`` is high and ``bist_rst`` is low. The sample taken in reset
-counts as low, so a ``mbist_start`` that is held high through the end of reset starts the test in
-the first cycles after it. A start is ignored while ``mbist_mode`` is low, while a test runs and after
+counts as low, so a ``mbist_start`` that is held high through the end of reset starts the test
+with edge 0 at the fifth rising edge after ``rst_n`` rises, and ``mbist_done`` is first sampled high
+at the 5,823rd. A start is ignored while ``mbist_mode`` is low, while a test runs and after
 it has finished. ``mbist_done`` rises after the last group and stays high until the next reset.
 ``mbist_fail`` is low until then and is loaded from the 36 flags in the same cycle as
 ``mbist_done`` rises, so both are valid together and hold until the next reset.

@@ -127,10 +127,10 @@ beams are close to a matched filter with or without the saturation.
 
 Let D be the largest diagonal after the loading, below 2^48. The Gram shift g is the smallest even
 number, 0 or more, with D < 2^(g + 21). Every entry of the lower triangle (i >= j) is stored as
-rnd(acc_ij, g) in 23-bit parts, the diagonals with their loading. The largest diagonal is then
-below 2^21, and so is each off-diagonal part, because no off-diagonal entry exceeds the larger of
-its two diagonals. One bit of headroom is left for the trailing updates. The forward solve shifts
-by 25 - g/2, which is at least 11.
+rnd(acc_ij, g) in 23-bit parts, the diagonals with their loading. The largest diagonal is then at
+most 2^21, and each off-diagonal part is at most 2^21 in magnitude, because no off-diagonal entry
+exceeds the larger of its two diagonals. One bit of headroom is left for the trailing updates. The
+forward solve shifts by 25 - g/2, which is at least 11.
 
 Cholesky
 --------

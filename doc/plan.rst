@@ -651,8 +651,8 @@ spine is sized by its cells, the macro stacks stand at the pin gap at mid-height
 their edges (streams at mid-height on the west and east, test, reset and clock on the south edge
 beside the south-west corner). The clock trunk follows the same landmarks (the clock pin, the
 channel between the west stacks, the middle of the spine) and is 219 um long with two buffers
-where release 1.0's was longer. The supply bumps follow the die at the same 50 um pitch, so the
-smaller die holds fewer bumps of each rail, and the grid keeps its pitches.
+where release 1.0's was longer. The supply bumps keep their 50 um pitch and their count (24 VDD
+and 15 VSS) at new places, and the grid keeps its pitches.
 
 .. list-table::
    :header-rows: 1

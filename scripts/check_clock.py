@@ -274,7 +274,7 @@ def main(argv=None):
             print(f"  macros: {len(macro_values)} sinks, {min(macro_values):.1f} to {max(macro_values):.1f} ps")
         report.add(f"insertion {corner}", late[longest] <= options.max_insertion_ps,
                    f"{late[longest]:.1f} ps at {longest} (limit {options.max_insertion_ps:g})")
-        # skew compares late arrivals only, so the early and late derates are not counted twice
+        # skew is the spread of the late arrivals, which carry no derate unless --derated keeps it
         skew = late[longest] - late[shortest]
         report.add(f"skew {corner}", skew <= options.max_skew_ps,
                    f"{skew:.1f} ps, {shortest} to {longest} (limit {options.max_skew_ps:g})")
