@@ -42,9 +42,10 @@ collars placed behind their macros.
 | Power, functional workload at TT | 199.6 mW | 155.3 mW | sign-off power, runs/21 |
 | Throughput at 4 and 8 lanes (limits 9,400 and 5,000) | 8,790 and 4,712 cycles | 9,270 and 4,952 cycles | bench, `make bench-lanes8` |
 
-The head of main is release 2.0 with the documents and run record of its sign-off after it, none
-of which touches the RTL, the constraints or the layout flow. `runs/signoff.csv` holds the figures
-that the sign-off of 884aa0f recorded.
+The head of main is release 2.0 with the documents and run record of its sign-off after it, and
+corrections to the documents and to one script comment (a492745), none of which touches the RTL,
+the constraints or the layout flow. `runs/signoff.csv` holds the figures that the sign-off of
+884aa0f recorded.
 
 ## Targets and results
 
@@ -75,7 +76,7 @@ unless a row names another run.
 | Coverage | 90% of lines and branches | 99.1% and 97.6% | sign-off coverage, runs/21 |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20; of 6 survivors 2 are killed by unit testbenches, 3 proved equal at their module's or the readers' ports, 1 open | sign-off mutants, runs/21, doc/verification.rst |
 | RTL against the final netlist | proved | proved by the sign-off's `rtl` check, 2,213 of 85,126 points on 64 random runs of 20,000 cycles; the project's equivalence of the RTL with the routed netlist passed too | sign-off rtl, `make equiv`, runs/21 |
-| CI time | about 35 minutes | 19.9 minutes, 24 passed, 0 failed, alone in an empty clone of 95a15fd; 27.4 minutes in an empty clone of 884aa0f beside the whole sign-off, with the side lane at 3 jobs | .ci/run, runs/21 |
+| CI time | about 30 minutes | 19.9 minutes, 24 passed, 0 failed, alone in an empty clone of 95a15fd; 27.4 minutes in an empty clone of 884aa0f beside the whole sign-off, with the side lane at 3 jobs | .ci/run, runs/21 |
 | Timing models at a chip top | every port within 3 ps of flat timing, an arc for every timed port | within 0.54 ps at every port in func, mbist and shift (36 of 36 items); the hand-off SDCs of each mode and corner read back equal to the flow's constraints (24 of 24 items, 0.000 ps) | `make handoff-check`, runs/21 |
 | Signal layers | M1 to M7, M8 and M9 for power | as set, 0 nets above M7 | floorplan check, sign-off routing |
 
@@ -150,6 +151,12 @@ Each item that a check judges has its row in `signoff/pending`.
 * The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them (runs/21).
 * The netlist simulations run without delays, so they check the description and the logic, not
   timing.
+* No committed test checks four rules of the interface specification: that `core_clk` may stop
+  between any two edges, that the block takes in five matrices with the output stalled, that
+  `m_axis_tvalid` falls inside a packet only at a reset, and that a `mbist_start` held high through
+  reset makes `mbist_done` first sampled high at the 5,823rd rising edge after `rst_n` rises. Each
+  was seen once in an RTL simulation kept outside the repository, as the message of commit a492745
+  says.
 * No test patterns beyond the chain flush were generated or simulated, and capture at speed was not
   timed apart from the functional constraints.
 
